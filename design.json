@@ -5,7 +5,11 @@
     "rtl/wcb_reset_sync.sv",
     "rtl/wcb_clock_gate.sv",
     "rtl/wcb_sram_2p.sv",
+    "rtl/wcb_regs_counter.sv",
     "rtl/wcb_regs.sv",
+    "rtl/wcb_skid.sv",
+    "rtl/wcb_outreg.sv",
+    "rtl/wcb_fifo.sv",
     "rtl/wcb_ingress.sv",
     "rtl/wcb_tracker.sv",
     "rtl/wcb_linebuf.sv",
@@ -16,24 +20,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wcb_tb",
-    "files": ["tb/wcb_tb.sv"],
+    "files": [
+      "tb/wcb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wcb_ref.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/wcb_func.sdc"]},
-  "goal": {"figure": "bench_ingress_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/wcb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

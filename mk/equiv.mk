@@ -1,0 +1,27 @@
+NETLIST ?= $(SYNTH_DIR)/wcb.v
+EQUIV_DIR ?= $(BUILD)/wcb/equiv
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_BUDGET ?= 3600
+EQUIV_STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_MACRO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# the checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below
+# where the reference holds x (an array read past its end, say), the netlist may give any value there
+.PHONY: equiv
+equiv:
+	test -s $(NETLIST)
+	test -d $(EQUIV_STAGES)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(SYNTH_RTL)
+	sed -E -e '/^module /,/;/ s/\<scan_out\>, ?//' -e 's/^(\s*)output (\[7:0\] )?scan_out;/\1wire \2scan_out;/' \
+	  $(NETLIST) > $(EQUIV_DIR)/in/net.v
+	grep -q '^\s*wire \[7:0\] scan_out;' $(EQUIV_DIR)/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
+	sed -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e 's|@MACRO_LIB@|$(EQUIV_MACRO_LIB)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
+	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
