@@ -1,0 +1,3 @@
+SYNTH_VERSION = gatesyn --version
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_MESSAGES = grep -E '^(ERROR|Warning|Note): '
