@@ -1,0 +1,79 @@
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# cell views are the flow platform's, as sign-off reads them, and the SRAM's come from the kit
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# floorplan
+set site CoreSite
+set target_utilization 0.52
+set aspect_ratio 1.5
+# placement repair grows the cell area by about 9%, the clock tree and hold buffers by 9% more
+set tree_repair_growth 0.18
+# the power ring takes 16.5 um, rounded up to 42 sites and 6 rows
+set core_inset_x 20.16
+set core_inset_y 22.68
+set south_gap 40.0
+set channel_width 80.0
+set back_to_back_gap 30.0
+set column_gap 40.0
+set macro_halo 4.0
+set fence_max_size 200.0
+set fence_density 0.55
+
+# routing layers
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# pins
+set pin_pitch_west 3.36
+set pin_pitch_north 1.44
+set pin_pitch_south 4.8
+set pin_length 1.0
+set pins_west {tlp_hdr_valid tlp_hdr_ready tlp_hdr_data tlp_pld_valid tlp_pld_ready tlp_pld_data tlp_pld_be
+  tlp_pld_last tlp_cpl_valid tlp_cpl_ready tlp_cpl_data tlp_cpl_tag tlp_cpl_req_id tlp_cpl_status tlp_cpl_last
+  tlp_np_ok}
+set pins_north {axi_awvalid axi_awready axi_awaddr axi_awlen axi_awsize axi_awburst axi_wvalid axi_wready
+  axi_wdata axi_wstrb axi_wlast axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr axi_arlen
+  axi_arsize axi_arburst axi_rvalid axi_rready axi_rdata axi_rresp axi_rlast}
+set pins_clock {clk_core rst_core_n}
+set pins_ahb {clk_fabric rst_fabric_n ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
+  ahb_hreadyout ahb_hresp ahb_hrdata}
+set pins_scan {scan_en test_mode scan_in scan_out}
+
+# power grid
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+set strap_m5_width 2.0
+set strap_m5_pitch 68.04
+set strap_tm1_width 4.0
+set strap_tm1_pitch 100.0
+set sram_strap_width 2.0
+set sram_strap_pitch 40.0
+set sram_strap_offset 10.0
+
+# placement
+set place_density 0.60
+set channel_density_limit 0.75
+
+# scan
+set scan_cell sg13g2_sdfrbpq_1
+set scan_core_chains 7
+set scan_fabric_chain 7
+set scan_out_buffer sg13g2_buf_2
+set scan_band 20.0
+set sync_first_stage sync_stage1
+
+# global routing estimate
+set routing_adjustments {Metal1 0.0 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
