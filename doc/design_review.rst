@@ -1,0 +1,195 @@
+=================
+wcb Design Review
+=================
+
+The plan of the block was reviewed against the requirements before any design
+work, by working concrete cases through it, and then read a second time. Each
+row below is a case in which the plan failed, its severity,
+the fix that the wcb Specification and the wcb Interface now contain, or the
+reason why none is needed, and the testbench run (``+test=NAME``) or the
+implementation run that covers it. Serious means that data or ordering would
+be lost or a sign-off limit missed, and minor that the plan's reasoning or a
+margin was wrong.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The drain chooses line s while a write to s has beats in stages 5 and
+       6. The stage-6 beat writes word ``{s,0}`` on port A in the cycle in
+       which the drain reads it on port B, and the stage-5 beat still finds s
+       open and sets map bits after the drain has read them, so its bytes
+       leave without strobes or are erased by the clear.
+     - serious
+     - Stage 5 treats a line chosen in the same cycle as closed, and the drain
+       waits one stage before its first read. The macro wrapper asserts that
+       no word is written on one port while the other port uses it.
+     - ``collide`` (drain racing merges into one line), the wrapper's
+       assertion in every run, the pipeline model and its counterexamples M1
+       and M2
+   * - R2
+     - With ``axi_wready`` taken into a flop first, the block cannot tell in
+       the same cycle whether W advanced, so beat 0 is sent twice or
+       withdrawn. ``axi_awready``, ``axi_arready`` and ``tlp_cpl_ready`` have
+       the same fault.
+     - serious
+     - Each ready input drives the load enable of a two-entry output register
+       through one logic level, and each valid input enters a skid buffer.
+       These paths are budgeted at the ECO's 3.4 and 3.75 ns.
+     - ``backpressure``, with the testbench's stability checks, and ECO
+       timing at the raised budgets
+   * - R3
+     - A one-beat write to 0x1000 and, one cycle later, a read of 0x9000. The
+       read waits for the write to pass stage 6 and reaches AR after 6 cycles
+       (37 behind a 256-byte write) with nothing overlapping, against a limit
+       of 4.
+     - serious
+     - The overlap check also compares earlier writes still in the write
+       header queue, by sequence number, so a read waits only for earlier
+       writes that overlap it. Later writes are held only while they overlap
+       a waiting read, and earlier ones never, which avoids a deadlock.
+     - ``latency`` (every uncontended read reaches AR by edge 4, with
+       unrelated writes in flight), both models and their counterexamples M4
+       and M5
+   * - R4
+     - Every slot is full and a write waits for one. Map word 7 is cleared at
+       c+29, the slot freed at c+30, and a new write to offset 0xF8 writes
+       bank 3 word ``{s,7}`` at c+31 while the drain still has to read beat
+       31 from it. With ``axi_wready`` low the new line's data leaves as beats
+       29 to 31 of the old burst.
+     - serious
+     - A slot is freed only after the bank read of beat 31 is captured and the
+       last map clear is written. Map clears stall with bank reads while W is
+       back-pressured.
+     - ``full`` (buffer full with W held low across the last beats), the
+       pipeline model and its counterexample M3
+   * - R5
+     - ``tlp_np_ok`` fell only when the read queue was full, so up to four
+       reads already past the pins stalled the header channel and posted
+       writes waited behind them.
+     - serious
+     - ``tlp_np_ok`` is low while the queue has four or fewer free entries.
+     - ``full`` (read queue full with AR held off, reads back to back), with
+       the assertion that a read never lowers ``tlp_hdr_ready``
+   * - R6
+     - The map macro has no reset. After power-up, a core reset in mid-traffic
+       or scan shift, a new 8-byte write leaves stale valid bits in the other
+       words of its line, and the drain writes old bank data under them.
+     - serious
+     - After every core reset all 256 map words are cleared before the TLP
+       ready outputs rise.
+     - ``reset`` (core reset in mid-traffic and a write at the first
+       permitted edge), and the gate-level runs from random and all-ones
+       start states
+   * - R7
+     - With ``HREADYOUT`` from a boundary flop the slave cannot give a
+       zero-wait OKAY to an IDLE transfer and still insert the wait state
+       that a read needs.
+     - serious
+     - The slave decodes ``HREADYOUT``, ``HRESP`` and ``HRDATA`` in the data
+       phase from the address-phase flops. The 8 ns budget leaves 12 ns.
+     - ``ahb`` (IDLE, BUSY, back-to-back NONSEQ, ERROR and another slave's
+       wait states)
+   * - R8
+     - A 32-byte write whose beat 2 has enables 0x0F. With that beat dropped
+       from data-only staging, the later beats and the next write move by one
+       beat and merge at wrong addresses, and a write can hang.
+     - serious
+     - A write is merged only once its last beat is in staging, and a write
+       with a partly enabled middle beat is discarded whole as malformed.
+     - ``errors`` (that exact write, and malformed writes followed by
+       ordinary writes and a read-back)
+   * - R9
+     - A core reset of three fabric cycles (60 ns) in mid-handshake. The
+       fabric lowers its request only at up to 80 ns, and the core, out of
+       reset at about 75 ns, completes a transfer that the fabric abandoned.
+     - serious
+     - Each reset lasts at least five periods of the other domain's clock,
+       100 ns for either reset.
+     - ``crossing`` (each reset at 100 ns in every cycle of a register write
+       and a status transfer, and both together), ``reset``, and the
+       gate-level runs from random start states
+   * - R10
+     - With taps along the trunk the west strip was reached at 1.33 ns and the
+       northeast at 2.5 ns, a skew near 1.0 ns against the cap of 0.6 ns.
+     - serious
+     - The trunk carries no loads and ends at one distribution point near the
+       centre, followed by an H-tree of matched branches. The budget is 0.8 +
+       0.8 + 0.9 ns.
+     - the clock report script at every corner on the first routed layout
+   * - R11
+     - The moved AXI outputs were taken to need an insertion delay under
+       2.57 ns. Port budgets count from the mean clock arrival, so the delay
+       cancels, but the route from the AXI registers to the far east pins
+       still binds at 3.75 ns.
+     - minor
+     - The AXI registers are fenced within about 200 um of the northeast
+       corner, and both AXI pin ranges start at that corner.
+     - ECO timing at 3.75 ns on the moved pins
+   * - R12
+     - A ``DIN`` and ``BM`` hold of about 1.0 ns at the slow corner against a
+       0.26 ns clock-to-output needs about 1,000 delay cells, and a lead of the
+       macro clocks uses part of the skew cap.
+     - minor
+     - The macro clock pins lead the mean flop arrival by 0.25 ns, the flops
+       spread over at most 0.35 ns, and the channels are sized for about
+       1,000 hold cells.
+     - hold at every corner after the clock tree, and the clock report script
+   * - R13
+     - A read across a 4-KB boundary would miss buffered writes in the next
+       page, since the check compares bits 39 to 12 for equality, and would
+       break the AXI 4-KB rule.
+     - minor
+     - Such a read is found at decode and completed as an unsupported
+       request.
+     - ``errors`` (a read across a 4-KB boundary, then a read of the next
+       page)
+   * - C1
+     - A core reset in mid-burst resets the block but not the interconnect or
+       the transaction layer, which stay out of step. A late B or R, or the
+       rest of a payload, would be taken as new.
+     - serious
+     - ``rst_core_n`` also resets the transaction layer's interface and the
+       AXI port, as a rule of integration, and the testbench asserts that no
+       B or R arrives after the release without a request.
+     - ``reset`` and ``crossing``, whose AXI and transaction layer models are
+       reset with the core
+   * - C2
+     - After a reset of one domain the control registers and the values used
+       in ``clk_core`` differ, and the core runs with stale or undefined
+       controls until the next register write.
+     - serious
+     - The four-phase control transfer repeats continuously, and the TLP ready
+       outputs stay low after a core reset until the first complete transfer.
+     - ``crossing`` (register writes across each reset), ``reset``
+   * - C3
+     - An AHB access in the first cycle after the fabric reset's release is
+       lost, because the slave's reset synchronizer may still hold it.
+     - serious
+     - The master keeps the slave unselected for the first three
+       ``clk_fabric`` edges, and in reset ``HREADYOUT`` is 1 and ``HRESP``
+       OKAY.
+     - ``reset`` and ``crossing`` (access at edge 4 after each fabric reset),
+       ``ahb`` (``ahb_hready`` driven apart from ``ahb_hreadyout``)
+   * - C4
+     - The ordering rule did not say what a read returns when a later write
+       covers the same bytes.
+     - minor
+     - Each byte holds the last earlier write's value or a later write's, and
+       a later write may be seen in part (wcb Interface, section Ordering). The
+       reference model and the testbench check that rule.
+     - ``collide``, ``random``, ``backpressure``
+
+Counterexamples M1 to M7 are those of the protocol models, each kept as a
+directed case with its expected results. The models have been run and pass
+(wcb Specification, section Protocol models). The testbench runs are recorded
+with their results in the run records, and the implementation checks (the
+clock report script, hold at every corner and the ECO timing) run on the routed
+databases. Neither had results for the RTL when this table was written, and a
+row counts as closed only when its run has passed.
