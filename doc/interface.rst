@@ -343,7 +343,7 @@ Ports
 The block has no AXI ID ports. Its single AWID and ARID are 0 and are tied at
 integration, so B responses return in AW order and R bursts in AR order.
 
-The top parameter ``SB_DEPTH`` (default 32, legal 16 to 48) is the number of
+The top parameter ``SB_DEPTH`` (default 48, legal 16 to 48) is the number of
 bursts that may be outstanding on AXI, counted from the AW transfer to the B
 transfer. It changes nothing else that is seen at the ports.
 

@@ -31,4 +31,5 @@ proc find_port {name} {
 proc save_stage {} {
   write_db $::env(STAGE_DIR)/wcb.odb
   write_def $::env(STAGE_DIR)/wcb.def
+  write_verilog $::env(STAGE_DIR)/wcb.v
 }

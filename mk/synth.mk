@@ -1,4 +1,4 @@
-SB_DEPTH ?= 32
+SB_DEPTH ?= 48
 SYNTH_DIR ?= $(BUILD)/wcb/synth
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_RTL ?= $(DESIGN_RTL)

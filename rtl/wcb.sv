@@ -1,5 +1,5 @@
 module wcb #(
-  parameter int SB_DEPTH = 32
+  parameter int SB_DEPTH = 48
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,5 +1,5 @@
 module wcb_scoreboard #(
-  parameter int SB_DEPTH = 32,
+  parameter int SB_DEPTH = 48,
   localparam int POINTER_WIDTH = $clog2(SB_DEPTH),
   localparam int COUNT_WIDTH = $clog2(SB_DEPTH + 1)
 ) (

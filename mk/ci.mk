@@ -1,0 +1,32 @@
+CI_DIR ?= $(BUILD)/ci
+PLACED_NETLIST = $(BUILD)/wcb/place_detail/wcb.v
+PLACED_DEF = $(BUILD)/wcb/place_detail/wcb.def
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model-tests ci-function ci-flow ci-equiv ci-early
+
+ci-model-tests:
+	python3 -m pytest -q tests
+
+ci-function:
+	signoff run signoff/wcb.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+
+ci-flow: place check_floorplan
+
+ci-equiv: ci-flow
+	$(MAKE) equiv NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/wcb/equiv-placed
+
+ci-early: ci-flow
+	signoff run signoff/wcb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+
+# every step runs even after a failure, and the tally closes the log
+CI_STEPS = ci-model-tests ci-function ci-flow ci-equiv ci-early
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
