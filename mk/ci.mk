@@ -13,8 +13,10 @@ ci-function:
 
 ci-flow: place check_floorplan
 
+# the synthesized netlist against the RTL, then the placed one against the synthesized one
 ci-equiv: ci-flow
-	$(MAKE) equiv NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/wcb/equiv-placed
+	$(MAKE) equiv
+	$(MAKE) equiv-step NETLIST=$(PLACED_NETLIST)
 
 ci-early: ci-flow
 	signoff run signoff/wcb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early

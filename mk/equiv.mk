@@ -25,3 +25,24 @@ equiv:
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
 	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
+
+# a layout netlist against the synthesized one, register by register: with the synthesized netlist
+# proved against the RTL, this carries the proof to the layout without a second search from the RTL
+GOLDEN ?= $(SYNTH_DIR)/wcb.v
+EQUIV_STEP_DIR ?= $(BUILD)/wcb/equiv-step
+
+.PHONY: equiv-step
+equiv-step:
+	test -s $(GOLDEN)
+	test -s $(NETLIST)
+	rm -rf $(EQUIV_STEP_DIR)
+	mkdir -p $(EQUIV_STEP_DIR)/in
+	for pair in "$(GOLDEN) golden" "$(NETLIST) net"; do set -- $$pair; \
+	  sed -E -e '/^module wcb ?\(/,/;/ s/\<scan_out\>, ?//' -e 's/^(\s*)output (\[7:0\] )?scan_out;/\1wire \2scan_out;/' \
+	    $$1 > $(EQUIV_STEP_DIR)/in/$$2.v; \
+	  grep -q '^\s*wire \[7:0\] scan_out;' $(EQUIV_STEP_DIR)/in/$$2.v || exit 1; \
+	done
+	sed -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e 's|@MACRO_LIB@|$(EQUIV_MACRO_LIB)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_STEP_JOB) > $(EQUIV_STEP_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_STEP_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
+	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
