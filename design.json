@@ -52,7 +52,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=collide +seed=4",
+      "+test=full +seed=5",
+      "+test=latency +seed=6",
+      "+test=errors +seed=7",
+      "+test=timeout +seed=8",
+      "+test=ahb +seed=9",
+      "+test=reset +seed=10",
+      "+test=crossing +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
@@ -62,7 +73,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "mk/flow.mk",
+    "config": "mk/layout.mk",
     "sdc": [
       "constraints/wcb_func.sdc"
     ]
