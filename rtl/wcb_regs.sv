@@ -366,18 +366,25 @@ module wcb_regs (
     end
   end
 
-  // read data
+  // read data, zero outside the data phase of a mapped read
+  logic        read_phase;
+  logic [31:0] read_value;
+
+  assign read_phase = phase_valid & ~phase_write & phase_mapped & phase_size_legal;
+
   always_comb begin
     case (phase_offset[4:2])
-      3'd0: ahb_hrdata = {18'd0, ctrl_low_water, 7'd0, ctrl_enable};
-      3'd1: ahb_hrdata = {16'd0, timeout_cycles};
-      3'd2: ahb_hrdata = {28'd0, status_mirror[3:0]};
-      3'd3: ahb_hrdata = {16'd0, status_mirror[19:4]};
-      3'd4: ahb_hrdata = {16'd0, status_mirror[35:20]};
-      3'd5: ahb_hrdata = {16'd0, status_mirror[51:36]};
-      3'd6: ahb_hrdata = {16'd0, status_mirror[67:52]};
-      default: ahb_hrdata = BLOCK_ID;
+      3'd0: read_value = {18'd0, ctrl_low_water, 7'd0, ctrl_enable};
+      3'd1: read_value = {16'd0, timeout_cycles};
+      3'd2: read_value = {28'd0, status_mirror[3:0]};
+      3'd3: read_value = {16'd0, status_mirror[19:4]};
+      3'd4: read_value = {16'd0, status_mirror[35:20]};
+      3'd5: read_value = {16'd0, status_mirror[51:36]};
+      3'd6: read_value = {16'd0, status_mirror[67:52]};
+      default: read_value = BLOCK_ID;
     endcase
   end
+
+  assign ahb_hrdata = read_phase ? read_value : 32'd0;
 
 endmodule
