@@ -56,10 +56,12 @@ module wcb_drain #(
   assign axi_awaddr = {awaddr_line, 8'h00};
 
   // lines chosen and announced on AW, in AW order, waiting for their bank reads
+  // two lines at most wait behind the one streaming on W. a line is then chosen shortly before W needs it, so it
+  // merges writes until then and a read's flush does not wait behind a long row of bursts.
   logic                    queue_valid;
   logic [4:0]              queue_slot;
   logic                    queue_full;
-  logic [5:0]              queue_count;
+  logic [1:0]              queue_count;
   logic                    current_valid;
   logic [4:0]              current_slot;
   logic [4:0]              current_beat;
@@ -71,7 +73,7 @@ module wcb_drain #(
 
   wcb_fifo #(
     .WIDTH (5),
-    .DEPTH (32)
+    .DEPTH (2)
   ) u_line_queue (
     .clk       (clk),
     .rst_n     (rst_n),

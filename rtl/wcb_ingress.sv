@@ -603,6 +603,7 @@ module wcb_ingress #(
   // staging macros
   wcb_sram_2p u_staging_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (staging_a_en),
     .a_we    (1'b1),
     .a_addr  (staging_a_addr),
@@ -619,6 +620,7 @@ module wcb_ingress #(
 
   wcb_sram_2p u_staging_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (staging_a_en),
     .a_we    (1'b1),
     .a_addr  (staging_a_addr),

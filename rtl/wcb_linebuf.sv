@@ -169,6 +169,7 @@ module wcb_linebuf (
   // banks
   wcb_sram_2p u_bank0_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[0]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -185,6 +186,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank0_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[0]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -201,6 +203,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank1_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[1]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -217,6 +220,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank1_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[1]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -233,6 +237,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank2_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[2]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -249,6 +254,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank2_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[2]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -265,6 +271,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank3_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[3]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -281,6 +288,7 @@ module wcb_linebuf (
 
   wcb_sram_2p u_bank3_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (bank_a_en[3]),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -298,6 +306,7 @@ module wcb_linebuf (
   // byte-valid map
   wcb_sram_2p u_map (
     .clk     (clk),
+    .rst_n   (rst_n),
     .a_en    (map_a_en),
     .a_we    (1'b1),
     .a_addr  (a_addr),

@@ -207,32 +207,57 @@ module wcb_read (
     end
   end
 
-  // read data skid buffer
+  // read data buffer
   logic        response_valid;
   logic        response_take;
+  logic        response_push;
+  logic        response_pop;
   logic [63:0] response_data;
   logic        response_error;
+  logic [2:0]  response_count;
+  logic [2:0]  response_count_next;
+  logic        reserve_open;
+  logic        reserve_open_next;
+  logic        forward_ready;
 
   // the beat count of the read, not rlast, marks its last beat
-  wcb_skid #(
-    .WIDTH (65)
-  ) u_response_skid (
+  wcb_fifo #(
+    .WIDTH (65),
+    .DEPTH (4)
+  ) u_response_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .allow     (1'b1),
-    .in_valid  (axi_rvalid),
-    .in_ready  (axi_rready),
-    .in_data   ({axi_rresp[1], axi_rdata}),
+    .push      (response_push),
+    .push_data ({axi_rresp[1], axi_rdata}),
+    .pop       (response_take),
     .out_valid (response_valid),
-    .out_ready (response_take),
-    .out_data  ({response_error, response_data})
+    .out_data  ({response_error, response_data}),
+    .full      (),
+    .count     (response_count)
   );
+
+  assign response_push = axi_rvalid & axi_rready;
+  assign response_pop = response_take & response_valid;
+  assign response_count_next = response_count + 3'(response_push) - 3'(response_pop);
+
+  // two spare entries take the beats held back while unsupported reads' completions go out, so rready stays
+  // high. after a tlp_cpl_ready stall rready falls until one beat is left, which frees the spares again.
+  assign reserve_open_next = forward_ready & (reserve_open | (response_count_next <= 3'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_open <= 1'b0;
+      axi_rready <= 1'b0;
+    end else begin
+      reserve_open <= reserve_open_next;
+      axi_rready <= (response_count_next <= 3'd1) | (reserve_open_next & (response_count_next != 3'd4));
+    end
+  end
 
   // completions in acceptance order
   logic        completion_present;
   logic        completion_unsupported;
-  logic        forward_ready;
   logic        forward_valid;
   logic        completion_done;
   logic [6:0]  beat_count;

@@ -29,21 +29,20 @@ module wcb_scoreboard #(
   logic response_error;
   logic retire;
 
-  // a response is taken only while a burst is outstanding
-  wcb_skid #(
-    .WIDTH (1)
-  ) u_response_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .allow     (1'b1),
-    .in_valid  (axi_bvalid),
-    .in_ready  (axi_bready),
-    .in_data   (axi_bresp[1]),
-    .out_valid (response_valid),
-    .out_ready (~empty),
-    .out_data  (response_error)
-  );
+  // B response register
+  // a B response always finds its burst counted already, because the AW is registered at the push, so it never
+  // waits and axi_bready stays high once reset is released
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+      response_valid <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      response_valid <= axi_bvalid & axi_bready;
+      response_error <= axi_bresp[1];
+    end
+  end
 
   assign retire = response_valid & ~empty;
 

@@ -1,5 +1,6 @@
 module wcb_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        a_en,
   input  logic        a_we,
   input  logic [7:0]  a_addr,
@@ -51,8 +52,19 @@ module wcb_sram_2p (
     .B_BIST_BM   (32'd0)
   );
 
+  // collision check, armed once reset has been seen low
+  // the flag exists for the check alone and has no load in the netlist. it starts at 0 so that a start from all
+  // ones or random states, in which rst_n can read high before its first fall, is not checked.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no word is written on one port while the other port reads or writes it
-  // an unknown enable before reset is not a collision, hence the case inequality
-  port_collision : assert property (@(posedge clk) (a_en && b_en && (a_we || b_we) && a_addr == b_addr) !== 1'b1);
+  port_collision : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                                    (a_en && b_en && (a_we || b_we) && a_addr == b_addr) !== 1'b1);
 
 endmodule

@@ -441,6 +441,15 @@ module wcb_tracker (
   assign empty = (&slot_is_free) & ~stage5_valid & ~stage6_valid & ~spare_valid;
 
   // a line address is open in one slot at most
-  single_open_line : assert property (@(posedge clk) disable iff (!rst_n) stage5_valid |-> $onehot0(hit));
+  // checked once reset has been seen low, since a start from all ones can read rst_n high before its first fall
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_open_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) stage5_valid |-> $onehot0(hit));
 
 endmodule
