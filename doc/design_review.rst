@@ -40,7 +40,8 @@ margin was wrong.
        the same fault.
      - serious
      - Each ready input drives the load enable of a two-entry output register
-       through one logic level, and each valid input enters a skid buffer.
+       through one logic level, and each valid input enters a skid buffer
+       or, for B, a plain register.
        These paths are budgeted at the ECO's 3.4 and 3.75 ns.
      - ``backpressure``, with the testbench's stability checks, and ECO
        timing at the raised budgets

@@ -510,8 +510,11 @@ requested DWs from the address and Length that it sent. An unsupported read
 gets one completion beat with status UR, ``tlp_cpl_last`` 1, data 0 and its
 tag and requester ID. Completions are returned in acceptance order, an
 unsupported read's included, and the beats of one read are never interleaved
-with those of another. ``axi_rready`` falls only while the completion path is
-full because ``tlp_cpl_ready`` is low.
+with those of another. ``axi_rready`` falls while the completion path is full
+because ``tlp_cpl_ready`` is low. A four-entry R buffer absorbs the beats held
+back while up to two unsupported reads take the completion output, so in an
+unbroken R stream each further unsupported read costs one cycle of
+``axi_rready``.
 
 The read queue holds eight reads, and a read keeps its entry until its last
 completion beat has entered the completion output register. ``tlp_np_ok`` is

@@ -136,8 +136,9 @@ that no word is written on one port in a cycle in which the other port reads or
 writes the same word.
 
 The TLP and AXI outputs come from flops. The ready outputs are driven by
-two-entry skid buffers, and the valid and data outputs by two-entry output
-registers. An input reaches its first flop through buffers and at most one
+two-entry skid buffers, apart from ``axi_rready``, which comes from a
+four-entry R buffer, and ``axi_bready``, a flop that is high out of reset. The
+valid and data outputs come from two-entry output registers. An input reaches its first flop through buffers and at most one
 level of load-enable logic, since a ready input only decides whether its
 channel's output register advances.
 
