@@ -1,0 +1,30 @@
+# clock tree, repair, routing and the final database, each stage from the one before
+export SDC_SHIFT ?= constraints/wcb_shift.sdc
+# tracks of global-route overflow that the detailed router may start from; only a trial raises it
+export ROUTE_OVERFLOW_LIMIT ?= 0
+ROUTE_INPUTS = flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT)
+PYTHON_EXE ?= python3
+
+.PHONY: cts cts_repair global_route detail_route final layout-final clock_report
+
+$(eval $(call layout_stage,cts,$(LAYOUT_DIR)/place_detail/wcb.def $(ROUTE_INPUTS),place_detail))
+$(eval $(call layout_stage,cts_repair,$(LAYOUT_DIR)/cts/wcb.def $(ROUTE_INPUTS),cts))
+$(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/cts_repair/wcb.def $(ROUTE_INPUTS),cts_repair))
+$(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/wcb.def $(ROUTE_INPUTS),global_route))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/detail_route/wcb.def $(ROUTE_INPUTS),detail_route))
+
+$(LAYOUT_DIR)/final/wcb.gds: $(LAYOUT_DIR)/final/wcb.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ > $(@D)/gds_merge.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds_merge.log; exit 1; }
+
+layout-final: $(LAYOUT_DIR)/final/wcb.def $(LAYOUT_DIR)/final/wcb.gds
+
+# insertion delay and skew of clk_core at every corner and mode
+clock_report: $(LAYOUT_DIR)/final/clock_report.txt
+
+$(LAYOUT_DIR)/final/clock_report.txt: $(LAYOUT_DIR)/final/wcb.def scripts/clock_report.tcl $(SDC_INPUTS) $(SDC_SHIFT)
+	LAYOUT_DEF=$< CLOCK_REPORT=$@.new SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	  taskset -c $(PNR_CPUS) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/clock_report.tcl \
+	  > $(@D)/clock_report.log 2>&1 || { tail -n 30 $(@D)/clock_report.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
