@@ -1,0 +1,73 @@
+# testbench runs, with the sources, runs and clock period that design.json gives the sign-off
+BENCH_DIR ?= $(BUILD)/tb
+BENCH_JOBS ?= $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_DESIGN = python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_RTL ?= $(shell $(BENCH_DESIGN) '" ".join(design["files"])')
+BENCH_FILES := $(shell $(BENCH_DESIGN) '" ".join(design["bench"]["files"])')
+BENCH_TOP := $(shell $(BENCH_DESIGN) 'design["bench"]["top"]')
+BENCH_PERIOD := $(shell $(BENCH_DESIGN) 'design["clocks"][0]["period_ns"]')
+BENCH_BINARY = $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+# the reset runs repeat from random start states and from all ones
+BENCH_START_TESTS ?= reset crossing
+
+# run one command per plusargs entry: name, log, seconds, result; fails at the end if any run failed
+define bench_runs
+	@mkdir -p $(2)
+	@$(BENCH_DESIGN) '"\n".join(design["bench"]["plusargs"])' > $(2)/runs.txt
+	@failed=0; total=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed -e 's/+//g' -e 's/ /,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(1) $$arguments +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1 < /dev/null; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
+	  last=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-28s %7.2f s  %s  %s\n' "$$name" "$$seconds" "$$result" "$$(grep -h '^FIGURE' $(2)/$$name.log | tr '\n' ' ')"; \
+	done < $(2)/runs.txt; \
+	printf 'total %.2f s, %d failed\n' "$$total" "$$failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: bench bench-build bench-four-state bench-four-state-runs bench-four-state-starts
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) design.json
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module $(BENCH_TOP) \
+	  -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/verilator.log 2>&1 || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_BINARY),$(BENCH_DIR)/verilator-logs)
+
+bench-four-state:
+	@status=0; $(MAKE) --no-print-directory bench-four-state-runs || status=1; \
+	$(MAKE) --no-print-directory bench-four-state-starts || status=1; exit $$status
+
+bench-four-state-runs:
+	$(call bench_runs,$(BENCH_FOUR_STATE) $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES),$(BENCH_DIR)/four-state-logs)
+
+bench-four-state-starts:
+	@mkdir -p $(BENCH_DIR)/four-state-starts
+	@$(BENCH_DESIGN) '"\n".join(a for a in design["bench"]["plusargs"] if a.split()[0][6:] in "$(BENCH_START_TESTS)".split())' \
+	  > $(BENCH_DIR)/four-state-starts/runs.txt
+	@failed=0; \
+	while read -r arguments; do for start in $(BENCH_FOUR_STATE_STARTS); do \
+	  name=$$(echo "$$arguments" | sed -e 's/+//g' -e 's/ /,/g'),start=$$(echo "$$start" | tr -d ':'); \
+	  $(BENCH_FOUR_STATE) $(BENCH_TOP) $(call BENCH_FOUR_STATE_START,$$start) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	    $$arguments +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/four-state-starts/$$name.log 2>&1 < /dev/null; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/four-state-starts/$$name.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/four-state-starts/$$name.log; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-40s %s\n' "$$name" "$$result"; \
+	done; done < $(BENCH_DIR)/four-state-starts/runs.txt; \
+	test $$failed -eq 0
