@@ -186,6 +186,16 @@ margin was wrong.
        a later write may be seen in part (wcb Interface, section Ordering). The
        reference model and the testbench check that rule.
      - ``collide``, ``random``, ``backpressure``
+   * - C5
+     - The 40 um gap between the macro columns carries every vertical wire
+       from the west column's capture registers to the drain, since Metal4 over
+       the macros is nearly closed. Global routing of the complete design left
+       6,431 tracks of overflow there.
+     - serious
+     - The gap is 80 um, and the global router's Metal2 and Metal3 capacity is
+       reduced by 30% and 20% only. The last 67 tracks, in one patch of
+       channel B, are cleared by the detailed router.
+     - layout run 003
 
 Counterexamples M1 to M7 are those of the protocol models, each kept as a
 directed case with its expected results. The models have been run and pass

@@ -540,10 +540,14 @@ about 2,270 x 1,515 um.
 The macros stay in R0 or MX, so that their Metal4 supply pins run north to south
 and cross the Metal5 straps. All signal pins of the macro lie along one long
 edge, so R0 puts them on the south side and MX on the north side. The eleven
-macros form one stack of six rows in two columns, 2 x 702.83 + 40 = 1,446 um
+macros form one stack of six rows in two columns, 2 x 702.83 + 80 = 1,486 um
 wide, centred between a west strip and an east strip of logic about 380 um wide
-each, which together take 380 + 1,446 + 380 = 2,206 um of the core's 2,252 um,
-with a logic band about 300 um tall across the north. Facing rows share a
+each, which together take 380 + 1,486 + 380 = 2,246 um of the core's 2,252 um,
+with a logic band about 300 um tall across the north. The gap between the
+columns was planned at 40 um. The wires from the capture registers of the low
+macros to the drain cross it vertically, because Metal4 over the macros is
+nearly closed, and at 40 um global routing overflowed by 6,431 tracks. At 80 um
+it carries them. Facing rows share a
 channel of at least 80 um that holds the capture and write registers and the
 hold cells. Back-to-back rows are 30 um apart. The stack is 6 x 136.97 + 3 x 80
 + 2 x 30 = 1,122 um tall, and with the north band it takes 1,422 um of the

@@ -227,7 +227,7 @@ if {$fence_size > $fence_max_size} {
   puts [format "floorplan: axi fence needs %.0f um for %d registers, held to %.0f um" $fence_size $fence_cells $fence_max_size]
   set fence_size $fence_max_size
 }
-set fence_size [expr {round($fence_size / $row_height) * $row_height}]
+set fence_size [expr {floor($fence_size / $row_height) * $row_height}]
 puts [format "floorplan: axi fence %.2f x %.2f um at the northeast corner, %d registers" $fence_size $fence_size $fence_cells]
 set region [odb::dbRegion_create $block axi_fence]
 $region setRegionType EXCLUSIVE

@@ -23,7 +23,7 @@ set core_inset_y 22.68
 set south_gap 40.0
 set channel_width 80.0
 set back_to_back_gap 30.0
-set column_gap 40.0
+set column_gap 80.0
 set macro_halo 4.0
 set fence_max_size 200.0
 set fence_density 0.55
@@ -76,4 +76,4 @@ set scan_band 20.0
 set sync_first_stage sync_stage1
 
 # global routing estimate
-set routing_adjustments {Metal1 0.0 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}

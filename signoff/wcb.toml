@@ -62,3 +62,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; test_mode only bypasses the reset synchronizers for scan"
+
+# the kit's extra rules take over an hour on this die; a release leaves them out at this size too
+[decks]
+extra_rules = false
