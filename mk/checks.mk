@@ -10,7 +10,7 @@ CHECK_MODELS = \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # the final layout unless NETLIST is given, since other stages default NETLIST to the synthesis netlist
-SCAN_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/wcb/final/wcb.def)
+SCAN_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/wcb/$(LAST_STAGE)/wcb.def)
 
 .PHONY: scan-check xprop-check
 

@@ -1,4 +1,4 @@
-FINAL_DEF = $(BUILD)/wcb/final/wcb.def
+FINAL_DEF = $(BUILD)/wcb/$(LAST_STAGE)/wcb.def
 SIGNOFF_DIR ?= $(BUILD)/signoff/wcb
 
 .PHONY: signoff own-checks check_final_floorplan

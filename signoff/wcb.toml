@@ -1,10 +1,14 @@
 include = "signoff/wcb.limits.toml"
 design = "design.json"
 
+# the last layout stage; the repair after routing times on the extraction of the stage before it
+[vars]
+stage = "timing_eco"
+
 [files]
 synth = "build/wcb/synth/wcb.v"
-def = "build/wcb/final/wcb.def"
-gds = "build/wcb/final/wcb.gds"
+def = "build/wcb/$stage/wcb.def"
+gds = "build/wcb/$stage/wcb.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -33,8 +37,8 @@ output_ns = [0.0, 10.0]
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "ahb_hrdata[18]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "every burst is 32 beats of 8 bytes, INCR, at a 256-byte aligned write address and an 8-byte aligned read address; no register field or identifier bit is set in these read data bits"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[7]", "tlp_cpl_status[1]", "ahb_hrdata[18]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "every burst is 32 beats of 8 bytes, INCR, at a 256-byte aligned write address and an 8-byte aligned read address; a read is at most 65 beats; completion status is SC, UR or CA, which leave bit 1 low; no register field or identifier bit is set in these read data bits"
 
 [[allow]]
 what = "unread_input"
