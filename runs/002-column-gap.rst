@@ -56,4 +56,4 @@ more. Channels of 90 um made global routing far worse, and the cause of that was
 What remains sits in one patch of channel B between x 1,267 and 1,360 um, one or two tracks over
 capacity in each gcell, where the capture wires of banks 1 and 2 cross the clock tree's arms. The
 detailed router cleared it with no violation, so the flow's overflow gate stands at 100 tracks
-with that reason. Run 003 is the first routed run of this floorplan.
+with that reason. Run 004 is the first routed run of this floorplan.

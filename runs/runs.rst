@@ -28,7 +28,7 @@ Area is the standard-cell area without fill.
      - 3,680
      - not run
      - 849,818
-     - :doc:`001-first-synthesis`
+     - First synthesis and the scoreboard depth
    * - 002
      - 2d26210, ``SB_DEPTH`` 48
      - detailed placement
@@ -38,4 +38,34 @@ Area is the standard-cell area without fill.
      - 4,175
      - not run
      - 897,841
-     - :doc:`001-first-synthesis`
+     - First synthesis and the scoreboard depth
+   * - 003
+     - 899ea1c, floorplan variants
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6,431 planned floorplan, 67 chosen
+     - not run
+     - not recorded
+     - Routing the complete design: the column gap
+   * - 004
+     - 899ea1c, layout 2e541be
+     - GDS, whole sign-off
+     - -0.004
+     - -0.004
+     - -0.012
+     - 67 before the router, 0 after
+     - 0
+     - 963,201
+     - First routed layout and whole sign-off
+   * - 005
+     - 899ea1c, layout da5b9bc
+     - GDS after the last repair, SIGNOFF PASS
+     - +0.055
+     - 0.000
+     - +0.021
+     - 0 (unchanged nets)
+     - 0
+     - 963,238
+     - First routed layout and whole sign-off

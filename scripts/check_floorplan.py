@@ -477,7 +477,7 @@ class Checker:
             master = self.design["components"][inst]["master"]
             if pin == "SCD":
                 found.append((inst, pin, inverted))
-            elif pin == "A" and re.match(r"sg13g2_buf_", master):
+            elif pin == "A" and re.match(r"sg13g2_(buf|dlygate4sd[0-9])_", master):
                 found.extend(self.scan_loads(self.net_of(inst, "X"), seen, inverted))
             elif pin == "A" and re.match(r"sg13g2_inv_", master):
                 found.extend(self.scan_loads(self.net_of(inst, "Y"), seen, not inverted))
