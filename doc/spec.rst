@@ -502,8 +502,19 @@ coding. The testbench's workload run measures it as the figure
 Floorplan
 =========
 
-The outline below is provisional. It is derived from the planned area and is
-fixed at RTL freeze from the area that synthesis then measures.
+The RTL is frozen at commit 899ea1c, and the outline is fixed from the routed
+area of that RTL (runs 004 and 005). The routed standard cells without fill
+take 963,238 um2 and the macros 1,058,933 um2, so 52% utilization asks for a
+core of 2,022,171 / 0.52 = 3,888,790 um2. At 3:2 with whole sites (0.48 um) and
+rows (3.78 um) the core is 2,429.76 x 1,602.72 um, which is 3,894,225 um2 and
+51.9%. The power ring needs 16.5 um, so the core is inset by 20.16 um (42 sites)
+east and west and 22.68 um (6 rows) north and south, and the die is
+2,470.08 x 1,648.08 um, a ratio of 1.499. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+The planned area below was the basis of the floorplan before the freeze. It
+underestimated the standard cells by about 37%, because the scan flops, the
+wider tracker and the 48-entry scoreboard took more than planned.
 
 .. list-table:: Area estimate
    :header-rows: 1

@@ -42,6 +42,11 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {round(($r * $die_height - 2 * $core_inset_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $core_inset_y) / $row_height) * $row_height}]
+if {[info exists frozen_core_width]} {
+  puts [format "floorplan: core from the area would be %.2f x %.2f um, held to the frozen outline" $core_width $core_height]
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+}
 set die_width [expr {$core_width + 2 * $core_inset_x}]
 set die_height [expr {$core_height + 2 * $core_inset_y}]
 set core_area [expr {$core_width * $core_height}]

@@ -20,6 +20,9 @@ set tree_repair_growth 0.18
 # the power ring takes 16.5 um, rounded up to 42 sites and 6 rows
 set core_inset_x 20.16
 set core_inset_y 22.68
+# outline frozen with the RTL, from the routed area of the first signed-off layout
+set frozen_core_width 2429.76
+set frozen_core_height 1602.72
 set south_gap 40.0
 set channel_width 80.0
 set back_to_back_gap 30.0

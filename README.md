@@ -23,6 +23,11 @@ passed` on the database of commit da5b9bc, built from the RTL of commit 899ea1c 
 [runs/runs.rst](runs/runs.rst), excerpt in `runs/003/signoff-excerpt.txt`). The project's own
 checks passed on the same database. `signoff/pending` and `tb/pending` are empty.
 
+The RTL is frozen at commit 899ea1c. The outline, 2,470.08 x 1,648.08 um with a core of
+2,429.76 x 1,602.72 um, is fixed from that RTL's routed area; the derivation is in the
+specification, section Floorplan. Rebuilding with the outline held gave the same layout, stage by
+stage.
+
 Open:
 
 * The ECO revision (AXI pins on the east edge, AXI delays of 3.75 ns and TLP delays of 3.4 ns) has
