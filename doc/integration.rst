@@ -130,8 +130,10 @@ crossing its TopMetal1 straps with TopMetal2 straps and placing TopVia2 at the
 crossings.
 
 The specification's limit on static IR drop is 3% of the supply on each rail.
-The block's analysis feeds every TopMetal1 strap along its length, which
-measures the block's own drop from its pins to the cells. The top's drop in
+The block's analysis feeds its TopMetal1 straps at the crossings with the top's
+TopMetal2 straps assumed below (391 points for ``VDD`` and 400 for ``VSS``),
+which measures the block's own drop from those points to the cells. With the
+workload's 56.1 mW it is 0.089% of the supply (1.07 mV). The top's drop in
 TopMetal2 and above adds to it, so the share of the 3% that the block may take
 must be agreed with the top. Until it is agreed, the block holds its own drop to
 the full 3% and reports its figure, and the top must then find its own drop in

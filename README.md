@@ -35,8 +35,8 @@ Open:
 * Four mutants survive the testbench (in `wcb_read`, `wcb_scoreboard`, `wcb_ingress` and
   `wcb_tracker`; see `build/signoff/wcb/mutants/mutants.csv` after a run). The check passes at 26
   of 30, but each survivor still needs a better test.
-* The static IR drop (0.087%) feeds the TopMetal1 straps along their whole length. It is the
-  block's own share only; the drop from the top's TopMetal2 feed points is not modelled yet, and
+* The static IR drop (0.089%) is fed at 791 points where the top's TopMetal2 straps are assumed to
+  cross the block's TopMetal1 straps, every 100 um. The drop in the top's own grid adds to it, and
   the share of the 3% limit between the levels is still to be agreed (see the integration notes).
 * The kit's extra DRC rules and its density rules were not run.
 * Hand-off views beyond GDS, DEF, netlist and SDC (LEF, Liberty by corner, SPEF) are not yet made
@@ -62,7 +62,7 @@ the row.
 | utilization | 52% | 51.9% after routing | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um, ratio 1.499 | `scripts/check_floorplan.py` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, no TopMetal2 | sign-off routing |
-| static IR drop | 3% per rail | 0.087% (block's share, see Open) | sign-off ir |
+| static IR drop | 3% per rail | 0.089% at the assumed feed points (see Open) | sign-off ir, `--only power,ir` after run 005 |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | power at the workload | none | 56.1 mW | sign-off power |
