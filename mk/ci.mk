@@ -1,7 +1,7 @@
 CI_DIR ?= $(BUILD)/ci
 PLACED_NETLIST = $(BUILD)/wcb/place_detail/wcb.v
 PLACED_DEF = $(BUILD)/wcb/place_detail/wcb.def
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model-tests ci-function ci-flow ci-equiv ci-early
 

@@ -74,7 +74,7 @@ The test command, which CI runs on a clean checkout, is
     bash .ci/run
 
 It installs pytest if missing and runs `make ci`: the reference model's tests, `signoff run
---only lock,design,bench,mutants`, the flow through detailed placement with the floorplan and
+--only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan and
 scan check, equivalence of the synthesized netlist with the RTL and of the placed netlist with
 the synthesized one, and `signoff run --early` on the placed DEF. It ends with a line
 `ci: N passed, N failed`.
