@@ -418,6 +418,8 @@ module wcb_tb;
   int w_hold_bursts = 0;
   int w_hold_left = 0;
   bit w_hold_done = 1'b0;
+  // B responses still allowed, -1 for no limit
+  int b_credits = -1;
 
   // axi slave state
 
@@ -1259,6 +1261,8 @@ module wcb_tb;
         completed_seq[commit.index] = commit.seq;
     end
     outstanding--;
+    if (b_credits > 0)
+      b_credits--;
     if (response.response != 2'b00 && expect_berr < 65535)
       expect_berr++;
   endfunction
@@ -1338,7 +1342,7 @@ module wcb_tb;
       axi_wready = core_chance(wready_percent);
     if (!axi_bvalid || b_fired) begin
       axi_bvalid = 1'b0;
-      if (b_queue.size() > 0 && b_queue[0].ready_cycle <= core_cycle && !core_chance(bvalid_gap)) begin
+      if (b_queue.size() > 0 && b_queue[0].ready_cycle <= core_cycle && b_credits != 0 && !core_chance(bvalid_gap)) begin
         axi_bvalid = 1'b1;
         axi_bresp = b_queue[0].response;
       end
@@ -2236,6 +2240,19 @@ module wcb_tb;
     end
   endtask
 
+  task automatic wait_outstanding(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (outstanding != count || w_beat != 0) begin
+      wait_core(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d bursts outstanding after %0d cycles of waiting for %s, expected %0d", outstanding, limit, what, count));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_core_ready(int limit, output int waited);
     waited = 0;
     while (s_hdr_ready !== 1'b1) begin
@@ -2494,6 +2511,13 @@ module wcb_tb;
     b_latency_low = 1;
     b_latency_high = 4;
 
+    note("two lines flushed by one read drain oldest first, for every pair of slots");
+    set_control(1'b1, 0);
+    set_timeout(65535);
+    settle_control();
+    for (int round = 0; round < 31; round++)
+      flush_pair_round(round);
+
     note("case C1: the drain chooses a line while its second write is in the merge stages");
     set_control(1'b1, 0);
     set_timeout(65535);
@@ -2571,6 +2595,51 @@ module wcb_tb;
     note("mixed traffic on two hot lines");
     run_traffic(200, 60, 35, 90);
     end_run();
+  endtask
+
+  // an empty buffer gives its slots out in order, so slot s holds the s-th line opened. round r pairs slots r + k and
+  // r - k modulo 31 and leaves slot r alone, so the 31 rounds meet every pair of slots 0 to 30 once
+  task automatic flush_pair_round(int round);
+    int partner [31];
+    logic [63:0] line_of [31];
+    int pair;
+    partner[round] = -1;
+    for (int k = 1; k <= 15; k++) begin
+      partner[(round + k) % 31] = (round + 31 - k) % 31;
+      partner[(round + 31 - k) % 31] = (round + k) % 31;
+    end
+    pair = 0;
+    for (int slot = 0; slot < 31; slot++)
+      if (partner[slot] < 0)
+        line_of[slot] = line_address(30);
+      else if (partner[slot] > slot) begin
+        line_of[slot] = line_address(2 * pair + round % 2);
+        line_of[partner[slot]] = line_address(2 * pair + 1 - round % 2);
+        pair++;
+      end
+    for (int slot = 0; slot < 31; slot++)
+      full_write(line_of[slot] + 64'(8 * slot), 2);
+    wait_tlp_sent(2000);
+    wait_core(20);
+    for (int slot = 0; slot < 31; slot++) begin
+      int seen;
+      seen = aw_log.size();
+      if (partner[slot] < 0) begin
+        read_request(line_of[slot], 2);
+        wait_quiet(4000);
+      end else if (partner[slot] > slot) begin
+        logic [63:0] low;
+        low = line_of[slot] < line_of[partner[slot]] ? line_of[slot] : line_of[partner[slot]];
+        read_request(low + 64'hF8, 4);
+        wait_quiet(4000);
+        if (aw_log.size() - seen != 2)
+          fail($sformatf("round %0d: a read over the lines of slots %0d and %0d drained %0d lines", round, slot, partner[slot],
+                         aw_log.size() - seen));
+        else if ({24'h0, aw_log[seen]} != line_of[slot] || {24'h0, aw_log[seen + 1]} != line_of[partner[slot]])
+          fail($sformatf("round %0d: a read flushed %010x (slot %0d) and %010x (slot %0d), which drained as %010x then %010x",
+                         round, line_of[slot], slot, line_of[partner[slot]], partner[slot], aw_log[seen], aw_log[seen + 1]));
+      end
+    end
   endtask
 
   // staging, buffer, scoreboard and read queue full
@@ -2684,6 +2753,37 @@ module wcb_tb;
     full_write(line_address(121), 64);
     b_latency_low = 1;
     b_latency_high = 4;
+    wait_quiet(20000);
+    checkpoint();
+
+    note("scoreboard full with each entry in turn holding the oldest burst, and a read of that burst");
+    set_timeout(0);
+    settle_control();
+    b_credits = 0;
+    for (int i = 0; i < SB_DEPTH; i++)
+      full_write(line_address(64 + i), 2);
+    wait_outstanding(SB_DEPTH, 4000, "the scoreboard filling");
+    for (int step = 0; step < SB_DEPTH + 2; step++) begin
+      int id;
+      logic [7:0] tag;
+      logic [39:0] oldest;
+      full_write(line_address(64 + (SB_DEPTH + step) % 128), 2);
+      oldest = aw_log[aw_log.size() - outstanding];
+      read_request({24'h0, oldest}, 2);
+      made_id(id);
+      wait_accepted(id, 400);
+      tag = requests[id].tag;
+      wait_core(16);
+      if (reads[tag].address_sent)
+        fail($sformatf("read of %010x reached AR with the scoreboard full and its burst unanswered (step %0d)", oldest, step));
+      b_credits = 1;
+      for (int waited = 0; reads[tag].active && waited < 400; waited++)
+        wait_core(1);
+      if (reads[tag].active)
+        fail($sformatf("read of %010x not completed after one B with the scoreboard full (step %0d)", oldest, step));
+      wait_outstanding(SB_DEPTH, 400, "the waiting line taking the freed scoreboard entry");
+    end
+    b_credits = -1;
     wait_quiet(20000);
     checkpoint();
 
