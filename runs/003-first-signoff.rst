@@ -70,3 +70,8 @@ Left unchecked or weak in this run: the kit's extra DRC rules and the density ru
 the static IR drop feeds the TopMetal1 straps along their whole length, so it shows the block's
 own share only and not the drop from the top's feed points; the mutant check passed with four
 survivors, which are listed in the README; hold at the fast corner has 21 ps to spare.
+
+Run 006 repeated the whole path with ``make signoff`` on a clean checkout of commit 64c17ee, from
+synthesis through the extraction and the last repair to the GDS and the sign-off. It produced the
+same DEF, byte for byte, and ``SIGNOFF PASS wcb: 29 passed``, and the clock report, the floorplan
+check, the scan shift and the four-state reset check passed, in 15 minutes on 12 cores.

@@ -69,3 +69,13 @@ Area is the standard-cell area without fill.
      - 0
      - 963,238
      - First routed layout and whole sign-off
+   * - 006
+     - 899ea1c, clean checkout of 64c17ee
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +0.055
+     - 0.000
+     - +0.021
+     - 0 (same DEF as run 005)
+     - 0
+     - 963,238
+     - First routed layout and whole sign-off

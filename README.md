@@ -21,7 +21,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The base revision is **signed off**: `signoff run signoff/wcb.toml` gave `SIGNOFF PASS wcb: 29
 passed` on the database of commit da5b9bc, built from the RTL of commit 899ea1c (run 005 in
 [runs/runs.rst](runs/runs.rst), excerpt in `runs/003/signoff-excerpt.txt`). The project's own
-checks passed on the same database. `signoff/pending` and `tb/pending` are empty.
+checks passed on the same database. `make signoff` on a clean checkout of commit 64c17ee
+rebuilt the same layout, byte for byte, and gave SIGNOFF PASS with every own check passing, in 15
+minutes on 12 cores (run 006). `signoff/pending` and `tb/pending` are empty.
 
 The RTL is frozen at commit 899ea1c. The outline, 2,470.08 x 1,648.08 um with a core of
 2,429.76 x 1,602.72 um, is fixed from that RTL's routed area; the derivation is in the
@@ -32,9 +34,12 @@ Open:
 
 * The ECO revision (AXI pins on the east edge, AXI delays of 3.75 ns and TLP delays of 3.4 ns) has
   not been started, and there is no `signoff/wcb_eco.toml` yet.
-* Four mutants survive the testbench (in `wcb_read`, `wcb_scoreboard`, `wcb_ingress` and
-  `wcb_tracker`; see `build/signoff/wcb/mutants/mutants.csv` after a run). The check passes at 26
-  of 30, but each survivor still needs a better test.
+* Two mutants survive the testbench (28 of 30 caught, 20 of 20 in control logic, after commit
+  142edc4). `u_ingress.queue_done` without its reset changes nothing at the ports, because a
+  queue entry's done bit is only read while the entry is allocated and is cleared by the push that
+  allocates it. The read unit's scan pointer advancing while the read queue is empty moves the
+  flush of a line behind a waiting read by up to 7 cycles, which the interface does not bound, so
+  no test of the interface catches it.
 * The static IR drop (0.089%) is fed at 791 points where the top's TopMetal2 straps are assumed to
   cross the block's TopMetal1 straps, every 100 um. The drop in the top's own grid adds to it, and
   the share of the 3% limit between the levels is still to be agreed (see the integration notes).
