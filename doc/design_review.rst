@@ -157,8 +157,10 @@ margin was wrong.
        rest of a payload, would be taken as new.
      - serious
      - ``rst_core_n`` also resets the transaction layer's interface and the
-       AXI port, as a rule of integration, and the testbench asserts that no
-       B or R arrives after the release without a request.
+       AXI port, as a rule of integration. The block drops a B that arrives
+       with no burst outstanding. The testbench's slave never sends a
+       response without a request, so no run can show a late response, and
+       the rule rests on integration.
      - ``reset`` and ``crossing``, whose AXI and transaction layer models are
        reset with the core
    * - C2
@@ -199,8 +201,7 @@ margin was wrong.
 
 Counterexamples M1 to M7 are those of the protocol models, each kept as a
 directed case with its expected results. The models have been run and pass
-(wcb Specification, section Protocol models). The testbench runs are recorded
-with their results in the run records, and the implementation checks (the
-clock report script, hold at every corner and the ECO timing) run on the routed
-databases. Neither had results for the RTL when this table was written, and a
-row counts as closed only when its run has passed.
+(wcb Specification, section Protocol models). Every testbench run named above
+passed on the frozen RTL, and the implementation rows (C5, R10, R12) passed in
+the whole sign-off of the routed database and the project's clock report (run
+records, runs 004 to 006).
