@@ -55,3 +55,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ingress_mbps"
 min = 1060.0
+
+# outline fixed at RTL freeze: 52% utilization of a 3:2 core, die 2,470.08 x 1,648.08 um
+[[goal]]
+figure = "die_area_um2"
+min = 4030000
+max = 4075000
