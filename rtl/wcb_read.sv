@@ -237,7 +237,20 @@ module wcb_read (
     .count     (response_count)
   );
 
-  assign response_push = axi_rvalid & axi_rready;
+  // beats still owed by reads accepted on AR, so a beat that no read asked for is taken and dropped
+  logic [9:0] beats_owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_owed <= 10'd0;
+    end else begin
+      beats_owed <= beats_owed
+                  + ((axi_arvalid & axi_arready) ? 10'(axi_arlen[6:0]) + 10'd1 : 10'd0)
+                  - 10'(response_push);
+    end
+  end
+
+  assign response_push = axi_rvalid & axi_rready & (beats_owed != 10'd0);
   assign response_pop = response_take & response_valid;
   assign response_count_next = response_count + 3'(response_push) - 3'(response_pop);
 
