@@ -25,8 +25,6 @@ save_stage
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(STAGE_DIR)/wcb.v
 
 # timing on extracted wires, once the database and the def are written
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/wcb.spef
-read_spef $::env(STAGE_DIR)/wcb.spef
+read_extracted_parasitics wcb
 report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area

@@ -20,23 +20,34 @@ foreach mode {func shift} {
 
 source $platform_dir/setRC.tcl
 
-# the slow and fast scenes take the sign-off's wire corners, 11% above and below the platform's values
+# the platform's via values are a tenth of the technology's 20 ohm a cut, which sign-off extracts with
+set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $via_ohms {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
+
+# sign-off's slow and fast corners scale the extracted capacitance by 1.12 and 0.88 and keep the
+# resistance, so the slow and fast scenes take the same factors on the platform's wire values
 set handle [open $platform_dir/setRC.tcl]
-set rc_commands [lsearch -all -inline -regexp [split [read $handle] "\n"] {^set_(layer|wire)_rc }]
+set rc_commands [lsearch -all -inline -regexp [split [read $handle] "\n"] {^set_(layer|wire)_rc -(layer|signal|clock) }]
 close $handle
 if {![llength $rc_commands]} {
   error "no wire values in $platform_dir/setRC.tcl"
 }
+set wire_capacitance_scale {slow 1.12 fast 0.88}
 foreach mode {func shift} {
-  foreach {corner scale} {slow 1.11 fast 0.89} {
+  dict for {corner scale} $wire_capacitance_scale {
     foreach command $rc_commands {
       set words {}
       set scaled 0
       foreach word $command {
         lappend words [expr {$scaled ? $word * $scale : $word}]
-        set scaled [expr {$word in {-resistance -capacitance}}]
+        set scaled [expr {$word eq "-capacitance"}]
       }
       {*}$words -corner ${mode}_$corner
+    }
+    dict for {layer ohms} $via_ohms {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner ${mode}_$corner
     }
   }
 }
@@ -58,6 +69,24 @@ proc read_modes {} {
   set_mode func
 }
 read_modes
+
+# extracted wires at every scene, with the capacitance scaled by corner as sign-off does
+proc read_extracted_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::env(STAGE_DIR)/$name.spef
+  set handle [open $::env(STAGE_DIR)/$name.spef]
+  set text [read $handle]
+  close $handle
+  dict for {corner scale} [dict merge {typ 1.0} $::wire_capacitance_scale] {
+    set file $::env(STAGE_DIR)/${name}_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $file
+    }
+  }
+}
 
 proc report_scenes {file} {
   close [open $file w]

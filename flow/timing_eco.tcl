@@ -60,3 +60,7 @@ global_connect
 check_placement
 save_stage
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(STAGE_DIR)/wcb.v
+
+# the flow's own extraction of the repaired database, to set beside sign-off's figures
+read_extracted_parasitics wcb
+report_scenes $::env(STAGE_DIR)/timing.rpt
