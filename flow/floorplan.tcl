@@ -131,6 +131,10 @@ set keep_outs [list \
   [list $west_x $row_y(2) $east_urx [expr {$row_y(3) + $macro_height}]] \
   [list $west_x $row_y(4) $east_urx [expr {$row_y(5) + $macro_height}]] \
   [list $west_urx $row_y(6) $east_x [expr {$row_y(6) + $macro_height}]]]
+# the empty west slot of row 1 draws loosely tied clusters away from their units, so no cell is placed there
+set empty_slot [odb::dbBlockage_create $block \
+  [expr {round(($west_x - $macro_halo) * $dbu)}] [expr {round(($row_y(1) - $macro_halo) * $dbu)}] \
+  [expr {round(($west_urx + $macro_halo) * $dbu)}] [expr {round(($row_y(1) + $macro_height + $macro_halo) * $dbu)}]]
 foreach box $keep_outs {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block \
