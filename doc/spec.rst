@@ -475,8 +475,10 @@ Size
    * - Total
      - 32,000
 
-The count excludes the hold-repair cells (section Hold repair). About 6,500
-flops are expected, about 160 of them in ``clk_fabric``. The specification's
+The count is that of synthesis and excludes the cells that the layout adds
+(see Cells added by the layout below). The plan expected about 6,500 flops,
+about 160 of them in ``clk_fabric``, and synthesis of the frozen RTL gives
+9,442, of which 137 are in ``clk_fabric`` (run 008). The specification's
 ceiling for sign-off is 64,000 cells, twice the plan, because synthesis settings
 alone move the count by about half.
 
@@ -497,6 +499,103 @@ The throughput follows from the payload width. One 8-byte beat per 7.5 ns cycle
 is 1,066.7 MB/s, above the 1.0 GB/s that a Gen1 x4 link carries after 8b/10b
 coding. The testbench's workload run measures it as the figure
 ``bench_ingress_mbps``, and the specification's goal is at least 1,060 MB/s.
+
+Cells added by the layout
+-------------------------
+
+The plan expected the layout flow to add about 2,000 cells, about 1,000 for the
+clock tree and repair and about 1,000 for hold (section Floorplan, table Area
+estimate). The signed-off database of runs 005 and 006 holds 45,898 standard
+cells without fill, against 31,339 standard cells and 11 macros in its
+synthesized netlist. The flow added 17,495 cells and took out 2,936, most of
+them buffers and inverters of the fan-out trees that synthesis built. Run 008
+counts the cells by class with ``make cell-classes``, which tells the classes
+apart by instance name and master and fails on any cell that no class takes.
+
+.. list-table:: Cells of the signed-off database by origin (run 008)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - kept from synthesis, same cell
+     - 18,514
+     - 194,183
+   * - kept from synthesis, resized
+     - 447
+     - 4,910
+   * - flops swapped to scan flops (131 of them then resized)
+     - 9,442
+     - 599,842
+   * - buffers of rebuffering, placement and setup repair
+     - 8,587
+     - 61,993
+   * - tie cells
+     - 2,507
+     - 18,195
+   * - clock tree (trunk, H-tree, 1,870 leaf and 136 balance buffers)
+     - 2,044
+     - 45,418
+   * - design-rule repair buffers (fanout, slew, capacitance)
+     - 1,603
+     - 13,107
+   * - hold delay cells and buffers
+     - 1,276
+     - 11,828
+   * - logic rebuilt by setup repair
+     - 900
+     - 9,549
+   * - port buffers
+     - 570
+     - 4,146
+   * - scan chain output buffers
+     - 8
+     - 67
+   * - antenna diodes, tap and end cells
+     - 0
+     - 0
+   * - standard cells without fill
+     - 45,898
+     - 963,238
+   * - of which added by the layout flow
+     - 17,495
+     - 164,303
+
+The added cells are small, 9.4 um2 on average, and take 17% of the
+standard-cell area. The floorplan's allowance of 18% over the scan-swapped area
+for the tree and repair therefore holds (963,975 um2 allowed, 963,238 um2
+placed), and only the count was wrong.
+
+The buffers of rebuffering are the largest class. Nearly all of them come from
+the repair that global placement runs in its timing-driven mode, whose buffers
+stay in the design (9,118 of them right after global placement in run 008). It
+buffers every net to the kit's limits of slew, capacitance and fanout, mostly
+with the smallest buffers and inverters, and the fanout limit of 8 is also
+checked by sign-off. Three nets that reach many registers take 3,316 of the
+8,587 buffers, and at a fanout of 8 they need at least about 2,700:
+
+* scan enable, which drives 9,604 pins once every flop is a scan flop (1,633
+  buffers),
+* the constant one on the reset pin of the 7,388 registers that have no reset,
+  because every register of the kit has a reset pin and synthesis ties all of
+  them to one tie cell (1,412 buffers),
+* the core reset, on 1,943 pins (271 buffers).
+
+The other 5,271 lie on 2,236 functional nets. There the repair replaced the
+fan-out trees of synthesis with its own, built on the placed wires, and 750 of
+them sit on nets that span 600 um or more, such as those across and between the
+macro rows. The tie cells come from splitting the tie nets after global
+placement, which gives each tied pin its own tie cell. All but three hold macro
+inputs at a constant (the self-test ports, the write data and masks of the read
+ports and a few control pins), about 222 for each of the eleven macros. The
+1,870 leaf buffers of the clock tree follow from at most eight loads per driver
+over 9,604 clock pins.
+
+The estimate of added cells is therefore about 17,500 for this design, 0.56 for
+each synthesized cell, in the classes of the table, and not about 2,000. The
+size of about 32,000 cells in this specification remains the count of
+synthesis. The outline is frozen, so no area is recovered.
 
 
 Floorplan
