@@ -121,34 +121,60 @@ the address phase.
 Power
 =====
 
-The block's supply pins are its TopMetal1 straps, which run north to south over
-the whole die and carry ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
-``VDDARRAY!`` are joined to ``VDD`` inside the block. Signals route on Metal1
-to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2 belongs to
-the top and is left free over the whole block, so the top feeds the block by
-crossing its TopMetal1 straps with TopMetal2 straps and placing TopVia2 at the
-crossings.
+The block's supply pins are its TopMetal1 straps, 4 um wide, which run north to
+south over the whole die and carry ``VDD`` and ``VSS`` every 100 um each. The
+LEF gives their shapes. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
+``VDD`` inside the block. Signals route on Metal1 to Metal5, and the block's
+grid uses Metal5 and TopMetal1. TopMetal2 belongs to the top and is left free
+over the whole block.
 
-The specification's limit on static IR drop is 3% of the supply on each rail.
-The block's analysis feeds its TopMetal1 straps at the crossings with the top's
-TopMetal2 straps assumed below (391 points for ``VDD`` and 400 for ``VSS``),
-which measures the block's own drop from those points to the cells. With the
-workload's 56.1 mW it is 0.089% of the supply (1.07 mV). The top's drop in
-TopMetal2 and above adds to it, so the share of the 3% that the block may take
-must be agreed with the top. Until it is agreed, the block holds its own drop to
-the full 3% and reports its figure, and the top must then find its own drop in
-what remains.
+The specification's limit on static IR drop is 3% of the 1.2 V supply on each
+rail, for the chip. The drops of the block and the top add, so the limit is
+shared between the levels as follows.
 
-For the share to be worked out, the block assumes that the top's TopMetal2
-straps run east to west over it every 100 um, one ``VDD`` and one ``VSS`` strap
-each 10 um wide in every 100 um, with TopVia2 at every crossing with a
-TopMetal1 strap of the same net. The block's current is about 50 mA at 1.2 V
-(estimate). That figure is derived from the macros' access energies in the
-kit's Liberty (about 33 pJ for a write and 26 pJ for a read) at full
-throughput, which comes to about 38 mW in the macros, plus about 20 mW for the
-logic and clock tree. The macros' current is drawn mostly over the centre of
-the die, where the macro stack lies. The measured power and drop of the
-workload run replace these estimates.
+.. list-table:: Static IR drop by level
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Level
+     - Share
+     - At 1.2 V
+     - Measured between
+   * - block
+     - 1.0%
+     - 12 mV
+     - the feed points and every cell and macro pin
+   * - top
+     - 2.0%
+     - 24 mV
+     - the chip's supply and the feed points, TopVia2 included
+   * - chip
+     - 3.0%
+     - 36 mV
+     -
+
+The block's sign-off analysis feeds it at the feed points below (391 for
+``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the database of run
+005, at the workload's 56.1 mW, the drop was 0.089% (1.07 mV). The block then
+draws about 47 mA, and the macros, which take 22.6 mW of it, lie mostly under
+the centre of the die.
+
+The block's figure holds only if the top feeds it at these points, so the top
+must meet the following:
+
+* TopMetal2 straps run east to west over the whole block at a pitch of 100 um
+  for each net, alternating ``VDD`` and ``VSS`` 50 um apart. The first ``VDD``
+  strap is centred at y = 50 um from the block's south edge, so ``VDD`` lies at
+  y = 50, 150, ..., 1,550 um and ``VSS`` at y = 100, 200, ..., 1,600 um in the
+  block's coordinates.
+* Each strap is joined by TopVia2 to every TopMetal1 strap of the same net that
+  it crosses.
+* The strap width is the top's choice. The block's analysis takes each crossing
+  as an ideal source, so the drop along TopMetal2 and through TopVia2 counts in
+  the top's 2.0%.
+
+A top that feeds the block at fewer or other points must show again that the
+block's drop stays within 1.0%.
 
 
 Resets

@@ -790,12 +790,18 @@ west and TopMetal1 straps running north to south, with a macro grid on Metal5
 over each SRAM that connects its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` Metal4
 pins. The block's supply pins are its TopMetal1 straps, which are fed from the
 top's TopMetal2. TopMetal2 belongs to the top and is left free, and signals
-route on Metal1 to Metal5. The specification's limit on static IR drop is 3% of
-the supply on each rail. The sign-off's static analysis feeds each TopMetal1
-strap along its length, so it measures the block's own share of the drop. The
-share that the block may take, since its drop adds to the top's, and the
-TopMetal2 pitch assumed for it are given in the wcb Integration Notes, section
-Power.
+route on Metal1 to Metal5.
+
+The specification's limit on static IR drop is 3% of the supply on each rail,
+for the chip. The drops of the block and the top add, so the limit is shared
+between them. The block takes 1.0% (12 mV of the kit's nominal 1.2 V) from its
+feed points to its cells and macros, and the top 2.0% (24 mV) from the chip's
+supply to the feed points. The feed points are the crossings of the top's
+TopMetal2 straps with the block's TopMetal1 straps, which the wcb Integration
+Notes, section Power, require of the top. The sign-off's static analysis feeds
+the block at exactly these points, and a goal of the sign-off configuration
+holds its result to the block's 1.0%. On the database of run 005, at the
+workload's 56.1 mW, the drop was 0.089% (1.07 mV).
 
 
 Scan
