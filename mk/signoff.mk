@@ -19,3 +19,14 @@ signoff: layout-final
 	signoff run signoff/wcb.toml --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# the kit's extra DRC rules, left out of the main configuration at this size: a copy of it with them
+# turned on, run on the drc check alone
+DRC_EXTRA_DIR ?= $(BUILD)/signoff/drc-extra
+
+.PHONY: drc-extra
+drc-extra: layout-final
+	mkdir -p $(DRC_EXTRA_DIR)-config
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/wcb.toml > $(DRC_EXTRA_DIR)-config/wcb.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-config/wcb.toml
+	signoff run $(DRC_EXTRA_DIR)-config/wcb.toml --only drc --out $(DRC_EXTRA_DIR) -j 2
