@@ -59,11 +59,11 @@
       "+test=collide +seed=4",
       "+test=full +seed=5",
       "+test=latency +seed=6",
-      "+test=errors +seed=7",
+      "+test=errors +seed=7 +unrequested",
       "+test=timeout +seed=8",
       "+test=ahb +seed=9",
-      "+test=reset +seed=10",
-      "+test=crossing +seed=11"
+      "+test=reset +seed=10 +unrequested",
+      "+test=crossing +seed=11 +unrequested"
     ]
   },
   "spec": "doc/spec.rst",

@@ -436,6 +436,7 @@ module wcb_tb;
     longint ready_cycle;
     logic [1:0] response;
     int commits;
+    bit unrequested;
   } b_t;
 
   typedef struct packed {
@@ -443,6 +444,7 @@ module wcb_tb;
     logic [1:0] response;
     logic last;
     longint ready_cycle;
+    logic unrequested;
   } r_t;
 
   logic [39:0] aw_queue [$];
@@ -463,8 +465,19 @@ module wcb_tb;
   longint aw_cycle_log [$];
   longint last_arready_low = -1;
 
+  // responses that no request asked for, sent in the first cycle after each core reset and when a test asks
+  bit unrequested_mode = 1'b0;
+  int unrequested_b_taken = 0;
+  int unrequested_r_taken = 0;
+  int unrequested_b_errors = 0;
+  int unrequested_r_errors = 0;
+  int unrequested_at_release = 0;
+  int unrequested_sent = 0;
+  longint unrequested_b_cycle = -100;
+
   bit core_started = 1'b0;
   bit core_in_init = 1'b1;
+  bit core_first_step = 1'b0;
   logic [7:0] cpl_ready_history = '0;
   longint core_release_cycle = 0;
   int presented = -1;
@@ -890,6 +903,7 @@ module wcb_tb;
     response.ready_cycle = core_cycle + longint'(core_range(b_latency_low, b_latency_high));
     response.response = core_chance(b_error_percent) ? (core_chance(50) ? 2'b10 : 2'b11) : 2'b00;
     response.commits = commits;
+    response.unrequested = 1'b0;
     b_queue.push_back(response);
   endfunction
 
@@ -907,6 +921,7 @@ module wcb_tb;
   end
 
   function automatic void core_idle_drive();
+    core_first_step = 1'b1;
     tlp_hdr_valid = 1'b0;
     tlp_pld_valid = 1'b0;
     tlp_cpl_ready = 1'b0;
@@ -938,6 +953,11 @@ module wcb_tb;
     r_fire = axi_rvalid && s_rready === 1'b1;
 
     check_stability();
+
+    if (s_cpl_valid === 1'b1 && completion_order.size() == 0)
+      fail_once(5, "tlp_cpl_valid high with no read waiting for its completion");
+    if (s_awvalid === 1'b1 && core_cycle == unrequested_b_cycle + 1)
+      fail("testbench: an AW was presented from the edge of an unrequested B, which the block may take as its response");
 
     if (s_pld_ready === 1'b1)
       core_in_init = 1'b0;
@@ -983,7 +1003,9 @@ module wcb_tb;
     if (ar_fire)
       accept_ar();
     if (r_fire) begin
-      if (r_owner.size() > 0) begin
+      if (r_queue.size() > 0 && r_queue[0].unrequested)
+        take_unrequested_r(r_queue[0].response);
+      else if (r_owner.size() > 0) begin
         r_data[r_owner[0]].push_back(axi_rdata);
         r_owner_beats++;
         if (axi_rlast) begin
@@ -1000,6 +1022,14 @@ module wcb_tb;
     drive_header(hdr_fire);
     drive_payload(pld_fire);
     tlp_cpl_ready = core_chance(cpl_ready_percent);
+    if (core_first_step) begin
+      core_first_step = 1'b0;
+      if (unrequested_mode) begin
+        unrequested_b(2'b10);
+        unrequested_r(1, 2'b10);
+        unrequested_at_release++;
+      end
+    end
     drive_axi(b_fire, r_fire);
   endfunction
 
@@ -1254,6 +1284,14 @@ module wcb_tb;
   function automatic void accept_b();
     b_t response;
     response = b_queue.pop_front();
+    if (response.unrequested) begin
+      unrequested_b_taken++;
+      unrequested_b_errors += int'(response.response[1]);
+      unrequested_b_cycle = core_cycle;
+      if (outstanding != 0 || aw_queue.size() != 0 || s_awvalid === 1'b1)
+        fail("testbench: an unrequested B was taken while a burst was outstanding or presented");
+      return;
+    end
     for (int k = 0; k < response.commits; k++) begin
       commit_t commit;
       commit = burst_commits.pop_front();
@@ -1321,6 +1359,7 @@ module wcb_tb;
         end
         beat.last = (k == int'(s_arlen));
         beat.ready_cycle = ready;
+        beat.unrequested = 1'b0;
         r_queue.push_back(beat);
       end
     end
@@ -1342,7 +1381,8 @@ module wcb_tb;
       axi_wready = core_chance(wready_percent);
     if (!axi_bvalid || b_fired) begin
       axi_bvalid = 1'b0;
-      if (b_queue.size() > 0 && b_queue[0].ready_cycle <= core_cycle && b_credits != 0 && !core_chance(bvalid_gap)) begin
+      if (b_queue.size() > 0 && b_queue[0].ready_cycle <= core_cycle &&
+          (b_queue[0].unrequested || (b_credits != 0 && !core_chance(bvalid_gap)))) begin
         axi_bvalid = 1'b1;
         axi_bresp = b_queue[0].response;
       end
@@ -1350,13 +1390,57 @@ module wcb_tb;
     if (!axi_rvalid || r_fired) begin
       axi_rvalid = 1'b0;
       axi_rlast = 1'b0;
-      if (r_queue.size() > 0 && r_queue[0].ready_cycle <= core_cycle && !core_chance(rvalid_gap)) begin
+      if (r_queue.size() > 0 && r_queue[0].ready_cycle <= core_cycle && (r_queue[0].unrequested || !core_chance(rvalid_gap))) begin
         axi_rvalid = 1'b1;
         axi_rdata = r_queue[0].data;
         axi_rresp = r_queue[0].response;
         axi_rlast = r_queue[0].last;
       end
     end
+    // no AR is taken while an unrequested beat waits, so that the beat meets no read that owes beats
+    if (axi_rvalid && r_queue.size() > 0 && r_queue[0].unrequested)
+      axi_arready = 1'b0;
+  endfunction
+
+  // unrequested responses join the back of the queues, and a test asks for them only while their channel is quiet
+  function automatic void unrequested_b(logic [1:0] code);
+    b_t response;
+    response.ready_cycle = core_cycle;
+    response.response = code;
+    response.commits = 0;
+    response.unrequested = 1'b1;
+    b_queue.push_back(response);
+    unrequested_sent++;
+  endfunction
+
+  function automatic void unrequested_r(int beats, logic [1:0] code);
+    for (int k = 0; k < beats; k++) begin
+      r_t beat;
+      beat.data = 64'hFEDC_BA98_7654_3210 ^ 64'(unrequested_sent);
+      beat.response = code;
+      beat.last = (k == beats - 1);
+      beat.ready_cycle = core_cycle;
+      beat.unrequested = 1'b1;
+      r_queue.push_back(beat);
+      unrequested_sent++;
+    end
+  endfunction
+
+  function automatic void take_unrequested_r(logic [1:0] code);
+    unrequested_r_taken++;
+    unrequested_r_errors += int'(code[1]);
+    if (r_owner.size() != 0)
+      fail("testbench: an unrequested R beat was taken while a read owed beats");
+  endfunction
+
+  function automatic bit unrequested_waiting();
+    foreach (b_queue[j])
+      if (b_queue[j].unrequested)
+        return 1'b1;
+    foreach (r_queue[j])
+      if (r_queue[j].unrequested)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // core reset: the transaction layer and the AXI port are reset with the block, buffered writes are lost
@@ -1819,6 +1903,9 @@ module wcb_tb;
     $display("FIGURE cycles %0d", core_cycle);
     $display("NOTE %s: %0d requests accepted, %0d bursts, %0d reads completed, %0d uncontended reads timed (worst %0d cycles), peak %0d bursts outstanding",
              test_name, requests_accepted, bursts_committed, reads_completed, fast_reads_checked, fast_reads_worst, outstanding_peak);
+    if (unrequested_mode)
+      $display("NOTE %s: unrequested responses taken: %0d B (%0d with an error response), %0d R (%0d with an error response), a B and an R after each of %0d core reset releases",
+               test_name, unrequested_b_taken, unrequested_b_errors, unrequested_r_taken, unrequested_r_errors, unrequested_at_release);
     finish_bench();
   endtask
 
@@ -2999,7 +3086,126 @@ module wcb_tb;
 
     note("odd requests mixed into traffic");
     run_traffic(250, 45, 30, 40);
+    if (unrequested_mode)
+      unrequested_responses();
     end_run();
+  endtask
+
+  // responses that no request asked for, on a quiet channel
+
+  task automatic wait_unrequested(int limit, string what);
+    int waited;
+    waited = 0;
+    while (unrequested_waiting()) begin
+      wait_core(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: an unrequested response was not taken within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // codes in turn: OKAY, SLVERR, DECERR
+  function automatic logic [1:0] unrequested_code(int count);
+    return (count % 3 == 0) ? 2'b00 : ((count % 3 == 1) ? 2'b10 : 2'b11);
+  endfunction
+
+  function automatic bit send_unrequested_b(int count);
+    if (b_queue.size() != 0 || outstanding != 0 || aw_queue.size() != 0)
+      return 1'b0;
+    unrequested_b(unrequested_code(count));
+    return 1'b1;
+  endfunction
+
+  function automatic bit send_unrequested_r(int count, int beats);
+    if (r_queue.size() != 0 || r_owner.size() != 0 || ar_waiting.size() != 0)
+      return 1'b0;
+    unrequested_r(beats, unrequested_code(count));
+    return 1'b1;
+  endfunction
+
+  task automatic unrequested_responses();
+    int waited;
+    int sent;
+    int seen;
+    int completed;
+    int lines [$];
+
+    note("unrequested B and R in the first cycle after a core reset");
+    checkpoint();
+    core_reset_pulse(100.0);
+    wait_core_ready(600, waited);
+    wait_unrequested(20, "after a core reset");
+    check_registers();
+
+    note("unrequested B and R in idle, one at a time, together and six R beats in a row");
+    for (int i = 0; i < 9; i++) begin
+      if (i % 3 != 2 && !send_unrequested_b(i))
+        fail("testbench: B channel busy in idle");
+      if (i % 3 != 1 && !send_unrequested_r(i + 1, i == 8 ? 6 : 1))
+        fail("testbench: R channel busy in idle");
+      wait_unrequested(40, "in idle");
+      wait_core(random_range(0, 6));
+    end
+    wait_core(40);
+    check_registers();
+    for (int i = 0; i < 8; i++) begin
+      random_page_write(24 * i + 5, 16);
+      read_request(line_address(24 * i + 5), 64);
+      read_request(line_address(24 * i + 6), 8);
+    end
+    wait_quiet(5000);
+
+    note("unrequested R beats while writes drain, with no read outstanding");
+    set_timeout(0);
+    settle_control();
+    for (int i = 0; i < 40; i++) begin
+      lines.push_back(random_range(0, LINES - 1));
+      random_page_write(lines[i], 16);
+    end
+    sync_make();
+    seen = aw_log.size();
+    sent = 0;
+    while (header_pending.size() > 0 || segment_pending.size() > 0 || outstanding > 0 || aw_queue.size() > 0) begin
+      wait_core(random_range(1, 8));
+      if (send_unrequested_r(sent, 1 + sent % 2))
+        sent++;
+    end
+    wait_unrequested(40, "during write traffic");
+    note($sformatf("%0d unrequested R sends while %0d bursts were issued", sent, aw_log.size() - seen));
+    if (sent < 20 || aw_log.size() - seen < 20)
+      fail("testbench: too few unrequested R beats or bursts in write traffic");
+    foreach (lines[i])
+      read_request(line_address(lines[i]), 64);
+    wait_quiet(8000);
+
+    note("unrequested B responses while reads complete, with no burst outstanding");
+    flush();
+    set_control(1'b1, ctrl_low_water);
+    settle_control();
+    foreach (lines[i])
+      read_request(line_address(lines[i]), 64);
+    sync_make();
+    completed = reads_completed;
+    seen = aw_log.size();
+    sent = 0;
+    while (tags_in_use() > 0 || header_pending.size() > 0) begin
+      wait_core(random_range(1, 8));
+      if (send_unrequested_b(sent))
+        sent++;
+    end
+    wait_unrequested(40, "during read traffic");
+    note($sformatf("%0d unrequested B sends while %0d reads completed", sent, reads_completed - completed));
+    if (sent < 20 || reads_completed - completed < 20)
+      fail("testbench: too few unrequested B responses or reads in read traffic");
+    if (aw_log.size() != seen)
+      fail("testbench: a burst was issued during the read traffic");
+    foreach (lines[i])
+      random_page_write(lines[i], 16);
+    foreach (lines[i])
+      read_request(line_address(lines[i]), 64);
+    wait_quiet(8000);
   endtask
 
   // drain timeout and low water
@@ -3530,6 +3736,7 @@ module wcb_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    unrequested_mode = $test$plusargs("unrequested");
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
     core_state = core_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
     fabric_state = fabric_state ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
@@ -3555,7 +3762,7 @@ module wcb_tb;
     end
     choose_pages();
     choose_hot_lines();
-    $display("NOTE run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
     if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
                             "crossing"})) begin
       fail($sformatf("unknown test %s", test_name));
