@@ -2953,7 +2953,9 @@ module wcb_tb;
     end_run();
   endtask
 
-  // uncontended reads with unrelated writes in flight
+  // uncontended reads with unrelated writes in flight, and the flush of a line that a queued read overlaps
+  localparam int FLUSH_EDGES = 14;
+  int flush_edges [32] = '{default: 0};
 
   task automatic test_latency();
     int timed_before;
@@ -2993,7 +2995,86 @@ module wcb_tb;
     wait_quiet(20000);
     if (fast_reads_checked - timed_before < 60)
       fail($sformatf("only %0d uncontended reads were timed", fast_reads_checked - timed_before));
+
+    note($sformatf("a line that a queued read overlaps has its AW by edge %0d, at every position of the queue scan", FLUSH_EDGES));
+    flush();
+    set_control(1'b1, 4);
+    set_timeout(65535);
+    settle_control();
+    b_latency_low = 200;
+    b_latency_high = 200;
+    for (int gap = 0; gap < 24; gap++) begin
+      int first;
+      int second;
+      int write;
+      logic [63:0] waiting_line;
+      logic [63:0] open_line;
+      waiting_line = line_address(16 * (gap % 8) + 2);
+      open_line = line_address(16 * (gap % 8) + 3);
+      full_write(waiting_line + 64'(8 * gap), 2);
+      made_id(write);
+      wait_accepted(write, 400);
+      wait_core(20);
+      read_request(waiting_line, 8);
+      made_id(first);
+      wait_accepted(first, 400);
+      expect_flush(waiting_line, first, "read with no read ahead of it");
+      while (aw_queue.size() > 0 || w_beat != 0)
+        wait_core(1);
+      full_write(open_line + 64'(8 * gap), 2);
+      made_id(write);
+      wait_accepted(write, 400);
+      wait_core(20 + gap);
+      read_request(open_line, 8);
+      made_id(second);
+      wait_accepted(second, 400);
+      if (reads[requests[first].tag].address_sent)
+        fail("testbench: the earlier read reached AR before the later one was accepted");
+      expect_flush(open_line, second, "read behind a waiting read");
+      wait_quiet(2000);
+    end
+    b_latency_low = 1;
+    b_latency_high = 4;
+    begin
+      string seen;
+      seen = "";
+      foreach (flush_edges[count])
+        if (flush_edges[count] > 0)
+          seen = {seen, $sformatf(" %0d (%0dx)", count, flush_edges[count])};
+      note($sformatf("AW edges of flushed lines after the read's acceptance:%s", seen));
+    end
     end_run();
+  endtask
+
+  // the first AW after the read's acceptance must be the line's, with AW otherwise idle and ready
+  task automatic expect_flush(logic [63:0] address, int id, string what);
+    longint from;
+    int waited;
+    int first;
+    int latency;
+    from = requests[id].accept_cycle;
+    if (awready_percent != 100 || hold_aw)
+      fail($sformatf("testbench: %s: axi_awready not held high", what));
+    waited = 0;
+    while (aw_log.size() == 0 || aw_cycle_log[aw_log.size() - 1] < from) begin
+      wait_core(1);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: line %010x not drained within 200 cycles of the read's acceptance", what, {address[63:8], 8'h0}));
+        return;
+      end
+    end
+    first = aw_log.size() - 1;
+    while (first > 0 && aw_cycle_log[first - 1] >= from)
+      first--;
+    latency = int'(aw_cycle_log[first] - from);
+    if ({24'h0, aw_log[first]} != {address[63:8], 8'h0})
+      fail($sformatf("testbench: %s: line %010x drained first, not the read's line %010x", what, aw_log[first], {address[63:8], 8'h0}));
+    else if (latency > FLUSH_EDGES)
+      fail($sformatf("%s: line %010x has its AW at edge %0d after the read's acceptance, later than edge %0d", what, aw_log[first],
+                     latency, FLUSH_EDGES));
+    else
+      flush_edges[latency]++;
   endtask
 
   // unsupported, malformed and error responses
