@@ -483,6 +483,19 @@ raising ``axi_awvalid``. The W beats of the bursts follow the AW order.
 A B response completes the oldest outstanding burst. ``axi_bready`` is high
 whenever the core is out of reset.
 
+The block counts a burst as owed a B response from the edge after which its AW
+is presented, and a read as owed its beats from the edge after its AR transfer
+until they have arrived. A B response that arrives while no burst is owed one
+is taken and dropped. It retires nothing and changes neither ``CNT_BERR`` nor
+``STATUS.BERR``, whatever ``axi_bresp`` holds. An R beat that arrives while no
+read is owed beats is taken in the same way, with ``axi_rready`` as usual, and
+dropped. It gives no completion beat and changes neither ``CNT_RERR`` nor
+``STATUS.RERR``, whatever ``axi_rresp`` holds. The interface uses a single AXI
+ID, so a B or R response that arrives while a burst or read of its channel is
+owed one cannot be told from the expected response and is taken as that
+response. Such a response is an AXI protocol violation by the slave and lies
+outside this interface.
+
 
 Reads
 =====
@@ -730,7 +743,12 @@ Requests that meet
    * - A read against an open line
      - The line drains at once, ahead of every other drain reason. The AR is
        issued after the B of that burst, and the read returns the written
-       bytes.
+       bytes. When the line is open at the read's acceptance, no AW is
+       presented, no W beat is left to send, fewer than ``SB_DEPTH`` bursts
+       are outstanding, ``axi_awready`` stays high and no other line drains
+       first, the line's ``axi_awvalid`` is high at edge 14 after the read's
+       acceptance at the latest. This holds as well for a read that waits
+       behind earlier reads.
    * - A read against an outstanding burst
      - The AR is issued after the B of that burst.
    * - A read against a line allocated in the cycle of its check
@@ -850,10 +868,11 @@ time, alone or together, and in any cycle of a transfer between the clocks.
        rises, and headers once software has written ENABLE = 1 again
 
 A core reset also resets the transaction layer's interface to the block and the
-AXI interconnect's port. After ``rst_core_n`` rises no B or R response arrives
-without an AR or AW issued after the release, and no rest of an earlier payload
-arrives. The block cannot tell such a response from a new one, and the
-testbench asserts that none arrives.
+AXI interconnect's port. After ``rst_core_n`` rises no B or R response to a
+request from before the reset arrives, and no rest of an earlier payload
+arrives. Such a response is dropped while nothing of its channel is owed (see
+section Writes), but once an AW or AR has been issued after the release the
+block cannot tell it from the new request's own.
 
 While both resets are low, everything listed for each is lost. After both have
 risen, the AHB port takes an address phase at ``clk_fabric`` edge 4.
@@ -872,7 +891,7 @@ beat presented at the first edge at which the matching ready is high, and it is
 accepted at that edge. A write accepted then drains with strobes on its own
 bytes only, whatever the line buffer held before the reset. The first AR and AW
 after the release are the first of their kind, and the first B and R to arrive
-answer them.
+once they have been issued answer them.
 
 
 Throughput
