@@ -157,12 +157,16 @@ margin was wrong.
        rest of a payload, would be taken as new.
      - serious
      - ``rst_core_n`` also resets the transaction layer's interface and the
-       AXI port, as a rule of integration. The block drops a B that arrives
-       with no burst outstanding. The testbench's slave never sends a
-       response without a request, so no run can show a late response, and
-       the rule rests on integration.
-     - ``reset`` and ``crossing``, whose AXI and transaction layer models are
-       reset with the core
+       AXI port, as a rule of integration. The block takes and drops a B or
+       R response that arrives while no burst or read of its channel is owed
+       one. A late response that arrives once a new AW or AR has been
+       issued, and the rest of an earlier payload, cannot be told from new
+       ones, so those cases rest on integration.
+     - ``errors`` with ``+unrequested`` (unrequested B and R responses, OKAY
+       and error, after a core reset, in idle and in mid-traffic), ``reset``
+       and ``crossing`` with ``+unrequested`` (an SLVERR B and R in the first
+       cycle after every core reset), run 007. These runs pass from
+       commit 2b861de on and fail on the read unit before it.
    * - C2
      - After a reset of one domain the control registers and the values used
        in ``clk_core`` differ, and the core runs with stale or undefined
