@@ -205,7 +205,10 @@ margin was wrong.
 
 Counterexamples M1 to M7 are those of the protocol models, each kept as a
 directed case with its expected results. The models have been run and pass
-(wcb Specification, section Protocol models). Every testbench run named above
-passed on the frozen RTL, and the implementation rows (C5, R10, R12) passed in
-the whole sign-off of the routed database and the project's clock report (run
-records, runs 004 to 006).
+(wcb Specification, section Protocol models). The runs with unrequested
+responses (C1) failed on the RTL frozen at 899ea1c, where an R beat that no read
+asked for was taken as the next read's first beat, and pass since the read
+unit's beat count of commit 2b861de (run 007). Every other testbench run named
+above passed on both. The implementation rows (C5, R10, R12) passed in the whole
+sign-off of the routed database and the project's clock report (run records,
+runs 004 to 006, and run 009 for the rebuilt base).

@@ -443,8 +443,11 @@ Integration rule for the core reset
 the AXI interconnect's port. A core reset can cut a burst in mid-W or a
 completion in mid-payload, and after the release no earlier B or R response,
 and no rest of an earlier TLP payload, may arrive. The block cannot tell such a
-late response from a new one, so this rule is part of its specification and is
-stated again in the wcb Integration Notes, section Resets.
+late response from a new one once a new request of that channel is owed, so this
+rule is part of its specification and is stated again in the wcb Integration
+Notes, section Resets. A B response that arrives while no burst is outstanding,
+and an R beat that arrives while no beat is owed to a read accepted on AR, is
+taken and dropped (wcb Interface, section Writes).
 
 
 Size
