@@ -157,12 +157,16 @@ margin was wrong.
        rest of a payload, would be taken as new.
      - serious
      - ``rst_core_n`` also resets the transaction layer's interface and the
-       AXI port, as a rule of integration. The block drops a B that arrives
-       with no burst outstanding. The testbench's slave never sends a
-       response without a request, so no run can show a late response, and
-       the rule rests on integration.
-     - ``reset`` and ``crossing``, whose AXI and transaction layer models are
-       reset with the core
+       AXI port, as a rule of integration. The block takes and drops a B or
+       R response that arrives while no burst or read of its channel is owed
+       one. A late response that arrives once a new AW or AR has been
+       issued, and the rest of an earlier payload, cannot be told from new
+       ones, so those cases rest on integration.
+     - ``errors`` with ``+unrequested`` (unrequested B and R responses, OKAY
+       and error, after a core reset, in idle and in mid-traffic), ``reset``
+       and ``crossing`` with ``+unrequested`` (an SLVERR B and R in the first
+       cycle after every core reset), run 007. These runs pass from
+       commit 2b861de on and fail on the read unit before it.
    * - C2
      - After a reset of one domain the control registers and the values used
        in ``clk_core`` differ, and the core runs with stale or undefined
@@ -201,7 +205,10 @@ margin was wrong.
 
 Counterexamples M1 to M7 are those of the protocol models, each kept as a
 directed case with its expected results. The models have been run and pass
-(wcb Specification, section Protocol models). Every testbench run named above
-passed on the frozen RTL, and the implementation rows (C5, R10, R12) passed in
-the whole sign-off of the routed database and the project's clock report (run
-records, runs 004 to 006).
+(wcb Specification, section Protocol models). The runs with unrequested
+responses (C1) failed on the RTL frozen at 899ea1c, where an R beat that no read
+asked for was taken as the next read's first beat, and pass since the read
+unit's beat count of commit 2b861de (run 007). Every other testbench run named
+above passed on both. The implementation rows (C5, R10, R12) passed in the whole
+sign-off of the routed database and the project's clock report (run records,
+runs 004 to 006, and run 009 for the rebuilt base).
