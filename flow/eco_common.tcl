@@ -18,7 +18,7 @@ proc eco_port_bits {port} {
 
 # the east pins in the written order, one pitch apart from the northeast corner southward
 proc place_east_pins {} {
-  global pins_east pin_layer_east pin_pitch_east pin_offset_east pin_length
+  global pins_east pins_east_bit_order pin_layer_east pin_pitch_east pin_offset_east pin_length
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
@@ -28,6 +28,9 @@ proc place_east_pins {} {
     set bits [eco_port_bits $group]
     if {![llength $bits]} {
       error "port $group of the east pin order is not in the design"
+    }
+    if {$pins_east_bit_order eq "msb_first"} {
+      set bits [lreverse $bits]
     }
     foreach name $bits {
       place_pin -pin_name $name -layer $pin_layer_east -location [list $die_width $y] \

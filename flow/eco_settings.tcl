@@ -1,4 +1,4 @@
-# axi pins on the east edge, from the northeast corner southward, least significant bit first
+# axi pins on the east edge, from the northeast corner southward
 set pins_east {
   axi_awvalid axi_awready axi_awaddr axi_awlen axi_awsize axi_awburst
   axi_wvalid axi_wready axi_wdata axi_wstrb axi_wlast
@@ -6,6 +6,8 @@ set pins_east {
   axi_arvalid axi_arready axi_araddr axi_arlen axi_arsize axi_arburst
   axi_rvalid axi_rready axi_rdata axi_rresp axi_rlast
 }
+# bits of a bus from the north
+set pins_east_bit_order lsb_first
 set pin_layer_east Metal3
 # two Metal3 tracks a pin, so that every pin keeps a free track beside it
 set pin_pitch_east 0.84
