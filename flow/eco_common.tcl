@@ -223,3 +223,54 @@ proc report_ports {file} {
   close $handle
   return [llength $misses]
 }
+
+# an input port path that sizing and buffering leave short: the first gate behind the port's buffers
+# keeps only the late path's load, and a copy of it beside it takes the other loads
+proc copy_first_gates {scene} {
+  global port_buffer_pattern
+  set block [ord::get_db_block]
+  set copies 0
+  foreach port [get_ports -filter "direction == input" {tlp_* axi_*}] {
+    set path [lindex [find_timing_paths -from $port -path_delay max -scenes $scene] 0]
+    if {$path eq "" || [get_property $path slack] >= 0} continue
+    set gate NULL
+    set late_load NULL
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$gate ne "NULL"} {
+        set late_load $iterm
+        break
+      }
+      if {![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$late_load eq "NULL"} continue
+    set output [lindex [lmap iterm [$gate getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
+    set side_loads [lmap iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output || $iterm eq $late_load} continue
+      set iterm
+    }]
+    if {![llength $side_loads]} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] eco_copy_$copies]
+    set copy_net [odb::dbNet_create $block eco_copy_${copies}_net]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$iterm eq $output || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach iterm $side_loads {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setOrient [$gate getOrient]
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    puts "eco: [$gate getName] copied for [llength $side_loads] side loads of [get_full_name $port]"
+    incr copies
+  }
+  return $copies
+}

@@ -10,6 +10,9 @@ foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef_dir/$file.spef
   }
 }
+# the port budgets take their reference register from the clock arrivals when the constraints are read,
+# and those arrivals are 0.13 ns late at the slow corner without the extracted wires, so they are read again
+read_modes
 report_scenes $::env(STAGE_DIR)/before.rpt
 puts "eco: [report_ports $::env(STAGE_DIR)/before_ports.rpt] port paths miss before repair"
 
@@ -56,7 +59,18 @@ puts "eco: $kept registers, clock gates and macros, $clock_cells clock tree cell
 set before [cell_snapshot]
 remove_fillers
 global_route -start_incremental
+
+# sign-off judges the slew of the scan enable and test mode trees as if they switched, so their repair
+# runs with the case analysis lifted, which is then read back with the constraints
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design
+read_modes
+
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp -skip_buffer_removal
+puts "eco: [copy_first_gates func_slow] gates copied on input port paths"
 repair_timing -hold -hold_margin 0.02 -hold_missed_only
 set changed [changed_cells $before]
 set locked [lock_cells_except $changed]
@@ -130,6 +144,7 @@ puts [format "eco: added %d, resized %d, moved %d, removed %d; %d of %d base ins
 
 # the flow's own extraction of the repaired database, to set beside sign-off's figures
 read_extracted_parasitics wcb
+read_modes
 report_scenes $::env(STAGE_DIR)/timing.rpt
 puts "eco: [report_ports $::env(STAGE_DIR)/ports.rpt] port paths miss after repair, by the flow's extraction"
 

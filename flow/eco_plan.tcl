@@ -10,5 +10,7 @@ foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef_dir/$file.spef
   }
 }
+# the reference register of the port budgets is chosen again on the extracted wires
+read_modes
 report_scenes $::env(STAGE_DIR)/scenes.rpt
 puts "eco: [report_ports $::env(STAGE_DIR)/ports.rpt] port paths miss at the base"
