@@ -1,4 +1,4 @@
-# the base's port paths at its sign-off extraction, with the ECO's budgets and the pins where they stand
+# port paths of a routed database at its sign-off extraction, with the ECO's budgets and the pins where they stand
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scenes.tcl]

@@ -7,7 +7,7 @@ ECO_SDC_INPUTS = $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(wildcard constraints/wcb_*.t
 ECO_COMMON := flow/common.tcl flow/settings.tcl flow/scenes.tcl flow/eco_common.tcl flow/eco_settings.tcl \
   tools/pnr.mk mk/eco.mk
 
-.PHONY: eco eco-plan eco-clock-report eco-signoff eco_pins eco_final
+.PHONY: eco eco-plan eco-ports eco-clock-report eco-signoff eco_pins eco_final
 
 # stage NAME, inputs, database it starts from, more of its environment: as layout_stage, under the ECO's own folder
 define eco_stage
@@ -64,6 +64,18 @@ $(ECO_DIR)/plan/ports.rpt: $(ECO_BASE)/wcb.odb $(BASE_EXTRACT_DIR)/parasitics/sl
 	  $(PNR) -log $(@D)/plan.log flow/eco_plan.tcl > /dev/null 2>&1 || { tail -n 20 $(@D)/plan.log; exit 1; }
 	@cat $@
 
+# the same report on the final ECO database at the extraction of its own sign-off run
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/wcb_eco
+eco-ports: $(ECO_DIR)/final_ports/ports.rpt
+
+$(ECO_DIR)/final_ports/ports.rpt: $(ECO_DIR)/final/wcb.odb $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+  flow/eco_plan.tcl $(ECO_COMMON) $(ECO_SDC_INPUTS)
+	@mkdir -p $(@D)
+	SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) STAGE_DIR=$(@D) FLOW_IN=$(ECO_DIR)/final/wcb.odb \
+	  ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+	  $(PNR) -log $(@D)/plan.log flow/eco_plan.tcl > /dev/null 2>&1 || { tail -n 20 $(@D)/plan.log; exit 1; }
+	@cat $@
+
 # insertion delay and skew of clk_core on the ECO database
 eco-clock-report: $(ECO_DIR)/final/clock_report.txt
 
@@ -74,6 +86,5 @@ $(ECO_DIR)/final/clock_report.txt: $(ECO_DIR)/final/wcb.def scripts/clock_report
 	@mv $@.new $@
 	@cat $@
 
-ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/wcb_eco
 eco-signoff: eco
 	signoff run signoff/wcb_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS)
