@@ -19,7 +19,8 @@ sdc = ["constraints/wcb_eco_func.sdc"]
 name = "shift"
 sdc = ["constraints/wcb_shift.sdc"]
 
-# raised budgets of the top's next floorplan
+# raised budgets of the top's next floorplan; sign-off binds the specification's base budgets ahead
+# of these, so the project's ECO check holds the constraints to them
 [[timing.port]]
 name = ["tlp_*"]
 modes = ["func"]
@@ -32,8 +33,8 @@ modes = ["func"]
 input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 
-# a script on the routed base: it moves the axi pins and their port buffers, buffers and sizes
-# the paths that miss the raised budgets, and keeps every register, clock gate and tree cell
+# a script on the routed base: it moves the axi pins and their port buffers, buffers, sizes and copies
+# gates on the paths that miss the raised budgets, and keeps every register, clock gate and tree cell
 [frozen]
 start = "build/wcb/timing_eco/wcb.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
