@@ -925,16 +925,281 @@ ECO revision
 The ECO revision starts from the routed base database. It moves the AXI pins to
 the north part of the east edge, starting at the northeast corner, in a written
 pin order, raises the TLP delays to 3.4 ns and the AXI delays to 3.75 ns, and
-repairs timing by buffering and sizing. Clock buffers, clock gates and flops
-keep their cells and places, and at most 3% of instances, about 1,000 of some
-34,000, are added, resized or moved. The RTL is unchanged, the ECO netlist is
-proved equal to the frozen RTL, and the revision is signed off with the same
-limits in its own configuration. Because the locked port budgets bind first in
-that configuration, the raised budgets are checked by a project script on the
-ECO's constraints and timing reports. What limits the moved AXI outputs is the
-route from the northeast registers to the east-edge pins and each register's
-offset from the mean clock arrival, as derived in section Port timing budgets.
+repairs timing by buffering, sizing and copying gates. Clock buffers, clock gates and flops
+keep their cells and places, and at most 3% of the base's instances without
+fill, 1,395 of the 46,532 of the rebuilt base, are added, resized or moved. The
+RTL is unchanged, the ECO netlist is proved equal to the frozen RTL, and the
+revision is signed off with the same limits in its own configuration.
+Because the locked port budgets bind first in that configuration, the raised
+budgets are checked by a project script on the ECO's constraints and timing
+reports.
 
+Pin order
+---------
+
+The AXI pins lie on the east edge on Metal3 at a pitch of 0.84 um, every
+second track of the 0.42 um grid, so that each pin keeps a free track beside
+it. The first pin is centred 2.1 um (five tracks) below the core's north edge,
+and pin k of the order, counted from 0, is centred at y = 1,623.30 - 0.84 k um.
+The 258 pins take 216 um of the edge and end at y = 1,407.42 um, about 21 um
+south of the port register fence.
+
+The pins are grouped by channel in the order AW, W, B, AR, R from the
+northeast corner. The AW port registers lie along the fence's north edge
+beside the corner, so the AW pins come first, and the other channels follow in
+the order of the base's north edge. Within a channel the handshake comes
+first. The bits of a bus run from the least significant bit at the north. The
+three inputs that no logic reads keep their places.
+
+.. list-table:: East pin order, from the northeast corner southward
+   :header-rows: 1
+   :widths: 8 22 12 10 24 24
+
+   * - Order
+     - Port
+     - Direction
+     - Bits
+     - First pin, y (um)
+     - Last pin, y (um)
+   * - 1
+     - ``axi_awvalid``
+     - output
+     - 1
+     - 1,623.30
+     -
+   * - 2
+     - ``axi_awready``
+     - input
+     - 1
+     - 1,622.46
+     -
+   * - 3
+     - ``axi_awaddr``
+     - output
+     - 40
+     - 1,621.62
+     - 1,588.86
+   * - 4
+     - ``axi_awlen``
+     - output
+     - 8
+     - 1,588.02
+     - 1,582.14
+   * - 5
+     - ``axi_awsize``
+     - output
+     - 3
+     - 1,581.30
+     - 1,579.62
+   * - 6
+     - ``axi_awburst``
+     - output
+     - 2
+     - 1,578.78
+     - 1,577.94
+   * - 7
+     - ``axi_wvalid``
+     - output
+     - 1
+     - 1,577.10
+     -
+   * - 8
+     - ``axi_wready``
+     - input
+     - 1
+     - 1,576.26
+     -
+   * - 9
+     - ``axi_wdata``
+     - output
+     - 64
+     - 1,575.42
+     - 1,522.50
+   * - 10
+     - ``axi_wstrb``
+     - output
+     - 8
+     - 1,521.66
+     - 1,515.78
+   * - 11
+     - ``axi_wlast``
+     - output
+     - 1
+     - 1,514.94
+     -
+   * - 12
+     - ``axi_bvalid``
+     - input
+     - 1
+     - 1,514.10
+     -
+   * - 13
+     - ``axi_bready``
+     - output
+     - 1
+     - 1,513.26
+     -
+   * - 14
+     - ``axi_bresp``
+     - input
+     - 2
+     - 1,512.42
+     - 1,511.58
+   * - 15
+     - ``axi_arvalid``
+     - output
+     - 1
+     - 1,510.74
+     -
+   * - 16
+     - ``axi_arready``
+     - input
+     - 1
+     - 1,509.90
+     -
+   * - 17
+     - ``axi_araddr``
+     - output
+     - 40
+     - 1,509.06
+     - 1,476.30
+   * - 18
+     - ``axi_arlen``
+     - output
+     - 8
+     - 1,475.46
+     - 1,469.58
+   * - 19
+     - ``axi_arsize``
+     - output
+     - 3
+     - 1,468.74
+     - 1,467.06
+   * - 20
+     - ``axi_arburst``
+     - output
+     - 2
+     - 1,466.22
+     - 1,465.38
+   * - 21
+     - ``axi_rvalid``
+     - input
+     - 1
+     - 1,464.54
+     -
+   * - 22
+     - ``axi_rready``
+     - output
+     - 1
+     - 1,463.70
+     -
+   * - 23
+     - ``axi_rdata``
+     - input
+     - 64
+     - 1,462.86
+     - 1,409.94
+   * - 24
+     - ``axi_rresp``
+     - input
+     - 2
+     - 1,409.10
+     - 1,408.26
+   * - 25
+     - ``axi_rlast``
+     - input
+     - 1
+     - 1,407.42
+     -
+
+Moved routes
+------------
+
+The cell on each AXI port's net moves with the pin, to the pin's row at the
+core's east edge, inside the fence, which admits it. That cell is the port
+buffer, or the delay cell that the base's hold repair put between the port and
+its buffer. The rest of a port's chain stays, so the longest route that the move
+makes lies inside an input chain. It runs 602 um from the delay cell beside
+``axi_rdata[63]``, the southernmost data pin, to that bit's input buffer, which
+stayed beside the base's north pins.
+
+An AXI input has 7.5 - 3.75 - 0.25 = 3.50 ns inside the block, less the
+capture register's offset from the mean clock arrival and its setup time. The
+R buffer entries that ``axi_rdata[63]`` reaches are clocked 0.30 ns ahead of
+the mean at the slow corner and take 0.47 ns of setup, which leaves 2.73 ns for
+the port, the delay cell, the long route and the input buffer. The delay cell
+(``sg13g2_dlygate4sd1_1``) drives the route's 0.113 pF in 0.71 ns and the input
+buffer its four registers in 0.66 ns, 1.41 ns in all with the port, which
+leaves about 1.3 ns (sign-off's extraction of run 010). A route of that length
+therefore needs no repeater. The longest moved output route (409 um, from an
+``axi_arlen`` output buffer to its hold cell beside the pin) is shorter, and
+those paths keep more than 2.3 ns.
+
+Port paths
+----------
+
+With the ECO's budgets, the tightest port paths are those where an AXI
+handshake input reaches logic before a register. Their worst setup slack at
+the slow corner is given below on sign-off's extraction, for the base with its
+north pins, for the ECO before its repair, and for the final ECO database
+(run 010). Every other TLP and AXI path has at least 1.0 ns, and hold on every
+port path is at least 0.048 ns at the fast corner.
+
+.. list-table:: Worst setup slack of the tightest port paths, slow corner (ns)
+   :header-rows: 1
+   :widths: 24 40 12 12 12
+
+   * - Port
+     - Path
+     - Base, north pins
+     - East pins, before repair
+     - Final
+   * - ``axi_arready``
+     - AR handshake into the read unit's count of owed beats
+     - 0.054
+     - -0.004
+     - 0.054
+   * - ``axi_rvalid``
+     - R handshake into the same count
+     - 0.256
+     - 0.178
+     - 0.178
+   * - ``axi_wready``
+     - W output register enables
+     - 0.643
+     - 0.593
+     - 0.594
+   * - ``axi_awready``
+     - AW output register enables
+     - 0.621
+     - 0.803
+     - 0.803
+   * - ``tlp_cpl_ready``
+     - completion output register enables
+     - 0.784
+     - 0.784
+     - 0.784
+   * - ``tlp_cpl_data``
+     - completion data out of its register
+     - 0.998
+     - 0.998
+     - 0.999
+
+``axi_arready`` and ``axi_rvalid`` gate the operands of the 10-bit sum that
+counts the beats owed to accepted reads, so each passes about 19 gates before
+its register, which is clocked 0.30 ns ahead of the mean. On the east edge the
+AR pins are about 250 um east of that logic, and the path misses by 4 ps.
+Sizing gains at most 4 ps there, because the path's gates already use their
+fastest pins and the library's larger sizes of them are no faster at these
+loads. The first gate behind the ``axi_arready`` buffer also drives three other
+branches of the sum. The ECO copies it beside itself, and the copy takes those
+three loads, which leaves the late path 0.054 ns.
+
+The ECO's change count against the routed base is 257 of 46,532 instances
+(0.55%): the 255 moved port cells, the copy, and one resized cell that also
+moved. The resized cell is an inverter of the scan enable tree, whose 0.49 pF
+of wire slewed 3.2 ns at the slow corner against the library's 2.5 ns once the
+scan enable is let switch, as sign-off judges it.
 
 Protocol models
 ===============

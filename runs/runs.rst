@@ -79,3 +79,13 @@ Area is the standard-cell area without fill.
      - 0
      - 963,238
      - First routed layout and whole sign-off
+   * - 010
+     - 2b861de, ECO on the rebuilt base
+     - ECO GDS after its repair, SIGNOFF PASS (``wcb_eco``)
+     - +0.051
+     - 0.000
+     - +0.029
+     - 0 (changed nets only)
+     - 0
+     - 979,506
+     - ECO revision: plan and sign-off
