@@ -10,4 +10,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: model bench flow ci signoff (see README)"
+	@echo "targets: model bench flow ci signoff handoff (see README)"

@@ -13,6 +13,11 @@ gds = "build/wcb/$stage/wcb.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the committed pin order, generated from the routed DEF by make handoff
+[[rebuilt]]
+committed = "doc/pins/wcb.txt"
+built = "build/handoff/wcb/pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcb_func.sdc"]
