@@ -227,3 +227,112 @@ of the same run.
 The figures in these notes are estimates from the plan until the run records
 of the routed revisions give the measured area, insertion delay, skew, power and
 IR drop.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of each revision in ``build/handoff/REVISION/`` from the
+revision's routed database. ``REVISIONS`` names the revisions that it builds, ``wcb`` by default
+and ``REVISIONS="wcb wcb_eco"`` for both. The cell is ``wcb`` in every view of either revision,
+and each Liberty library is named after its revision and corner (``wcb_slow_1p08V_125C``,
+``wcb_eco_fast_1p32V_m40C``).
+
+.. list-table:: Hand-off views of a revision
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - View
+     - File in ``build/handoff/REVISION/``
+     - Make target
+   * - GDS
+     - ``wcb.gds``
+     - ``handoff-gds``
+   * - LEF
+     - ``wcb.lef``
+     - ``handoff-lef``
+   * - Liberty
+     - ``wcb_slow_1p08V_125C.lib``, ``wcb_typ_1p20V_25C.lib``, ``wcb_fast_1p32V_m40C.lib``
+     - ``handoff-liberty``
+   * - Netlist
+     - ``wcb.v`` (logical), ``wcb_physical.v`` (every instance, with supplies)
+     - ``handoff-netlist``
+   * - SPEF
+     - ``wcb_slow_1p08V_125C.spef``, ``wcb_typ_1p20V_25C.spef``, ``wcb_fast_1p32V_m40C.spef``
+     - ``handoff-spef``
+   * - SDC
+     - ``wcb_func.sdc``, ``wcb_shift.sdc``
+     - ``handoff-sdc``
+   * - Pin order
+     - ``pins.txt``, committed as ``doc/pins/REVISION.txt``
+     - ``handoff-pin-order``
+
+``handoff-REVISION`` builds every view of one revision and checks them. Each revision takes its
+inputs from make variables, so that either can be pointed elsewhere.
+
+.. list-table:: Inputs of each revision
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Variable
+     - ``wcb``
+     - ``wcb_eco``
+   * - ``DATABASE_REVISION``
+     - ``build/wcb/timing_eco/wcb`` (``.odb``, ``.def``, ``.gds``)
+     - ``build/wcb_eco/final/wcb``
+   * - ``SDC_FUNC_REVISION``
+     - ``constraints/wcb_func.sdc``
+     - ``constraints/wcb_eco_func.sdc``
+   * - ``SDC_SHIFT_REVISION``
+     - ``constraints/wcb_shift.sdc``
+     - ``constraints/wcb_shift.sdc``
+   * - ``SDC_VIEW_REVISION``
+     - ``constraints/wcb_view.sdc``
+     - ``constraints/wcb_eco_view.sdc``
+   * - ``SIGNOFF_CONFIG_REVISION``
+     - ``signoff/wcb.toml``
+     - ``signoff/wcb_eco.toml``
+
+The GDS is a copy of the merged GDS of the routed database. The LEF is an abstract of the routed
+database in which every layer that the block uses, Metal1 to TopMetal1, is an obstruction over the
+whole die, so the top routes over the block on TopMetal2 alone. The signal pins keep their shapes,
+layers and antenna figures (Metal3 on the west edge, Metal4 on the north and south edges), and
+``VDD`` and ``VSS`` are the TopMetal1 straps.
+
+Each Liberty file is written in a session of its own, because with several corners loaded the
+fast view takes the slow corner's clock to output. The session reads that corner's SPEF and the
+view constraints, which hold the functional clocks, case analysis, port budgets and loads without
+the driving cell of the inputs. The model leaves out the bounds and hold exclusions between
+``clk_core`` and ``clk_fabric``, which name a clock after ``-to``.
+
+The logical netlist leaves out the fill and decap cells and well taps (the kit has no taps). It
+keeps every cell with a signal pin, tie cells and antenna diodes included, so it matches the SPEF.
+The physical netlist holds every instance and the supply connections. The SPEF is sign-off's own
+extraction of the routed database. Its capacitance is scaled through the ``C_UNIT`` line, by 1.12
+at the slow corner and by 0.88 at the fast one, which a reader that takes only powers of ten will
+refuse. The SDC files are the mode constraints with the project's sourced files written in. They
+still source sign-off's installed helper for the port budgets, which counts each budget from the
+mean clock arrival at the port registers, because that file ends with a ``return`` and cannot be
+written in.
+
+The pin order has one line for each signal pin: its edge (``W``, ``N``, ``E``, ``S``), its place
+along the edge going clockwise from the southwest corner, its name and layer, and the centre of its
+shape in micrometres. The supply pins are left out. Sign-off compares the committed file of each
+revision with the one just built, and ``make update-pin-order`` copies the built files into
+``doc/pins/`` after a change of pins.
+
+``handoff-REVISION`` fails unless every one of these holds:
+
+* The LEF, read back by OpenROAD, has exactly the DEF's signal ports on the DEF's layers and the
+  die's size, with ``VDD`` as power and ``VSS`` as ground on TopMetal1.
+* Each Liberty file, read back by OpenROAD, has exactly the DEF's ports with their directions.
+* The middle entry of the clock-to-output delay of one output falls from the slow to the typical
+  to the fast corner.
+* The view constraints hold no ``set_driving_cell``, and the timer reads the same constraints from
+  them as from the functional ones, the driving cell aside.
+* The timer reads the same constraints from each hand-off SDC, in the hand-off folder, as from the
+  mode's own file.
+
+The base revision's views were built from the database of run 005 and passed all 13 checks
+(``runs/handoff/wcb-views.txt``). The ECO revision's views have not been built, since its database
+and constraints do not exist yet.
