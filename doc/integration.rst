@@ -311,9 +311,9 @@ The physical netlist holds every instance and the supply connections. The SPEF i
 extraction of the routed database. Its capacitance is scaled through the ``C_UNIT`` line, by 1.12
 at the slow corner and by 0.88 at the fast one, which a reader that takes only powers of ten will
 refuse. The SDC files are the mode constraints with the project's sourced files written in. They
-still source sign-off's installed helper for the port budgets, which counts each budget from the
-mean clock arrival at the port registers, because that file ends with a ``return`` and cannot be
-written in.
+still source sign-off's installed procedures for the port budgets, which count each budget from
+the mean clock arrival at the port registers, because that file ends with a ``return`` and cannot
+be written in.
 
 The pin order has one line for each signal pin: its edge (``W``, ``N``, ``E``, ``S``), its place
 along the edge going clockwise from the southwest corner, its name and layer, and the centre of its

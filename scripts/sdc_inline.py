@@ -8,8 +8,8 @@ parser.add_argument("sdc")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# only files beside the SDC are inlined; the sign-off's helper for port budgets is an installed
-# file and stays a source line, since it ends itself with a return that would cut an inlined SDC short
+# only files beside the SDC are written in. Sign-off's procedures for the port budgets are an
+# installed file and stay a source line, since that file ends with a return that would cut the SDC short.
 local_source = re.compile(r"^\s*source\s+\[file join \$constraints_dir (\S+)\]\s*$")
 
 
