@@ -14,8 +14,9 @@ set ahb_delay 8.0
 set core_scan_delay [expr {$core_period / 4}]
 set fabric_scan_delay [expr {$fabric_period / 4}]
 
-# the budgets and loads of the functional constraints without their driving cell, which a timing
-# view would otherwise count into every arc from an input, the clock's included
-set_load 0.010 [all_inputs]
-set_load 0.010 [all_outputs]
-source [file join $constraints_dir wcb_port_delays.tcl]
+# the port constraints of the functional mode without their driving cell, which a timing view would
+# otherwise count into every arc from an input, the clock's included
+set handle [open [file join $constraints_dir wcb_ports.tcl]]
+set port_constraints [regsub -all -line {^set_driving_cell .*$} [read $handle] ""]
+close $handle
+eval $port_constraints
