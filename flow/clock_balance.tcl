@@ -50,7 +50,7 @@ proc add_clock_pads {stage name load_pin count} {
 proc balance_clock {stage estimate rounds} {
   set block [ord::get_db_block]
   set stage_delay 0.125
-  set macro_lead 0.25
+  set macro_lead 0.15
   set groups {}
   set gates {}
   foreach inst [$block getInsts] {

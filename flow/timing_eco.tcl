@@ -20,6 +20,20 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# slew and load limits first, since routed wires can exceed what placement estimated. scan_en and
+# test_mode are constant in both modes, so their nets carry no slew for the repair unless the case
+# analysis is lifted while it runs, although sign-off holds them to the slew limit too
+set test_ports [get_ports {scan_en test_mode}]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $test_ports
+}
+repair_design
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value $test_ports
+}
+set_mode func
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp
 repair_timing -hold -hold_margin 0.02 -hold_missed_only
 detailed_placement
