@@ -179,3 +179,41 @@ functional nets and their span) comes from a one-off reading of the DEF's nets t
 the project. The classes follow instance names, so they tell what made a cell and not the stage.
 The stages come from the rebuild, which ran on two threads and matches the database in count and
 area only. No timing or sign-off was run for this record.
+
+The rebuilt base
+----------------
+
+``make cell-classes`` on the base rebuilt in run 009 (the read unit's beat count, the flow's new wire
+corners and the lead of 0.15 ns at the macro clocks) gives the same picture:
+
+.. list-table:: Added cells, run 005 against run 009
+   :header-rows: 1
+
+   * - Class
+     - Run 005
+     - Run 009
+   * - rebuffering, placement and setup repair
+     - 8,587
+     - 8,532
+   * - tie cells, split by load
+     - 2,507
+     - 2,507
+   * - clock tree leaf buffers
+     - 1,870
+     - 2,277
+   * - hold delay cells and buffers
+     - 1,261
+     - 2,131
+   * - design-rule repair buffers
+     - 1,603
+     - 946
+   * - added by the layout flow, all classes
+     - 17,495
+     - 18,319
+   * - standard cells without fill
+     - 45,898
+     - 46,521
+
+The hold cells rose by 870 because the macros' clock lead fell from 0.25 to 0.15 ns, which the
+macro input pins' hold repair pays for, and the slow corner's tree is longer with the technology's
+via resistance. Synthesis gave 31,348 cells.
