@@ -105,7 +105,64 @@ tree now aims at figures close to sign-off's, and errs on the safe side.
 Result
 ------
 
-RESULT_PLACEHOLDER
+The whole sign-off of the rebuilt database, with ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS wcb: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's own checks (clock report, utilization and outline, scan shift through all eight
+chains, four-state reset) passed on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 005
+     - Run 009
+   * - setup slack, func, slow corner (ns)
+     - +0.055
+     - +0.052
+   * - hold slack, fast corner (ns)
+     - +0.021
+     - +0.030
+   * - clk_core insertion delay, slow corner, own clock report (ns)
+     - 2.32
+     - 2.62
+   * - clk_core skew, slow corner, own clock report (ns)
+     - 0.51
+     - 0.579
+   * - clk_core skew, sign-off figure (ns)
+     - 0.43
+     - 0.633
+   * - port skew (ns)
+     - 0.21
+     - 0.22
+   * - static IR drop, worst rail (%)
+     - 0.089
+     - 0.104
+   * - power at the workload (mW)
+     - 56.1
+     - 57.6
+   * - standard cells without fill
+     - 45,898
+     - 46,521
+   * - utilization
+     - 51.9%
+     - 52.3%
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+The own clock report takes each sink's arrival as the middle of its early and late arrival, and
+meets the 0.6 ns cap with 21 ps to spare. Sign-off's skew figure, which it records but does not
+bound, spans the sinks' arrivals with the late derate and reads 0.633 ns. The latest sinks are the
+registers of the tracker's gated entries (``u_tracker.g_entry[28].stored_tag``), behind a clock gate
+whose output reaches its first buffer with a 295 ps slew; the earliest are the drain's beat count.
+The tree was not changed for this, and the margin stays listed as open.
 
 Not checked: the flow's figures at the final stage were not set beside a sign-off run of that
 stage, only beside the flow's own timing on sign-off's extraction.
