@@ -159,7 +159,8 @@ chains, four-state reset) passed on the same database.
 
 The own clock report takes each sink's arrival as the middle of its early and late arrival, and
 meets the 0.6 ns cap with 21 ps to spare. Sign-off's skew figure, which it records but does not
-bound, spans the sinks' arrivals with the late derate and reads 0.633 ns. The latest sinks are the
+bound, spans the sinks' clock latency as sign-off takes it, which was not traced further, and reads
+0.633 ns. The latest sinks are the
 registers of the tracker's gated entries (``u_tracker.g_entry[28].stored_tag``), behind a clock gate
 whose output reaches its first buffer with a 295 ps slew; the earliest are the drain's beat count.
 The tree was not changed for this, and the margin stays listed as open.
