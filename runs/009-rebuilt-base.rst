@@ -163,7 +163,10 @@ bound, spans the sinks' clock latency as sign-off takes it, which was not traced
 0.633 ns. The latest sinks are the
 registers of the tracker's gated entries (``u_tracker.g_entry[28].stored_tag``), behind a clock gate
 whose output reaches its first buffer with a 295 ps slew; the earliest are the drain's beat count.
-The tree was not changed for this, and the margin stays listed as open.
+One change was tried on a copy of this flow and not kept: moving each clock gate from behind the
+leaf buffers to its tap (143 gates, 27 leaf buffers left without a load) brought the skew to
+0.546 ns, but left 1,292 tracks of global-route overflow, above the gate, and a 338 ps slew on the
+longer tap nets. The tree was not changed, and the margin stays listed as open.
 
 Not checked: the flow's figures at the final stage were not set beside a sign-off run of that
 stage, only beside the flow's own timing on sign-off's extraction.
