@@ -10,6 +10,11 @@ synth = "build/wcb/synth/wcb.v"
 def = "build/wcb/$stage/wcb.def"
 gds = "build/wcb/$stage/wcb.gds"
 
+# the committed pin order, generated from the routed DEF by make handoff
+[[rebuilt]]
+committed = "doc/pins/wcb.txt"
+built = "build/handoff/wcb/pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcb_func.sdc"]
