@@ -46,3 +46,14 @@ equiv-step:
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_STEP_JOB) > $(EQUIV_STEP_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_STEP_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
 	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
+
+# the ECO's netlist, register by register, against the synthesized netlist that equiv proves against
+# the RTL, and against the base's routed netlist
+ECO_NETLIST ?= $(BUILD)/wcb_eco/final/wcb.v
+
+.PHONY: equiv-eco
+equiv-eco:
+	$(MAKE) --no-print-directory equiv-step GOLDEN=$(SYNTH_DIR)/wcb.v NETLIST=$(ECO_NETLIST) \
+	  EQUIV_STEP_DIR=$(BUILD)/wcb_eco/equiv-synth
+	$(MAKE) --no-print-directory equiv-step GOLDEN=$(BUILD)/wcb/$(LAST_STAGE)/wcb.v NETLIST=$(ECO_NETLIST) \
+	  EQUIV_STEP_DIR=$(BUILD)/wcb_eco/equiv-base

@@ -13,11 +13,30 @@ own-checks: layout-final
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
-# every level from a clean checkout to GDS, then the command and the own checks
-signoff: layout-final
+# the ECO's own checks: its clock report, outline and utilization, scan shift through its netlist,
+# equivalence with the synthesized and the base netlists, and the ECO check, which reads the ECO's
+# sign-off run
+eco-own-checks: eco
 	@status=0; \
-	signoff run signoff/wcb.toml --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
+	for check in eco-clock-report "check_floorplan_def FLOORPLAN_DEF=$(ECO_DIR)/final/wcb.def" \
+	  "scan-check NETLIST=$(ECO_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-eco" equiv-eco eco-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+FLOORPLAN_DEF ?= $(FINAL_DEF)
+.PHONY: check_floorplan_def eco-own-checks
+check_floorplan_def:
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
+
+# both revisions from a clean checkout to GDS, then the command with the release bars and the own
+# checks on each
+SIGNOFF_FLAGS ?= --release
+signoff: layout-final eco
+	@status=0; \
+	signoff run signoff/wcb.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wcb_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # the kit's extra DRC rules, left out of the main configuration at this size: a copy of it with them
@@ -26,7 +45,9 @@ DRC_EXTRA_DIR ?= $(BUILD)/signoff/drc-extra
 
 .PHONY: drc-extra
 drc-extra: layout-final
-	mkdir -p $(DRC_EXTRA_DIR)-config
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/wcb.toml > $(DRC_EXTRA_DIR)-config/wcb.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-config/wcb.toml
+	mkdir -p $(DRC_EXTRA_DIR)-config/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/wcb.common.toml > $(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml
+	sed -e 's|"signoff/wcb.common.toml"|"$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml"|' signoff/wcb.toml > $(DRC_EXTRA_DIR)-config/wcb.toml
+	grep -q '$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml' $(DRC_EXTRA_DIR)-config/wcb.toml
 	signoff run $(DRC_EXTRA_DIR)-config/wcb.toml --only drc --out $(DRC_EXTRA_DIR) -j 2

@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its routed database
-REVISIONS ?= wcb
+REVISIONS ?= wcb wcb_eco
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -127,4 +127,4 @@ update-pin-order: handoff-pin-order
 	$(foreach revision,$(REVISIONS),cp $(HANDOFF_DIR)/$(revision)/pins.txt doc/pins/$(revision).txt;)
 
 # sign-off compares the committed pin order with the built one
-signoff: $(HANDOFF_DIR)/wcb/pins.txt
+signoff: $(HANDOFF_DIR)/wcb/pins.txt $(HANDOFF_DIR)/wcb_eco/pins.txt

@@ -11,6 +11,11 @@ synth = "build/wcb/synth/wcb.v"
 def = "build/wcb_eco/$stage/wcb.def"
 gds = "build/wcb_eco/$stage/wcb.gds"
 
+# the committed pin order, generated from the routed DEF by make handoff
+[[rebuilt]]
+committed = "doc/pins/wcb_eco.txt"
+built = "build/handoff/wcb_eco/pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcb_eco_func.sdc"]
