@@ -1119,18 +1119,18 @@ The cell on each AXI port's net moves with the pin, to the pin's row at the
 core's east edge, inside the fence, which admits it. That cell is the port
 buffer, or the delay cell that the base's hold repair put between the port and
 its buffer. The rest of a port's chain stays, so the longest route that the move
-makes lies inside an input chain. It runs 602 um from the delay cell beside
+makes lies inside an input chain. It runs 605 um from the delay cell beside
 ``axi_rdata[63]``, the southernmost data pin, to that bit's input buffer, which
 stayed beside the base's north pins.
 
 An AXI input has 7.5 - 3.75 - 0.25 = 3.50 ns inside the block, less the
 capture register's offset from the mean clock arrival and its setup time. The
 R buffer entries that ``axi_rdata[63]`` reaches are clocked 0.30 ns ahead of
-the mean at the slow corner and take 0.47 ns of setup, which leaves 2.73 ns for
+the mean at the slow corner and take 0.46 ns of setup, which leaves 2.74 ns for
 the port, the delay cell, the long route and the input buffer. The delay cell
-(``sg13g2_dlygate4sd1_1``) drives the route's 0.113 pF in 0.71 ns and the input
-buffer its four registers in 0.66 ns, 1.41 ns in all with the port, which
-leaves about 1.3 ns (sign-off's extraction of run 010). A route of that length
+(``sg13g2_dlygate4sd1_1``) drives the route's 0.108 pF in 0.69 ns and the input
+buffer its four registers in 0.63 ns, 1.36 ns in all with the port, which
+leaves about 1.4 ns (sign-off's extraction of run 010). A route of that length
 therefore needs no repeater. The longest moved output route (409 um, from an
 ``axi_arlen`` output buffer to its hold cell beside the pin) is shorter, and
 those paths keep more than 2.3 ns.
@@ -1142,7 +1142,7 @@ With the ECO's budgets, the tightest port paths are those where an AXI
 handshake input reaches logic before a register. Their worst setup slack at
 the slow corner is given below on sign-off's extraction, for the base with its
 north pins, for the ECO before its repair, and for the final ECO database
-(run 010). Every other TLP and AXI path has at least 1.0 ns, and hold on every
+(run 010). Every other TLP and AXI path has at least 1.1 ns, and hold on every
 port path is at least 0.048 ns at the fast corner.
 
 .. list-table:: Worst setup slack of the tightest port paths, slow corner (ns)
@@ -1157,23 +1157,23 @@ port path is at least 0.048 ns at the fast corner.
    * - ``axi_arready``
      - AR handshake into the read unit's count of owed beats
      - 0.054
-     - -0.004
-     - 0.054
+     - -0.002
+     - 0.055
    * - ``axi_rvalid``
      - R handshake into the same count
      - 0.256
-     - 0.178
-     - 0.178
+     - 0.197
+     - 0.197
    * - ``axi_wready``
      - W output register enables
-     - 0.643
-     - 0.593
-     - 0.594
+     - 0.644
+     - 0.587
+     - 0.587
    * - ``axi_awready``
      - AW output register enables
      - 0.621
-     - 0.803
-     - 0.803
+     - 0.800
+     - 0.800
    * - ``tlp_cpl_ready``
      - completion output register enables
      - 0.784
@@ -1188,18 +1188,18 @@ port path is at least 0.048 ns at the fast corner.
 ``axi_arready`` and ``axi_rvalid`` gate the operands of the 10-bit sum that
 counts the beats owed to accepted reads, so each passes about 19 gates before
 its register, which is clocked 0.30 ns ahead of the mean. On the east edge the
-AR pins are about 250 um east of that logic, and the path misses by 4 ps.
+AR pins are about 250 um east of that logic, and the path misses by 2 ps.
 Sizing gains at most 4 ps there, because the path's gates already use their
 fastest pins and the library's larger sizes of them are no faster at these
 loads. The first gate behind the ``axi_arready`` buffer also drives three other
 branches of the sum. The ECO copies it beside itself, and the copy takes those
-three loads, which leaves the late path 0.054 ns.
+three loads, which leaves the late path 0.055 ns.
 
-The ECO's change count against the routed base is 257 of 46,532 instances
-(0.55%): the 255 moved port cells, the copy, and one resized cell that also
-moved. The resized cell is an inverter of the scan enable tree, whose 0.49 pF
-of wire slewed 3.2 ns at the slow corner against the library's 2.5 ns once the
-scan enable is let switch, as sign-off judges it.
+The ECO's change count against the routed base is 256 of 46,532 instances
+(0.55%): the 255 moved port cells and the copy. Before its timing repair the
+ECO repairs slew and load with the case analysis of the scan enable and test
+mode lifted, because sign-off judges those nets as if they switched. On the
+base of run 009, whose last repair does the same, it found nothing to change.
 
 Protocol models
 ===============

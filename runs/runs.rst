@@ -80,11 +80,11 @@ Area is the standard-cell area without fill.
      - 963,238
      - First routed layout and whole sign-off
    * - 010
-     - 2b861de, ECO on the rebuilt base
+     - 2b861de, ECO on the base of run 009
      - ECO GDS after its repair, SIGNOFF PASS (``wcb_eco``)
-     - +0.051
+     - +0.052
      - 0.000
-     - +0.029
+     - +0.030
      - 0 (changed nets only)
      - 0
      - 979,506

@@ -21,11 +21,11 @@ wcb_eco,core_area_um2,3.89422e+06
 wcb_eco,die_area_um2,4.07089e+06
 wcb_eco,excepted_endpoints,4538
 wcb_eco,exceptions,11
-wcb_eco,hold_slack_ns,0.029395
+wcb_eco,hold_slack_ns,0.029686
 wcb_eco,max_delays_ns,67.5
 wcb_eco,period_ns,7.5
-wcb_eco,power_mw,57.5457
-wcb_eco,setup_slack_ns,0.050907
+wcb_eco,power_mw,57.5469
+wcb_eco,setup_slack_ns,0.052079
 wcb_eco,synth_cells,31348
 wcb_eco,timed_endpoints,44542
-wcb_eco,wire_length_um,4.58183e+06
+wcb_eco,wire_length_um,4.58194e+06
