@@ -12,10 +12,9 @@ wcb Specification. Two revisions are delivered, the base revision and an ECO
 revision that moves the AXI pins to the east edge and meets raised port
 budgets.
 
-The outline is about 2,270 x 1,515 um (3.44 mm2). This figure is derived from
-the planned area and is fixed at RTL freeze from the area that synthesis
-measures, so it is provisional until then. Figures in these notes that no run
-has measured are marked as estimates.
+The die is 2,470.08 x 1,648.08 um (4.07 mm2) with a core of 2,429.76 x
+1,602.72 um, fixed at RTL freeze from the routed area and the same in both
+revisions. Figures in these notes name the run that measured them.
 
 
 Pins and edges
@@ -84,11 +83,39 @@ Clocks
 ``clk_core`` (7.5 ns) enters at the southwest corner, where the PHY's clock
 arrives at the die corner. Its insertion delay inside the block is at most
 3.0 ns and its skew at most 0.6 ns at every corner, so the top can balance the
-block against the transaction layer. The tree is planned at 2.5 ns at the slow
-corner (estimate, wcb Specification, section Clock tree), and the measured
-insertion delay of each corner is delivered with the timing reports.
-``clk_fabric`` (20 ns) is asynchronous to ``clk_core``, and the top must not
-time paths between the two.
+block against the transaction layer. ``clk_fabric`` (20 ns) is asynchronous to
+``clk_core``, and the top must not time paths between the two.
+
+The clock report of each revision (``make clock_report``, ``make
+eco-clock-report``) gives the arrival at every ``clk_core`` sink as the middle
+of its early and late arrival. The top balances the block on the mean flop
+arrival. The ECO keeps every clock cell, so the two revisions differ by a few
+picoseconds.
+
+.. list-table:: ``clk_core`` at the sinks (run 009 base, run 010 ECO)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Mean flop arrival
+     - Latest sink
+     - Skew, base and ECO
+   * - slow
+     - 2.273 ns
+     - 2.624 ns
+     - 0.579 and 0.574 ns
+   * - typical
+     - 1.522 ns
+     - 1.792 ns
+     - 0.429 and 0.424 ns
+   * - fast
+     - 1.089 ns
+     - 1.321 ns
+     - 0.338 and 0.334 ns
+
+The macro clock pins lead the mean flop arrival by 0.16 ns at the slow corner.
+Sign-off's own skew figure, which it records but does not bound, reads 0.633 ns
+on the base and 0.627 ns on the ECO.
 
 The port budgets are the time that the top keeps outside the block, counted
 from the mean clock arrival at the block's port registers. The top's side must
@@ -154,10 +181,10 @@ shared between the levels as follows.
      -
 
 The block's sign-off analysis feeds it at the feed points below (391 for
-``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the database of run
-005, at the workload's 56.1 mW, the drop was 0.089% (1.07 mV). The block then
-draws about 47 mA, and the macros, which take 22.6 mW of it, lie mostly under
-the centre of the die.
+``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 009,
+at the workload's 57.6 mW, the worst drop was 0.104% (1.25 mV) on ``VDD``, and
+the ECO of run 010 gave the same. The block draws about 48 mA, and the macros
+lie mostly under the centre of the die.
 
 The block's figure holds only if the top feeds it at these points, so the top
 must meet the following:
@@ -211,56 +238,30 @@ ECO revision
 ============
 
 The ECO revision moves the 258 AXI pins from the east half of the north edge to
-the north part of the east edge, in a pin order that starts at the northeast
-corner, and raises the budgets of the TLP ports to 3.4 ns and of the AXI ports
-to 3.75 ns. Its netlist is proved equal to the same frozen RTL, so its function,
-registers and every other pin are those of the base revision. The AXI port
-registers sit within about 200 um of the northeast corner in both revisions,
-and the longest route to a moved pin is about 900 um (estimate). Clock buffers,
-clock gates and flops keep their cells and places, so the clock insertion delay
-and skew of the two revisions are close, and each is reported separately.
+the north part of the east edge and raises the budgets of the TLP ports to
+3.4 ns and of the AXI ports to 3.75 ns. Its netlist is proved equal to the base's
+and to the synthesized netlist of the same RTL, so its function, registers and
+every other pin are those of the base revision.
 
+The AXI pins are on Metal3 at a pitch of 0.84 um, from y = 1,623.30 um at the
+northeast corner down to y = 1,407.42 um. They are grouped by channel in the
+order AW, W, B, AR, R, each channel with its valid and ready first and then its
+fields, and the bits of each bus run from the least significant bit at the
+north end. ``doc/pins/wcb_eco.txt`` holds the order pin by
+pin, generated from the routed DEF. The longest route to a moved pin is 605 um
+(run 010).
 
-Hand-off
-========
-
-The Makefile builds the following views for each revision from a clean
-checkout. They are delivered with the pin order and the timing and IR reports
-of the same run.
-
-.. list-table:: Hand-off views
-   :header-rows: 1
-   :widths: 22 78
-
-   * - View
-     - Content
-   * - GDS
-     - the layout, with the SRAM macros' layout merged in
-   * - LEF
-     - the abstract with its size, its pins and their layers, and obstructions on every
-       layer that the block uses up to TopMetal1
-   * - Liberty
-     - timing views of the block at the slow and fast corners, written from the
-       routed layout
-   * - Netlist
-     - the routed Verilog netlist with the SRAM macros as instances
-   * - SPEF
-     - parasitics extracted from the routed layout at each corner
-   * - SDC
-     - the constraints of each mode (functional and scan shift) with the
-       revision's port budgets
-
-The figures in these notes are estimates from the plan until the run records
-of the routed revisions give the measured area, insertion delay, skew, power and
-IR drop.
+The ECO moved 255 port buffers and added one gate, 256 of the base's 46,532
+instances (0.55%). Clock buffers, clock gates and flops keep their cells and
+places.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of each revision in ``build/handoff/REVISION/`` from the
-revision's routed database. ``REVISIONS`` names the revisions that it builds, ``wcb`` by default
-and ``REVISIONS="wcb wcb_eco"`` for both. The cell is ``wcb`` in every view of either revision,
+revision's routed database. ``REVISIONS`` names the revisions that it builds, both by default. The cell is
+``wcb`` in every view of either revision,
 and each Liberty library is named after its revision and corner (``wcb_slow_1p08V_125C``,
 ``wcb_eco_fast_1p32V_m40C``).
 
@@ -312,9 +313,6 @@ inputs from make variables, so that either can be pointed elsewhere.
    * - ``SDC_SHIFT_REVISION``
      - ``constraints/wcb_shift.sdc``
      - ``constraints/wcb_shift.sdc``
-   * - ``SDC_VIEW_REVISION``
-     - ``constraints/wcb_view.sdc``
-     - ``constraints/wcb_eco_view.sdc``
    * - ``SIGNOFF_CONFIG_REVISION``
      - ``signoff/wcb.toml``
      - ``signoff/wcb_eco.toml``
@@ -327,8 +325,8 @@ layers and antenna figures (Metal3 on the west edge, Metal4 on the north and sou
 
 Each Liberty file is written in a session of its own, because with several corners loaded the
 fast view takes the slow corner's clock to output. The session reads that corner's SPEF and the
-view constraints, which hold the functional clocks, case analysis, port budgets and loads without
-the driving cell of the inputs. The model leaves out the bounds and hold exclusions between
+view constraints, which are the revision's functional constraints with the sourced files written in
+and the driving cell of the inputs left out (``build/handoff_work/REVISION/view_constraints.sdc``). The model leaves out the bounds and hold exclusions between
 ``clk_core`` and ``clk_fabric``, which name a clock after ``-to``.
 
 The logical netlist leaves out the fill and decap cells and well taps (the kit has no taps). It

@@ -864,7 +864,9 @@ buffer at the slow corner. On the moved AXI outputs of the ECO this leaves
 3.50 - 0.175 - 0.13 - 0.45 = 2.74 ns for buffers and route. The longest moved
 route runs from the register fence, 200 um deep, to the far end of the east pin
 range, 258 pins at about 2.8 um, which is about 900 um in all and about 0.9 ns
-with repeaters at the slow corner (estimate). An input path spends the same
+with repeaters at the slow corner (estimate). The written pin order packs the
+pins at 0.84 um into 217 um, and the longest moved route measured 605 um, which
+takes 1.36 ns without a repeater (section ECO revision, run 010). An input path spends the same
 offset and OCV and about 0.3 ns of setup. On the ECO's TLP inputs this leaves
 3.85 - 0.3 - 0.175 - 0.13 = 3.24 ns for the input buffer, the route and one
 logic level. The widest such load is ``axi_wready``, which enables the two

@@ -47,12 +47,14 @@ equiv-step:
 	cd $$(realpath $(EQUIV_STEP_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
 	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
 
-# the ECO's netlist, register by register, against the synthesized netlist that equiv proves against
-# the RTL, and against the base's routed netlist
+# the ECO's netlist to the RTL in two proofs, the synthesized netlist against the RTL and the ECO's
+# netlist against that one register by register, and the ECO's netlist against the base's routed
+# one. A direct proof of the ECO's netlist against the RTL had not ended after 15 minutes.
 ECO_NETLIST ?= $(BUILD)/wcb_eco/final/wcb.v
 
 .PHONY: equiv-eco
 equiv-eco:
+	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-step GOLDEN=$(SYNTH_DIR)/wcb.v NETLIST=$(ECO_NETLIST) \
 	  EQUIV_STEP_DIR=$(BUILD)/wcb_eco/equiv-synth
 	$(MAKE) --no-print-directory equiv-step GOLDEN=$(BUILD)/wcb/$(LAST_STAGE)/wcb.v NETLIST=$(ECO_NETLIST) \

@@ -14,7 +14,6 @@ endif
 DATABASE_wcb ?= $(LAYOUT_DIR)/$(LAST_STAGE)/wcb
 SDC_FUNC_wcb ?= constraints/wcb_func.sdc
 SDC_SHIFT_wcb ?= constraints/wcb_shift.sdc
-SDC_VIEW_wcb ?= constraints/wcb_view.sdc
 SIGNOFF_CONFIG_wcb ?= signoff/wcb.toml
 SIGNOFF_VARS_wcb ?= -D stage=$(LAST_STAGE)
 
@@ -22,7 +21,6 @@ SIGNOFF_VARS_wcb ?= -D stage=$(LAST_STAGE)
 DATABASE_wcb_eco ?= $(BUILD)/wcb_eco/final/wcb
 SDC_FUNC_wcb_eco ?= constraints/wcb_eco_func.sdc
 SDC_SHIFT_wcb_eco ?= constraints/wcb_shift.sdc
-SDC_VIEW_wcb_eco ?= constraints/wcb_eco_view.sdc
 SIGNOFF_CONFIG_wcb_eco ?= signoff/wcb_eco.toml
 SIGNOFF_VARS_wcb_eco ?=
 
@@ -30,7 +28,15 @@ HANDOFF_GROUPS = gds lef liberty netlist spef sdc pin-order
 .PHONY: handoff update-pin-order $(addprefix handoff-,$(HANDOFF_GROUPS))
 
 # revision NAME: every view in $(HANDOFF_DIR)/NAME, work files and logs in $(HANDOFF_WORK)/NAME
+# the timing views are written from the functional constraints without their driving cell, which a
+# view would otherwise count into every arc from an input, the clock's included
 define handoff_revision
+SDC_VIEW_$(1) = $(HANDOFF_WORK)/$(1)/view_constraints.sdc
+
+$(HANDOFF_WORK)/$(1)/view_constraints.sdc: $(SDC_FUNC_$(1)) $(wildcard $(dir $(SDC_FUNC_$(1)))wcb_*.tcl) scripts/sdc_inline.py
+	@mkdir -p $$(@D)
+	python3 scripts/sdc_inline.py $$< --without-driving-cell --out $$@
+
 $(HANDOFF_DIR)/$(1)/wcb.gds: $(DATABASE_$(1)).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -52,7 +58,7 @@ $(HANDOFF_DIR)/$(1)/wcb_%.spef: $(HANDOFF_WORK)/$(1)/extract/parasitics/%.spef
 
 # one corner a session, from the view SDC, which has no driving cell
 $(HANDOFF_DIR)/$(1)/wcb_%.lib: $(HANDOFF_WORK)/$(1)/extract/parasitics/%.spef $(DATABASE_$(1)).odb \
-  $(SDC_VIEW_$(1)) $(wildcard $(dir $(SDC_VIEW_$(1)))wcb_*.tcl) flow/view_timing.tcl flow/settings.tcl
+  $(SDC_VIEW_$(1)) flow/view_timing.tcl flow/settings.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	VIEW_CORNER=$$* VIEW_DB=$(DATABASE_$(1)).odb VIEW_SDC=$(SDC_VIEW_$(1)) VIEW_SPEF=$$< \
 	  VIEW_LIBRARY=$(1)_$$* VIEW_LIBERTY=$$@ \

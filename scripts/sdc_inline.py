@@ -6,6 +6,7 @@ import sys
 parser = argparse.ArgumentParser(description="Write a mode's SDC with the project's sourced constraint files inlined.")
 parser.add_argument("sdc")
 parser.add_argument("--out", required=True)
+parser.add_argument("--without-driving-cell", action="store_true", help="leave out every set_driving_cell line")
 args = parser.parse_args()
 
 # only files beside the SDC are written in. Sign-off's procedures for the port budgets are an
@@ -32,7 +33,13 @@ def inline(path, seen):
 
 
 sdc = pathlib.Path(args.sdc)
-text = "\n".join(inline(sdc, set())) + "\n"
+lines = inline(sdc, set())
+if args.without_driving_cell:
+    kept = [line for line in lines if not line.lstrip().startswith("set_driving_cell")]
+    if len(kept) == len(lines):
+        sys.exit(f"sdc_inline: {sdc} has no set_driving_cell line to leave out")
+    lines = kept
+text = "\n".join(lines) + "\n"
 if "$constraints_dir" in text.replace("set constraints_dir", ""):
     sys.exit(f"sdc_inline: {sdc} still names a file by $constraints_dir after inlining")
 pathlib.Path(args.out).write_text(f"# {sdc.name} with its constraint files inlined\n" + text)
