@@ -79,6 +79,36 @@ Area is the standard-cell area without fill.
      - 0
      - 963,238
      - First routed layout and whole sign-off
+   * - 007
+     - 2b861de (read unit compared with 68c8648)
+     - testbench only: bench, four-state bench, sign-off bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Unrequested AXI responses and the flush bound
+   * - 008
+     - 899ea1c, database of run 005
+     - cell classes of the final database; layout scripts of 2b861de rerun to the final stage
+     - not run
+     - not run
+     - not run
+     - 42 after repair (rerun)
+     - 0 router violations (rerun)
+     - 963,238
+     - Cells added by the layout flow
+   * - 009
+     - 2b861de, layout of 15cc513
+     - GDS after the last repair, SIGNOFF PASS, recorded
+     - +0.052
+     - 0.000
+     - +0.030
+     - 984 before the router, 0 after
+     - 0
+     - 979,495
+     - Rebuilt base: sign-off's wire corners in the flow, and the read unit's beat count
    * - 010
      - 2b861de, ECO on the base of run 009
      - ECO GDS after its repair, SIGNOFF PASS (``wcb_eco``)
