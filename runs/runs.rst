@@ -100,7 +100,7 @@ Area is the standard-cell area without fill.
      - 963,238
      - Cells added by the layout flow
    * - 009
-     - 2b861de, layout of 15cc513
+     - 2b861de, layout of fb9a464
      - GDS after the last repair, SIGNOFF PASS, recorded
      - +0.052
      - 0.000
