@@ -39,15 +39,18 @@ signoff: layout-final eco
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# the kit's extra DRC rules, left out of the main configuration at this size: a copy of it with them
-# turned on, run on the drc check alone
-DRC_EXTRA_DIR ?= $(BUILD)/signoff/drc-extra
+# the kit's extra DRC rules, left out of the main configurations at this size: a copy of a revision's
+# configuration with them turned on, run on the drc check alone
+DRC_EXTRA_REVISION ?= wcb
+DRC_EXTRA_DIR ?= $(BUILD)/signoff/drc-extra$(if $(filter-out wcb,$(DRC_EXTRA_REVISION)),-$(DRC_EXTRA_REVISION))
+DRC_EXTRA_LAYOUT = $(if $(filter wcb_eco,$(DRC_EXTRA_REVISION)),eco,layout-final)
 
 .PHONY: drc-extra
-drc-extra: layout-final
+drc-extra: $(DRC_EXTRA_LAYOUT)
 	mkdir -p $(DRC_EXTRA_DIR)-config/signoff
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/wcb.common.toml > $(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml
-	sed -e 's|"signoff/wcb.common.toml"|"$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml"|' signoff/wcb.toml > $(DRC_EXTRA_DIR)-config/wcb.toml
-	grep -q '$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml' $(DRC_EXTRA_DIR)-config/wcb.toml
-	signoff run $(DRC_EXTRA_DIR)-config/wcb.toml --only drc --out $(DRC_EXTRA_DIR) -j 2
+	sed -e 's|"signoff/wcb.common.toml"|"$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml"|' \
+	  signoff/$(DRC_EXTRA_REVISION).toml > $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml
+	grep -q '$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml' $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml
+	signoff run $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml --only drc --out $(DRC_EXTRA_DIR) -j 2

@@ -14,6 +14,7 @@ endif
 DATABASE_wcb ?= $(LAYOUT_DIR)/$(LAST_STAGE)/wcb
 SDC_FUNC_wcb ?= constraints/wcb_func.sdc
 SDC_SHIFT_wcb ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb ?= $(HANDOFF_WORK)/wcb/view_constraints.sdc
 SIGNOFF_CONFIG_wcb ?= signoff/wcb.toml
 SIGNOFF_VARS_wcb ?= -D stage=$(LAST_STAGE)
 
@@ -21,6 +22,7 @@ SIGNOFF_VARS_wcb ?= -D stage=$(LAST_STAGE)
 DATABASE_wcb_eco ?= $(BUILD)/wcb_eco/final/wcb
 SDC_FUNC_wcb_eco ?= constraints/wcb_eco_func.sdc
 SDC_SHIFT_wcb_eco ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb_eco ?= $(HANDOFF_WORK)/wcb_eco/view_constraints.sdc
 SIGNOFF_CONFIG_wcb_eco ?= signoff/wcb_eco.toml
 SIGNOFF_VARS_wcb_eco ?=
 
@@ -31,9 +33,7 @@ HANDOFF_GROUPS = gds lef liberty netlist spef sdc pin-order
 # the timing views are written from the functional constraints without their driving cell, which a
 # view would otherwise count into every arc from an input, the clock's included
 define handoff_revision
-SDC_VIEW_$(1) = $(HANDOFF_WORK)/$(1)/view_constraints.sdc
-
-$(HANDOFF_WORK)/$(1)/view_constraints.sdc: $(SDC_FUNC_$(1)) $(wildcard $(dir $(SDC_FUNC_$(1)))wcb_*.tcl) scripts/sdc_inline.py
+$(SDC_VIEW_$(1)): $(SDC_FUNC_$(1)) $(wildcard $(dir $(SDC_FUNC_$(1)))wcb_*.tcl) scripts/sdc_inline.py
 	@mkdir -p $$(@D)
 	python3 scripts/sdc_inline.py $$< --without-driving-cell --out $$@
 
