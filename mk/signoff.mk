@@ -18,7 +18,7 @@ own-checks: layout-final
 # sign-off run
 eco-own-checks: eco
 	@status=0; \
-	for check in eco-clock-report "check_floorplan_def FLOORPLAN_DEF=$(ECO_DIR)/final/wcb.def" \
+	for check in eco-clock-report "check_floorplan_def FLOORPLAN_DEF=$(ECO_DIR)/final/wcb.def FLOORPLAN_OPTIONS=--eco-settings=flow/eco_settings.tcl" \
 	  "scan-check NETLIST=$(ECO_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-eco" equiv-eco eco-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
@@ -26,7 +26,7 @@ eco-own-checks: eco
 FLOORPLAN_DEF ?= $(FINAL_DEF)
 .PHONY: check_floorplan_def eco-own-checks
 check_floorplan_def:
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS)
 
 # both revisions from a clean checkout to GDS, then the command with the release bars and the own
 # checks on each

@@ -357,6 +357,11 @@ class Checker:
             for key in keys.split():
                 for port in tcl_list(self.settings.get(key, "")):
                     planned[port] = edge
+        # the ECO revision moves the ports of its east list from the north edge
+        east = tcl_list(self.settings.get("pins_east", ""))
+        for port in east:
+            planned[port] = "east"
+        axi_edge = "east" if east else "north"
         for name, pin in pins.items():
             if pin["use"] in ("POWER", "GROUND"):
                 continue
@@ -371,7 +376,7 @@ class Checker:
                 self.fail(f"pin {name} is not in the pin plan")
             elif planned[port] not in edges:
                 self.fail(f"pin {name} is on the {'/'.join(edges) or 'inside'} edge, planned {planned[port]}")
-            prefix_edge = {"tlp_": "west", "axi_": "north", "ahb_": "south", "scan_": "south"}
+            prefix_edge = {"tlp_": "west", "axi_": axi_edge, "ahb_": "south", "scan_": "south"}
             for prefix, edge in prefix_edge.items():
                 if name.startswith(prefix) and edge not in edges:
                     self.fail(f"pin {name} must be on the {edge} edge")
@@ -382,9 +387,14 @@ class Checker:
             self.fail("pin clk_core is missing or not placed")
         elif not (abs(clock["y"] - y1) < 1.0 and clock["x"] - x1 < 50.0):
             self.fail(f"clk_core at ({clock['x']:.2f}, {clock['y']:.2f}) is not at the southwest corner")
-        axi = [pin["x"] for name, pin in pins.items() if name.startswith("axi_") and pin["x"] is not None]
-        if axi and x2 - max(axi) > 50.0:
-            self.fail(f"the AXI pins start {x2 - max(axi):.2f} um west of the northeast corner")
+        if axi_edge == "north":
+            axi = [pin["x"] for name, pin in pins.items() if name.startswith("axi_") and pin["x"] is not None]
+            if axi and x2 - max(axi) > 50.0:
+                self.fail(f"the AXI pins start {x2 - max(axi):.2f} um west of the northeast corner")
+        else:
+            axi = [pin["y"] for name, pin in pins.items() if name.startswith("axi_") and pin["y"] is not None]
+            if axi and y2 - max(axi) > 50.0:
+                self.fail(f"the AXI pins start {y2 - max(axi):.2f} um south of the northeast corner")
         south = {name: pin["x"] for name, pin in pins.items() if pin["x"] is not None and abs(pin["y"] - y1) < 1.0}
         ahb = [x for name, x in south.items() if name.startswith("ahb_")]
         scan = [x for name, x in south.items() if name.startswith(SCAN_PORTS)]
@@ -558,11 +568,17 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the layout settings to the floorplan and scan plan.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--eco-settings", help="the ECO revision's settings (Tcl), whose pins_east replaces the north edge")
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet, so only rows are held to the keep-outs")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
+        if args.eco_settings:
+            eco = read_settings(args.eco_settings)
+            if not tcl_list(eco.get("pins_east", "")):
+                raise CheckError(f"{args.eco_settings} has no pins_east list")
+            settings["pins_east"] = eco["pins_east"]
         lefs = [settings.get(key) for key in ("tech_lef", "cell_lef", "sram_lef")]
         if None in lefs:
             raise CheckError("the settings name no tech_lef, cell_lef or sram_lef")
