@@ -9,11 +9,14 @@ parser.add_argument("--report", required=True, help="the --out folder of a whole
 parser.add_argument("--run", required=True, help="the run's name in runs/, such as 005")
 parser.add_argument("--timing", required=True)
 parser.add_argument("--ir", required=True)
+parser.add_argument("--def", dest="def_file", help="the DEF of the revision, where the report also names a frozen reference")
 args = parser.parse_args()
 
 report = pathlib.Path(args.report)
 summary = json.loads((report / "report.json").read_text())
 def_files = [name for name in summary["inputs"] if name.endswith(".def")]
+if args.def_file is not None:
+    def_files = [name for name in def_files if name == args.def_file]
 if len(def_files) != 1:
     sys.exit(f"signoff_excerpt: {report / 'report.json'} names {len(def_files)} DEF files")
 source = (f"# excerpt of run {args.run}: signoff {summary['version']}, verdict {summary['verdict']}, "
