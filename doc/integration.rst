@@ -357,6 +357,6 @@ revision with the one just built, and ``make update-pin-order`` copies the built
 * The timer reads the same constraints from each hand-off SDC, in the hand-off folder, as from the
   mode's own file.
 
-The base revision's views were built from the database of run 005 and passed all 13 checks
-(``runs/handoff/wcb-views.txt``). The ECO revision's views have not been built, since its database
-and constraints do not exist yet.
+The views of both revisions were built with ``make handoff`` from the databases of the release run
+013 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,
+``runs/handoff/wcb_eco-views.txt``). The base's DEF there is the one of run 009.

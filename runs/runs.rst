@@ -119,3 +119,33 @@ Area is the standard-cell area without fill.
      - 0
      - 979,506
      - ECO revision: plan and sign-off
+   * - 011
+     - 2b861de, GDS of run 009
+     - ``drc`` with the kit's extra rules on the base's final GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers, 862 rules
+     - 979,495
+     - The kit's extra DRC rules on the base
+   * - 012
+     - 2b861de, clean checkout of f1aaa0f
+     - ``make signoff``: both revisions SIGNOFF PASS with ``--release``; the ECO's floorplan check failed
+     - +0.052
+     - 0.000
+     - +0.030
+     - 0 after the router
+     - 0
+     - 979,495
+     - Release 1.0: both revisions from a clean checkout
+   * - 013
+     - 2b861de, clean checkout of c4352ad
+     - ``make signoff``: both revisions SIGNOFF PASS with ``--release``, every own check passed (release 1.0)
+     - +0.052
+     - 0.000
+     - +0.030
+     - 0 after the router
+     - 0
+     - 979,495
+     - Release 1.0: both revisions from a clean checkout

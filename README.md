@@ -18,59 +18,79 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The base revision is **signed off**: `signoff run signoff/wcb.toml` gave `SIGNOFF PASS wcb: 29
-passed` on the database of commit da5b9bc, built from the RTL of commit 899ea1c (run 005 in
-[runs/runs.rst](runs/runs.rst), excerpt in `runs/003/signoff-excerpt.txt`). The project's own
-checks passed on the same database. `make signoff` on a clean checkout of commit 64c17ee
-rebuilt the same layout, byte for byte, and gave SIGNOFF PASS with every own check passing, in 15
-minutes on 12 cores (run 006). `signoff/pending` and `tb/pending` are empty.
+Release 1.0 is commit c4352ad. From a clean checkout of that commit, one `make signoff` (run 013)
+built both revisions to GDS and ran `signoff run --release` on each:
 
-The RTL is frozen at commit 899ea1c. The outline, 2,470.08 x 1,648.08 um with a core of
-2,429.76 x 1,602.72 um, is fixed from that RTL's routed area; the derivation is in the
-specification, section Floorplan. Rebuilding with the outline held gave the same layout, stage by
-stage.
+    SIGNOFF PASS wcb: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
+
+The lock check had nothing to compare in that checkout, which stands apart from the locked limits.
+In the working checkout `signoff lock` passes, and the whole sign-off of the same base database
+(run 009) passed `lock` too. The own checks of both revisions passed in the same run:
+the clock report (skew 0.579 ns on the base, 0.574 ns on the ECO), outline and utilization (52.3%),
+scan shift through all eight chains, the four-state reset check, equivalence of the RTL with the
+synthesized netlist and of the ECO netlist with the synthesized and the routed base netlists, and
+the ECO check (5 of 5). The run took 30 minutes on 8 threads; the record is
+[runs/013-release.rst](runs/013-release.rst) and the excerpts are in `runs/013/`. The first such
+run, on commit f1aaa0f (run 012), gave the same two verdicts and failed only the floorplan check of
+the ECO, which still planned the AXI pins on the north edge. Later commits change documents, run
+records and the excerpt script only; none of them is an input of a layout or of sign-off.
+
+* The base revision `wcb` has its AXI pins on the north edge and the port budgets of the
+  specification (TLP 2.7 ns, AXI 3.0 ns, AHB 8 ns).
+* The ECO revision `wcb_eco` is a script on the routed base database. It moves the 258 AXI pins to
+  the east edge in the written order (`doc/pins/wcb_eco.txt`), raises the TLP budgets to 3.4 ns and
+  the AXI budgets to 3.75 ns, and changes 256 of the base's 46,532 instances (0.55%). Its netlist
+  is proved equal to the synthesized netlist, which is proved equal to the RTL, and to the base's
+  routed netlist (`make equiv-eco`). `make eco-check` confirms the raised budgets as sign-off read
+  them, the east pin order, unchanged clock cells and flops, the change count and the clock caps.
+
+The RTL is that of commit 2b861de. It changed after the freeze at 899ea1c for one failing test:
+an R beat that no read had asked for was taken as the next read's first beat, and it is now dropped
+(run 007). The outline, 2,470.08 x 1,648.08 um, did not change.
 
 Open:
 
-* The ECO revision (AXI pins on the east edge, AXI delays of 3.75 ns and TLP delays of 3.4 ns) has
-  not been started, and there is no `signoff/wcb_eco.toml` yet.
-* Two mutants survive the testbench (28 of 30 caught, 20 of 20 in control logic, after commit
-  142edc4). `u_ingress.queue_done` without its reset changes nothing at the ports, because a
-  queue entry's done bit is only read while the entry is allocated and is cleared by the push that
-  allocates it. The read unit's scan pointer advancing while the read queue is empty moves the
-  flush of a line behind a waiting read by up to 7 cycles, which the interface does not bound, so
-  no test of the interface catches it.
-* The static IR drop (0.089%) is fed at 791 points where the top's TopMetal2 straps are assumed to
-  cross the block's TopMetal1 straps, every 100 um. The drop in the top's own grid adds to it, and
-  the share of the 3% limit between the levels is still to be agreed (see the integration notes).
-* The kit's extra DRC rules and its density rules were not run.
-* Hand-off views beyond GDS, DEF, netlist and SDC (LEF, Liberty by corner, SPEF) are not yet made
-  by `make`.
+* The `clk_core` skew is 0.579 ns at the slow corner by the project's clock report, which takes
+  each sink at the middle of its early and late arrival, against a cap of 0.6 ns. Sign-off's own
+  skew figure, which it records without a bound, reads 0.633 ns on the base and 0.627 ns on the
+  ECO. The latest sinks sit behind the tracker's clock gates (run 009).
+* Two mutants survive (28 of 30, 20 of 20 in control). `u_ingress.queue_done` without its reset
+  changes nothing at the ports. The read unit's scan pointer stepping on an empty queue keeps the
+  flush of a line behind a waiting read within the same bound of 14 cycles that the interface now
+  gives and the testbench asserts (run 007), so no port shows it.
+* The kit's extra DRC rules passed on the base's GDS (run 011). The run on the ECO's GDS was not
+  finished when this was written, and the density rules were not run on either.
+* The flow's own timing of the routed base reads setup 70 ps below sign-off's, and the base's last
+  repair reads the constraints before the extraction, so its port budgets count from a reference
+  that is 0.13 ns off sign-off's. The ECO's stages read them after the extraction (run 010).
+* The 605 um route to `axi_rdata[63]` in the ECO has no repeater (0.68 ns slew, within the limit).
 
 ## Targets and results
 
-Figures are from run 005 (database of commit da5b9bc) unless the row says otherwise. Sign-off
-figures come from `signoff run signoff/wcb.toml`, the others from the project's scripts named in
-the row.
+Figures are from the release run 013 (commit c4352ad) unless the row says otherwise. Sign-off
+figures come from `signoff run`, the others from the project's scripts named in the row.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.055 ns | sign-off slack, func |
-| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.021 ns (fast corner) | sign-off slack, func and shift |
-| clk_fabric setup | 20 ns, slack >= 0 | met | sign-off slack |
-| shift mode, both clocks | 40 ns | +26.07 ns setup at slow | sign-off slack |
-| TLP, AXI and AHB port budgets | 2.7, 3.0 and 8 ns in and out | met; port skew 0.21 ns | sign-off sdc, slack and clocks |
-| clk_core insertion delay | at most 3.0 ns | 2.32 ns slow, 1.59 typical, 1.18 fast | `make clock_report` |
-| clk_core skew, all sinks | at most 0.6 ns | 0.51 ns slow, 0.36 typical, 0.28 fast | `make clock_report` |
-| sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | bench `+test=workload` |
-| cells | about 32,000, ceiling 64,000 | 31,350 at synthesis (`SB_DEPTH` 48), 45,898 placed with tree, repair and scan | `make synth`, sign-off placement |
-| utilization | 52% | 51.9% after routing | `scripts/check_floorplan.py` |
-| outline | 3:2, long east-west | 2,470.08 x 1,648.08 um, ratio 1.499 | `scripts/check_floorplan.py` |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, no TopMetal2 | sign-off routing |
-| static IR drop | 3% per rail | 0.089% at the assumed feed points (see Open) | sign-off ir, `--only power,ir` after run 005 |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
-| power at the workload | none | 56.1 mW | sign-off power |
+| Target | Specification | Base `wcb` | ECO `wcb_eco` | Source |
+|---|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.052 ns | +0.052 ns | sign-off slack |
+| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast) | +0.030 ns (fast) | sign-off slack |
+| shift mode, both clocks | 40 ns | +26.30 ns setup at slow | +26.30 ns setup at slow | sign-off slack |
+| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.22 ns | met; port skew 0.22 ns | sign-off slack and clocks; `make eco-check` for the ECO's values |
+| AHB port budget | 8 ns | met | met | sign-off slack |
+| clk_core insertion delay | at most 3.0 ns | 2.62 ns slow, 1.79 typical, 1.32 fast | 2.62, 1.79, 1.32 ns | `make clock_report`, `make eco-clock-report` |
+| clk_core skew, all sinks | at most 0.6 ns | 0.579 ns slow, 0.429 typical, 0.338 fast | 0.574, 0.424, 0.334 ns | same |
+| AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | `make eco-check` |
+| ECO changes | at most 3% of instances | | 256 of 46,532 (0.55%) | `make eco-check` |
+| sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | bench `+test=workload` |
+| cells | about 32,000, ceiling 64,000 | 31,348 at synthesis, 46,521 placed with tree, repair and scan | 46,522 | sign-off size and placement |
+| utilization | 52% | 52.3% | 52.3% | `scripts/check_floorplan.py` |
+| outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | sign-off goal, `scripts/check_floorplan.py` |
+| signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | sign-off routing |
+| static IR drop | 3% for the chip, 1.0% for the block | 0.104% | 0.104% | sign-off ir and goal |
+| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 011) | 0 markers, LVS clean | sign-off drc, lvs |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | sign-off coverage |
+| power at the workload | none | 57.6 mW | 57.5 mW | sign-off power |
 
 ## Building and testing
 
@@ -90,9 +110,14 @@ Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/wcb/synth` |
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching |
-| `make layout-final` | clock tree, repair, routing, fill and GDS into `build/wcb/final` |
-| `make signoff` | everything above from a clean checkout, then `signoff run` and the own checks |
-| `make own-checks` | clock report, utilization and outline, scan shift through every chain, four-state reset check |
+| `make layout-final` | clock tree, repair, routing, the last repair on sign-off's extraction, and GDS into `build/wcb/timing_eco` |
+| `make eco` | the ECO revision on the routed base into `build/wcb_eco/final` |
+| `make signoff` | both revisions from a clean checkout, `signoff run --release` on each, and the own checks of each |
+| `make own-checks`, `make eco-own-checks` | clock report, utilization and outline, scan shift through every chain, four-state reset check; for the ECO also `equiv-eco` and `eco-check` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of both revisions into `build/handoff` |
+| `make drc-extra` | the `drc` check with the kit's extra rules (`DRC_EXTRA_REVISION=wcb_eco` for the ECO) |
+| `make cell-classes` | the routed base's cells by class against the synthesized netlist |
+| `make layout-images` | the picture of the routed base |
 | `make bench`, `make bench-four-state` | the testbench runs in the two-state and four-state simulators |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 
@@ -117,9 +142,9 @@ The kit is IHP SG13G2 from `$PDK_ROOT`.
 | `model/` | Murphi models and the Python reference model |
 | `tests/` | directed cases with generated expected results, reference-model tests, four-state check bench |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
-| `flow/` | one layout script per stage |
+| `flow/` | one layout script per stage, the ECO's stages (`eco_*.tcl`) and the hand-off views |
 | `scripts/` | own checks: floorplan, clock report, scan shift, four-state reset, GDS merge, pictures |
-| `signoff/` | sign-off configuration, locked limits and `signoff/pending` |
+| `signoff/` | sign-off configurations of both revisions, their shared entries and the locked limits; no `signoff/pending`, since nothing is open at sign-off |
 | `mk/`, `tools/` | make rules by stage, and the tool-specific commands |
-| `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `doc/` | specification, interface, design review, integration notes, and the pin order of each revision in `doc/pins/`, generated from its routed DEF |
+| `runs/` | run table, run records, report excerpts (`runs/handoff/` for the hand-off timing, IR and view checks) and layout pictures |
