@@ -54,3 +54,20 @@ drc-extra: $(DRC_EXTRA_LAYOUT)
 	  signoff/$(DRC_EXTRA_REVISION).toml > $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml
 	grep -q '$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml' $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml
 	signoff run $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml --only drc --out $(DRC_EXTRA_DIR) -j 2
+
+# the kit's density rules on a revision's GDS. The block carries no metal fill, which the top adds
+# over the whole die, so its layers lie below their minimum densities; this target measures and
+# tabulates them, and fails only where the kit's run or the table cannot be completed
+DENSITY_REVISION ?= wcb
+DENSITY_DIR ?= $(BUILD)/signoff/density-$(DENSITY_REVISION)
+DENSITY_LAYOUT = $(if $(filter wcb_eco,$(DENSITY_REVISION)),eco,layout-final)
+DENSITY_GDS = $(if $(filter wcb_eco,$(DENSITY_REVISION)),$(ECO_DIR)/final/wcb.gds,$(FINAL_DEF:.def=.gds))
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density
+density: $(DENSITY_LAYOUT)
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	-$(PYTHON_EXE) $(DENSITY_DECK) --path=$(abspath $(DENSITY_GDS)) --topcell=wcb --run_dir=$(abspath $(DENSITY_DIR))/run \
+	  --density_only --density_thr=$(THREADS) > $(DENSITY_DIR)/run.log 2>&1
+	python3 scripts/density_summary.py --log $(DENSITY_DIR)/run.log --gds $(DENSITY_GDS) --out $(DENSITY_DIR)/summary.txt
