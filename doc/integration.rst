@@ -204,6 +204,65 @@ A top that feeds the block at fewer or other points must show again that the
 block's drop stays within 1.0%.
 
 
+Metal fill and density
+======================
+
+The block's GDS holds its cells, fill cells and wires, but no metal or active
+fill. The kit's density rules apply to the whole die, so the top must fill over
+the block as over the rest of the chip, and check density on the chip's GDS.
+``make density`` runs the kit's density rules on a revision's GDS alone and
+tabulates what they measured (``runs/014-density.rst``). On both revisions of run 013
+every metal and Activ lay below its minimum density, as expected of an unfilled
+block:
+
+.. list-table:: Density of the unfilled block over its whole die (run 014)
+   :header-rows: 1
+
+   * - Layer
+     - Base ``wcb`` (%)
+     - ECO ``wcb_eco`` (%)
+     - Minimum (%)
+   * - Activ
+     - 32.6
+     - 32.6
+     - 35
+   * - Metal1
+     - 25.1
+     - 25.1
+     - 35
+   * - Metal2
+     - 15.0
+     - 15.0
+     - 35
+   * - Metal3
+     - 18.9
+     - 18.9
+     - 35
+   * - Metal4
+     - 17.3
+     - 17.3
+     - 35
+   * - Metal5
+     - 14.6
+     - 14.7
+     - 35
+   * - TopMetal1
+     - 8.8
+     - 8.8
+     - 25
+   * - TopMetal2
+     - 0.0
+     - 0.0
+     - 25
+
+The fill that the top adds over the block must keep the rules of the kit's DRC
+against the block's wires and pins, and must stay off the AXI, TLP and AHB pins'
+access on their layers at the block's edge. The block's timing was signed off
+without fill, with 0.052 ns of setup slack at the slow corner. Fill adds
+capacitance to the block's wires, so the top must time the block again on its
+filled layout; no figure for that effect was measured here.
+
+
 Resets
 ======
 

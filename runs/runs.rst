@@ -149,3 +149,13 @@ Area is the standard-cell area without fill.
      - 0
      - 979,495
      - Release 1.0: both revisions from a clean checkout
+   * - 014
+     - 2b861de, GDS of run 013
+     - the kit's density rules on both revisions' GDS (``make density``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8 of 10 layers below their minimum density (no fill)
+     - 979,495
+     - The kit's density rules on both revisions

@@ -59,8 +59,13 @@ Open:
   changes nothing at the ports. The read unit's scan pointer stepping on an empty queue keeps the
   flush of a line behind a waiting read within the same bound of 14 cycles that the interface now
   gives and the testbench asserts (run 007), so no port shows it.
-* The kit's extra DRC rules passed on the base's GDS (run 011). The run on the ECO's GDS was not
-  finished when this was written, and the density rules were not run on either.
+* The kit's extra DRC rules passed on the base's GDS (run 011). The run on the ECO's GDS of run 013
+  was not finished when this was written.
+* The block has no metal or active fill, so the kit's density rules, run on both GDS files (run 014,
+  `make density`), find every metal and Activ below its minimum density (Metal2 15%, Metal5 14.6%,
+  against 35%). The top fills over the block and checks density on the chip; what fill does to the
+  block's timing, with 0.052 ns of setup slack, was not measured (doc/integration.rst, section
+  Metal fill and density).
 * The flow's own timing of the routed base reads setup 70 ps below sign-off's, and the base's last
   repair reads the constraints before the extraction, so its port budgets count from a reference
   that is 0.13 ns off sign-off's. The ECO's stages read them after the extraction (run 010).
@@ -116,6 +121,7 @@ Other targets:
 | `make own-checks`, `make eco-own-checks` | clock report, utilization and outline, scan shift through every chain, four-state reset check; for the ECO also `equiv-eco` and `eco-check` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of both revisions into `build/handoff` |
 | `make drc-extra` | the `drc` check with the kit's extra rules (`DRC_EXTRA_REVISION=wcb_eco` for the ECO) |
+| `make density` | the kit's density rules on a revision's GDS, tabulated (`DENSITY_REVISION=wcb_eco` for the ECO) |
 | `make cell-classes` | the routed base's cells by class against the synthesized netlist |
 | `make layout-images` | the picture of the routed base |
 | `make bench`, `make bench-four-state` | the testbench runs in the two-state and four-state simulators |
