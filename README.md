@@ -94,6 +94,7 @@ figures come from `signoff run`, the others from the project's scripts named in 
 | signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | sign-off routing |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.104% | 0.104% | sign-off ir and goal |
 | DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 011) | 0 markers, LVS clean | sign-off drc, lvs |
+| metal and active density | the kit's density rules, over the chip | below minimum on every metal and Activ: no fill in the block, the top fills (run 014) | same (run 014) | `make density` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | sign-off coverage |
 | power at the workload | none | 57.6 mW | 57.5 mW | sign-off power |
 
