@@ -49,7 +49,9 @@ equiv-step:
 
 # the ECO's netlist to the RTL in two proofs, the synthesized netlist against the RTL and the ECO's
 # netlist against that one register by register, and the ECO's netlist against the base's routed
-# one. A direct proof of the ECO's netlist against the RTL had not ended after 15 minutes.
+# one. A direct proof of the ECO's netlist against the RTL (make equiv NETLIST=<the ECO's netlist>)
+# ended without an answer (exit 2) after 57 minutes with a budget of 5,400 s, on the ECO of run 013;
+# the excerpt is tools/excerpts/eco-direct-equiv.txt. Only exit 0 passes, so that run is no proof.
 ECO_NETLIST ?= $(BUILD)/wcb_eco/final/wcb.v
 
 .PHONY: equiv-eco

@@ -101,4 +101,5 @@ THREADS=4`` in the same clone, and their checks passed (``runs/handoff/wcb-views
 
 Not run in this release run: the kit's extra DRC rules, which sign-off leaves out of a release of
 this size, and the density rules. The extra rules ran on the base's GDS of run 009 (run 011) and,
-separately, on this run's ECO GDS, as recorded in the run table.
+separately, on this run's ECO GDS (run 015); both left no marker. The density rules are run 014's
+subject.

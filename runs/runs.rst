@@ -159,3 +159,13 @@ Area is the standard-cell area without fill.
      - 8 of 10 layers below their minimum density (no fill)
      - 979,495
      - The kit's density rules on both revisions
+   * - 015
+     - 2b861de, ECO GDS of run 013
+     - ``drc`` with the kit's extra rules on the ECO's GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers, 862 rules
+     - 979,506
+     - The kit's extra DRC rules on the ECO

@@ -59,8 +59,6 @@ Open:
   changes nothing at the ports. The read unit's scan pointer stepping on an empty queue keeps the
   flush of a line behind a waiting read within the same bound of 14 cycles that the interface now
   gives and the testbench asserts (run 007), so no port shows it.
-* The kit's extra DRC rules passed on the base's GDS (run 011). The run on the ECO's GDS of run 013
-  was not finished when this was written.
 * The block has no metal or active fill, so the kit's density rules, run on both GDS files (run 014,
   `make density`), find every metal and Activ below its minimum density (Metal2 15%, Metal5 14.6%,
   against 35%). The top fills over the block and checks density on the chip; what fill does to the
@@ -69,6 +67,9 @@ Open:
 * The flow's own timing of the routed base reads setup 70 ps below sign-off's, and the base's last
   repair reads the constraints before the extraction, so its port budgets count from a reference
   that is 0.13 ns off sign-off's. The ECO's stages read them after the extraction (run 010).
+* The ECO's netlist is proved equal to the RTL only by way of the synthesized netlist (two proofs,
+  both exit 0) and by sign-off's own `equiv` and `rtl` checks. A direct proof of the ECO's netlist
+  against the RTL, given 5,400 s, ended without an answer after 57 minutes (`mk/equiv.mk`).
 * The 605 um route to `axi_rdata[63]` in the ECO has no repeater (0.68 ns slew, within the limit).
 
 ## Targets and results
@@ -93,7 +94,7 @@ figures come from `signoff run`, the others from the project's scripts named in 
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | sign-off goal, `scripts/check_floorplan.py` |
 | signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | sign-off routing |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.104% | 0.104% | sign-off ir and goal |
-| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 011) | 0 markers, LVS clean | sign-off drc, lvs |
+| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 011, GDS of run 009) | 0 markers, LVS clean; extra rules clean (run 015) | sign-off drc, lvs; `make drc-extra` |
 | metal and active density | the kit's density rules, over the chip | below minimum on every metal and Activ: no fill in the block, the top fills (run 014) | same (run 014) | `make density` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | sign-off coverage |
 | power at the workload | none | 57.6 mW | 57.5 mW | sign-off power |
