@@ -33,8 +33,9 @@ synthesized netlist and of the ECO netlist with the synthesized and the routed b
 the ECO check (5 of 5). The run took 30 minutes on 8 threads; the record is
 [runs/013-release.rst](runs/013-release.rst) and the excerpts are in `runs/013/`. The first such
 run, on commit f1aaa0f (run 012), gave the same two verdicts and failed only the floorplan check of
-the ECO, which still planned the AXI pins on the north edge. Later commits change documents, run
-records and the excerpt script only; none of them is an input of a layout or of sign-off.
+the ECO, which still planned the AXI pins on the north edge. Later commits add run records
+and documents, the `make density` target (run 014) and an option of the excerpt script; none of
+them changes an input of a layout or of sign-off.
 
 * The base revision `wcb` has its AXI pins on the north edge and the port budgets of the
   specification (TLP 2.7 ns, AXI 3.0 ns, AHB 8 ns).
