@@ -169,3 +169,13 @@ Area is the standard-cell area without fill.
      - 0 markers, 862 rules
      - 979,506
      - The kit's extra DRC rules on the ECO
+   * - 016
+     - c4352ad, sign-off of run 013
+     - power by unit, clock gate, register, macro port and clock level (``make power-analysis``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Power of release 1.0 by unit, gate, register, macro port and clock level
