@@ -33,3 +33,92 @@ proc save_stage {} {
   write_def $::env(STAGE_DIR)/wcb.def
   write_verilog $::env(STAGE_DIR)/wcb.v
 }
+
+# limits that the library sets by default, which the tie cells must meet
+set handle [open [lindex $slow_libs 0]]
+set library_header [read $handle 20000]
+close $handle
+foreach limit {max_fanout max_capacitance max_transition} {
+  if {![regexp "default_$limit\\s*:\\s*(\[0-9.\]+)" $library_header -> value]} {
+    error "no default_$limit in [lindex $slow_libs 0]"
+  }
+  set library_$limit $value
+}
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+# groups of at most max_size items {object x y}, each split at the median of its longer side
+proc cluster_by_location {items max_size} {
+  set count [llength $items]
+  if {$count <= $max_size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {($count + $max_size - 1) / $max_size}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  concat [cluster_by_location [lrange $sorted 0 [expr {$first - 1}]] $max_size] \
+    [cluster_by_location [lrange $sorted $first end] $max_size]
+}
+
+# a place for a new cell in the core and clear of the macros and their halos, in database units
+proc clear_place {x y} {
+  set block [ord::get_db_block]
+  set margin [expr {round(($::macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  list $x $y
+}
+
+# tie cells and their loads; a buffer on a constant net or a tie over its fanout limit stops the stage
+proc check_constant_nets {stage} {
+  set ties 0
+  set loads 0
+  set most 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    incr ties
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set count [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        incr count
+        if {[is_buffer [$load getInst]]} {
+          incr buffers
+        }
+      }
+      incr loads $count
+      set most [expr {max($most, $count)}]
+    }
+  }
+  puts "$stage: constants, $ties tie cells, $loads loads, at most $most loads a tie cell, $buffers buffers on constant nets"
+  if {$buffers} {
+    error "$buffers buffers on constant nets"
+  }
+  if {$most > $::library_max_fanout} {
+    error "a tie cell drives $most loads, over the fanout limit of $::library_max_fanout"
+  }
+}
+

@@ -17,4 +17,5 @@ check_placement
 estimate_parasitics -placement
 report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area
+check_constant_nets cts_repair
 save_stage

@@ -40,6 +40,8 @@ set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_fabric}} continue
+  # a constant port keeps its tie cell alone
+  if {[lsearch -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] sg13g2_tie*] >= 0} continue
   set bare 0
   foreach iterm [$net getITerms] {
     if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
@@ -69,4 +71,5 @@ if {$overflow > $overflow_limit} {
 estimate_parasitics -global_routing
 report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area
+check_constant_nets global_route
 save_stage

@@ -9,11 +9,117 @@ dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# the placer's own repair would buffer the constant nets, which are tied here instead, so they stay out of it
+set block [ord::get_db_block]
+set tie_masters {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_insts [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[dict exists $tie_masters [[$inst getMaster] getName]] ? $inst : ""}}] {}]
+set constant_nets [lmap inst $tie_insts {
+  [$inst findITerm [dict get $tie_masters [[$inst getMaster] getName]]] getNet}]
+set_dont_touch [get_nets [lmap net $constant_nets {$net getName}]]
+
 global_placement -timing_driven -routability_driven -density $place_density
 
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
+# constant loads, through any buffer or inverter that synthesis put behind a tie cell
+proc constant_loads {net value} {
+  global pin_loads port_loads removed_insts removed_nets
+  $net setDoNotTouch 0
+  lappend removed_nets $net
+  foreach bterm [$net getBTerms] {
+    dict lappend port_loads $value $bterm
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend removed_insts $inst
+      set output_value $value
+      if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+        set output_value [expr {$value eq "hi" ? "lo" : "hi"}]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          constant_loads [$output getNet] $output_value
+        }
+      }
+    } else {
+      dict lappend pin_loads $value $iterm
+    }
+  }
+}
+set pin_loads {hi {} lo {}}
+set port_loads {hi {} lo {}}
+set removed_insts $tie_insts
+set removed_nets {}
+foreach inst $tie_insts net $constant_nets {
+  constant_loads $net [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "hi" : "lo"}]
+}
+dict for {value iterms} $pin_loads {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+dict for {value bterms} $port_loads {
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+}
+foreach inst $removed_insts {
+  odb::dbInst_destroy $inst
+}
+foreach net $removed_nets {
+  odb::dbNet_destroy $net
+}
+
+# tie cells shared by the loads near them, each within the library's fanout limit; a constant port gets
+# its own tie cell at the pin, which the scan stitch takes off again for scan_out
+set db [ord::get_db]
+set tie_count 0
+proc tie_cell {value x y} {
+  global db block tie_count tie_masters
+  set master [$db findMaster sg13g2_tie$value]
+  set inst [odb::dbInst_create $block $master tie_${value}_$tie_count]
+  set net [odb::dbNet_create $block tie_${value}_$tie_count]
+  [$inst findITerm [dict get $tie_masters [$master getName]]] connect $net
+  lassign [clear_place $x $y] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr tie_count
+  return $net
+}
+set tie_nets {}
+dict for {value iterms} $pin_loads {
+  set items [lmap iterm $iterms {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+  foreach group [cluster_by_location $items $library_max_fanout] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / [llength $group])}]
+    set net [tie_cell $value $x $y]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    lappend tie_nets $net
+  }
+}
+dict for {value bterms} $port_loads {
+  foreach bterm $bterms {
+    set box [$bterm getBBox]
+    set net [tie_cell $value [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $bterm connect $net
+    lappend tie_nets $net
+  }
+}
+set_dont_touch [get_nets [lmap net $tie_nets {$net getName}]]
+
 estimate_parasitics -placement
+set worst_capacitance [tcl::mathfunc::max {*}[lmap net $tie_nets {get_property [get_nets [$net getName]] capacitance}]]
+puts [format "place_global: constants, %d pins and %d ports on %d tie cells, %d buffers and inverters removed, worst load %.4f pF against %s pF" \
+  [llength [concat {*}[dict values $pin_loads]]] [llength [concat {*}[dict values $port_loads]]] $tie_count \
+  [expr {[llength $removed_insts] - [llength $tie_insts]}] $worst_capacitance $library_max_capacitance]
+if {$worst_capacitance > $library_max_capacitance} {
+  error "a tie net carries $worst_capacitance pF, over the limit of $library_max_capacitance pF"
+}
+check_constant_nets place_global
+
 repair_design
 report_design_area
 

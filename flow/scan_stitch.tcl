@@ -127,6 +127,7 @@ dict for {chain flops} $chains {
   # scan_out from the last flop through a buffer, the tie-off removed
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
+    $old_net setDoNotTouch 0
     $scan_out disconnect
     if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
       set tie [[lindex [$old_net getITerms] 0] getInst]
