@@ -66,6 +66,15 @@ proc cluster_by_location {items max_size} {
     [cluster_by_location [lrange $sorted $first end] $max_size]
 }
 
+# the member of a group nearest its centre, so that a new driver stands among its loads
+proc group_centre {group} {
+  set x [expr {[::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+  set nearest [lindex [lsort -integer -index 0 [lmap item $group {
+    list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lindex $item 1] [lindex $item 2]}]] 0]
+  clear_place [lindex $nearest 1] [lindex $nearest 2]
+}
+
 # a place for a new cell in the core and clear of the macros and their halos, in database units
 proc clear_place {x y} {
   set block [ord::get_db_block]

@@ -9,21 +9,16 @@ dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the placer's own repair would buffer the constant nets, which are tied here instead, so they stay out of it
-set block [ord::get_db_block]
-set tie_masters {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
-set tie_insts [lsearch -all -inline -not [lmap inst [$block getInsts] {
-  expr {[dict exists $tie_masters [[$inst getMaster] getName]] ? $inst : ""}}] {}]
-set constant_nets [lmap inst $tie_insts {
-  [$inst findITerm [dict get $tie_masters [[$inst getMaster] getName]]] getNet}]
-set_dont_touch [get_nets [lmap net $constant_nets {$net getName}]]
-
 global_placement -timing_driven -routability_driven -density $place_density
 
-# constant loads, through any buffer or inverter that synthesis put behind a tie cell
+# the placer's repair buffers the constant nets while it spreads the cells, and its placement depends
+# on it (keeping those nets out of it raised the route overflow by a third), so the buffers behind the
+# tie cells are taken out only here
+set block [ord::get_db_block]
+
+# constant loads, through any buffer or inverter that the placer's repair or synthesis put behind a tie cell
 proc constant_loads {net value} {
   global pin_loads port_loads removed_insts removed_nets
-  $net setDoNotTouch 0
   lappend removed_nets $net
   foreach bterm [$net getBTerms] {
     dict lappend port_loads $value $bterm
@@ -49,6 +44,11 @@ proc constant_loads {net value} {
 }
 set pin_loads {hi {} lo {}}
 set port_loads {hi {} lo {}}
+set tie_masters {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_insts [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[dict exists $tie_masters [[$inst getMaster] getName]] ? $inst : ""}}] {}]
+set constant_nets [lmap inst $tie_insts {
+  [$inst findITerm [dict get $tie_masters [[$inst getMaster] getName]]] getNet}]
 set removed_insts $tie_insts
 set removed_nets {}
 foreach inst $tie_insts net $constant_nets {
@@ -91,9 +91,7 @@ set tie_nets {}
 dict for {value iterms} $pin_loads {
   set items [lmap iterm $iterms {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
   foreach group [cluster_by_location $items $library_max_fanout] {
-    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
-    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / [llength $group])}]
-    set net [tie_cell $value $x $y]
+    set net [tie_cell $value {*}[group_centre $group]]
     foreach item $group {
       [lindex $item 0] connect $net
     }
