@@ -34,7 +34,7 @@ proc save_stage {} {
   write_verilog $::env(STAGE_DIR)/wcb.v
 }
 
-# limits that the library sets by default, which the tie cells must meet
+# limits that the library sets by default, which the tie cells and the scan enable tree must meet
 set handle [open [lindex $slow_libs 0]]
 set library_header [read $handle 20000]
 close $handle
@@ -131,3 +131,81 @@ proc check_constant_nets {stage} {
   }
 }
 
+# the scan enable tree as built: every load of scan_en behind it, and nothing else on its nets
+proc check_scan_enable {stage} {
+  set block [ord::get_db_block]
+  set buffers 0
+  set levels 0
+  set pins 0
+  set most 0
+  set foreign 0
+  set net [[$block findBTerm scan_en] getNet]
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr count
+        set inst [$iterm getInst]
+        if {[string match scan_enable_* [$inst getName]]} {
+          incr buffers
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[is_buffer $inst]} {
+          incr foreign
+        } else {
+          incr pins
+        }
+      }
+      set most [expr {max($most, $count)}]
+    }
+    if {[llength $next]} {
+      incr levels
+    }
+    set frontier $next
+  }
+  puts "$stage: scan enable, $buffers buffers in $levels levels, $pins pins, at most $most loads a driver, $foreign other buffers"
+  if {$foreign} {
+    error "$foreign buffers from elsewhere on the scan enable tree"
+  }
+  if {$most > $::library_max_fanout} {
+    error "a scan enable driver has $most loads, over the fanout limit of $::library_max_fanout"
+  }
+}
+
+# slew, load and fanout of the scan enable tree, and its setup slack at the scan enable pins
+proc report_scan_enable {stage} {
+  set nets [get_nets -of_objects [get_pins -of_objects [get_cells scan_enable_*] -filter "direction == output"]]
+  lappend nets [get_nets -of_objects [get_ports scan_en]]
+  set pins [get_pins -of_objects $nets]
+  set loads [get_pins -of_objects $nets -filter "direction == input"]
+  set sinks [lsearch -all -inline -not [lmap pin $loads {
+    expr {[string match scan_enable_* [get_full_name $pin]] ? "" : $pin}}] {}]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  set arrival [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max}]]
+  set slacks [lmap pin $sinks {get_property $pin slack_max}]
+  if {![string is double -strict [lindex $slacks 0]]} {
+    error "scan enable pins have no setup check"
+  }
+  set slack [tcl::mathfunc::min {*}$slacks]
+  set capacitance [tcl::mathfunc::max {*}[lmap net $nets {get_property $net capacitance}]]
+  set names {}
+  foreach pin $pins {
+    dict set names [get_full_name $pin] 1
+  }
+  sta::redirect_string_begin
+  report_check_types -violators -max_slew -max_capacitance -max_fanout
+  set report [sta::redirect_string_end]
+  set violations 0
+  foreach line [split $report "\n"] {
+    if {[dict exists $names [lindex $line 0]]} {
+      incr violations
+    }
+  }
+  puts [format "%s: scan enable, worst slew %.3f ns (limit %s), largest net %.4f pF, latest arrival %.3f ns, worst setup slack %.3f ns, %d limit violations" \
+    $stage $slew $::library_max_transition $capacitance $arrival $slack $violations]
+  if {$violations} {
+    error "$violations pins of the scan enable tree break a limit of slew, load or fanout"
+  }
+}

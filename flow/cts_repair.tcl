@@ -18,4 +18,5 @@ estimate_parasitics -placement
 report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area
 check_constant_nets cts_repair
+check_scan_enable cts_repair
 save_stage

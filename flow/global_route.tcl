@@ -72,4 +72,5 @@ estimate_parasitics -global_routing
 report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area
 check_constant_nets global_route
+check_scan_enable global_route
 save_stage

@@ -11,10 +11,42 @@ dict for {layer adjustment} $routing_adjustments {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# the placer's repair buffers the constant nets while it spreads the cells, and its placement depends
-# on it (keeping those nets out of it raised the route overflow by a third), so the buffers behind the
-# tie cells are taken out only here
+# the placer's repair buffers scan enable and the constant nets while it spreads the cells, and its
+# placement depends on it (keeping those nets out of it raised the route overflow by a third), so the
+# buffers are taken out only here; scan enable gets its tree at the scan stitch, the constants below
 set block [ord::get_db_block]
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_buffers {}
+set frontier [list $enable_net 0]
+while {[llength $frontier]} {
+  set next {}
+  foreach {net inverted} $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend enable_buffers $inst
+        set output [lsearch -inline -all -not [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : ""}}] {}]
+        lappend next [$output getNet] [expr {$inverted ^ [string match sg13g2_inv* [[$inst getMaster] getName]]}]
+      } elseif {$inverted} {
+        error "scan enable pin [[$iterm getInst] getName] lies behind an odd count of inverters"
+      } elseif {$net ne $enable_net} {
+        $iterm disconnect
+        $iterm connect $enable_net
+      }
+    }
+  }
+  set frontier $next
+}
+foreach inst $enable_buffers {
+  set nets [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? [$pin getNet] : ""}}]
+  odb::dbInst_destroy $inst
+  foreach net [lsearch -all -inline -not $nets {}] {
+    odb::dbNet_destroy $net
+  }
+}
+set_dont_touch [get_nets [$enable_net getName]]
+puts "place_global: scan enable, [llength $enable_buffers] buffers of the placer's repair removed"
 
 # constant loads, through any buffer or inverter that the placer's repair or synthesis put behind a tie cell
 proc constant_loads {net value} {

@@ -149,7 +149,76 @@ dict for {chain flops} $chains {
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 
+# scan enable tree from the placed flops: leaves of pins near each other within the fanout limit,
+# then levels of the same over the buffers up to one root on the port
+set dbu [$block getDbUnitsPerMicron]
+set enable_net [[$block findBTerm scan_en] getNet]
+$enable_net setDoNotTouch 0
+set nodes {}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend nodes [list $iterm $x $y]
+  $iterm disconnect
+}
+set enable_nets {}
+set enable_buffers {}
+set level 0
+while {[llength $nodes] > 1} {
+  incr level
+  set parents {}
+  set index 0
+  foreach group [cluster_by_location $nodes $library_max_fanout] {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    lassign [group_centre $group] x y
+
+    # size for the wire over the group and its pins, at about 0.2 fF/um and 3 fF a pin
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set load [expr {0.0002 * $span + 0.003 * [llength $group]}]
+    set cell [expr {$load < 0.08 ? "sg13g2_buf_2" : $load < 0.2 ? "sg13g2_buf_4" : $load < 0.5 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+
+    set name scan_enable_${level}_$index
+    set master [$db findMaster $cell]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set member [lindex $item 0]
+      if {[string match *dbInst* $member]} {
+        [$member findITerm A] connect $net
+      } else {
+        $member connect $net
+      }
+    }
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend parents [list $buffer $x $y]
+    lappend enable_buffers $name
+    lappend enable_nets $net
+    incr index
+  }
+  set nodes $parents
+  puts "scan_stitch: scan enable level $level, [llength $nodes] buffers"
+}
+[[lindex $nodes 0 0] findITerm A] connect $enable_net
+lappend enable_nets $enable_net
+set_dont_touch [get_cells $enable_buffers]
+set_dont_touch [get_nets [lmap net $enable_nets {$net getName}]]
+check_scan_enable scan_stitch
+
 estimate_parasitics -placement
 repair_design
 
 save_stage
+
+# the scan enable tree against the library's limits and the shift clock, with scan_en switching as it
+# does between shift and capture; the saved database keeps the functional constraints
+read_sdc $::env(SDC_SHIFT)
+unset_case_analysis [get_ports scan_en]
+foreach clock {clk_core clk_fabric} {
+  set_input_delay [expr {[get_property [get_clocks $clock] period] / 4}] -clock $clock -add_delay [get_ports scan_en]
+}
+estimate_parasitics -placement
+report_scan_enable scan_stitch

@@ -1,6 +1,7 @@
 LAYOUT_DIR := $(BUILD)/wcb
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/wcb.v
 SDC_FUNC ?= constraints/wcb_func.sdc
+export SDC_SHIFT ?= constraints/wcb_shift.sdc
 SDC_INPUTS = $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))wcb_*.tcl)
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl tools/pnr.mk mk/layout.mk
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR))/.xdg openroad -no_splash -exit
@@ -32,7 +33,7 @@ $(eval $(call layout_stage,floorplan,$(LAYOUT_NETLIST),))
 $(eval $(call layout_stage,scan_swap,$(LAYOUT_DIR)/floorplan/wcb.def,floorplan))
 $(eval $(call layout_stage,pdn,$(LAYOUT_DIR)/scan_swap/wcb.def,scan_swap))
 $(eval $(call layout_stage,place_global,$(LAYOUT_DIR)/pdn/wcb.def $(SDC_INPUTS),pdn))
-$(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/place_global/wcb.def $(SDC_INPUTS),place_global))
+$(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/place_global/wcb.def $(SDC_INPUTS) $(SDC_SHIFT),place_global))
 $(eval $(call layout_stage,place_detail,$(LAYOUT_DIR)/scan_stitch/wcb.def $(SDC_INPUTS),scan_stitch))
 
 place: place_detail

@@ -1,5 +1,4 @@
 # clock tree, repair, routing and the final database, each stage from the one before
-export SDC_SHIFT ?= constraints/wcb_shift.sdc
 # tracks of global-route overflow that the detailed router may start from
 # the read unit's beat count (2b861de) moved the tracker's age registers, and the flow now leaves 1,123
 # tracks over the reduced capacity at the column gap beside row 6, on only 26 gcell edges short of real

@@ -20,6 +20,7 @@ CLOCK_TREE = r"^clock_(trunk_\d+|root|south|north|row\d+(_west|_east)?|tap_\d+_\
 # scripts give and the defaults of the placer's repair, clock tree and antenna commands
 ADDED_RULES = [
     ("scan chain output buffers", r"^scan_out_buffer_\d+$", BUFFER),
+    ("scan enable tree", r"^scan_enable_\d+_\d+$", BUFFER),
     ("tie cells shared by nearby loads", r"^tie_(hi|lo)_\d+$", TIE),
     ("tie cells on reset pins of swapped flops", r"_reset_tie$", TIE),
     ("inverters for swapped flops' Q_N", r"_qn$", BUFFER),
