@@ -179,3 +179,13 @@ Area is the standard-cell area without fill.
      - not run
      - not run
      - Power of release 1.0 by unit, gate, register, macro port and clock level
+   * - 017
+     - 2b861de, netlist of the release
+     - global route, before and after tying constants by location and a planned scan enable tree
+     - +0.03 (before +0.52)
+     - 0.000
+     - +0.19 (before +0.23)
+     - 1,021 (before 984)
+     - not run
+     - 967,649 (before 979,469)
+     - Constant nets, scan enable tree and rebuffering
