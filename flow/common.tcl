@@ -165,7 +165,16 @@ proc check_scan_enable {stage} {
     }
     set frontier $next
   }
+  set enable_pins 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} {
+      incr enable_pins
+    }
+  }
   puts "$stage: scan enable, $buffers buffers in $levels levels, $pins pins, at most $most loads a driver, $foreign other buffers"
+  if {$pins != $enable_pins} {
+    error "the scan enable tree reaches $pins pins of the $enable_pins scan enable pins"
+  }
   if {$foreign} {
     error "$foreign buffers from elsewhere on the scan enable tree"
   }

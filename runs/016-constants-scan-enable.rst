@@ -189,6 +189,17 @@ on 1,948 reset pins, for which the fanout limit alone asks about 280. Among the 
 address, which the specification lists as a timing risk because it fans out to every overlap
 comparator; the nets were not traced further. The rest are smaller trees on functional nets. None of these was changed.
 
+The new checks were seen to fail on a bad input. On a scratch copy of the tree repair's database, in
+memory, a buffer put between ``tie_hi_10`` and one of its loads, a buffer put between a scan enable
+leaf and one of its pins, and a scan enable pin disconnected from its leaf each stopped the check:
+
+.. code-block:: text
+
+   bad_input: constants, 1275 tie cells, 9936 loads, at most 8 loads a tie cell, 1 buffers on constant nets
+   CHECK failed as expected: 1 buffers on constant nets
+   CHECK failed as expected: 1 buffers from elsewhere on the scan enable tree
+   CHECK failed as expected: the scan enable tree reaches 9613 pins of the 9614 scan enable pins
+
 Not checked
 -----------
 
