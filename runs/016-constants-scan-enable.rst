@@ -28,10 +28,9 @@ run, showed where the buffers come from:
    after repair_design:     2,507 ties, 1,403 buffers behind them, 25 levels
 
 The placer's timing-driven mode repairs the design to the library's limits twice while it spreads
-the cells (``Timing-driven: repair_design delta area: 62999.600 um^2 (+7.96%)``), and that repair
-builds the deep trees on the tie net and on scan enable. The repair after placement then splits the
-tie net into 2,507 tie cells (``added 2505, moved 0, removed 575 buffers behind them``), which
-still leaves 1,403 buffers behind them. The release's count of 59 levels is that of the signed-off
+the cells (the first pass added 63,000 um2, 8% of the cell area), and that repair builds the deep
+trees on the tie net and on scan enable. The repair after placement then splits the tie net into
+2,507 tie cells and takes out 575 of the buffers, which still leaves 1,403 buffers behind them. The release's count of 59 levels is that of the signed-off
 database and was not measured again.
 
 The same timing-driven mode takes out the inner buffers of synthesis (2,304 buffers and inverters
