@@ -823,11 +823,11 @@ captured by flops that are.
 ``scan_en`` reaches 9,614 pins (every scan flop and clock gate) through a
 buffer tree that the scan stitch builds from the placed pins. Leaves take at
 most eight pins near each other, and each level above takes at most eight
-buffers, so the tree has five levels and 1,376 buffers (run 016). The fanout
+buffers, so the tree has five levels and 1,376 buffers (run 017). The fanout
 limit of 8 is the library's default. The tree is kept from later repair. With
 ``scan_en`` switching and a quarter of the 40 ns shift period outside the block,
 its worst slew at the slow corner is 1.45 ns against the library's 2.51 ns, and
-the worst setup slack at a scan enable pin is 24.9 ns (run 016, placement
+the worst setup slack at a scan enable pin is 24.9 ns (run 017, placement
 estimate).
 
 Constant inputs, such as the reset pins of registers without a reset and the
