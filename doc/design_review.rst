@@ -212,3 +212,100 @@ unit's beat count of commit 2b861de (run 007). Every other testbench run named
 above passed on both. The implementation rows (C5, R10, R12) passed in the whole
 sign-off of the routed database and the project's clock report (run records,
 runs 004 to 006, and run 009 for the rebuilt base).
+
+Release 1.1 clock gates
+=======================
+
+The clock gates that release 1.1 adds to registers that hold in most cycles
+(wcb Specification, section Clocks and modes) were read against the
+requirements before the RTL change was committed, apart from its writing, by
+working concrete cases through the changed sections and the RTL: reset in
+either domain and a start with the reset low, scan shift and capture, each
+enable against every way its register can change, crossings, the power claim,
+the equality with release 1.0 and the clock tree. Every enable held in those
+cases. The findings below are all minor.
+
+.. list-table:: Findings on the release 1.1 clock gates
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - N1
+     - The figure of at most 6% of cycles comes from the workload, which
+       completes no read. While reads are queued, the scan range steps through
+       every queue entry and loads in most cycles, and the flush requests and
+       the owed beat count load far more often.
+     - minor
+     - The specification limits the figure to the workload and says that the
+       scan range's gate saves power only while the read queue is empty.
+     - run 016 (workload); not measured with reads
+   * - N2
+     - The gate of ``timed_out`` stayed open in every cycle in which an expired
+       line waited to drain, although the register loads only once.
+     - minor
+     - The enable is a line allocation or an expiry of a line not yet marked
+       (``expired_q`` with a bit of ``expired_onehot_q`` outside
+       ``timed_out``), from registers only.
+     - ``timeout``, ``random``; equality with release 1.0
+   * - N3
+     - The enable of ``beats_owed`` takes the ``axi_arready`` and
+       ``axi_rvalid`` inputs, so the text's claim that enables come from
+       registered events was wrong, and the gate's enable pin is a new
+       endpoint of those ports' budgets.
+     - minor
+     - The specification names the inputs and the endpoint.
+     - sign-off slack and port budgets on both revisions
+   * - N4
+     - The claim that each gated register equals the release's named no
+       proof.
+     - minor
+     - The equivalence checks of the new netlist against the present RTL and
+       against the RTL of release 1.0 are named with their results.
+     - ``make equiv``, ``make equiv-release``
+   * - N5
+     - Removing ``scan_valid`` from the flush gate's enable, or ``expired_q``
+       from the timeout gate's enable, is caught by no run of the locked
+       testbench: both change only when a line drains after a scanned flush or
+       a timeout.
+     - minor
+     - Open. The locked testbench cannot take a directed case, and neither
+       fault is among sign-off's mutants. Either fault breaks the equality with
+       release 1.0, so the equivalence check against that RTL covers them where
+       it decides.
+     - ``make equiv-release``
+   * - N6
+     - The count of about 220 tracker flops left ungated could not be derived,
+       and those registers are the endpoints of the critical paths, not
+       computed from them.
+     - minor
+     - The specification names them (150 flops) and gives the reason.
+     - text
+   * - N7
+     - 4.8 mW is the flop cells' whole power in release 1.0, data pins
+       included, and read as the saving.
+     - minor
+     - Reworded, and the release's measured power is given with its run.
+     - sign-off power of release 1.1
+   * - N8
+     - The reason for opening the gates in reset did not say that it serves
+       simulation only. Without it, ``slot_is_free`` starts at zero in a
+       two-state run and the workload fails.
+     - minor
+     - The specification says that the reset pins clear the flops in silicon
+       and why the gates open in reset.
+     - every testbench run
+   * - N9
+     - The scoreboard row gave 48 flops, but ``SB_DEPTH`` may be 16 to 48.
+     - minor
+     - The row gives ``SB_DEPTH``.
+     - text
+   * - N10
+     - The specification still gave commit 899ea1c as the frozen RTL and
+       proved the ECO against it, without naming the RTL of release 1.1.
+     - minor
+     - The Floorplan and ECO sections name the new RTL and its reason.
+     - both revisions' sign-off and ``make equiv-eco``

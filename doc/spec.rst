@@ -377,6 +377,73 @@ Clock gates (``wcb_clock_gate``, with ``scan_en`` as test enable) gate each
 tracker entry, scoreboard entry and read queue entry and each register group, so
 that an idle entry draws no clock power. In shift mode every gate is open.
 
+A register that holds its value in most cycles is gated too, and its gate opens
+only in the cycles that can change it. In the workload, which writes full lines
+and completes no read, these registers change in at most 6% of the cycles (run
+016). Their flop cells, clock and data pins together, drew about 4.8 mW in
+release 1.0. The enables come from registered events or, for a register whose
+next state is a register or a multiplexer of registers, from a compare of that
+next state with the register, since the tracker's next-state paths are the
+block's critical setup paths. The enable of ``beats_owed`` also takes the
+``axi_arready`` and ``axi_rvalid`` inputs, so the gate's enable pin is an
+endpoint of those ports' budgets.
+
+.. list-table:: Gated registers that hold in most cycles
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Registers
+     - Flops
+     - The gate opens when
+   * - tracker ``allocated_before``
+     - 496
+     - a line is allocated
+   * - tracker ``slot_is_free``
+     - 32
+     - a line is allocated or a drained line is freed
+   * - tracker ``slot_is_open``, ``unopened_count``
+     - 38
+     - a line is allocated or committed to the drain
+   * - tracker ``flush_request``
+     - 32
+     - a read is checked or scanned, or a line is committed
+   * - tracker ``timed_out``
+     - 32
+     - a line is allocated, or a line times out that was not yet marked
+   * - tracker ``age_onehot_q``, ``expired_onehot_q``
+     - 64
+     - the register ahead of it differs from it
+   * - read unit ``entry_earlier``
+     - 64
+     - a read is queued or a write retires
+   * - read unit ``scan_page``, ``scan_first``, ``scan_last``
+     - 36
+     - the scanned queue entry's range differs from the one held
+   * - read unit ``beats_owed``
+     - 10
+     - a read is accepted on AR or a read beat is taken
+   * - scoreboard ``entry_valid``
+     - ``SB_DEPTH`` (48)
+     - a burst is pushed or retired
+
+Each of these enables is high in every cycle in which the register's next state
+differs from its present one, so the gated register equals the register of
+release 1.0, which was clocked in every cycle, cycle for cycle. The scan range
+steps through every queue entry while reads are queued and then loads in most
+cycles, so its gate saves power only while the read queue is empty.
+
+These registers have an asynchronous reset, and their gates are also open while
+the core reset is asserted. The reset pins alone clear the flops in silicon, but
+a two-state simulation that starts with the reset already low sees no falling
+edge and loads the reset value only at a clock edge, so the open gate keeps the
+simulation equal to the hardware.
+
+The tracker's ``oldest_open_q``, ``oldest_flush_q``, ``oldest_stamp_q`` and the
+drain choice ``pick_valid``, ``pick_onehot``, ``pick_slot`` and ``pick_line``
+(150 flops) stay clocked in every cycle, because they are the endpoints of the
+critical setup paths and a gate enable from their next state would lengthen
+those paths. ``now``, ``age_q`` and ``expired_q`` change in most cycles.
+
 
 Resets
 ======
@@ -613,6 +680,9 @@ rows (3.78 um) the core is 2,429.76 x 1,602.72 um, which is 3,894,225 um2 and
 east and west and 22.68 um (6 rows) north and south, and the die is
 2,470.08 x 1,648.08 um, a ratio of 1.499. Later RTL changes need a reason from
 a report, a review or a failing test.
+Release 1.1 changes the tracker, the read unit and the scoreboard for power
+(run 016, section Clocks and modes), with the function and the outline
+unchanged.
 
 The planned area below was the basis of the floorplan before the freeze. It
 underestimated the standard cells by about 37%, because the scan flops, the
@@ -944,8 +1014,8 @@ pin order, raises the TLP delays to 3.4 ns and the AXI delays to 3.75 ns, and
 repairs timing by buffering, sizing and copying gates. Clock buffers, clock gates and flops
 keep their cells and places, and at most 3% of the base's instances without
 fill, 1,395 of the 46,532 of the rebuilt base, are added, resized or moved. The
-RTL is unchanged, the ECO netlist is proved equal to the frozen RTL, and the
-revision is signed off with the same limits in its own configuration.
+ECO changes no RTL, its netlist is proved equal to the synthesized netlist of
+the base's RTL and to the routed base, and the revision is signed off with the same limits in its own configuration.
 Because the locked port budgets bind first in that configuration, the raised
 budgets are checked by a project script on the ECO's constraints and timing
 reports.
