@@ -189,21 +189,39 @@ module wcb_read (
   assign axi_arlen[7] = 1'b0;
 
   // one queued read a cycle is compared with the open lines for flushes
+  logic [35:0] scan_range_next;
+  logic        scan_clk;
+
+  assign scan_range_next = {entry_address[scan_pointer][39:8], entry_dw_last[scan_pointer][9:6]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_pointer <= 3'd0;
       scan_valid <= 1'b0;
-      scan_page <= '0;
-      scan_first <= 4'd0;
-      scan_last <= 4'd0;
     end else begin
       if (used != 4'd0) begin
         scan_pointer <= scan_pointer + 3'd1;
       end
       scan_valid <= entry_valid[scan_pointer] & ~entry_issued[scan_pointer] & ~entry_unsupported[scan_pointer];
-      scan_page <= entry_address[scan_pointer][39:12];
-      scan_first <= entry_address[scan_pointer][11:8];
-      scan_last <= entry_dw_last[scan_pointer][9:6];
+    end
+  end
+
+  // these gates also open in reset: a two-state simulation that starts with rst_n low sees no falling
+  // edge, so the reset value of a gated flop is loaded only by a clock edge
+  wcb_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (~rst_n | |(scan_range_next ^ {scan_page, scan_first, scan_last})),
+    .test_enable (scan_en),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_page <= '0;
+      scan_first <= 4'd0;
+      scan_last <= 4'd0;
+    end else begin
+      {scan_page, scan_first, scan_last} <= scan_range_next;
     end
   end
 
@@ -240,7 +258,16 @@ module wcb_read (
   // beats still owed by reads accepted on AR, so a beat that no read asked for is taken and dropped
   logic [9:0] beats_owed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic owed_clk;
+
+  wcb_clock_gate u_owed_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (axi_arvalid & axi_arready) | response_push),
+    .test_enable (scan_en),
+    .gated_clk   (owed_clk)
+  );
+
+  always_ff @(posedge owed_clk or negedge rst_n) begin
     if (!rst_n) begin
       beats_owed <= 10'd0;
     end else begin
@@ -307,6 +334,32 @@ module wcb_read (
 
   assign cpl_status[1] = 1'b0;
 
+  // writes ahead of each queued read, changed only by a new read or a retired write
+  logic earlier_clk;
+
+  wcb_clock_gate u_earlier_gate (
+    .clk         (clk),
+    .enable      (~rst_n | read_push | (|write_release)),
+    .test_enable (scan_en),
+    .gated_clk   (earlier_clk)
+  );
+
+  always_ff @(posedge earlier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        entry_earlier[i] <= 8'd0;
+      end
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (read_push && tail == 3'(i)) begin
+          entry_earlier[i] <= write_pending & ~write_release;
+        end else begin
+          entry_earlier[i] <= entry_earlier[i] & ~write_release;
+        end
+      end
+    end
+  end
+
   // queue state, tlp_np_ok counts an entry freed in this cycle only from the next cycle on
   assign used_next = used + 4'(read_push) - 4'(completion_done);
 
@@ -314,9 +367,6 @@ module wcb_read (
     if (!rst_n) begin
       entry_valid <= 8'd0;
       entry_issued <= 8'd0;
-      for (int i = 0; i < 8; i++) begin
-        entry_earlier[i] <= 8'd0;
-      end
       tail <= 3'd0;
       head <= 3'd0;
       completion <= 3'd0;
@@ -331,7 +381,6 @@ module wcb_read (
         if (read_push && tail == 3'(i)) begin
           entry_valid[i] <= 1'b1;
           entry_issued[i] <= 1'b0;
-          entry_earlier[i] <= write_pending & ~write_release;
         end else begin
           if (completion_done && completion == 3'(i)) begin
             entry_valid[i] <= 1'b0;
@@ -339,7 +388,6 @@ module wcb_read (
           if (issue && head == 3'(i)) begin
             entry_issued[i] <= 1'b1;
           end
-          entry_earlier[i] <= entry_earlier[i] & ~write_release;
         end
       end
       if (read_push) begin

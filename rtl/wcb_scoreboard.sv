@@ -88,7 +88,6 @@ module wcb_scoreboard #(
       count <= '0;
       full <= 1'b0;
       empty <= 1'b1;
-      entry_valid <= '0;
       event_berr <= 1'b0;
     end else begin
       if (push) begin
@@ -100,6 +99,26 @@ module wcb_scoreboard #(
       count <= count_next;
       full <= (count_next == COUNT_WIDTH'(SB_DEPTH));
       empty <= (count_next == '0);
+      event_berr <= retire & response_error;
+    end
+  end
+
+  // these gates also open in reset: a two-state simulation that starts with rst_n low sees no falling
+  // edge, so the reset value of a gated flop is loaded only by a clock edge
+  // entry flags change only on a push or a retire
+  logic valid_clk;
+
+  wcb_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (~rst_n | push | retire),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
       for (int i = 0; i < SB_DEPTH; i++) begin
         if (push && tail == POINTER_WIDTH'(i)) begin
           entry_valid[i] <= 1'b1;
@@ -107,7 +126,6 @@ module wcb_scoreboard #(
           entry_valid[i] <= 1'b0;
         end
       end
-      event_berr <= retire & response_error;
     end
   end
 

@@ -268,11 +268,21 @@ module wcb_tracker (
 
   logic [PAIRS-1:0] allocated_before;
   logic             older [SLOTS][SLOTS];
+  logic             order_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // these gates also open in reset: a two-state simulation that starts with rst_n low sees no falling
+  // edge, so the reset value of a gated flop is loaded only by a clock edge
+  wcb_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (~rst_n | allocate_fire),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       allocated_before <= '0;
-    end else if (allocate_fire) begin
+    end else begin
       for (int i = 0; i < SLOTS; i++) begin
         for (int j = i + 1; j < SLOTS; j++) begin
           if (allocate_onehot[j]) begin
@@ -380,19 +390,63 @@ module wcb_tracker (
       oldest_open_q <= '0;
       oldest_flush_q <= '0;
       oldest_stamp_q <= 16'd0;
-      age_onehot_q <= '0;
       age_q <= 16'd0;
-      expired_onehot_q <= '0;
       expired_q <= 1'b0;
-      timed_out <= '0;
     end else begin
       oldest_open_q <= oldest_open;
       oldest_flush_q <= oldest_flush;
       oldest_stamp_q <= oldest_stamp;
-      age_onehot_q <= oldest_open_q;
       age_q <= now - oldest_stamp_q;
-      expired_onehot_q <= age_onehot_q;
       expired_q <= (|age_onehot_q) & (age_q >= core_timeout);
+    end
+  end
+
+  // the delayed copies of the oldest line load only when the line ahead of them differs
+  logic age_clk;
+  logic expired_clk;
+  logic timeout_clk;
+
+  wcb_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (~rst_n | |(oldest_open_q ^ age_onehot_q)),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_onehot_q <= '0;
+    end else begin
+      age_onehot_q <= oldest_open_q;
+    end
+  end
+
+  wcb_clock_gate u_expired_gate (
+    .clk         (clk),
+    .enable      (~rst_n | |(age_onehot_q ^ expired_onehot_q)),
+    .test_enable (scan_en),
+    .gated_clk   (expired_clk)
+  );
+
+  always_ff @(posedge expired_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expired_onehot_q <= '0;
+    end else begin
+      expired_onehot_q <= age_onehot_q;
+    end
+  end
+
+  wcb_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (~rst_n | allocate_fire | (expired_q & (|(expired_onehot_q & ~timed_out)))),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timed_out <= '0;
+    end else begin
       timed_out <= (timed_out | (expired_q ? expired_onehot_q : '0)) & ~(allocate_fire ? allocate_onehot : '0);
     end
   end
@@ -410,26 +464,69 @@ module wcb_tracker (
   assign stage6_in_range = (stage6_line[39:12] == check_page) & (stage6_line[11:8] >= check_first) & (stage6_line[11:8] <= check_last);
   assign tag_match = (|(~slot_is_free & check_range)) | (stage6_valid & stage6_allocating & stage6_in_range);
 
-  // state update
-  always_ff @(posedge clk or negedge rst_n) begin
+  // line state, each group clocked only in the cycles that can change it
+  logic free_clk;
+  logic open_clk;
+  logic flush_clk;
+
+  wcb_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (~rst_n | allocate_fire | slot_free),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_is_free <= '1;
+    end else begin
+      slot_is_free <= (slot_is_free & ~(allocate_fire ? allocate_onehot : '0)) | freed;
+    end
+  end
+
+  wcb_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (~rst_n | allocate_fire | commit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_is_open <= '0;
-      flush_request <= '0;
       unopened_count <= 6'd32;
+    end else begin
+      slot_is_open <= (slot_is_open | (allocate_fire ? allocate_onehot : '0)) & ~committing;
+      unopened_count <= unopened_count - 6'(allocate_fire) + 6'(commit_valid);
+    end
+  end
+
+  wcb_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (~rst_n | check_valid | scan_valid | commit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_request <= '0;
+    end else begin
+      flush_request <= (flush_request
+                        | ({SLOTS{check_valid}} & slot_is_open & check_range)
+                        | ({SLOTS{scan_valid}} & slot_is_open & scan_range))
+                       & ~committing;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       now <= 16'd0;
       pick_valid <= 1'b0;
       pick_onehot <= '0;
       pick_slot <= 5'd0;
       pick_line <= '0;
     end else begin
-      slot_is_free <= (slot_is_free & ~(allocate_fire ? allocate_onehot : '0)) | freed;
-      slot_is_open <= (slot_is_open | (allocate_fire ? allocate_onehot : '0)) & ~committing;
-      flush_request <= (flush_request
-                        | ({SLOTS{check_valid}} & slot_is_open & check_range)
-                        | ({SLOTS{scan_valid}} & slot_is_open & scan_range))
-                       & ~committing;
-      unopened_count <= unopened_count - 6'(allocate_fire) + 6'(commit_valid);
       now <= now + 16'd1;
       pick_valid <= |pick_next;
       pick_onehot <= pick_next;
