@@ -111,7 +111,7 @@ proc tie_cell {value x y} {
   global db block tie_count tie_masters
   set master [$db findMaster sg13g2_tie$value]
   set inst [odb::dbInst_create $block $master tie_${value}_$tie_count]
-  set net [odb::dbNet_create $block tie_${value}_$tie_count]
+  set net [odb::dbNet_create $block tie_${value}_${tie_count}_out]
   [$inst findITerm [dict get $tie_masters [$master getName]]] connect $net
   lassign [clear_place $x $y] x y
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]

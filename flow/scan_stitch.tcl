@@ -182,7 +182,7 @@ while {[llength $nodes] > 1} {
     set name scan_enable_${level}_$index
     set master [$db findMaster $cell]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     foreach item $group {
       set member [lindex $item 0]
