@@ -9,6 +9,9 @@ foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef_dir/$file.spef
   }
 }
+# the port budgets count from the clock arrivals when the constraints are read, which are 0.13 ns
+# late at the slow corner without the extracted wires, so the constraints are read again now
+read_modes
 report_scenes $::env(STAGE_DIR)/before.rpt
 
 # where every cell stands and what it is, to find the nets that the repair touches
