@@ -61,3 +61,16 @@ equiv-eco:
 	  EQUIV_STEP_DIR=$(BUILD)/wcb_eco/equiv-synth
 	$(MAKE) --no-print-directory equiv-step GOLDEN=$(BUILD)/wcb/$(LAST_STAGE)/wcb.v NETLIST=$(ECO_NETLIST) \
 	  EQUIV_STEP_DIR=$(BUILD)/wcb_eco/equiv-base
+
+# the synthesized netlist against the RTL of an earlier release, for changes that keep the function; with
+# the netlist proved against the present RTL by make equiv, the two RTL versions are equal
+RELEASE_COMMIT ?= c4352ad
+RELEASE_RTL_DIR ?= $(BUILD)/wcb/release-rtl
+
+.PHONY: equiv-release
+equiv-release:
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)/rtl
+	for file in $(SYNTH_RTL); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_RTL_DIR)/$$file || exit 1; done
+	$(MAKE) --no-print-directory equiv SYNTH_RTL="$(addprefix $(RELEASE_RTL_DIR)/,$(SYNTH_RTL))" \
+	  EQUIV_DIR=$(BUILD)/wcb/equiv-release EQUIV_JOB=$(EQUIV_RELEASE_JOB)
