@@ -824,7 +824,10 @@ columns meets channel B. The route from the corner to the centre is about
 1,135 + 758 = 1,893 um. From there an H-tree with branches of matched length
 feeds the west strip, the north band, the east strip and the three channels,
 and the tree builder balances the leaves below its taps with at most eight
-loads per driver. The farthest sinks, the AXI registers in the northeast, are
+loads per driver. A tap that is nearest to fewer than 32 loads is left out, and
+its loads join the nearest remaining tap, because the shallow tree below a
+small tap would otherwise need a long string of delay buffers to reach the
+others. The farthest sinks, the AXI registers in the northeast, are
 again about 1.9 mm from the distribution point. Taps along the trunk would give
 the west strip a far shorter delay than the northeast corner, which is why the
 trunk carries no loads.

@@ -134,6 +134,24 @@ proc nearest {choices x y} {
   }
   return $best
 }
+# a tap with few loads has a shallow tree below it and took a string of up to twelve pads to reach the others,
+# so its loads join the nearest tap that keeps at least four full leaves
+set tap_least 32
+set nearest_counts {}
+foreach iterm $sinks {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    dict incr nearest_counts [nearest $taps [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+set served_taps [dict filter $taps script {key place} {
+  expr {[dict exists $nearest_counts $key] && [dict get $nearest_counts $key] >= $tap_least}}]
+dict for {key count} $nearest_counts {
+  if {$count < $tap_least} {
+    puts "cts: tap $key is nearest to only $count loads, which go to the nearest larger tap"
+  }
+}
+
 set tap_loads {}
 set macro_nets {}
 foreach iterm $sinks {
@@ -149,7 +167,7 @@ foreach iterm $sinks {
     }
     $iterm connect [dict get $macro_nets $key]
   } else {
-    set key [nearest $taps $x $y]
+    set key [nearest $served_taps $x $y]
     $iterm connect [lindex [dict get $taps $key] 2]
     dict incr tap_loads $key
   }
@@ -163,7 +181,7 @@ dict for {key place} $taps {
     odb::dbInst_destroy $tap_buffer
     odb::dbNet_destroy $tap_net
     set taps [dict remove $taps $key]
-    puts "cts: tap $key has no sinks and is removed"
+    puts "cts: tap $key has no loads and is removed"
   } else {
     puts "cts: tap $key drives [dict get $tap_loads $key] registers and clock gates"
   }
