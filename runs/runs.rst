@@ -189,3 +189,13 @@ Area is the standard-cell area without fill.
      - not run
      - 967,649 (before 979,469)
      - Constant nets, scan enable tree and rebuffering
+   * - 018
+     - fa518ee, roots of the tree builder
+     - timing ECO, sign-off slack, power, clocks and electrical
+     - +0.088 (trial A +0.007)
+     - 0.000
+     - +0.029
+     - 63 after repair
+     - not run
+     - not recorded
+     - Clock tree power of release 1.1
