@@ -190,12 +190,12 @@ Area is the standard-cell area without fill.
      - 967,649 (before 979,469)
      - Constant nets, scan enable tree and rebuffering
    * - 018
-     - fa518ee, roots of the tree builder
+     - 851120a before design review N2, taps with fewer than 32 loads left out
      - timing ECO, sign-off slack, power, clocks and electrical
-     - +0.088 (trial A +0.007)
+     - +0.094
      - 0.000
-     - +0.029
-     - 63 after repair
+     - +0.011
+     - 53 after repair
      - not run
      - not recorded
      - Clock tree power of release 1.1
