@@ -1,7 +1,8 @@
 Clock tree power of release 1.1
 ===============================
 
-Run 017 lays out the RTL of commit fa518ee (release 1.1, 173 clock gates), splits the power of the
+Run 018 lays out the RTL of release 1.1 as it stood before the narrower timeout enable of design
+review N2 (commit 851120a less that enable, 173 clock gates), splits the power of the
 ``clk_core`` tree by position, and tries four changes to the tree, one per layout. Each layout is
 ``make layout-final`` and ``make clock_report`` with 4 threads, followed by
 ``signoff run --only slack,power,clocks,electrical`` in its own folder. The layout is repeatable:
