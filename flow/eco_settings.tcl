@@ -14,8 +14,8 @@ set pin_pitch_east 0.84
 # first pin five tracks below the core's north edge
 set pin_offset_east 2.1
 
-# cells that may stand on a port net, which move with its pin
-set port_buffer_pattern {^sg13g2_(buf|dlygate)}
+# cells that may stand on a port net, which move with its pin; a constant output has its own tie cell
+set port_buffer_pattern {^sg13g2_(buf|dlygate|tiehi|tielo)}
 
 # at most 3% of the base's instances may be added, resized or moved
 set eco_change_limit 0.03
