@@ -1,9 +1,9 @@
 # clock tree, repair, routing and the final database, each stage from the one before
-# tracks of global-route overflow that the detailed router may start from
-# the read unit's beat count (2b861de) moved the tracker's age registers, and the flow now leaves 1,123
-# tracks over the reduced capacity at the column gap beside row 6, on only 26 gcell edges short of real
-# tracks; the detailed router cleared them with no violation (run 009), so the gate stands at 1,200
-export ROUTE_OVERFLOW_LIMIT ?= 1200
+# tracks of global-route overflow that the detailed router may start from. Release 1.0 left 984,
+# nearly all in the column gap beside row 6 on the tracker's tag and stage-6 nets, whose registers
+# spread south over the gap. In release 1.1 they sit in the north band, and the route leaves 33
+# tracks where channel B meets the column gap (run 019), so the gate stands at 50
+export ROUTE_OVERFLOW_LIMIT ?= 50
 ROUTE_INPUTS = flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT)
 PYTHON_EXE ?= python3
 
