@@ -22,3 +22,8 @@ sdc = ["constraints/wcb_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wcb_shift.sdc"]
+
+# power at the workload as reached by release 1.1 (run 019), so that a later change cannot give it back unseen
+[[goal]]
+figure = "power_mw"
+max = 51.2

@@ -44,3 +44,8 @@ output_ns = [0.0, 3.75]
 start = "build/wcb/timing_eco/wcb.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "the ECO revision changes only the axi pin places and the port budgets, so the netlist up to buffers and sizes, the clock tree and the outline stay as in the signed-off base"
+
+# power at the workload as reached by release 1.1 (run 019), so that a later change cannot give it back unseen
+[[goal]]
+figure = "power_mw"
+max = 51.2
