@@ -309,3 +309,109 @@ cases. The findings below are all minor.
      - minor
      - The Floorplan and ECO sections name the new RTL and its reason.
      - both revisions' sign-off and ``make equiv-eco``
+
+Release 1.1 clock budget
+========================
+
+The clock tree of release 1.1 leaves out the taps with few loads, and its budget
+was derived again from the new tree (wcb Specification, sections Clock tree,
+Macro timing, Hold repair and ECO revision). Those sections were read against
+the requirements and against the clock report of run 019 in the same way.
+Every sum in them was right, and run 019 meets the skew cap and the insertion
+cap at every corner. The findings are all minor.
+
+.. list-table:: Findings on the release 1.1 clock budget
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - The flops' spread about their mean is not symmetric. In run 019 the
+       earliest flop is 0.262 ns below the mean and the latest 0.159 ns above
+       it, so a half span of 0.225 ns each way did not hold.
+     - minor
+     - The budget gives the early and late offsets apart (0.3 and 0.225 ns)
+       beside the measured ones.
+     - clock report, run 019
+   * - T2
+     - An ECO input path loses the capture register's offset below the mean,
+       not above it, so its time left was overstated.
+     - minor
+     - The input path takes up to 0.3 ns, which leaves 3.12 ns, still far
+       above the 1.2 ns that the widest load needs.
+     - sign-off slack of the ECO, run 019
+   * - T3
+     - The hold estimate before repair (-0.67 to -0.96 ns) needs one or two
+       delay cells on every written pin, so the count of about 1,000 did not
+       follow, and run 019 placed only 640 hold cells.
+     - minor
+     - The estimate is given as 1,000 to 1,660 cells beside the measured
+       counts of both releases. Open: the gap to the measured count was not
+       traced.
+     - hold at every corner, run 019
+   * - T4
+     - The balancing adds delay in steps of 0.125 ns, so the macro lead lands
+       within 0.0625 ns of its aim, and at the largest lead a macro pin is the
+       earliest sink. The widest spread is then 0.49 ns, not the flop span.
+     - minor
+     - The budget carries the tolerance and gives 0.49 ns against the 0.5 ns
+       aim.
+     - clock report (a skew above the flop span shows it)
+   * - T5
+     - The 0.1 ns spread of the macro pins among themselves is used but not
+       measured.
+     - minor
+     - The table says so. Open: the clock report has no column for it.
+     - none
+   * - T6
+     - The history of release 1.0's lead was wrong: the plan's 0.25 ns had
+       already been cut to 0.15 ns there.
+     - minor
+     - The history is cut to release 1.0's measured skew.
+     - run 013
+   * - T7
+     - The text did not say which skew figure the 0.6 ns cap binds, and
+       sign-off's own figure read 0.633 ns on release 1.0.
+     - minor
+     - The cap binds the project's clock report. Both figures of run 019 are
+       in the table (0.421 and 0.433 ns).
+     - clock report and sign-off clocks, run 019
+   * - T8
+     - Macro timing credited the lead only to a capture flop at the mean.
+     - minor
+     - The text gives the earliest flop's case, about 1.22 ns.
+     - sign-off slack, run 019
+   * - T9
+     - Design review R12 and the integration notes still gave release 1.0's
+       clock figures.
+     - minor
+     - R12 stands as the plan of release 1.0. The integration notes and the
+       README give run 019.
+     - run 019 record
+   * - T10
+     - Run 019 was cited before its record existed.
+     - minor
+     - The record lands with the release.
+     - runs/019
+   * - T11
+     - The tap rule counts loads, and a clock gate counts as one load, so a
+       tap feeding a few large gated groups could be left out although its
+       tree is deep.
+     - minor
+     - Open: no tap of run 019 is such a case, and the rule is kept as it is.
+     - cts log of run 019
+   * - T12
+     - No measured insertion stood beside the 2.5 ns budget.
+     - minor
+     - Run 019's 2.399 ns (2.519 ns latest) is given, 19 ps over the budget
+       and within the cap.
+     - clock report, run 019
+   * - T13
+     - The budget stood in one long paragraph of chained facts.
+     - minor
+     - A table of plan and measured figures, and shorter paragraphs.
+     - text

@@ -667,6 +667,66 @@ each synthesized cell, in the classes of the table, and not about 2,000. The
 size of about 32,000 cells in this specification remains the count of
 synthesis. The outline is frozen, so no area is recovered.
 
+Release 1.1 takes out the cells that serve no function. The constant nets get
+one tie cell for at most eight nearby loads and carry no buffer, scan enable
+gets a planned tree (section Scan, run 017), and the layout repairs the rest as
+before. The rebuffering on functional nets that remains serves timing: with the
+placer's own rebuffering turned off, the later repair added about as many
+buffers and missed the clock by 3.2 ns (run 017).
+
+.. list-table:: Cells added by the layout, release 1.0 (run 013) and 1.1 (run 019)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Class
+     - 1.0
+     - 1.1
+     - 1.1 area (um2)
+   * - rebuffering, placement and setup repair
+     - 8,532
+     - 5,207
+     - 41,151
+   * - tie cells
+     - 2,507
+     - 1,275
+     - 9,253
+   * - scan enable tree
+     - (in rebuffering)
+     - 1,378
+     - 12,915
+   * - clock tree leaf buffers
+     - 2,277
+     - 2,143
+     - 47,434
+   * - clock trunk, H-tree and balance buffers
+     - 204
+     - 167
+     - 3,103
+   * - hold delay cells and buffers
+     - 2,131
+     - 640
+     - 7,561
+   * - design-rule repair, port and other buffers
+     - 1,533
+     - 1,209
+     - 9,642
+   * - logic rebuilt by repair, scan chain output buffers, antenna diodes
+     - 1,135
+     - 833
+     - 9,019
+   * - added by the layout flow, all
+     - 18,319
+     - 12,852
+     - 140,077
+   * - standard cells without fill
+     - 46,521
+     - 41,808
+     - 945,235
+
+The hold cells fell from 2,131 to 640, for a reason that was not traced. The
+outline stays as the top
+has planned it, so the utilization falls from 52.3% to 51.5% of the core.
+
 
 Floorplan
 =========
@@ -847,12 +907,52 @@ trunk carries no loads.
    * - total (the specification's cap is 3.0 ns)
      - 2.5 ns
 
+Run 019 measures 2.399 ns of insertion at the slow corner as the mean of early
+and late arrival, and 2.519 ns as the latest late arrival, 19 ps over this
+budget and within the cap.
+
 The skew over every ``clk_core`` sink, flops and macro clock pins, must stay
-within 0.6 ns at every corner. The macro clock pins are set to lead the mean
-flop arrival by 0.25 ns, which helps both the macros' read paths and their input
-hold. The flops spread over at most 0.35 ns, that is within 0.175 ns of their
-mean, and the macro pins among themselves over at most 0.1 ns. The widest spread
-is then 0.25 + 0.05 + 0.175 = 0.475 ns, which leaves 0.125 ns of the cap.
+within 0.6 ns at every corner. The cap binds the project's clock report, which
+takes each sink at the middle of its early and late arrival, and the design aims
+at 0.5 ns at the slow corner to keep 0.1 ns of the cap.
+
+.. list-table:: Clock budget at the slow corner
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Plan
+     - Run 019
+   * - macro clock lead before the mean flop arrival
+     - 0.15 ns, within 0.0625 ns
+     - 0.125 ns
+   * - spread of the macro pins among themselves
+     - 0.1 ns
+     - not measured
+   * - flop span
+     - 0.45 ns
+     - 0.421 ns
+   * - latest flop above the mean
+     - 0.225 ns
+     - 0.159 ns
+   * - earliest flop below the mean
+     - 0.3 ns
+     - 0.262 ns
+   * - skew, project's clock report
+     - 0.5 ns
+     - 0.421 ns
+   * - skew, sign-off's figure
+     - no bound
+     - 0.433 ns
+
+The lead helps both the macros' read paths and their input hold. The balancing
+adds delay in steps of 0.125 ns, so the lead lands within half a step of 0.15 ns.
+At the largest lead, the earliest macro pin stands 0.2125 + 0.05 = 0.2625 ns
+below the mean, and the widest spread is 0.2625 + 0.225 = 0.49 ns, within the
+aim. In run 019 the macro pins lie inside the flops' spread, and the skew is the
+flop span. Release 1.0 had planned 0.35 ns of flop span and measured 0.579 ns of
+skew (run 013).
+
 ``clk_fabric`` is a small tree over about 160 flops in the southwest, and
 ``clk_fabric`` paths are not limited by skew. Insertion delay, skew and
 utilization are measured by the project's own scripts on the routed layout.
@@ -944,18 +1044,19 @@ each register's offset from the mean.
      - 11.75 ns
 
 The time left is the period less the external delay and the 0.25 ns setup
-uncertainty. An output path then spends up to 0.175 ns on its register's offset
+uncertainty. An output path then spends up to 0.225 ns (0.159 ns in run 019) on its register's offset
 above the mean arrival, about 0.13 ns on 5% OCV over a 2.5 ns insertion delay,
 and about 0.45 ns on the clock-to-output of ``sg13g2_sdfrbpq_1`` driving a
 buffer at the slow corner. On the moved AXI outputs of the ECO this leaves
-3.50 - 0.175 - 0.13 - 0.45 = 2.74 ns for buffers and route. The longest moved
+3.50 - 0.225 - 0.13 - 0.45 = 2.70 ns for buffers and route. The longest moved
 route runs from the register fence, 200 um deep, to the far end of the east pin
 range, 258 pins at about 2.8 um, which is about 900 um in all and about 0.9 ns
 with repeaters at the slow corner (estimate). The written pin order packs the
 pins at 0.84 um into 217 um, and the longest moved route measured 605 um, which
-takes 1.36 ns without a repeater (section ECO revision, run 010). An input path spends the same
-offset and OCV and about 0.3 ns of setup. On the ECO's TLP inputs this leaves
-3.85 - 0.3 - 0.175 - 0.13 = 3.24 ns for the input buffer, the route and one
+takes 1.36 ns without a repeater (section ECO revision, run 010). An input path
+loses its capture register's offset below the mean, up to 0.3 ns (0.262 ns in
+run 019), the same OCV and about 0.3 ns of setup. On the ECO's TLP inputs this
+leaves 3.85 - 0.3 - 0.3 - 0.13 = 3.12 ns for the input buffer, the route and one
 logic level. The widest such load is ``axi_wready``, which enables the two
 entries of the W output register (146 flops) through a buffer tree of about
 three levels and one multiplexer, about 1.2 ns. These paths are therefore
@@ -977,8 +1078,10 @@ The macro's clock-to-output is 5.32 ns at the slow corner at a nominal load and
 input slew, and rises to 5.40 ns at its maximum output load of 0.064 pF. A read
 captured by a flop in the next cycle has 7.50 - 0.25 (uncertainty) - 5.32 -
 0.27 (5% late OCV on the macro) - 0.30 (flop setup) = 1.36 ns left, and about
-1.3 ns after OCV on the clock paths. The clock lead of 0.25 ns at the macro
-pins adds to this for a capture flop at the mean arrival. The margin covers a
+1.3 ns after OCV on the clock paths. The clock lead of 0.15 ns at the macro
+pins adds to this for a capture flop at the mean arrival. A capture flop at the
+earliest arrival of run 019, 0.262 ns below the mean, leaves about
+1.36 - 0.262 + 0.125 = 1.22 ns. The margin covers a
 short route to a flop beside the pins and nothing more, so every macro output
 is captured with no logic between the pin and the flop, and the capture flops
 are placed in the channel in front of their macro.
@@ -993,18 +1096,21 @@ Hold repair
 
 The kit's Liberty gives a ``DIN`` and ``BM`` hold time of about 1.03 ns at the
 slow corner with a sharp input slew, against a minimum clock-to-output of about
-0.26 ns from a flop beside the pins. The macro clock lead helps by 0.25 ns
-against a flop at the mean arrival and by 0.075 ns against the earliest flop, so
-the slack before repair is between 0.25 + 0.26 - 1.03 - 0.05 = -0.57 ns and
-0.075 + 0.26 - 1.03 - 0.05 = -0.75 ns. One ``sg13g2_dlygate4sd3_1`` adds 0.54 to
-0.66 ns at the slow corner, so each pin needs one delay cell and some need two.
+0.26 ns from a flop beside the pins. The macro clock lead helps by 0.15 ns
+against a flop at the mean arrival, and the earliest flop of run 019 leads the
+macros by 0.262 - 0.125 = 0.137 ns, so the slack before repair is between
+0.15 + 0.26 - 1.03 - 0.05 = -0.67 ns and -0.137 + 0.26 - 1.03 - 0.05 =
+-0.96 ns. One ``sg13g2_dlygate4sd3_1`` adds 0.54 to 0.66 ns at the slow
+corner, so by this estimate each pin needs one or two delay cells.
 At the fast corner the hold time is about 0.40 ns and the repair leaves positive
 slack. The written pins are ``DIN`` and ``BM`` of port A on all eleven macros
 (704 pins) and of port B on the map, which the drain clears (64 pins). The
 address and enable pins have hold times of about 0.37 to 0.46 ns and slack near
 zero, and about half of their 242 pins are expected to need a cell. The
-estimate is about 1,000 delay cells, placed in the channels, which are sized for
-them. The slow corner sets the repair here, unlike most designs, because the
+estimate is about 1,000 to 1,660 delay cells, placed in the channels, which are
+sized for them. The repair of release 1.0 placed 2,131 hold cells and that of
+release 1.1 placed 640 (run 019). The estimate takes the hold time at a sharp
+input slew, and the gap to the measured count was not traced. The slow corner sets the repair here, unlike most designs, because the
 macro's hold time grows faster than the flop's delay at low voltage.
 
 
