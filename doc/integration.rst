@@ -92,7 +92,7 @@ of its early and late arrival. The top balances the block on the mean flop
 arrival. The ECO keeps every clock cell, so the two revisions differ by a few
 picoseconds.
 
-.. list-table:: ``clk_core`` at the sinks (run 009 base, run 010 ECO)
+.. list-table:: ``clk_core`` at the sinks (run 019, base and ECO)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -101,21 +101,21 @@ picoseconds.
      - Latest sink
      - Skew, base and ECO
    * - slow
-     - 2.273 ns
-     - 2.624 ns
-     - 0.579 and 0.574 ns
+     - 2.240 ns
+     - 2.399 ns
+     - 0.421 and 0.421 ns
    * - typical
-     - 1.522 ns
-     - 1.792 ns
-     - 0.429 and 0.424 ns
+     - 1.490 ns
+     - 1.620 ns
+     - 0.290 and 0.290 ns
    * - fast
-     - 1.089 ns
-     - 1.321 ns
-     - 0.338 and 0.334 ns
+     - 1.062 ns
+     - 1.178 ns
+     - 0.223 and 0.223 ns
 
-The macro clock pins lead the mean flop arrival by 0.16 ns at the slow corner.
-Sign-off's own skew figure, which it records but does not bound, reads 0.633 ns
-on the base and 0.627 ns on the ECO.
+The macro clock pins lead the mean flop arrival by 0.125 ns at the slow corner.
+Sign-off's own skew figure, which it records but does not bound, reads 0.433 ns
+on the base and 0.432 ns on the ECO.
 
 The port budgets are the time that the top keeps outside the block, counted
 from the mean clock arrival at the block's port registers. The top's side must
@@ -181,10 +181,11 @@ shared between the levels as follows.
      -
 
 The block's sign-off analysis feeds it at the feed points below (391 for
-``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 009,
-at the workload's 57.6 mW, the worst drop was 0.104% (1.25 mV) on ``VDD``, and
-the ECO of run 010 gave the same. The block draws about 48 mA, and the macros
-lie mostly under the centre of the die.
+``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 019,
+at the workload's 51.2 mW, the worst drop was 0.135% (1.62 mV) on ``VDD``, at a
+cell beside the west end of bank 2, against 0.104% in release 1.0, whose cells
+were placed otherwise. The ECO of run 019 gave the same. The block draws about
+43 mA, and the macros lie mostly under the centre of the die.
 
 The block's figure holds only if the top feeds it at these points, so the top
 must meet the following:
@@ -211,9 +212,10 @@ The block's GDS holds its cells, fill cells and wires, but no metal or active
 fill. The kit's density rules apply to the whole die, so the top must fill over
 the block as over the rest of the chip, and check density on the chip's GDS.
 ``make density`` runs the kit's density rules on a revision's GDS alone and
-tabulates what they measured (``runs/014-density.rst``). On both revisions of run 013
-every metal and Activ lay below its minimum density, as expected of an unfilled
-block:
+tabulates what they measured (``runs/014-density.rst``). On both revisions of
+run 013, in release 1.0, every metal and Activ lay below its minimum density, as
+expected of an unfilled block, and so they do on release 1.1 (run 019, Metal2
+14.6% and Metal5 13.8% on the base).
 
 .. list-table:: Density of the unfilled block over its whole die (run 014)
    :header-rows: 1
@@ -307,11 +309,11 @@ northeast corner down to y = 1,407.42 um. They are grouped by channel in the
 order AW, W, B, AR, R, each channel with its valid and ready first and then its
 fields, and the bits of each bus run from the least significant bit at the
 north end. ``doc/pins/wcb_eco.txt`` holds the order pin by
-pin, generated from the routed DEF. The longest route to a moved pin is 605 um
-(run 010).
+pin, generated from the routed DEF. The longest route to a moved pin was 605 um
+in release 1.0 (run 010) and was not measured again.
 
-The ECO moved 255 port buffers and added one gate, 256 of the base's 46,532
-instances (0.55%). Clock buffers, clock gates and flops keep their cells and
+In release 1.1 the ECO changed 583 of the base's 41,819 instances
+(1.39%), the moved port buffers and tie cells and the repair's cells. Clock buffers, clock gates and flops keep their cells and
 places.
 
 
@@ -417,5 +419,5 @@ revision with the one just built, and ``make update-pin-order`` copies the built
   mode's own file.
 
 The views of both revisions were built with ``make handoff`` from the databases of the release run
-013 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,
-``runs/handoff/wcb_eco-views.txt``). The base's DEF there is the one of run 009.
+019 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,
+``runs/handoff/wcb_eco-views.txt``).

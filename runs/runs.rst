@@ -199,3 +199,13 @@ Area is the standard-cell area without fill.
      - not run
      - not recorded
      - Clock tree power of release 1.1
+   * - 019
+     - 851120a, clean checkout of ac0face
+     - ``make signoff``: both revisions SIGNOFF PASS with ``--release``, every own check passed (release 1.1)
+     - +0.050
+     - 0.000
+     - +0.021
+     - 33 after repair, 0 after the router
+     - 0
+     - 945,235
+     - Release 1.1: power and area recovery, both revisions from a clean checkout

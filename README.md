@@ -18,87 +18,107 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is commit c4352ad. From a clean checkout of that commit, one `make signoff` (run 013)
-built both revisions to GDS and ran `signoff run --release` on each:
+Release 1.1 is commit ac0face. It recovers power and the cells that served no function, with the
+function, the outline, the pins and every target of release 1.0 kept. From a clean checkout of
+that commit, one `make signoff` (run 019) built both revisions to GDS and ran `signoff run
+--release` on each:
 
     SIGNOFF PASS wcb: 30 passed; not applicable: lock, frozen, levels, faults
     SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
 
-The lock check had nothing to compare in that checkout, which stands apart from the locked limits.
-In the working checkout `signoff lock` passes, and the whole sign-off of the same base database
-(run 009) passed `lock` too. The own checks of both revisions passed in the same run:
-the clock report (skew 0.579 ns on the base, 0.574 ns on the ECO), outline and utilization (52.3%),
-scan shift through all eight chains, the four-state reset check, equivalence of the RTL with the
-synthesized netlist and of the ECO netlist with the synthesized and the routed base netlists, and
-the ECO check (5 of 5). The run took 30 minutes on 8 threads; the record is
-[runs/013-release.rst](runs/013-release.rst) and the excerpts are in `runs/013/`. The first such
-run, on commit f1aaa0f (run 012), gave the same two verdicts and failed only the floorplan check of
-the ECO, which still planned the AXI pins on the north edge. Later commits add run records
-and documents, the `make density` target (run 014) and an option of the excerpt script; none of
-them changes an input of a layout or of sign-off.
+The lock check has nothing to compare in a checkout that stands apart from the locked limits; in
+the working checkout `signoff lock` passes, and so did the whole sign-off of the same layouts with
+`--record` there (30 and 31 passed, lock included). The own checks of both revisions passed in run
+019: the clock report, outline and utilization, scan shift through all eight chains, the
+four-state reset check, equivalence of the RTL with the synthesized netlist and of the ECO netlist
+with the synthesized and the routed base netlists, and the ECO check (5 of 5). The record is
+[runs/019-release-1.1.rst](runs/019-release-1.1.rst), and the hand-off views of both revisions, built
+after it, passed all 13 view checks each. Later commits add the run record, documents and
+excerpts; none of them changes an input of a layout or of sign-off.
+
+What changed from release 1.0 (commit c4352ad):
+
+* Power at the workload fell from 57.6 to 51.2 mW on the base (-11.2%) and from 57.5 to 51.1 mW on
+  the ECO, below the aim of 51.8 mW. A sign-off goal holds both at 51.2 mW. Run 016 measured where
+  release 1.0's power went: ungated registers that hold their value drew 7.3 mW.
+* The RTL gates 852 flops of the tracker, the read unit and the scoreboard that hold in most cycles,
+  each gate open only in the cycles that can change its registers (wcb Specification, section
+  Clocks and modes; design review N1 to N10).
+* The layout adds 12,852 cells to synthesis instead of 18,319: constant nets have one tie cell for
+  at most eight nearby loads and no buffers, and scan enable has a planned five-level tree (run
+  017). The utilization fell from 52.3% to 51.5% in the same outline.
+* The clock tree leaves out taps with few loads (run 018). Skew is 0.421 ns at the slow corner by
+  the project's clock report, within the aim of 0.5 ns, and the budget was derived again from the
+  new tree (design review T1 to T13).
+* The base's last repair reads the constraints after the extraction, as the ECO's stages do, and
+  global routing leaves 33 tracks of overflow instead of 984 (gate 50).
 
 * The base revision `wcb` has its AXI pins on the north edge and the port budgets of the
   specification (TLP 2.7 ns, AXI 3.0 ns, AHB 8 ns).
 * The ECO revision `wcb_eco` is a script on the routed base database. It moves the 258 AXI pins to
   the east edge in the written order (`doc/pins/wcb_eco.txt`), raises the TLP budgets to 3.4 ns and
-  the AXI budgets to 3.75 ns, and changes 256 of the base's 46,532 instances (0.55%). Its netlist
-  is proved equal to the synthesized netlist, which is proved equal to the RTL, and to the base's
-  routed netlist (`make equiv-eco`). `make eco-check` confirms the raised budgets as sign-off read
-  them, the east pin order, unchanged clock cells and flops, the change count and the clock caps.
-
-The RTL is that of commit 2b861de. It changed after the freeze at 899ea1c for one failing test:
-an R beat that no read had asked for was taken as the next read's first beat, and it is now dropped
-(run 007). The outline, 2,470.08 x 1,648.08 um, did not change.
+  the AXI budgets to 3.75 ns, and changes 583 of the base's 41,819 instances
+  (1.39%). Its netlist is proved equal to the synthesized netlist, which is proved equal to the
+  RTL, and to the base's routed netlist (`make equiv-eco`). `make eco-check` confirms the raised
+  budgets as sign-off read them, the east pin order, unchanged clock cells and flops, the change
+  count and the clock caps.
 
 Open:
 
-* The `clk_core` skew is 0.579 ns at the slow corner by the project's clock report, which takes
-  each sink at the middle of its early and late arrival, against a cap of 0.6 ns. Sign-off's own
-  skew figure, which it records without a bound, reads 0.633 ns on the base and 0.627 ns on the
-  ECO. The latest sinks sit behind the tracker's clock gates (run 009).
-* Two mutants survive (28 of 30, 20 of 20 in control). `u_ingress.queue_done` without its reset
-  changes nothing at the ports. The read unit's scan pointer stepping on an empty queue keeps the
-  flush of a line behind a waiting read within the same bound of 14 cycles that the interface now
-  gives and the testbench asserts (run 007), so no port shows it.
-* The block has no metal or active fill, so the kit's density rules, run on both GDS files (run 014,
-  `make density`), find every metal and Activ below its minimum density (Metal2 15%, Metal5 14.6%,
-  against 35%). The top fills over the block and checks density on the chip; what fill does to the
-  block's timing, with 0.052 ns of setup slack, was not measured (doc/integration.rst, section
-  Metal fill and density).
-* The flow's own timing of the routed base reads setup 70 ps below sign-off's, and the base's last
-  repair reads the constraints before the extraction, so its port budgets count from a reference
-  that is 0.13 ns off sign-off's. The ECO's stages read them after the extraction (run 010).
-* The ECO's netlist is proved equal to the RTL only by way of the synthesized netlist (two proofs,
-  both exit 0) and by sign-off's own `equiv` and `rtl` checks. A direct proof of the ECO's netlist
-  against the RTL, given 5,400 s, ended without an answer after 57 minutes (`mk/equiv.mk`).
-* The 605 um route to `axi_rdata[63]` in the ECO has no repeater (0.68 ns slew, within the limit).
+* The new RTL is not proved equal to that of release 1.0. `make equiv-release`, the synthesized
+  netlist against the release 1.0 RTL, ended twice without an answer (exit 2, 2,400 s each) with
+  the 852 newly gated registers undecided. The locked testbench (all runs), coverage (100% lines,
+  99.6% branches) and mutants stand instead, and `make equiv` proves the netlist equal to the new
+  RTL.
+* Two faults of the new gate enables are caught by no run of the locked testbench: `scan_valid`
+  left out of the flush gate's enable, and `expired_q` left out of the timeout gate's enable
+  (design review N5). Neither is among sign-off's mutants, and only the unfinished proof above would
+  catch them.
+* Two sign-off mutants survive (28 of 30, 20 of 20 in control), as in release 1.0.
+  `u_ingress.queue_done` without its reset changes nothing at the ports. The read unit's scan
+  pointer stepping on an empty queue keeps the flush of a line behind a waiting read within the
+  bound of 14 cycles that the interface gives and the testbench asserts (run 007).
+* The flop span is 0.421 ns against the 0.35 ns that release 1.0 planned; the budget is now
+  0.45 ns. The spread of the macro clock pins among themselves is not measured, and the hold-cell
+  estimate (1,000 to 1,660) does not match the 640 that the repair placed (design review T3, T5).
+* The block has no metal or active fill. The kit's density rules find every metal and Activ below
+  its minimum on both revisions (run 019, `make density`; Metal2 14.6% and Metal5 13.8% against
+  35%). The top fills over the block, and what fill does to the block's timing, with 0.050 ns of
+  setup slack, was not measured (doc/integration.rst, section Metal fill and density).
+* The kit's extra DRC rules were run on release 1.0 only (runs 011 and 015); `make drc-extra` on
+  release 1.1 was not run.
+* The ECO's netlist is proved equal to the RTL only by way of the synthesized netlist, as in
+  release 1.0.
 
 ## Targets and results
 
-Figures are from the release run 013 (commit c4352ad) unless the row says otherwise. Sign-off
-figures come from `signoff run`, the others from the project's scripts named in the row.
+Figures are from run 019 (commit ac0face), the release run of release 1.1, unless the row says
+otherwise; release 1.0's figures are in [runs/013-release.rst](runs/013-release.rst) and set beside
+these in [runs/019-release-1.1.rst](runs/019-release-1.1.rst). Sign-off figures come from `signoff
+run`, the others from the project's scripts named in the row.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Source |
 |---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.052 ns | +0.052 ns | sign-off slack |
-| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast) | +0.030 ns (fast) | sign-off slack |
-| shift mode, both clocks | 40 ns | +26.30 ns setup at slow | +26.30 ns setup at slow | sign-off slack |
-| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.22 ns | met; port skew 0.22 ns | sign-off slack and clocks; `make eco-check` for the ECO's values |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.050 ns | +0.100 ns | sign-off slack |
+| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.021 ns (fast) | +0.021 ns (fast) | sign-off slack |
+| shift mode, both clocks | 40 ns | +26.14 ns setup at slow | +26.35 ns setup at slow | sign-off slack |
+| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.21 ns | met; port skew 0.21 ns | sign-off slack and clocks; `make eco-check` for the ECO's values |
 | AHB port budget | 8 ns | met | met | sign-off slack |
-| clk_core insertion delay | at most 3.0 ns | 2.62 ns slow, 1.79 typical, 1.32 fast | 2.62, 1.79, 1.32 ns | `make clock_report`, `make eco-clock-report` |
-| clk_core skew, all sinks | at most 0.6 ns | 0.579 ns slow, 0.429 typical, 0.338 fast | 0.574, 0.424, 0.334 ns | same |
+| clk_core insertion delay | at most 3.0 ns | 2.40 ns slow, 1.62 typical, 1.18 fast | 2.40, 1.62, 1.18 ns | `make clock_report`, `make eco-clock-report` |
+| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.421 ns slow, 0.290 typical, 0.223 fast | 0.421, 0.290, 0.223 ns | same |
 | AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | `make eco-check` |
-| ECO changes | at most 3% of instances | | 256 of 46,532 (0.55%) | `make eco-check` |
+| ECO changes | at most 3% of instances | | 583 of 41,819 (1.39%) | `make eco-check` |
 | sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | bench `+test=workload` |
-| cells | about 32,000, ceiling 64,000 | 31,348 at synthesis, 46,521 placed with tree, repair and scan | 46,522 | sign-off size and placement |
-| utilization | 52% | 52.3% | 52.3% | `scripts/check_floorplan.py` |
+| power at the workload | at most 51.8 mW (10% below release 1.0's 57.6 mW) | 51.2 mW | 51.1 mW | sign-off power and goal |
+| cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 41,808 placed with tree, repair and scan | 42,062 | sign-off size and placement |
+| cells added by the layout | | 12,852 (release 1.0: 18,319) | | `make cell-classes` |
+| utilization | 52%, within the floorplan check's band | 51.5% | 51.5% | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | sign-off goal, `scripts/check_floorplan.py` |
 | signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | sign-off routing |
-| static IR drop | 3% for the chip, 1.0% for the block | 0.104% | 0.104% | sign-off ir and goal |
-| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 011, GDS of run 009) | 0 markers, LVS clean; extra rules clean (run 015) | sign-off drc, lvs; `make drc-extra` |
-| metal and active density | the kit's density rules, over the chip | below minimum on every metal and Activ: no fill in the block, the top fills (run 014) | same (run 014) | `make density` |
+| static IR drop | 3% for the chip, 1.0% for the block | 0.135% | 0.135% | sign-off ir and goal |
+| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean on release 1.0 (run 011), not run on release 1.1 | 0 markers, LVS clean; extra rules not run on release 1.1 | sign-off drc, lvs; `make drc-extra` |
+| metal and active density | the kit's density rules, over the chip | below minimum on every metal and Activ: no fill in the block, the top fills | same | `make density` (run 019) |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | sign-off coverage |
-| power at the workload | none | 57.6 mW | 57.5 mW | sign-off power |
 
 ## Building and testing
 
