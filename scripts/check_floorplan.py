@@ -238,9 +238,17 @@ class Checker:
                 if self.is_flop(component["master"]) and "SCD" not in master["pins"]:
                     scan_growth += scan_area - area
         target = 100 * self.number("target_utilization")
-        if placed:
+        tree_built = any(name == "clock_root" for name in self.design["components"])
+        if placed and tree_built:
             utilization = 100 * (cells + macros) / core_area
             self.notes.append(f"utilization ({cells:.0f} + {macros:.0f}) / {core_area:.0f} um2 = {utilization:.1f}%")
+        elif placed:
+            # placed before the clock tree: the tree and hold buffers take the second half of the growth
+            grown = cells * (1 + self.number("tree_repair_growth") / 2)
+            utilization = 100 * (grown + macros) / core_area
+            self.notes.append(f"utilization before the clock tree ({cells:.0f} x "
+                              f"{1 + self.number('tree_repair_growth') / 2:.2f} + {macros:.0f}) / {core_area:.0f} um2"
+                              f" = {utilization:.1f}%")
         else:
             # before placement the cells still grow by the scan swap, the tree and the repairs
             grown = (cells + scan_growth) * (1 + self.number("tree_repair_growth"))

@@ -89,6 +89,9 @@ Open:
   release 1.1 was not run.
 * The ECO's netlist is proved equal to the RTL only by way of the synthesized netlist, as in
   release 1.0.
+* The flow's own extraction of the routed base reads setup 30 ps below sign-off's (+0.02 against
+  +0.050 ns), down from 70 ps in release 1.0 now that the last repair reads the constraints after
+  sign-off's extraction.
 
 ## Targets and results
 
