@@ -34,7 +34,9 @@ four-state reset check, equivalence of the RTL with the synthesized netlist and 
 with the synthesized and the routed base netlists, and the ECO check (5 of 5). The record is
 [runs/019-release-1.1.rst](runs/019-release-1.1.rst), and the hand-off views of both revisions, built
 after it, passed all 13 view checks each. Later commits add the run record, documents and
-excerpts; none of them changes an input of a layout or of sign-off.
+excerpts, and let the floorplan check project the clock tree's area onto a database placed before
+the tree, as CI checks it; none of them changes an input of a layout or of sign-off, and the check
+reads the same 51.5% on the final databases.
 
 What changed from release 1.0 (commit c4352ad):
 
