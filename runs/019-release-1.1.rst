@@ -145,7 +145,9 @@ The hand-off views of both revisions were built with ``make handoff THREADS=4`` 
 after the run and passed all 13 view checks each (``runs/handoff/``, where the worst paths and the
 IR drop of run 019 also stand). The kit's density rules, run on both GDS files of the same layouts
 in the working checkout (``runs/019/density-*.txt``), find every metal and Activ below its minimum,
-as in release 1.0, since the block carries no fill. The kit's extra DRC rules were not run on release 1.1 by this record.
+as in release 1.0, since the block carries no fill. The kit's extra DRC rules (``make drc-extra``, 862 rules) found no
+marker on the base GDS of the same layout in the working checkout, in 85 minutes
+(``runs/019/drc-extra-wcb.txt``); they were not run on the ECO of release 1.1.
 
 The excerpts in ``runs/019/`` are the sign-off output of each revision (``signoff-wcb.txt``,
 ``signoff-wcb_eco.txt``), the own checks of both (``own-checks.txt``) and the density tables; the

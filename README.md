@@ -87,8 +87,8 @@ Open:
   its minimum on both revisions (run 019, `make density`; Metal2 14.6% and Metal5 13.8% against
   35%). The top fills over the block, and what fill does to the block's timing, with 0.050 ns of
   setup slack, was not measured (doc/integration.rst, section Metal fill and density).
-* The kit's extra DRC rules were run on release 1.0 only (runs 011 and 015); `make drc-extra` on
-  release 1.1 was not run.
+* The kit's extra DRC rules were run on the base of release 1.1 (no marker, run 019) but not on
+  its ECO.
 * The ECO's netlist is proved equal to the RTL only by way of the synthesized netlist, as in
   release 1.0.
 * The flow's own extraction of the routed base reads setup 30 ps below sign-off's (+0.02 against
@@ -121,7 +121,7 @@ run`, the others from the project's scripts named in the row.
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | sign-off goal, `scripts/check_floorplan.py` |
 | signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | sign-off routing |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.135% | 0.135% | sign-off ir and goal |
-| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean on release 1.0 (run 011), not run on release 1.1 | 0 markers, LVS clean; extra rules not run on release 1.1 | sign-off drc, lvs; `make drc-extra` |
+| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 019, 862 rules) | 0 markers, LVS clean; extra rules not run on release 1.1 (clean on release 1.0, run 015) | sign-off drc, lvs; `make drc-extra` |
 | metal and active density | the kit's density rules, over the chip | below minimum on every metal and Activ: no fill in the block, the top fills | same | `make density` (run 019) |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | sign-off coverage |
 
