@@ -1,4 +1,5 @@
 # testbench runs, with the sources, runs and clock period that design.json gives the sign-off
+BENCH_JSON ?= design.json
 BENCH_DIR ?= $(BUILD)/tb
 BENCH_JOBS ?= $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -7,7 +8,7 @@ BENCH_MODELS = \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_DESIGN = python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_DESIGN = python3 -c 'import json, sys; design = json.load(open("$(BENCH_JSON)")); print(eval(sys.argv[1]))'
 BENCH_RTL ?= $(shell $(BENCH_DESIGN) '" ".join(design["files"])')
 BENCH_FILES := $(shell $(BENCH_DESIGN) '" ".join(design["bench"]["files"])')
 BENCH_TOP := $(shell $(BENCH_DESIGN) 'design["bench"]["top"]')
@@ -40,7 +41,7 @@ endef
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) design.json
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_JSON)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module $(BENCH_TOP) \
 	  -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
