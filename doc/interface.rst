@@ -496,6 +496,14 @@ owed one cannot be told from the expected response and is taken as that
 response. Such a response is an AXI protocol violation by the slave and lies
 outside this interface.
 
+The metal revision (``ID`` 0x57CB0101) also records such responses. A B
+response taken while no burst is owed one, or an R beat taken while no read is
+owed beats, sets ``STATUS.STRAY``, whatever its ``axi_bresp`` or
+``axi_rresp``. It still retires nothing, gives no completion beat and changes
+no counter. The flag is set no later than the first ``clk_core`` edge after
+the transfer, and is seen in ``STATUS`` after the copy to the fabric side, like
+the other flags.
+
 
 Reads
 =====
@@ -602,6 +610,14 @@ listed read 0 and ignore writes.
      - RO
      - 0
      - an R beat was SLVERR or DECERR since the core reset (sticky)
+   * - 0x08
+     - ``STATUS``
+     - [4] STRAY
+     - RO
+     - 0
+     - a B response or R beat arrived that no burst or read was owed, since
+       the core reset (sticky). Metal revision only; reads 0 in the base and
+       ECO revisions
    * - 0x0C
      - ``CNT_UNSUPPORTED``
      - [15:0]
@@ -631,7 +647,8 @@ listed read 0 and ignore writes.
      - [31:0]
      - RO
      - 0x57CB0100
-     - block identifier and revision
+     - block identifier and revision: 0x57CB0100 in the base and ECO
+       revisions, 0x57CB0101 in the metal revision
 
 ``CTRL`` reads 0x00000400 and ``TIMEOUT`` 0x00000100 after a fabric reset. The
 counters and the flags of ``STATUS`` clear only on a core reset. A new value of
