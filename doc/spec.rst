@@ -1396,6 +1396,62 @@ ECO repairs slew and load with the case analysis of the scan enable and test
 mode lifted, because sign-off judges those nets as if they switched. On the
 base of run 009, whose last repair does the same, it found nothing to change.
 
+Metal revision
+==============
+
+The metal revision adds ``STATUS[4]`` (STRAY) and raises ``ID`` to 0x57CB0101
+(wcb Interface, sections Writes and Registers) by rewiring spare cells of the
+routed base, so every base layer stays as taped out. The RTL change is a patch
+to a copy of the frozen RTL. It adds one register in the core
+(``u_regs.flag_stray``), one bit at the top of the status snapshot and one at
+the top of the status mirror, and two read-data terms.
+
+.. list-table:: Logic of the metal revision
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Function
+   * - stray B
+     - ``u_scoreboard.response_valid`` and ``u_scoreboard.empty``, the B
+       response that the scoreboard drops
+   * - stray R
+     - ``axi_rvalid``, ``axi_rready`` and no beats owed (``beats_owed`` = 0)
+   * - ``u_regs.flag_stray``
+     - set by either, cleared by the core reset
+   * - ``u_regs.status_snapshot[68]``
+     - the flag, loaded with the other snapshot bits
+   * - ``u_regs.status_mirror[68]``
+     - the snapshot bit, loaded with the other mirror bits, cleared by the
+       fabric reset
+   * - ``ahb_hrdata[4]``
+     - the base's term, or the mirror bit in a read of offset 0x08
+   * - ``ahb_hrdata[0]``
+     - the base's term, or 1 in a read of offset 0x1C
+
+A script maps this logic onto the spare cells of the routed base database. It
+finds each signal that the change reads by its function over the named
+registers and ports, not by the net names of the layout, so the same script
+serves a rebuilt base. Where a register is only available in its complement
+(``u_scoreboard.empty`` resets to 1 and is kept inverted), a spare inverter
+restores it. A net takes a new load only while it has fewer than eight, the
+Liberty fan-out limit, and of the copies of a signal the nearest with room is
+taken. The flag's register and gates sit in the spare clusters beside the read
+unit and the scoreboard in the northeast. The flag crosses the die to the
+register unit over two spare ``sg13g2_buf_8`` cells, one beside the flag and
+one halfway. The snapshot and mirror bits and the read-data terms use the two
+clusters inside the register unit. The snapshot register has no reset, so its
+reset pin is held high by a spare inverter on its own tie cell.
+
+The layout script opens the routed base, connects the spare pins, removes the
+wires of every net whose pins changed and routes them again incrementally. It
+places, moves, resizes and removes no cell, and it fails if the cells, their
+masters, places or orientations differ from the base. Sign-off of the metal
+revision compares its layout with the routed base under ``[frozen]`` with
+``base_layers``, ports, pins, pin order and outline, and holds TopMetal1 and
+TopVia1 unchanged, where the power grid's straps lie. Equivalence is proved
+against the synthesized netlist of the patched RTL.
+
 Protocol models
 ===============
 

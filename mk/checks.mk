@@ -12,6 +12,8 @@ CHECK_MODELS = \
 # the final layout unless NETLIST is given, since other stages default NETLIST to the synthesis netlist
 SCAN_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/wcb/$(LAST_STAGE)/wcb.def)
 
+XPROP_DESIGN ?= design.json
+
 .PHONY: scan-check xprop-check
 
 scan-check:
@@ -22,6 +24,6 @@ scan-check:
 	  --period 40 --timeout 3600
 
 xprop-check:
-	python3 scripts/xprop_check.py --design design.json --bench tests/xprop/wcb_xprop_tb.sv \
+	python3 scripts/xprop_check.py --design $(XPROP_DESIGN) --bench tests/xprop/wcb_xprop_tb.sv \
 	  --models $(CHECK_MODELS) --simulator "$(XPROP_SIM)" --include-option "$(XPROP_INCLUDE_OPTION)" \
 	  --out $(CHECKS_DIR)/xprop --settle 3 --timeout 600

@@ -28,15 +28,17 @@ FLOORPLAN_DEF ?= $(FINAL_DEF)
 check_floorplan_def:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS)
 
-# both revisions from a clean checkout to GDS, then the command with the release bars and the own
+# the three revisions from a clean checkout to GDS, then the command with the release bars and the own
 # checks on each
 SIGNOFF_FLAGS ?= --release
-signoff: layout-final eco
+signoff: layout-final eco metal
 	@status=0; \
 	signoff run signoff/wcb.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wcb_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wcb_metal.toml --out $(METAL_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 # the kit's extra DRC rules, left out of the main configurations at this size: a copy of a revision's

@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its routed database
-REVISIONS ?= wcb wcb_eco
+REVISIONS ?= wcb wcb_eco wcb_metal
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -25,6 +25,14 @@ SDC_SHIFT_wcb_eco ?= constraints/wcb_shift.sdc
 SDC_VIEW_wcb_eco ?= $(HANDOFF_WORK)/wcb_eco/view_constraints.sdc
 SIGNOFF_CONFIG_wcb_eco ?= signoff/wcb_eco.toml
 SIGNOFF_VARS_wcb_eco ?=
+
+# metal revision
+DATABASE_wcb_metal ?= $(BUILD)/wcb_metal/final/wcb
+SDC_FUNC_wcb_metal ?= constraints/wcb_func.sdc
+SDC_SHIFT_wcb_metal ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb_metal ?= $(HANDOFF_WORK)/wcb_metal/view_constraints.sdc
+SIGNOFF_CONFIG_wcb_metal ?= signoff/wcb_metal.toml
+SIGNOFF_VARS_wcb_metal ?=
 
 HANDOFF_GROUPS = gds lef liberty netlist spef sdc pin-order
 .PHONY: handoff update-pin-order $(addprefix handoff-,$(HANDOFF_GROUPS))
@@ -133,4 +141,4 @@ update-pin-order: handoff-pin-order
 	$(foreach revision,$(REVISIONS),cp $(HANDOFF_DIR)/$(revision)/pins.txt doc/pins/$(revision).txt;)
 
 # sign-off compares the committed pin order with the built one
-signoff: $(HANDOFF_DIR)/wcb/pins.txt $(HANDOFF_DIR)/wcb_eco/pins.txt
+signoff: $(HANDOFF_DIR)/wcb/pins.txt $(HANDOFF_DIR)/wcb_eco/pins.txt $(HANDOFF_DIR)/wcb_metal/pins.txt
