@@ -114,7 +114,8 @@ proc check_constant_nets {stage} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         incr count
-        if {[is_buffer [$load getInst]]} {
+        # a spare buffer or inverter on its own tie net waits for a metal change, and counts as a load only
+        if {[is_buffer [$load getInst]] && ![string match spare_c* [[$load getInst] getName]]} {
           incr buffers
         }
       }
@@ -217,4 +218,91 @@ proc report_scan_enable {stage} {
   if {$violations} {
     error "$violations pins of the scan enable tree break a limit of slew, load or fanout"
   }
+}
+
+# spare cells by name, with master, place and orientation
+proc spare_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+
+# every spare input on a spare tie net, no load on a spare output or tie net, and, given the places
+# written after legalization, every spare there still
+proc check_spares {stage {reference ""}} {
+  set places [spare_places]
+  set faults {}
+  set masters [dict create]
+  set clusters [dict create]
+  dict for {name place} $places {
+    dict incr masters [lindex $place 0]
+    regexp {^(spare_c\d+)_} $name -> cluster
+    dict set clusters $cluster 1
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin $name/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [[$other getInst] getName]
+            }
+          }
+        }
+        if {$net eq "NULL" || ![string match spare_c*_tie* [$net getName]] || ![string match spare_c*_tielo_* $driver]} {
+          lappend faults "input $pin is not on a spare tie net"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ![string match spare_c* [[$load getInst] getName]]} {
+            lappend faults "output $pin drives [[$load getInst] getName]"
+          } elseif {$load ne $iterm && ![string match *_tielo_* $name]} {
+            lappend faults "output $pin drives the spare [[$load getInst] getName]"
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend faults "output $pin drives a port"
+        }
+      }
+    }
+  }
+  if {$reference ne ""} {
+    set handle [open $reference]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    foreach line $lines {
+      set fields [split $line "\t"]
+      set name [lindex $fields 0]
+      if {![dict exists $places $name]} {
+        lappend faults "$name is missing"
+      } elseif {[dict get $places $name] ne [lrange $fields 1 end]} {
+        lappend faults "$name is now [dict get $places $name], was [lrange $fields 1 end]"
+      }
+    }
+    if {[llength $lines] != [dict size $places]} {
+      lappend faults "[dict size $places] spare cells against [llength $lines] after legalization"
+    }
+  }
+  set counts [lmap master [lsort [dict keys $masters]] {format "%s %d" [string range $master 7 end] [dict get $masters $master]}]
+  puts "$stage: spares, [dict size $clusters] clusters, [dict size $places] cells ([join $counts {, }]), [llength $faults] faults"
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] {
+      puts "$stage: spare fault, $fault"
+    }
+    error "[llength $faults] faults on the spare cells"
+  }
+}
+
+proc write_spare_places {file} {
+  set handle [open $file w]
+  dict for {name place} [spare_places] {
+    puts $handle "$name\t[join $place \t]"
+  }
+  close $handle
 }

@@ -6,7 +6,7 @@ SDC_INPUTS = $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))wcb_*.tcl)
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl tools/pnr.mk mk/layout.mk
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR))/.xdg openroad -no_splash -exit
 
-.PHONY: FORCE floorplan scan_swap pdn place_global scan_stitch place_detail place layout_image check_floorplan
+.PHONY: FORCE floorplan scan_swap pdn place_global scan_stitch spares place_detail place layout_image check_floorplan
 FORCE:
 
 # stage NAME, inputs, previous stage: a stage runs again only when the content of its inputs changes
@@ -34,7 +34,11 @@ $(eval $(call layout_stage,scan_swap,$(LAYOUT_DIR)/floorplan/wcb.def,floorplan))
 $(eval $(call layout_stage,pdn,$(LAYOUT_DIR)/scan_swap/wcb.def,scan_swap))
 $(eval $(call layout_stage,place_global,$(LAYOUT_DIR)/pdn/wcb.def $(SDC_INPUTS),pdn))
 $(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/place_global/wcb.def $(SDC_INPUTS) $(SDC_SHIFT),place_global))
-$(eval $(call layout_stage,place_detail,$(LAYOUT_DIR)/scan_stitch/wcb.def $(SDC_INPUTS),scan_stitch))
+$(eval $(call layout_stage,spares,$(LAYOUT_DIR)/scan_stitch/wcb.def $(SDC_INPUTS),scan_stitch))
+$(eval $(call layout_stage,place_detail,$(LAYOUT_DIR)/spares/wcb.def $(SDC_INPUTS),spares))
+
+# spare cells as legalized, which every later stage and the ECO must keep
+export SPARE_PLACES = $(abspath $(LAYOUT_DIR))/place_detail/spares.tsv
 
 place: place_detail
 	@grep -h "^worst slack\|^wns\|^tns\|^Design area" $(LAYOUT_DIR)/place_detail/timing.rpt
