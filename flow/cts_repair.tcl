@@ -19,4 +19,5 @@ report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area
 check_constant_nets cts_repair
 check_scan_enable cts_repair
+check_spares cts_repair $::env(SPARE_PLACES)
 save_stage

@@ -111,6 +111,7 @@ close $handle
 
 global_connect
 check_placement
+check_spares eco $::env(SPARE_PLACES)
 save_stage
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/wcb.v
 

@@ -36,5 +36,6 @@ puts "eco: [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt] antenna v
 
 global_connect
 check_placement
+check_spares eco $::env(SPARE_PLACES)
 save_stage
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/wcb.v

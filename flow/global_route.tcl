@@ -73,4 +73,5 @@ report_scenes $::env(STAGE_DIR)/timing.rpt
 report_design_area
 check_constant_nets global_route
 check_scan_enable global_route
+check_spares global_route $::env(SPARE_PLACES)
 save_stage

@@ -75,6 +75,7 @@ puts "timing_eco: [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt] an
 
 global_connect
 check_placement
+check_spares timing_eco $::env(SPARE_PLACES)
 save_stage
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(STAGE_DIR)/wcb.v
 
