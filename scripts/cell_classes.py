@@ -11,6 +11,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 DIODE = re.compile(r"^sg13g2_antennanp$")
 ANY = re.compile(r".")
+SPARE = re.compile(r"^spare_c\d+_")
 
 REPAIR_BUFFER = r"^(fanout|load_slew|max_cap|max_length|wire|split)\d+(_\d+)?$"
 ANY_BUFFER = r"^(input|output|port_buffer|fanout|load_slew|max_cap|max_length|wire|split|rebuffer)\d+(_\d+)?$"
@@ -41,6 +42,7 @@ ADDED_RULES = [
 
 ORDER = [
     "SRAM macros",
+    "spare cells",
     "kept from synthesis, same master",
     "kept from synthesis, resized",
     "scan flops swapped in",
@@ -126,6 +128,9 @@ def classify(name, master, synthesized, blocks, scan_cell):
         return "SRAM macros"
     if FILL.match(master):
         return "fill"
+    # spares come before the synthesized names, so that a spare flop is never taken for a swapped one
+    if SPARE.match(name):
+        return "spare cells"
     if name in synthesized:
         before = synthesized[name]
         if FLOP.match(before) and not SCAN_FLOP.match(before) and SCAN_FLOP.match(master):
@@ -191,7 +196,7 @@ for label in ORDER:
 standard = [label for label in counts if label not in ("SRAM macros", "fill")]
 kept = ("kept from synthesis, same master", "kept from synthesis, resized",
         "scan flops swapped in", "scan flops swapped in, then resized")
-added = [label for label in standard if label not in kept]
+added = [label for label in standard if label not in kept and label != "spare cells"]
 
 
 def total(label, group):
@@ -201,6 +206,7 @@ def total(label, group):
 total("standard cells without fill", standard)
 total("  of which kept from synthesis", kept)
 total("  of which added by the layout flow", added)
+total("  of which spare cells", ["spare cells"])
 row("fill and decap (apart)", counts.get("fill", 0), areas.get("fill", 0.0))
 synth_standard = [name for name, master in synthesized.items() if master not in blocks]
 lines.append("")

@@ -513,8 +513,9 @@ class Checker:
         if not stitched:
             self.notes.append("scan chains are not stitched yet: scan ports present")
             return
+        # spare flops are held in reset with their clock tied, and stay out of the chains
         flops = {name for name, component in self.design["components"].items()
-                 if self.is_flop(component["master"])}
+                 if self.is_flop(component["master"]) and not re.match(r"spare_c\d+_", name)}
         first_stage = self.settings.get("sync_first_stage", "sync_stage1")
         in_chain = {}
         lengths = {}
