@@ -727,6 +727,155 @@ The hold cells fell from 2,131 to 640, for a reason that was not traced. The
 outline stays as the top
 has planned it, so the utilization falls from 52.3% to 51.5% of the core.
 
+Spare cells
+-----------
+
+Release 1.2 places spare cells in the base layout, so that a late functional
+change can be made in metal only. The spares stand in clusters spread over the
+standard-cell area, and every cluster holds the same cells.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Master
+     - Count
+     - Use
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - state bits with reset, such as a new flag or a two-bit field, with Q and Q_N
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - counter and flag logic, set and clear terms
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_2``
+     - 1 each
+     - decodes of three terms, such as an address and a strobe
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms, such as a flag that is set, cleared or held
+   * - ``sg13g2_xor2_1``
+     - 1
+     - counter bits and comparisons
+   * - ``sg13g2_mux2_2``
+     - 1
+     - read-data multiplexing, a new field onto ``ahb_hrdata``
+   * - ``sg13g2_inv_4``
+     - 2
+     - polarity of a rewired signal
+   * - ``sg13g2_buf_8``
+     - 1
+     - buffering of a rewired net over the cluster distance
+   * - ``sg13g2_tielo``
+     - 5
+     - ties the cluster's 34 inputs, at most eight on each
+   * - all
+     - 20
+     - 313.9 um2
+
+The mix follows the changes that this block is most likely to need late: a new
+state bit or flag in a unit or in the register unit, its set, clear and hold
+logic, a counter or comparison, and the path that reads it back over AHB.
+
+Instances are named ``spare_c<NN>_<master>_<k>``, where ``NN`` numbers the
+cluster from 00 and the master is named without ``sg13g2_`` (for example
+``spare_c07_nand2_2_1``, ``spare_c07_dfrbp_1_0`` and ``spare_c07_tielo_2``). The
+tie cells drive the nets ``spare_c<NN>_tie<k>``. Every input of a spare is on
+one of these tie-low nets, D, CLK and RESET_B of the flops included, and no
+output is connected. A spare flop is therefore held in reset with a static
+clock, its Q is 0 and its Q_N is 1. No spare toggles or loads the clock tree,
+so the spares draw leakage only. The tie cells keep to the library's fanout
+limit of eight.
+
+Distance
+~~~~~~~~
+
+A spare takes part in a change through the net from its cluster to the new
+load, so the distance from any standard cell to the nearest cluster centre
+bounds the wire that a rewired net adds. At the slow corner a signal wire has
+2.07 ohm/um and 0.194 fF/um (the platform's 0.173 fF/um scaled by 1.12, as
+sign-off does). An x2 gate of the mix (``sg13g2_nand2_2``, 3.5 ns/pF on its
+slower edge) driving L um of such wire adds about
+3.5 x 0.194e-3 x L + 0.5 x 2.07e-3 x 0.194e-3 x L^2 ns, which is 0.22 ns at
+300 um. A gate inserted into a path then adds about 0.45 ns of wire on its two
+legs when the old driver is as strong, 6% of the 7.5 ns period. An x1 gate
+(``sg13g2_o21ai_1``, 10.6 ns/pF) would take 0.63 ns on the same leg, and the
+``sg13g2_buf_8`` (0.55 ns/pF) takes 0.05 ns, so a long rewired net is driven
+through the cluster's buffer. Every standard cell must lie within 300 um of a
+cluster centre, counted in Manhattan distance.
+
+The placed standard cells of this release fill 4,395 bins of 20 um (1.76 mm2)
+at the scan stitch. A centre covers at most 2 x 300^2 um2 = 0.18 mm2, so ten
+clusters would do for one compact area. The strips, the north band, the 80 um
+channels and the 40 um south gap are far from compact, and the number is set by
+the placement itself. The spares stage places the centres from the placed
+cells, each at the cell farthest from the centres so far, and then moves each
+centre to the middle of its cells, in Manhattan distance, for as long as the
+largest distance falls. Two centres are fixed first, at the middles of the two
+halves of the ``clk_fabric`` registers of ``u_regs`` in the southwest, so that
+both clock domains have spares. No centre is taken in a macro halo or in a
+channel within 150 um of the column gap, where release 1.1 left its global
+route overflow (run 019). On the placement of this release 40 clusters leave at
+most 290.6 um, and 36 left 310.6 um with that exclusion, so 40 clusters are
+placed (spares stage, run 020). The spares add 0.3 points of utilization.
+
+.. list-table:: Spare cells in the base layout
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - clusters
+     - 40, two among the ``clk_fabric`` registers
+   * - cells
+     - 800, of them 80 flops and 200 tie cells
+   * - area
+     - 12,556 um2
+   * - largest distance from a standard cell to a centre
+     - 290.6 um, limit 300 um
+   * - share of the placed standard cells
+     - 1.9% of 43,079 (run 020)
+   * - utilization with the spares
+     - 51.9%, band 50% to 54% (run 020)
+
+Placement and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are placed after global placement and the scan stitch, so that no
+spare flop joins a scan chain, and before detailed placement and the clock
+tree. Each cluster takes the free sites nearest its centre, within 40 um, and
+a cluster whose centre falls in the AXI register fence stays inside it.
+Detailed placement legalizes them, after which they are fixed, so that no later
+legalization moves them. The gates, buffers and tie cells, and the tie nets,
+are kept from every repair, so that none is removed, resized or used. The spare
+flops are not, because the tree builder stops at a flop that is kept from
+change. Instead, every later check finds them where they were legalized.
+
+The spares stage prints the cluster count, the cells by master and the largest
+distance. It fails when that distance is over 300 um, when fewer than two
+clusters lie among the ``clk_fabric`` registers, when a spare input is not on a
+spare tie net or when a spare output has a load. Detailed placement writes the
+legalized places of all spares, and the stages after it (repair after the
+clock tree, global routing, the last repair on sign-off's extraction, and both
+stages of the ECO revision) fail when a spare is missing, has another master,
+place or orientation, has an input off its tie net, or drives a load.
+
+Sign-off and the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's equivalence check proves the outputs, the next state, clock and
+reset of every register and the macro inputs of the final netlist equal to the
+synthesized netlist. The spare flops have no counterpart there and lie in no
+cone of those points, so the check compares 9,452 registers, as in release
+1.1, and the spares make no finding. The structure check reports nothing on
+them either, and its listed constant outputs (37) and unread inputs (44) are
+those of release 1.1. Both rest on the same fact: no spare output has a load
+and every spare input is on a spare tie net, so the spares cannot change what
+the block does. The flow's spare check holds that fact at every stage from
+detailed placement to the end of the ECO revision, and it fails on a spare
+input that is taken off its tie net (run 020). A metal change that brings a
+spare into use puts it into the cones of the equivalence check, where it is
+compared as any other cell.
+
 
 Floorplan
 =========
