@@ -3043,6 +3043,56 @@ module wcb_tb;
           seen = {seen, $sformatf(" %0d (%0dx)", count, flush_edges[count])};
       note($sformatf("AW edges of flushed lines after the read's acceptance:%s", seen));
     end
+
+    // the waiting read's B is released a set number of edges after the later read's acceptance, so that the
+    // unsupported reads pass the head of the queue while the scan reaches the later read
+    note($sformatf("a read behind a waiting read and two unsupported reads has its line's AW by edge %0d", FLUSH_EDGES));
+    foreach (flush_edges[count])
+      flush_edges[count] = 0;
+    for (int gap = 0; gap < 8; gap++)
+      for (int release_edge = 2; release_edge < 12; release_edge++) begin
+        int first;
+        int second;
+        int write;
+        logic [63:0] waiting_line;
+        logic [63:0] open_line;
+        waiting_line = line_address(16 * gap + 4);
+        open_line = line_address(16 * gap + 5);
+        wait_outstanding(0, 2000, "the bursts before a held B");
+        full_write(open_line + 64'(8 * release_edge), 2);
+        full_write(waiting_line, 2);
+        made_id(write);
+        wait_accepted(write, 400);
+        b_credits = 0;
+        wait_core(20);
+        read_request(waiting_line, 8);
+        made_id(first);
+        wait_accepted(first, 400);
+        expect_flush(waiting_line, first, "read held by its burst's B");
+        while (aw_queue.size() > 0 || w_beat != 0)
+          wait_core(1);
+        wait_core(gap);
+        read_request(line_address(16 * gap + 6), 200);
+        read_request(line_address(16 * gap + 7), 200);
+        read_request(open_line, 8);
+        made_id(second);
+        wait_accepted(second, 400);
+        while (core_cycle < requests[second].accept_cycle + release_edge)
+          wait_core(1);
+        b_credits = -1;
+        if (reads[requests[first].tag].address_sent)
+          fail("testbench: the earlier read reached AR before its B was released");
+        expect_flush(open_line, second, "read behind a waiting read and two unsupported reads");
+        wait_quiet(2000);
+      end
+    begin
+      string seen;
+      seen = "";
+      foreach (flush_edges[count])
+        if (flush_edges[count] > 0)
+          seen = {seen, $sformatf(" %0d (%0dx)", count, flush_edges[count])};
+      note($sformatf("AW edges with unsupported reads between:%s", seen));
+    end
     end_run();
   endtask
 
