@@ -3423,6 +3423,39 @@ module wcb_tb;
       if (aw_log[j] < aw_log[j - 1] && aw_log[j][39:12] == aw_log[j - 1][39:12])
         fail("LOW_WATER drains out of allocation order");
 
+    // with TIMEOUT 65535 the oldest line is due in one cycle only, and the two flushed bursts held on AW leave the
+    // drain no room in that cycle; the age never wraps, so the line must still leave once AW is free
+    note("an expiry while AW is held is kept until the line can drain");
+    checkpoint();
+    set_control(1'b1, 4);
+    settle_control();
+    begin
+      longint reference;
+      longint release_cycle;
+      address = line_address(80);
+      full_write(address, 2);
+      made_id(id);
+      wait_accepted(id, 200);
+      reference = drain_reference(id);
+      while (core_cycle < reference + 65535 - 400)
+        wait_core(1);
+      hold_aw = 1'b1;
+      full_write(line_address(81), 2);
+      full_write(line_address(82), 2);
+      read_request(line_address(81), 2);
+      read_request(line_address(82), 2);
+      while (core_cycle < reference + 65535 + 200)
+        wait_core(1);
+      seen = aw_log.size();
+      hold_aw = 1'b0;
+      release_cycle = core_cycle;
+      expect_drain(address, release_cycle, 0, 24, "line due while AW was held");
+      for (int j = seen; j < aw_log.size() && j < seen + 2; j++)
+        if ({24'h0, aw_log[j]} != line_address(81) && {24'h0, aw_log[j]} != line_address(82))
+          fail($sformatf("burst %010x went ahead of the two flushed lines after AW was released", aw_log[j]));
+      wait_quiet(4000);
+    end
+
     note("ENABLE 0 flushes lines under TIMEOUT 65535");
     set_control(1'b1, 4);
     for (int i = 0; i < 6; i++)
