@@ -272,11 +272,14 @@ cases. The findings below are all minor.
        testbench: both change only when a line drains after a scanned flush or
        a timeout.
      - minor
-     - Open. The locked testbench cannot take a directed case, and neither
-       fault is among sign-off's mutants. Either fault breaks the equality with
-       release 1.0, so the equivalence check against that RTL covers them where
-       it decides.
-     - ``make equiv-release``
+     - Closed in release 1.2, whose testbench takes directed cases. The
+       latency run reads a line behind a waiting read and two unsupported
+       reads at eight scan positions, and without ``scan_valid`` its AW comes
+       at edge 15, past the bound of 14. The timeout run lets a line expire
+       under ``TIMEOUT`` 65535 in a cycle in which the drain is held by two
+       flushed bursts on a held AW channel, and without ``expired_q`` the line
+       is not drained within 24 cycles of AW being free again.
+     - ``latency``, ``timeout`` (each fault seen to fail them)
    * - N6
      - The count of about 220 tracker flops left ungated could not be derived,
        and those registers are the endpoints of the critical paths, not
@@ -415,3 +418,70 @@ cap at every corner. The findings are all minor.
      - minor
      - A table of plan and measured figures, and shorter paragraphs.
      - text
+
+Release 1.2 testbench and metal revision
+========================================
+
+Release 1.2 adds directed cases to the testbench and a metal revision that
+rewires spare cells (wcb Specification, sections Spare cells and Metal
+revision). Writing the cases found the rows below.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - Only the oldest open line's age is computed, from 16-bit stamps. With
+       ``TIMEOUT`` 65535 and writes to two lines accepted one cycle apart, the
+       second line's age has wrapped when it becomes the oldest, and it waits
+       another 65,536 cycles, against "the age never wraps" in the wcb
+       Interface, section Timeout and enable.
+     - minor
+     - Open. The RTL of the base is frozen for this release, whose function
+       does not change. The case stands as a listed miss
+       (``make bench-misses``, run ``wrap``), which fails on this RTL.
+     - ``make bench-misses``
+   * - V2
+     - The timeout case of N5 needs a bound for a line that expired while AW
+       was held. The interface gives the idle bound of ``TIMEOUT`` + 24 only
+       with AXI not back-pressured.
+     - minor
+     - The case allows 24 cycles after AW is free again, a reading of the
+       idle bound. The faulty design holds the line about 65,000 cycles more,
+       so the margin does not decide the result.
+     - ``timeout``
+   * - V3
+     - The flush-gate case of N5 catches the fault by one edge (15 against
+       14), in 2 of its 80 combinations.
+     - minor
+     - Open as a weakness. A change of the read unit's timing can move it.
+     - ``latency``
+   * - V4
+     - Sign-off's surviving mutant ``u_ingress.queue_done`` without its reset
+       cannot be seen. Every read of ``queue_done[i]`` is ANDed with
+       ``queue_allocated[i]``, which is reset, and the push that sets
+       ``queue_allocated[i]`` also clears ``queue_done[i]``.
+     - minor
+     - No test can catch it, whatever the start state.
+     - reasoning on the RTL, mutant runs
+   * - V5
+     - Sign-off's surviving mutant that steps the scan pointer on an empty
+       queue moves only where the scan stands when a read enters an empty
+       queue. The flush's AW comes at edge 7 to 14 in both designs.
+     - minor
+     - No documented promise tells the two apart. A sharper case would need a
+       scan order that the interface does not give.
+     - ``latency`` (edges 6 to 14 on both)
+   * - V6
+     - In the metal revision a flag set only by B responses passes every run
+       that sends unrequested responses, because each release of a core reset
+       sends a B and an R together.
+     - minor
+     - The ahb run sends a stray R beat alone, in idle, in traffic and in the
+       same cycle as an owed B, and fails on that fault.
+     - ``ahb`` (metal revision)

@@ -803,8 +803,8 @@ legs when the old driver is as strong, 6% of the 7.5 ns period. An x1 gate
 through the cluster's buffer. Every standard cell must lie within 300 um of a
 cluster centre, counted in Manhattan distance.
 
-The placed standard cells of this release fill 4,395 bins of 20 um (1.76 mm2)
-at the scan stitch. A centre covers at most 2 x 300^2 um2 = 0.18 mm2, so ten
+The placed standard cells of this release fill 4,306 bins of 20 um (1.72 mm2)
+after detailed placement. A centre covers at most 2 x 300^2 um2 = 0.18 mm2, so ten
 clusters would do for one compact area. The strips, the north band, the 80 um
 channels and the 40 um south gap are far from compact, and the number is set by
 the placement itself. The spares stage places the centres from the placed
@@ -814,9 +814,9 @@ largest distance falls. Two centres are fixed first, at the middles of the two
 halves of the ``clk_fabric`` registers of ``u_regs`` in the southwest, so that
 both clock domains have spares. No centre is taken in a macro halo or in a
 channel within 150 um of the column gap, where release 1.1 left its global
-route overflow (run 019). On the placement of this release 40 clusters leave at
-most 290.6 um, and 36 left 310.6 um with that exclusion, so 40 clusters are
-placed (spares stage, run 020). The spares add 0.3 points of utilization.
+route overflow (run 019). On the detailed placement of this release 44 clusters
+leave at most 296.2 um, while 40 and 42 left 309.9 um, so 44 clusters are placed
+(spares stage, run 021). The spares add 0.35 points of utilization.
 
 .. list-table:: Spare cells in the base layout
    :header-rows: 1
@@ -825,36 +825,37 @@ placed (spares stage, run 020). The spares add 0.3 points of utilization.
    * - Figure
      - Value
    * - clusters
-     - 40, two among the ``clk_fabric`` registers
+     - 44, two among the ``clk_fabric`` registers
    * - cells
-     - 800, of them 80 flops and 200 tie cells
+     - 880, of them 88 flops and 220 tie cells
    * - area
-     - 12,556 um2
+     - 13,811 um2
    * - largest distance from a standard cell to a centre
-     - 290.6 um, limit 300 um
+     - 296.2 um, limit 300 um
    * - share of the placed standard cells
-     - 1.9% of 43,079 (run 020)
+     - 2.1% of 42,723 (run 021)
    * - utilization with the spares
-     - 51.9%, band 50% to 54% (run 020)
+     - 51.8%, band 50% to 54% (run 021)
 
 Placement and checks
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares are placed after global placement and the scan stitch, so that no
-spare flop joins a scan chain, and before detailed placement and the clock
-tree. Each cluster takes the free sites nearest its centre, within 40 um, and
-a cluster whose centre falls in the AXI register fence stays inside it.
-Detailed placement legalizes them, after which they are fixed, so that no later
-legalization moves them. The gates, buffers and tie cells, and the tie nets,
+The spares are placed after detailed placement and its repair, and before the
+clock tree. The scan chains are stitched by then, so no spare flop joins one.
+Each cluster takes the free legal sites nearest its centre, within 40 um, and
+a cluster whose centre falls in the AXI register fence stays inside it. No
+placed cell moves for them, so placement and its repair are those of a base
+without spares. The spares are then fixed, so that no later legalization moves
+them. The gates, buffers and tie cells, and the tie nets,
 are kept from every repair, so that none is removed, resized or used. The spare
 flops are not, because the tree builder stops at a flop that is kept from
-change. Instead, every later check finds them where they were legalized.
+change. Instead, every later check finds them where they were placed.
 
 The spares stage prints the cluster count, the cells by master and the largest
 distance. It fails when that distance is over 300 um, when fewer than two
 clusters lie among the ``clk_fabric`` registers, when a spare input is not on a
-spare tie net or when a spare output has a load. Detailed placement writes the
-legalized places of all spares, and the stages after it (repair after the
+spare tie net or when a spare output has a load. It writes the places of all
+spares, and the stages after it (repair after the
 clock tree, global routing, the last repair on sign-off's extraction, and both
 stages of the ECO revision) fail when a spare is missing, has another master,
 place or orientation, has an input off its tie net, or drives a load.
@@ -871,7 +872,7 @@ them either, and its listed constant outputs (37) and unread inputs (44) are
 those of release 1.1. Both rest on the same fact: no spare output has a load
 and every spare input is on a spare tie net, so the spares cannot change what
 the block does. The flow's spare check holds that fact at every stage from
-detailed placement to the end of the ECO revision, and it fails on a spare
+the spares stage to the end of the ECO revision, and it fails on a spare
 input that is taken off its tie net (run 020). A metal change that brings a
 spare into use puts it into the cones of the equivalence check, where it is
 compared as any other cell.

@@ -232,7 +232,7 @@ proc spare_places {} {
 }
 
 # every spare input on a spare tie net, no load on a spare output or tie net, and, given the places
-# written after legalization, every spare there still
+# written when they were placed, every spare there still
 proc check_spares {stage {reference ""}} {
   set places [spare_places]
   set faults {}
@@ -286,7 +286,7 @@ proc check_spares {stage {reference ""}} {
       }
     }
     if {[llength $lines] != [dict size $places]} {
-      lappend faults "[dict size $places] spare cells against [llength $lines] after legalization"
+      lappend faults "[dict size $places] spare cells against [llength $lines] when placed"
     }
   }
   set counts [lmap master [lsort [dict keys $masters]] {format "%s %d" [string range $master 7 end] [dict get $masters $master]}]

@@ -10,13 +10,6 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-# spares stay where they were legalized, so that a later metal-only change finds them there
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_c* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
 # repair with ideal clocks, ahead of the tree
 estimate_parasitics -placement
 repair_timing -setup
@@ -37,6 +30,4 @@ report_wns -digits 3
 report_tns -digits 3
 report_design_area
 
-check_spares place_detail
-write_spare_places $::env(STAGE_DIR)/spares.tsv
 save_stage

@@ -83,7 +83,7 @@ set routing_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0
 
 # spare cells, each cluster's masters and counts; tie cells are added for their inputs
 set spare_mix {dfrbp_1 2 nand2_2 2 nand3_1 1 nor2_2 2 nor3_2 1 inv_4 2 a21oi_2 1 o21ai_1 1 mux2_2 1 xor2_1 1 buf_8 1}
-set spare_clusters 40
+set spare_clusters 44
 set spare_distance 300.0
 set spare_fabric_clusters 2
 set spare_fabric_reach 30.0

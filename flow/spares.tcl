@@ -370,4 +370,10 @@ if {$largest_um > $spare_distance} {
   error [format "a standard cell lies %.1f um from its nearest spare cluster, over the planned %.1f um" $largest_um $spare_distance]
 }
 
+# the spares take free sites only, so no placed cell moves; they stay there through every later legalization
+foreach name $spare_gates {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+check_placement
+write_spare_places $::env(STAGE_DIR)/spares.tsv
 save_stage

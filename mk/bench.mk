@@ -72,3 +72,21 @@ bench-four-state-starts:
 	  printf '%-40s %s\n' "$$name" "$$result"; \
 	done; done < $(BENCH_DIR)/four-state-starts/runs.txt; \
 	test $$failed -eq 0
+
+# directed cases that the RTL fails, kept as listed misses (README, Open); each patch adds a run to a
+# copy of the testbench, and the target fails while the miss stands
+MISS_DIR ?= $(BUILD)/misses
+MISS_PATCHES = $(wildcard tests/misses/*.patch)
+MISS_RUNS = +test=wrap +seed=8
+
+.PHONY: bench-misses
+bench-misses:
+	rm -rf $(MISS_DIR)
+	mkdir -p $(MISS_DIR)/src
+	cp -r tb $(MISS_DIR)/src/
+	for patch in $(MISS_PATCHES); do patch -s -d $(MISS_DIR)/src -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = sys.argv[2:]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
+	  $(MISS_DIR)/src "$(MISS_RUNS)" > /dev/null
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(MISS_DIR)/src/design.json BENCH_DIR=$(MISS_DIR)/tb

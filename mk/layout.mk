@@ -34,16 +34,16 @@ $(eval $(call layout_stage,scan_swap,$(LAYOUT_DIR)/floorplan/wcb.def,floorplan))
 $(eval $(call layout_stage,pdn,$(LAYOUT_DIR)/scan_swap/wcb.def,scan_swap))
 $(eval $(call layout_stage,place_global,$(LAYOUT_DIR)/pdn/wcb.def $(SDC_INPUTS),pdn))
 $(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/place_global/wcb.def $(SDC_INPUTS) $(SDC_SHIFT),place_global))
-$(eval $(call layout_stage,spares,$(LAYOUT_DIR)/scan_stitch/wcb.def $(SDC_INPUTS),scan_stitch))
-$(eval $(call layout_stage,place_detail,$(LAYOUT_DIR)/spares/wcb.def $(SDC_INPUTS),spares))
+$(eval $(call layout_stage,place_detail,$(LAYOUT_DIR)/scan_stitch/wcb.def $(SDC_INPUTS),scan_stitch))
+$(eval $(call layout_stage,spares,$(LAYOUT_DIR)/place_detail/wcb.def $(SDC_INPUTS),place_detail))
 
-# spare cells as legalized, which every later stage and the ECO must keep
-export SPARE_PLACES = $(abspath $(LAYOUT_DIR))/place_detail/spares.tsv
+# spare cells where they were placed, which every later stage and the ECO must keep
+export SPARE_PLACES = $(abspath $(LAYOUT_DIR))/spares/spares.tsv
 
-place: place_detail
+place: spares
 	@grep -h "^worst slack\|^wns\|^tns\|^Design area" $(LAYOUT_DIR)/place_detail/timing.rpt
 
-check_floorplan: $(LAYOUT_DIR)/place_detail/wcb.def
+check_floorplan: $(LAYOUT_DIR)/spares/wcb.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
 layout_image: $(LAYOUT_DIR)/place_detail/wcb.jpg

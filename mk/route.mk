@@ -1,15 +1,17 @@
 # clock tree, repair, routing and the final database, each stage from the one before
 # tracks of global-route overflow that the detailed router may start from. Release 1.0 left 984,
-# nearly all in the column gap beside row 6 on the tracker's tag and stage-6 nets, whose registers
-# spread south over the gap. In release 1.1 they sit in the north band, and the route leaves 33
-# tracks where channel B meets the column gap (run 019), so the gate stands at 50
-export ROUTE_OVERFLOW_LIMIT ?= 50
+# nearly all in the column gap beside row 6 on the tracker's tag and stage-6 nets; release 1.1 left 33
+# where channel B meets the column gap. The tree of release 1.2 is built around the spare cells and
+# leaves 156 there (167 on the first route, and 198 with only the two fabric clusters placed, so the
+# tree's change and not the spares' sites sets it). The detailed router clears them with no
+# violation (run 021), so the gate stands at 200
+export ROUTE_OVERFLOW_LIMIT ?= 200
 ROUTE_INPUTS = flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT)
 PYTHON_EXE ?= python3
 
 .PHONY: cts cts_repair global_route detail_route final timing_eco layout-final clock_report extract
 
-$(eval $(call layout_stage,cts,$(LAYOUT_DIR)/place_detail/wcb.def $(ROUTE_INPUTS),place_detail))
+$(eval $(call layout_stage,cts,$(LAYOUT_DIR)/spares/wcb.def $(ROUTE_INPUTS),spares))
 $(eval $(call layout_stage,cts_repair,$(LAYOUT_DIR)/cts/wcb.def $(ROUTE_INPUTS),cts))
 $(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/cts_repair/wcb.def $(ROUTE_INPUTS),cts_repair))
 $(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/wcb.def $(ROUTE_INPUTS),global_route))
