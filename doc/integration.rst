@@ -8,9 +8,10 @@ the PCIe endpoint on its west side and the AXI interconnect to the DRAM
 controller on its north side (east side in the ECO revision), and it is
 programmed over AHB-Lite from the fabric on its south side. Its behaviour at the
 ports is specified in the wcb Interface document, and its construction in the
-wcb Specification. Two revisions are delivered, the base revision and an ECO
+wcb Specification. Three revisions are delivered: the base revision, an ECO
 revision that moves the AXI pins to the east edge and meets raised port
-budgets.
+budgets, and a metal revision of the base that adds ``STATUS[4]`` and reads
+``ID`` 0x57CB0101 with every base layer unchanged.
 
 The die is 2,470.08 x 1,648.08 um (4.07 mm2) with a core of 2,429.76 x
 1,602.72 um, fixed at RTL freeze from the routed area and the same in both
@@ -317,12 +318,26 @@ In release 1.1 the ECO changed 583 of the base's 41,819 instances
 places.
 
 
+Metal revision
+==============
+
+The metal revision is the routed base with 18 of its spare cells rewired
+(wcb Specification, sections Spare cells and Metal revision). It has the base's
+pins, outline, cells and cell places, so the top can take its GDS in place of
+the base's with only the metal and via layers changed. Its function differs in
+two register bits: ``STATUS[4]`` (STRAY) records a B response or R beat that
+nothing was owed, and ``ID`` reads 0x57CB0101 (wcb Interface, sections Writes
+and Registers). Its timing views differ from the base's on the paths through
+the new logic, which ends at ``ahb_hrdata[4]`` and ``ahb_hrdata[0]`` and at
+registers inside the block. The base and the ECO revision keep their spares
+unused, 880 cells in 44 clusters, for a later change of the same kind.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of each revision in ``build/handoff/REVISION/`` from the
-revision's routed database. ``REVISIONS`` names the revisions that it builds, both by default. The cell is
-``wcb`` in every view of either revision,
+revision's routed database. ``REVISIONS`` names the revisions that it builds, all three by default. The cell is
+``wcb`` in every view of every revision,
 and each Liberty library is named after its revision and corner (``wcb_slow_1p08V_125C``,
 ``wcb_eco_fast_1p32V_m40C``).
 

@@ -15,6 +15,8 @@ The block is placed and routed flat, as one level, in IHP SG13G2 at 133 MHz
 with about 32,000 standard cells and eleven ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 two-port macros of 256 words by 32 bits. A second revision moves the AXI pins
 to the east edge by an ECO on the routed base database (section ECO revision).
+A third revision adds a status flag in metal only, by rewiring spare cells of
+the routed base (sections Spare cells and Metal revision).
 Everything that is seen at the ports and registers, with the outcome wherever
 requests meet, is specified in the wcb Interface document, which is the
 reference for verification.
