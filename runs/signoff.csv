@@ -1,31 +1,46 @@
 name,figure,value
 wcb,bench_cycles,7832
 wcb,bench_ingress_mbps,1066.7
-wcb,cell_area_um2,945235
+wcb,cell_area_um2,959496
 wcb,core_area_um2,3.89422e+06
 wcb,die_area_um2,4.07089e+06
 wcb,excepted_endpoints,4560
 wcb,exceptions,11
-wcb,hold_slack_ns,0.020844
+wcb,hold_slack_ns,0.016368
 wcb,max_delays_ns,67.5
 wcb,period_ns,7.5
-wcb,power_mw,51.1603
-wcb,setup_slack_ns,0.049797
+wcb,power_mw,50.8874
+wcb,setup_slack_ns,0.080948
 wcb,synth_cells,31833
 wcb,timed_endpoints,44564
-wcb,wire_length_um,4.16425e+06
+wcb,wire_length_um,4.1998e+06
 wcb_eco,bench_cycles,7832
 wcb_eco,bench_ingress_mbps,1066.7
-wcb_eco,cell_area_um2,947892
+wcb_eco,cell_area_um2,961948
 wcb_eco,core_area_um2,3.89422e+06
 wcb_eco,die_area_um2,4.07089e+06
 wcb_eco,excepted_endpoints,4560
 wcb_eco,exceptions,11
-wcb_eco,hold_slack_ns,0.020844
+wcb_eco,hold_slack_ns,0.019979
 wcb_eco,max_delays_ns,67.5
 wcb_eco,period_ns,7.5
-wcb_eco,power_mw,51.1015
-wcb_eco,setup_slack_ns,0.099673
+wcb_eco,power_mw,50.8286
+wcb_eco,setup_slack_ns,0.165619
 wcb_eco,synth_cells,31833
 wcb_eco,timed_endpoints,44564
-wcb_eco,wire_length_um,4.14177e+06
+wcb_eco,wire_length_um,4.17734e+06
+wcb_metal,bench_cycles,7832
+wcb_metal,bench_ingress_mbps,1066.7
+wcb_metal,cell_area_um2,959496
+wcb_metal,core_area_um2,3.89422e+06
+wcb_metal,die_area_um2,4.07089e+06
+wcb_metal,excepted_endpoints,4568
+wcb_metal,exceptions,11
+wcb_metal,hold_slack_ns,0.016368
+wcb_metal,max_delays_ns,67.5
+wcb_metal,period_ns,7.5
+wcb_metal,power_mw,50.9027
+wcb_metal,setup_slack_ns,0.080947
+wcb_metal,synth_cells,31892
+wcb_metal,timed_endpoints,44574
+wcb_metal,wire_length_um,4.20637e+06

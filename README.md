@@ -18,112 +18,111 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is commit ac0face. It recovers power and the cells that served no function, with the
-function, the outline, the pins and every target of release 1.0 kept. From a clean checkout of
-that commit, one `make signoff` (run 019) built both revisions to GDS and ran `signoff run
---release` on each:
+Release 1.2 prepares the block for a late functional change made in metal only, and makes one.
+The base and the ECO revision carry 880 spare cells in 44 clusters, and a third revision,
+`wcb_metal`, adds `STATUS[4]` and raises `ID` to 0x57CB0101 by rewiring 18 of them on the routed
+base, with every cell of the base in its place. In the working checkout (run 021) the whole
+sign-off gave:
 
-    SIGNOFF PASS wcb: 30 passed; not applicable: lock, frozen, levels, faults
-    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS wcb: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS wcb_eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF FAIL wcb_metal: 30 passed; failed: rebuilt, record; not applicable: levels, faults
 
-The lock check has nothing to compare in a checkout that stands apart from the locked limits; in
-the working checkout `signoff lock` passes, and so did the whole sign-off of the same layouts with
-`--record` there (30 and 31 passed, lock included). The own checks of both revisions passed in run
-019: the clock report, outline and utilization, scan shift through all eight chains, the
-four-state reset check, equivalence of the RTL with the synthesized netlist and of the ECO netlist
-with the synthesized and the routed base netlists, and the ECO check (5 of 5). The record is
-[runs/019-release-1.1.rst](runs/019-release-1.1.rst), and the hand-off views of both revisions, built
-after it, passed all 13 view checks each. Later commits add the run record, documents and
-excerpts, and let the floorplan check project the clock tree's area onto a database placed before
-the tree, as CI checks it; none of them changes an input of a layout or of sign-off, and the check
-reads the same 51.5% on the final databases.
+The metal revision's two failures were of the run, not the layout: its pin order had not been
+built when the run started, and `runs/signoff.csv` had no row for it yet. Both checks passed in
+runs of their own afterwards (`--only`), and the base's and ECO's runs and those wrote the figures
+of `runs/signoff.csv` (`--record`), against which a release run is compared. The release run from
+a clean checkout is recorded in [runs/021-release-1.2.rst](runs/021-release-1.2.rst).
 
-What changed from release 1.0 (commit c4352ad):
+What changed from release 1.1 (commit ac0face, run 019):
 
-* Power at the workload fell from 57.6 to 51.2 mW on the base (-11.2%) and from 57.5 to 51.1 mW on
-  the ECO, below the aim of 51.8 mW. A sign-off goal holds both at 51.2 mW. Run 016 measured where
-  release 1.0's power went: ungated registers that hold their value drew 7.3 mW.
-* The RTL gates 852 flops of the tracker, the read unit and the scoreboard that hold in most cycles,
-  each gate open only in the cycles that can change its registers (wcb Specification, section
-  Clocks and modes; design review N1 to N10).
-* The layout adds 12,852 cells to synthesis instead of 18,319: constant nets have one tie cell for
-  at most eight nearby loads and no buffers, and scan enable has a planned five-level tree (run
-  017). The utilization fell from 52.3% to 51.5% in the same outline.
-* The clock tree leaves out taps with few loads (run 018). Skew is 0.421 ns at the slow corner by
-  the project's clock report, within the aim of 0.5 ns, and the budget was derived again from the
-  new tree (design review T1 to T13).
-* The base's last repair reads the constraints after the extraction, as the ECO's stages do, and
-  global routing leaves 33 tracks of overflow instead of 984 (gate 50).
+* Spare cells (wcb Specification, section Spare cells): 44 clusters of two flops with reset,
+  NAND, NOR, AND-OR, OR-AND, multiplexer, XOR, inverters and a strong buffer, every input tied
+  low on a shared tie cell, every output open, spread from the placed cells so that every
+  standard cell lies within 296.2 um of a cluster (limit 300 um), two of them among the fabric
+  registers. They take free sites after detailed placement, so no placed cell moves, and are
+  fixed and checked at every later stage of both revisions. `make cell-classes` counts them
+  apart: 880 cells, 13,811 um2, 2.1% of the placed cells.
+* The metal revision `wcb_metal` (wcb Specification, section Metal revision): `eco/rtl.patch`
+  and `eco/tb.patch` are applied by make to a copy of the RTL and the testbench. A script finds
+  the nets that the change reads by their function and maps the new logic onto the nearest free
+  spares; the layout stage connects them and routes the changed nets again, and fails if any
+  cell is added, moved or resized. Sign-off holds it to the routed base with `[frozen]`
+  base layers, ports, pins, pin order and outline, and TopMetal1 unchanged.
+* The testbench takes directed cases: the two gate-enable faults of design review N5 now fail
+  the latency and timeout runs. The metal revision's patch adds stray B and R responses in idle,
+  in traffic and in the same cycle as an owed response of the other channel, the flag's resets
+  and the new `ID`.
+* Power at the workload is 50.89 mW on the base and 50.83 mW on the ECO (release 1.1: 51.16 and
+  51.10), setup +0.081 and +0.166 ns, hold +0.016 and +0.020 ns, skew 0.412 ns at the slow corner.
 
 * The base revision `wcb` has its AXI pins on the north edge and the port budgets of the
   specification (TLP 2.7 ns, AXI 3.0 ns, AHB 8 ns).
 * The ECO revision `wcb_eco` is a script on the routed base database. It moves the 258 AXI pins to
   the east edge in the written order (`doc/pins/wcb_eco.txt`), raises the TLP budgets to 3.4 ns and
-  the AXI budgets to 3.75 ns, and changes 583 of the base's 41,819 instances
-  (1.39%). Its netlist is proved equal to the synthesized netlist, which is proved equal to the
-  RTL, and to the base's routed netlist (`make equiv-eco`). `make eco-check` confirms the raised
-  budgets as sign-off read them, the east pin order, unchanged clock cells and flops, the change
-  count and the clock caps.
+  the AXI budgets to 3.75 ns, and changes 578 of the base's 42,734 instances (1.35%). Its netlist
+  is proved equal to the synthesized netlist, which is proved equal to the RTL, and to the base's
+  routed netlist (`make equiv-eco`). `make eco-check` confirms the raised budgets as sign-off read
+  them, the east pin order, unchanged clock cells and flops, the change count and the clock caps.
+* The metal revision `wcb_metal` is a script on the routed base database, with the base's pins and
+  budgets.
 
 Open:
 
-* The new RTL is not proved equal to that of release 1.0. `make equiv-release`, the synthesized
-  netlist against the release 1.0 RTL, ended twice without an answer (exit 2, 2,400 s each) with
-  the 852 newly gated registers undecided. The locked testbench (all runs), coverage (100% lines,
-  99.6% branches) and mutants stand instead, and `make equiv` proves the netlist equal to the new
-  RTL.
-* Two faults of the new gate enables are caught by no run of the locked testbench: `scan_valid`
-  left out of the flush gate's enable, and `expired_q` left out of the timeout gate's enable
-  (design review N5). Neither is among sign-off's mutants, and only the unfinished proof above would
-  catch them.
-* Two sign-off mutants survive (28 of 30, 20 of 20 in control), as in release 1.0.
-  `u_ingress.queue_done` without its reset changes nothing at the ports. The read unit's scan
-  pointer stepping on an empty queue keeps the flush of a line behind a waiting read within the
-  bound of 14 cycles that the interface gives and the testbench asserts (run 007).
-* The flop span is 0.421 ns against the 0.35 ns that release 1.0 planned; the budget is now
-  0.45 ns. The spread of the macro clock pins among themselves is not measured, and the hold-cell
-  estimate (1,000 to 1,660) does not match the 640 that the repair placed (design review T3, T5).
-* The block has no metal or active fill. The kit's density rules find every metal and Activ below
-  its minimum on both revisions (run 019, `make density`; Metal2 14.6% and Metal5 13.8% against
-  35%). The top fills over the block, and what fill does to the block's timing, with 0.050 ns of
-  setup slack, was not measured (doc/integration.rst, section Metal fill and density).
-* The kit's extra DRC rules were run on the base of release 1.1 (no marker, run 019) but not on
-  its ECO.
-* The ECO's netlist is proved equal to the RTL only by way of the synthesized netlist, as in
-  release 1.0.
-* The flow's own extraction of the routed base reads setup 30 ps below sign-off's (+0.02 against
-  +0.050 ns), down from 70 ps in release 1.0 now that the last repair reads the constraints after
-  sign-off's extraction.
+* Global routing leaves 156 tracks of overflow in the column gap where channel B meets it
+  (release 1.1: 33). The clock tree built around the spares sets it: with only the two fabric
+  clusters placed the first route left 198. The detailed router clears it with no violation, and
+  the project's gate was raised from 50 to 200 tracks.
+* A line's age can wrap while another line is older: with `TIMEOUT` 65535 a second line opened
+  one cycle after the first drains 65,536 cycles late, against the interface's "the age never
+  wraps" (design review V1). The RTL is not changed in this release. `make bench-misses` runs the
+  case and fails.
+* The new RTL of release 1.1 is not proved equal to that of release 1.0: `make equiv-release`
+  ended twice without an answer (exit 2). The directed cases above now catch the two faults
+  that only that proof would have caught.
+* Two sign-off mutants survive (28 of 30, 20 of 20 in control), as in earlier releases. Neither
+  can be told apart by a test that the documents justify (design review V4 and V5).
+* The timeout case of N5 relies on a bound of 24 cycles after AW is free again, the bench's
+  reading of the idle bound, and the flush-gate case catches its fault by one edge (V2, V3).
+* The flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (budget 0.45 ns); the
+  spread of the macro clock pins is not measured, and the hold-cell estimate is not reconciled
+  with the repair's count (design review T3, T5).
+* The block has no metal or active fill; the kit's density rules find every metal and Activ
+  below its minimum (run 019, not measured again). What fill does to the block's timing was not
+  measured.
+* The kit's extra DRC rules were not run on release 1.2 (clean on the base of release 1.1, run
+  019).
+* The ECO's and the metal revision's netlists are proved equal to their RTL only by way of the
+  synthesized netlists, as in earlier releases.
 
 ## Targets and results
 
-Figures are from run 019 (commit ac0face), the release run of release 1.1, unless the row says
-otherwise; release 1.0's figures are in [runs/013-release.rst](runs/013-release.rst) and set beside
-these in [runs/019-release-1.1.rst](runs/019-release-1.1.rst). Sign-off figures come from `signoff
-run`, the others from the project's scripts named in the row.
+Figures are from run 021, the whole sign-off of the three revisions in the working checkout, and
+the project's scripts named in the row on the same databases; release 1.1's are in
+[runs/019-release-1.1.rst](runs/019-release-1.1.rst) and set beside these in the run record.
 
-| Target | Specification | Base `wcb` | ECO `wcb_eco` | Source |
-|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.050 ns | +0.100 ns | sign-off slack |
-| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.021 ns (fast) | +0.021 ns (fast) | sign-off slack |
-| shift mode, both clocks | 40 ns | +26.14 ns setup at slow | +26.35 ns setup at slow | sign-off slack |
-| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.21 ns | met; port skew 0.21 ns | sign-off slack and clocks; `make eco-check` for the ECO's values |
-| AHB port budget | 8 ns | met | met | sign-off slack |
-| clk_core insertion delay | at most 3.0 ns | 2.40 ns slow, 1.62 typical, 1.18 fast | 2.40, 1.62, 1.18 ns | `make clock_report`, `make eco-clock-report` |
-| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.421 ns slow, 0.290 typical, 0.223 fast | 0.421, 0.290, 0.223 ns | same |
-| AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | `make eco-check` |
-| ECO changes | at most 3% of instances | | 583 of 41,819 (1.39%) | `make eco-check` |
-| sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | bench `+test=workload` |
-| power at the workload | at most 51.8 mW (10% below release 1.0's 57.6 mW) | 51.2 mW | 51.1 mW | sign-off power and goal |
-| cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 41,808 placed with tree, repair and scan | 42,062 | sign-off size and placement |
-| cells added by the layout | | 12,852 (release 1.0: 18,319) | | `make cell-classes` |
-| utilization | 52%, within the floorplan check's band | 51.5% | 51.5% | `scripts/check_floorplan.py` |
-| outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | sign-off goal, `scripts/check_floorplan.py` |
-| signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | sign-off routing |
-| static IR drop | 3% for the chip, 1.0% for the block | 0.135% | 0.135% | sign-off ir and goal |
-| DRC and LVS | clean | 0 markers, LVS clean; extra rules clean (run 019, 862 rules) | 0 markers, LVS clean; extra rules not run on release 1.1 (clean on release 1.0, run 015) | sign-off drc, lvs; `make drc-extra` |
-| metal and active density | the kit's density rules, over the chip | below minimum on every metal and Activ: no fill in the block, the top fills | same | `make density` (run 019) |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | sign-off coverage |
+| Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Source |
+|---|---|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.081 ns | +0.166 ns | +0.081 ns | sign-off slack |
+| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.016 ns (fast) | +0.020 ns (fast) | +0.016 ns (fast) | sign-off slack |
+| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | sign-off slack and clocks; `make eco-check` for the ECO's values |
+| AHB port budget | 8 ns | met | met | met | sign-off slack |
+| clk_core insertion delay | at most 3.0 ns | 2.45 ns slow, 1.64 typical, 1.18 fast | 2.45, 1.64, 1.18 ns | 2.45 ns slow | `make clock_report`, `make eco-clock-report`, `make metal-clock-report` |
+| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow, 0.253 typical, 0.197 fast | 0.412, 0.253, 0.197 ns | 0.411 ns slow | same |
+| AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | north edge, as the base | `make eco-check`, sign-off rebuilt |
+| ECO changes | at most 3% of instances | | 578 of 42,734 (1.35%) | no cell added, moved, resized or removed; 51 nets routed again | `make eco-check`; sign-off frozen |
+| function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | bench, equivalence with the patched RTL |
+| sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | bench `+test=workload` |
+| power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | sign-off power and goal |
+| cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed with tree, repair, scan and spares | 42,954 | 31,892 at synthesis of the patched RTL | sign-off size, `make cell-classes` |
+| spare cells | about 1% to 2% of the placed cells, within 300 um of every cell | 880 in 44 clusters (2.1%), 296.2 um | kept | 862 free, 18 in use | spares stage, `make cell-classes` |
+| utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | `scripts/check_floorplan.py` |
+| outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | sign-off goal, `scripts/check_floorplan.py` |
+| signal layers | Metal1 to Metal5 | no TopMetal2 | no TopMetal2 | no TopMetal2, TopMetal1 as the base | sign-off routing, frozen |
+| static IR drop | 3% for the chip, 1.0% for the block | 0.112% | 0.112% | 0.112% | sign-off ir and goal |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs; extra rules not run on release 1.2 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% with the patched bench | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | sign-off mutants |
 
 ## Building and testing
 
@@ -132,8 +131,8 @@ The test command, which CI runs on a clean checkout, is
     bash .ci/run
 
 It installs pytest if missing and runs `make ci`: the reference model's tests, `signoff run
---only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan and
-scan check, equivalence of the synthesized netlist with the RTL and of the placed netlist with
+--only lock,design,bench,coverage,mutants`, the metal revision's testbench on its patched RTL, the
+flow through detailed placement and the spare cells with the floorplan and scan check, equivalence of the synthesized netlist with the RTL and of the placed netlist with
 the synthesized one, and `signoff run --early` on the placed DEF. It ends with a line
 `ci: N passed, N failed`.
 
@@ -145,14 +144,17 @@ Other targets:
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching |
 | `make layout-final` | clock tree, repair, routing, the last repair on sign-off's extraction, and GDS into `build/wcb/timing_eco` |
 | `make eco` | the ECO revision on the routed base into `build/wcb_eco/final` |
-| `make signoff` | both revisions from a clean checkout, `signoff run --release` on each, and the own checks of each |
-| `make own-checks`, `make eco-own-checks` | clock report, utilization and outline, scan shift through every chain, four-state reset check; for the ECO also `equiv-eco` and `eco-check` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of both revisions into `build/handoff` |
+| `make metal` | the metal revision: patched RTL and testbench in `build/wcb_metal/src`, their synthesis, the spare mapping (`build/wcb_metal/patch`) and the rewired layout in `build/wcb_metal/final` |
+| `make signoff` | the three revisions from a clean checkout, `signoff run --release` on each, and the own checks of each |
+| `make own-checks`, `make eco-own-checks`, `make metal-own-checks` | clock report, utilization and outline, scan shift through every chain, four-state reset check; for the ECO also `equiv-eco` and `eco-check`; for the metal revision the equivalence of its synthesized netlist with the patched RTL |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of every revision into `build/handoff` |
 | `make drc-extra` | the `drc` check with the kit's extra rules (`DRC_EXTRA_REVISION=wcb_eco` for the ECO) |
 | `make density` | the kit's density rules on a revision's GDS, tabulated (`DENSITY_REVISION=wcb_eco` for the ECO) |
 | `make cell-classes` | the routed base's cells by class against the synthesized netlist |
 | `make layout-images` | the picture of the routed base |
 | `make bench`, `make bench-four-state` | the testbench runs in the two-state and four-state simulators |
+| `make metal-bench` | the patched testbench on the patched RTL |
+| `make bench-misses` | directed cases that the RTL fails, kept as listed misses (`tests/misses/`); fails while they stand |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 
 Each stage saves a database and is redone only when the content of its inputs changes. Make
@@ -172,13 +174,14 @@ The kit is IHP SG13G2 from `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench (`wcb_tb`) and `tb/pending` |
+| `tb/` | self-checking testbench (`wcb_tb`) |
+| `eco/` | the metal revision's RTL and testbench patches and its design file |
 | `model/` | Murphi models and the Python reference model |
 | `tests/` | directed cases with generated expected results, reference-model tests, four-state check bench |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
-| `flow/` | one layout script per stage, the ECO's stages (`eco_*.tcl`) and the hand-off views |
-| `scripts/` | own checks: floorplan, clock report, scan shift, four-state reset, GDS merge, pictures |
-| `signoff/` | sign-off configurations of both revisions, their shared entries and the locked limits; no `signoff/pending`, since nothing is open at sign-off |
+| `flow/` | one layout script per stage, the spare cells, the ECO's stages (`eco_*.tcl`), the metal revision's stage and the hand-off views |
+| `scripts/` | own checks: floorplan, clock report, scan shift, four-state reset, GDS merge, pictures; the metal revision's spare mapping |
+| `signoff/` | sign-off configurations of the three revisions, their shared entries and the locked limits; no `signoff/pending`, since nothing is open at sign-off |
 | `mk/`, `tools/` | make rules by stage, and the tool-specific commands |
 | `doc/` | specification, interface, design review, integration notes, and the pin order of each revision in `doc/pins/`, generated from its routed DEF |
 | `runs/` | run table, run records, report excerpts (`runs/handoff/` for the hand-off timing, IR and view checks) and layout pictures |
