@@ -13,6 +13,7 @@ CHECK_MODELS = \
 SCAN_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/wcb/$(LAST_STAGE)/wcb.def)
 
 XPROP_DESIGN ?= design.json
+SCAN_UNSCANNED ?=
 
 .PHONY: scan-check xprop-check
 
@@ -21,7 +22,7 @@ scan-check:
 	  $(addprefix --liberty ,$(CHECK_LIBERTY)) --models $(CHECK_MODELS) \
 	  --simulator "$(SCAN_SIM)" --out $(CHECKS_DIR)/scan \
 	  --chain-clock 0-6=clk_core --chain-clock 7=clk_fabric --reset rst_core_n --reset rst_fabric_n \
-	  --period 40 --timeout 3600
+	  --period 40 --timeout 3600 $(addprefix --unscanned ,$(SCAN_UNSCANNED))
 
 xprop-check:
 	python3 scripts/xprop_check.py --design $(XPROP_DESIGN) --bench tests/xprop/wcb_xprop_tb.sv \

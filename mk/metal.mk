@@ -84,11 +84,12 @@ equiv-metal: metal-synth
 	  EQUIV_STAGES=$(METAL_DIR)/synth/stages EQUIV_DIR=$(METAL_DIR)/equiv
 
 # the metal revision's own checks: clock report, outline and utilization, scan shift through its
-# netlist, the four-state reset check on the patched RTL and the equivalence above
+# netlist, the four-state reset check on the patched RTL and the equivalence above. The spare flops
+# that the change clocks have no scan input, so the chains stay those of the base without them
 metal-own-checks: metal
 	@status=0; \
 	for check in metal-clock-report "check_floorplan_def FLOORPLAN_DEF=$(METAL_DIR)/final/wcb.def" \
-	  "scan-check NETLIST=$(METAL_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-metal" \
+	  "scan-check NETLIST=$(METAL_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-metal SCAN_UNSCANNED=spare_c*_dfrbp_*" \
 	  "xprop-check XPROP_DESIGN=$(METAL_JSON) CHECKS_DIR=$(BUILD)/checks-metal" equiv-metal; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -534,7 +535,7 @@ class Connectivity:
         raise CheckError(f"{what}: a loop of buffers")
 
 
-def trace_chains(netlist, cells, scan_in, scan_out, scan_enable, chain_clocks):
+def trace_chains(netlist, cells, scan_in, scan_out, scan_enable, chain_clocks, unscanned=()):
     connectivity = Connectivity(netlist, cells)
     outputs = sorted((bit for bit in netlist.ports if re.fullmatch(rf"{re.escape(scan_out)}\[\d+\]", bit)),
                      key=lambda bit: int(bit.split("[")[1][:-1]))
@@ -612,6 +613,21 @@ def trace_chains(netlist, cells, scan_in, scan_out, scan_enable, chain_clocks):
                        "cells": cells_on_path})
     all_flops = [instance for instance, (master, _) in netlist.instances.items()
                  if master in cells and "flop" in cells[master].kind]
+
+    # a flop whose clock comes from a tie cell never shifts nor loads, as an unused spare; a clocked
+    # flop off the chains passes only where it is listed
+    held = []
+    for flop in all_flops:
+        cell = connectivity.cell(flop)
+        try:
+            clock, _, _ = connectivity.source(connectivity.pin_net(flop, cell.clock), f"{flop}.{cell.clock}")
+        except CheckError:
+            continue
+        if isinstance(clock, tuple) and connectivity.cell(clock[0]).kind == "tie":
+            held.append(flop)
+    listed = [flop for flop in all_flops if flop not in owner and flop not in held
+              and any(fnmatch.fnmatchcase(flop, pattern) for pattern in unscanned)]
+    all_flops = [flop for flop in all_flops if flop not in held and flop not in listed]
     unchained = [flop for flop in all_flops if flop not in owner]
     if unchained:
         errors.append(f"{len(unchained)} of {len(all_flops)} flops are on no chain, for example "
@@ -622,7 +638,7 @@ def trace_chains(netlist, cells, scan_in, scan_out, scan_enable, chain_clocks):
                       + ", ".join(sorted(plain)[:5]))
     latches = [instance for instance, (master, _) in netlist.instances.items()
                if master in cells and cells[master].kind == "latch"]
-    return chains, len(all_flops), latches, errors
+    return chains, len(all_flops), latches, errors, held, listed
 
 
 def chain_clock_list(specs, count):
@@ -799,6 +815,8 @@ def main():
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--reset", action="append", default=[], help="active-low reset port held high")
     parser.add_argument("--period", type=float, default=40.0, help="shift clock period in ns")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="instance pattern of a clocked flop that may stay off the chains")
     parser.add_argument("--margin", type=int, default=16, help="shifts beyond the pattern's exit")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed to the simulation")
     args = parser.parse_args()
@@ -827,8 +845,8 @@ def main():
         for clock in clocks:
             if netlist.ports.get(clock) != "input":
                 raise CheckError(f"the netlist has no clock input {clock}")
-        chains, flop_count, latches, errors = trace_chains(
-            netlist, cells, args.scan_in, args.scan_out, args.scan_enable, chain_clocks)
+        chains, flop_count, latches, errors, held, listed = trace_chains(
+            netlist, cells, args.scan_in, args.scan_out, args.scan_enable, chain_clocks, args.unscanned)
 
         say()
         say(f"{'chain':>5}  {'clock':<12} {'flops':>6}  {'path cells':>10}  {'polarity':<9} first / last flop")
@@ -838,6 +856,10 @@ def main():
                     f"{'inverted' if chain['inverted'] else 'true':<9} {chain['flops'][0]} / {chain['flops'][-1]}")
         chained = sum(len(chain["flops"]) for chain in chains if chain is not None)
         say(f"{chained} of {flop_count} flops on {sum(chain is not None for chain in chains)} chains")
+        if held:
+            say(f"note: {len(held)} flops with a tied clock left out, for example {', '.join(sorted(held)[:3])}")
+        if listed:
+            say(f"note: {len(listed)} listed flops off the chains: {', '.join(sorted(listed))}")
         if latches:
             say(f"note: {len(latches)} latches other than clock gates, for example {', '.join(sorted(latches)[:3])}")
         say()
