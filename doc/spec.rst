@@ -1604,6 +1604,12 @@ revision compares its layout with the routed base under ``[frozen]`` with
 TopVia1 unchanged, where the power grid's straps lie. Equivalence is proved
 against the synthesized netlist of the patched RTL.
 
+The three spare flops that the change clocks have no scan input, so they stay
+off the scan chains, which are those of the base. The project's scan shift
+check leaves out the spare flops whose clock is tied and passes the three only
+because they are listed. The manufacturing test of the new logic is therefore
+weaker than that of the rest of the block, and it was not measured.
+
 Protocol models
 ===============
 

@@ -219,3 +219,13 @@ Area is the standard-cell area without fill.
      - 0
      - 960,304
      - Spare cells in the base layout
+   * - 021
+     - 851120a, with ``eco/rtl.patch`` for ``wcb_metal``
+     - three revisions to GDS with the spares after detailed placement; whole sign-off of each in the working checkout, then ``make signoff`` on a clean checkout (release 1.2)
+     - +0.081
+     - 0.000
+     - +0.016
+     - 156 after repair (gate 200), 0 after the router
+     - 0
+     - 959,496
+     - Release 1.2: spare cells and the metal revision

@@ -18,21 +18,26 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2 prepares the block for a late functional change made in metal only, and makes one.
-The base and the ECO revision carry 880 spare cells in 44 clusters, and a third revision,
-`wcb_metal`, adds `STATUS[4]` and raises `ID` to 0x57CB0101 by rewiring 18 of them on the routed
-base, with every cell of the base in its place. In the working checkout (run 021) the whole
-sign-off gave:
+Release 1.2 is commit b1c163e. It prepares the block for a late functional change made in metal
+only, and makes one. The base and the ECO revision carry 880 spare cells in 44 clusters, and a
+third revision, `wcb_metal`, adds `STATUS[4]` and raises `ID` to 0x57CB0101 by rewiring 18 of them
+on the routed base, with every cell of the base in its place. From a clean checkout of 219ed87,
+one `make signoff` (run 021) built the three revisions to GDS and ran `signoff run --release` on
+each:
 
-    SIGNOFF PASS wcb: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS wcb_eco: 31 passed; not applicable: levels, faults, record
-    SIGNOFF FAIL wcb_metal: 30 passed; failed: rebuilt, record; not applicable: levels, faults
+    SIGNOFF PASS wcb: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS wcb_metal: 31 passed; not applicable: lock, levels, faults
 
-The metal revision's two failures were of the run, not the layout: its pin order had not been
-built when the run started, and `runs/signoff.csv` had no row for it yet. Both checks passed in
-runs of their own afterwards (`--only`), and the base's and ECO's runs and those wrote the figures
-of `runs/signoff.csv` (`--record`), against which a release run is compared. The release run from
-a clean checkout is recorded in [runs/021-release-1.2.rst](runs/021-release-1.2.rst).
+The record check compared each with `runs/signoff.csv`, written by whole `--record` runs on the
+same layouts in the working checkout. The own checks of that run failed only in the scan shift
+check, which counted the tied spare flops as flops off the chains; b1c163e mends the check, and
+in the same checkout all own checks of the three revisions then passed: outline and utilization,
+scan shift through the eight chains, the four-state reset check, equivalence of the RTL (and the
+patched RTL) with the synthesized netlists and of the ECO netlist with the synthesized and the
+routed base netlists, the ECO check (5 of 5) and the clock reports. The record is
+[runs/021-release-1.2.rst](runs/021-release-1.2.rst). Later commits hold records and documents
+only.
 
 What changed from release 1.1 (commit ac0face, run 019):
 
@@ -97,8 +102,8 @@ Open:
 
 ## Targets and results
 
-Figures are from run 021, the whole sign-off of the three revisions in the working checkout, and
-the project's scripts named in the row on the same databases; release 1.1's are in
+Figures are from run 021, the release run of release 1.2, and the project's scripts named in the
+row on the same databases; release 1.1's are in
 [runs/019-release-1.1.rst](runs/019-release-1.1.rst) and set beside these in the run record.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Source |
