@@ -91,9 +91,9 @@ The clock report of each revision (``make clock_report``, ``make
 eco-clock-report``) gives the arrival at every ``clk_core`` sink as the middle
 of its early and late arrival. The top balances the block on the mean flop
 arrival. The ECO keeps every clock cell, so the two revisions differ by a few
-picoseconds.
+picoseconds, and the metal revision adds two sinks to the base's tree.
 
-.. list-table:: ``clk_core`` at the sinks (run 019, base and ECO)
+.. list-table:: ``clk_core`` at the sinks (run 021, base and ECO)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -102,21 +102,21 @@ picoseconds.
      - Latest sink
      - Skew, base and ECO
    * - slow
-     - 2.240 ns
-     - 2.399 ns
-     - 0.421 and 0.421 ns
+     - 2.260 ns
+     - 2.454 ns
+     - 0.412 and 0.412 ns
    * - typical
-     - 1.490 ns
-     - 1.620 ns
-     - 0.290 and 0.290 ns
+     - 1.502 ns
+     - 1.637 ns
+     - 0.253 and 0.253 ns
    * - fast
-     - 1.062 ns
-     - 1.178 ns
-     - 0.223 and 0.223 ns
+     - 1.067 ns
+     - 1.182 ns
+     - 0.197 and 0.197 ns
 
-The macro clock pins lead the mean flop arrival by 0.125 ns at the slow corner.
-Sign-off's own skew figure, which it records but does not bound, reads 0.433 ns
-on the base and 0.432 ns on the ECO.
+The macro clock pins lead the mean flop arrival by 0.123 ns at the slow corner.
+Sign-off's own skew figure, which it records but does not bound, reads 0.413 ns
+on the base and the ECO.
 
 The port budgets are the time that the top keeps outside the block, counted
 from the mean clock arrival at the block's port registers. The top's side must
@@ -182,10 +182,10 @@ shared between the levels as follows.
      -
 
 The block's sign-off analysis feeds it at the feed points below (391 for
-``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 019,
-at the workload's 51.2 mW, the worst drop was 0.135% (1.62 mV) on ``VDD``, at a
-cell beside the west end of bank 2, against 0.104% in release 1.0, whose cells
-were placed otherwise. The ECO of run 019 gave the same. The block draws about
+``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 021,
+at the workload's 50.9 mW, the worst drop was 0.112% (1.35 mV), against 0.135%
+in release 1.1 (run 019). The ECO and the metal revision of run 021 gave the
+same. The block draws about
 43 mA, and the macros lie mostly under the centre of the die.
 
 The block's figure holds only if the top feeds it at these points, so the top
@@ -433,6 +433,6 @@ revision with the one just built, and ``make update-pin-order`` copies the built
 * The timer reads the same constraints from each hand-off SDC, in the hand-off folder, as from the
   mode's own file.
 
-The views of both revisions were built with ``make handoff`` from the databases of the release run
-019 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,
-``runs/handoff/wcb_eco-views.txt``).
+The views of the three revisions were built with ``make handoff`` from the databases of the
+release run 021 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,
+``runs/handoff/wcb_eco-views.txt``, ``runs/handoff/wcb_metal-views.txt``).

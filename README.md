@@ -36,8 +36,9 @@ in the same checkout all own checks of the three revisions then passed: outline 
 scan shift through the eight chains, the four-state reset check, equivalence of the RTL (and the
 patched RTL) with the synthesized netlists and of the ECO netlist with the synthesized and the
 routed base netlists, the ECO check (5 of 5) and the clock reports. The record is
-[runs/021-release-1.2.rst](runs/021-release-1.2.rst). Later commits hold records and documents
-only.
+[runs/021-release-1.2.rst](runs/021-release-1.2.rst), and the hand-off views of the three
+revisions, built after it in the same checkout, passed all 13 view checks each (`runs/handoff/`).
+Later commits hold records and documents only.
 
 What changed from release 1.1 (commit ac0face, run 019):
 
@@ -99,6 +100,9 @@ Open:
   019).
 * The ECO's and the metal revision's netlists are proved equal to their RTL only by way of the
   synthesized netlists, as in earlier releases.
+* The three spare flops that the metal revision clocks have no scan input and stay off the
+  chains; the test coverage of the new logic was not measured. The metal change was made on the
+  base only, not on the ECO revision.
 
 ## Targets and results
 
