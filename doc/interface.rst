@@ -648,7 +648,8 @@ listed read 0 and ignore writes.
      - RO
      - 0x57CB0100
      - block identifier and revision: 0x57CB0100 in the base and ECO
-       revisions, 0x57CB0101 in the metal revision
+       revisions, 0x57CB0101 in the metal revision, 0x57CB0102 in the
+       two fix revisions
 
 ``CTRL`` reads 0x00000400 and ``TIMEOUT`` 0x00000100 after a fabric reset. The
 counters and the flags of ``STATUS`` clear only on a core reset. A new value of
@@ -827,7 +828,20 @@ payload beat, by at least ``TIMEOUT.CYCLES`` and at most ``TIMEOUT.CYCLES`` +
 24 ``clk_core`` cycles. With ``TIMEOUT`` 0 a line drains in the cycle after it
 opens, so a write of several beats can leave as more than one burst of the
 same line address. With ``TIMEOUT`` 65535 a line waits 65535 cycles (about
-491 us) unless another reason drains it first. The age never wraps.
+491 us) unless another reason drains it first.
+
+A line is due once its age, counted in ``clk_core`` cycles from its
+allocation, has reached ``TIMEOUT.CYCLES``, and lines drain for their timeout
+oldest first. In the fix revisions (``ID`` 0x57CB0102) a line that waits behind
+others, because AW is held or lines ahead of it drain, stays due however long
+it waits. With AW not held (``axi_awready`` high whenever ``axi_awvalid`` is),
+W not back-pressured and fewer than ``SB_DEPTH`` bursts outstanding, a due line
+issues its AW at most 24 + 32n ``clk_core`` cycles after the later of the cycle
+in which it became due and the last cycle in which AW was held, where n is the
+number of AW transfers of other lines in between. The base, ECO and metal
+revisions keep the age in 16 bits, so a line that is 65,536 cycles old or more
+when the line ahead of it drains waits up to 65,536 cycles more (wcb Design
+Review, finding V1).
 
 When ``CTRL.ENABLE`` falls with lines open, the block accepts no header later
 than 2 ``clk_core`` cycles after the value reaches the core. It goes on taking

@@ -1610,6 +1610,124 @@ check leaves out the spare flops whose clock is tied and passes the three only
 because they are listed. The manufacturing test of the new logic is therefore
 weaker than that of the rest of the block, and it was not measured.
 
+Fix revisions
+=============
+
+The tracker keeps each line's allocation time in a 16-bit stamp and judges
+only the oldest open line, whose age is ``now - stamp`` modulo 65,536. A line
+that is still waiting when the line ahead of it drains can therefore be
+65,536 cycles old or more, and its age then reads small (wcb Design Review,
+finding V1). The fix revisions ``wcb_fix`` and ``wcb_eco_fix`` (``ID``
+0x57CB0102) correct this with a patch to a copy of the frozen RTL. The base,
+ECO and metal revisions are rebuilt unchanged and still carry the fault.
+
+Change
+------
+
+The time counter ``now`` wraps once every 65,536 cycles, in the cycle in which
+it is all ones (``now_wraps``). Each slot gets one bit, ``wrapped_since``,
+which is set by every wrap and cleared when the slot is allocated, except that
+a wrap in the allocation cycle sets it, since that stamp is 0xFFFF. A line
+whose bit is set and whose stamp ``now`` has reached again is at least 65,536
+cycles old, and so due for every ``TIMEOUT`` from 0 to 65535. A line whose bit
+is already set when the counter wraps again is more than 65,536 cycles old,
+and that wrap sets its ``timed_out`` bit, which holds until the slot is
+allocated again. The age pipeline carries a third term beside the age and the
+one-hot of the oldest line:
+
+.. list-table:: Registers of the fix
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Register
+     - Flops
+     - Next state
+   * - ``u_tracker.wrapped_since[s]``
+     - 32
+     - ``now_wraps``, or the bit held while slot s is not allocated
+   * - ``u_tracker.age_wrapped_q``
+     - 1
+     - the oldest line of ``oldest_open_q`` has its bit set and ``now`` >=
+       ``oldest_stamp_q``, aligned with ``age_q``
+   * - ``u_tracker.expired_q``
+     - (kept)
+     - an oldest line exists and ``age_wrapped_q`` or ``age_q`` >= ``TIMEOUT``
+   * - ``u_tracker.timed_out[s]``
+     - (kept)
+     - also set when ``now_wraps`` finds ``wrapped_since[s]`` set
+   * - ``u_regs`` read data
+     - none
+     - ``ID`` reads 0x57CB0102
+
+The gate of ``timed_out`` also opens when ``now_wraps`` is 1, one cycle in
+65,536, so its enable gains one term and the gate cell is unchanged. The 33 new
+flops are written as plain registers on ``clk_core`` with the core reset, so
+they need no new clock gate or clock buffer. No line is due early: the new
+terms hold only for lines that are at least 65,536 cycles old. A due line keeps
+the drain order and the pipeline delay of release 1.2, so the interface's bound
+of 24 cycles after the later of the due cycle and the last cycle in which AW
+was held, plus 32 cycles for each burst that leaves ahead of it, holds however
+long AW was held (wcb Interface, section Timeout and enable).
+
+Synthesis of the patched RTL gives 31,870 cells against 31,833. The comparison
+below copies 189 gates and 33 flops into the routed base. It cannot be made in
+metal alone: the 33 flops must be scan flops, while the spare flops have no
+scan input, and within 300 um of the tracker's timeout flops the spares hold 6
+flops and 39 gates.
+
+Functional ECO
+--------------
+
+One layout script makes both levels from a routed database, the routed base
+for ``wcb_fix`` and the routed ECO revision for ``wcb_eco_fix``. The patch is
+derived, not written by hand. A script reads the start's netlist and the
+synthesized netlist of the patched RTL and matches registers, clock-gate
+enables, macro inputs and output ports by name. It compares their next-state
+functions by simulation over the named registers and ports, on 4,096 random
+patterns in which each word of a register bank is drawn with its own bias, so
+that terms such as ``now`` at all ones occur. For each point that changed or
+is new, it copies the fan-in of the new netlist until it reaches a net of the
+start with the same function, and takes the copy of that net nearest to the
+load that has fewer than seven loads. A copied gate may be placed on a free
+spare of the same function within 60 um. The patched start is simulated again
+on fresh patterns and must equal the new netlist at every point. The proof is
+left to the equivalence checker, which compares the routed netlist of each
+level with the synthesized netlist register by register.
+
+The new flops are ``sg13g2_sdfrbpq_1`` cells named as in the synthesized
+netlist. Each takes the nearest leaf net of the ungated ``clk_core`` tree with
+fewer than seven sinks, a copy of the core reset and a copy of ``scan_en``, and
+joins the scan chain ahead of the nearest chain flop of its clock, whose scan
+input it takes over. The layout script places the new cells on free sites
+with every start cell locked, rewires the start pins, removes the wires of
+every changed net and routes them again. It then extracts the wires, repairs
+slew, capacitance, fan-out, setup and hold with every other cell and net held
+(``dont_touch``), and routes the repaired nets again. It fails if a start cell
+is moved, resized or removed, or a clock cell changes.
+
+.. list-table:: The two levels (runs of release 1.3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``wcb_fix``
+     - ``wcb_eco_fix``
+   * - start
+     - routed base
+     - routed ECO revision
+   * - cells from the comparison
+     - 222 (33 flops, 1 spare rewired)
+     - 222 (33 flops, 1 spare rewired)
+   * - cells added in all
+     - 253 of 42,734 (0.59%)
+     - 258 of 42,965 (0.60%)
+   * - scan chains 0 to 7
+     - 1330, 1331, 1331, 1363, 1331, 1331, 1331, 137
+     - 1330, 1331, 1331, 1363, 1331, 1331, 1331, 137
+
+Every new flop lies in chain 3, beside the tracker, which grows by 33 to 1,363
+flops, so a shift takes 33 cycles more.
+
 Protocol models
 ===============
 

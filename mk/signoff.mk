@@ -28,34 +28,69 @@ FLOORPLAN_DEF ?= $(FINAL_DEF)
 check_floorplan_def:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS)
 
-# the three revisions from a clean checkout to GDS, then the command with the release bars and the own
-# checks on each
+# the five revisions from a clean checkout to GDS, then side by side the command with the release bars
+# and the kit's extra DRC rules on each, and the own checks of each
 SIGNOFF_FLAGS ?= --release
-signoff: layout-final eco metal
+SIGNOFF_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
+SIGNOFF_RUN_DIR_wcb = $(SIGNOFF_DIR)
+SIGNOFF_RUN_DIR_wcb_eco = $(ECO_SIGNOFF_DIR)
+SIGNOFF_RUN_DIR_wcb_metal = $(METAL_SIGNOFF_DIR)
+SIGNOFF_RUN_DIR_wcb_fix = $(FIX_SIGNOFF_DIR)
+SIGNOFF_RUN_DIR_wcb_eco_fix = $(ECO_FIX_SIGNOFF_DIR)
+# runs side by side and the threads of each, at most about the machine's cores together
+SIGNOFF_PARALLEL ?= 10
+SIGNOFF_RUN_THREADS ?= 2
+OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks
+
+.PHONY: signoff signoff-runs $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
+signoff: layout-final eco metal fix eco-fix
 	@status=0; \
-	signoff run signoff/wcb.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/wcb_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/wcb_metal.toml --out $(METAL_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own checks $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
+
+# no layout prerequisites here, so that runs side by side never rebuild the same file
+$(addprefix signoff-run-,$(SIGNOFF_REVISIONS)): signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/$*.toml --out $(SIGNOFF_RUN_DIR_$*) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/$*.log 2>&1 || status=1; \
+	echo "signoff $*: $$(tail -n 1 $(BUILD)/signoff/$*.log) after $$(( $$(date +%s) - start )) s"; exit $$status
+
+$(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS)): drc-extra-run-%:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory drc-extra-config DRC_EXTRA_REVISION=$* > $(BUILD)/signoff/drc-extra-$*.log 2>&1 \
+	  || status=1; \
+	echo "extra DRC rules $*: $$(tail -n 1 $(BUILD)/signoff/drc-extra-$*.log) after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # the kit's extra DRC rules, left out of the main configurations at this size: a copy of a revision's
 # configuration with them turned on, run on the drc check alone
 DRC_EXTRA_REVISION ?= wcb
 DRC_EXTRA_DIR ?= $(BUILD)/signoff/drc-extra$(if $(filter-out wcb,$(DRC_EXTRA_REVISION)),-$(DRC_EXTRA_REVISION))
-DRC_EXTRA_LAYOUT = $(if $(filter wcb_eco,$(DRC_EXTRA_REVISION)),eco,layout-final)
+DRC_EXTRA_LAYOUT_wcb = layout-final
+DRC_EXTRA_LAYOUT_wcb_eco = eco
+DRC_EXTRA_LAYOUT_wcb_metal = metal
+DRC_EXTRA_LAYOUT_wcb_fix = fix
+DRC_EXTRA_LAYOUT_wcb_eco_fix = eco-fix
+DRC_EXTRA_THREADS ?= 1
 
-.PHONY: drc-extra
-drc-extra: $(DRC_EXTRA_LAYOUT)
+.PHONY: drc-extra drc-extra-config
+drc-extra: $(DRC_EXTRA_LAYOUT_$(DRC_EXTRA_REVISION))
+	$(MAKE) --no-print-directory drc-extra-config
+
+drc-extra-config:
 	mkdir -p $(DRC_EXTRA_DIR)-config/signoff
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/wcb.common.toml > $(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml
 	sed -e 's|"signoff/wcb.common.toml"|"$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml"|' \
 	  signoff/$(DRC_EXTRA_REVISION).toml > $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml
 	grep -q '$(DRC_EXTRA_DIR)-config/signoff/wcb.common.toml' $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml
-	signoff run $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml --only drc --out $(DRC_EXTRA_DIR) -j 2
+	signoff run $(DRC_EXTRA_DIR)-config/$(DRC_EXTRA_REVISION).toml --only drc --out $(DRC_EXTRA_DIR) -j $(DRC_EXTRA_THREADS)
 
 # the kit's density rules on a revision's GDS. The block carries no metal fill, which the top adds
 # over the whole die, so its layers lie below their minimum densities; this target measures and

@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its routed database
-REVISIONS ?= wcb wcb_eco wcb_metal
+REVISIONS ?= wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -33,6 +33,21 @@ SDC_SHIFT_wcb_metal ?= constraints/wcb_shift.sdc
 SDC_VIEW_wcb_metal ?= $(HANDOFF_WORK)/wcb_metal/view_constraints.sdc
 SIGNOFF_CONFIG_wcb_metal ?= signoff/wcb_metal.toml
 SIGNOFF_VARS_wcb_metal ?=
+
+# fix revisions
+DATABASE_wcb_fix ?= $(BUILD)/wcb_fix/final/wcb
+SDC_FUNC_wcb_fix ?= constraints/wcb_func.sdc
+SDC_SHIFT_wcb_fix ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb_fix ?= $(HANDOFF_WORK)/wcb_fix/view_constraints.sdc
+SIGNOFF_CONFIG_wcb_fix ?= signoff/wcb_fix.toml
+SIGNOFF_VARS_wcb_fix ?=
+
+DATABASE_wcb_eco_fix ?= $(BUILD)/wcb_eco_fix/final/wcb
+SDC_FUNC_wcb_eco_fix ?= constraints/wcb_eco_func.sdc
+SDC_SHIFT_wcb_eco_fix ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb_eco_fix ?= $(HANDOFF_WORK)/wcb_eco_fix/view_constraints.sdc
+SIGNOFF_CONFIG_wcb_eco_fix ?= signoff/wcb_eco_fix.toml
+SIGNOFF_VARS_wcb_eco_fix ?=
 
 HANDOFF_GROUPS = gds lef liberty netlist spef sdc pin-order
 .PHONY: handoff update-pin-order $(addprefix handoff-,$(HANDOFF_GROUPS))
@@ -141,4 +156,4 @@ update-pin-order: handoff-pin-order
 	$(foreach revision,$(REVISIONS),cp $(HANDOFF_DIR)/$(revision)/pins.txt doc/pins/$(revision).txt;)
 
 # sign-off compares the committed pin order with the built one
-signoff: $(HANDOFF_DIR)/wcb/pins.txt $(HANDOFF_DIR)/wcb_eco/pins.txt $(HANDOFF_DIR)/wcb_metal/pins.txt
+signoff: $(foreach revision,$(SIGNOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/pins.txt)

@@ -436,7 +436,7 @@ def check_east_pins(base, eco, settings):
 
 # clock network and flops in place
 
-def check_clock_cells(base, eco):
+def check_clock_cells(base, eco, new_flops=False):
     base.require("base DEF")
     eco.require("ECO DEF")
     if base.clock_nets == 0 or not base.clock_instances:
@@ -462,19 +462,24 @@ def check_clock_cells(base, eco):
             misses.append(f"{name} {master} became {eco_master}")
         if eco_place != place:
             misses.append(f"{name} moved from {place} to {eco_place}")
+    added_flops = []
     for name, (master, _) in sorted(eco.components.items()):
         if name not in base.components and (FLOP_MASTER.match(master) or CLOCK_GATE_MASTER.match(master)):
-            misses.append(f"{name} ({master}) added")
+            if new_flops and FLOP_MASTER.match(master):
+                added_flops.append(name)
+            else:
+                misses.append(f"{name} ({master}) added")
 
     if misses:
         return False, summary(misses)
     return True, (f"{len(flops)} flops, {len(gates)} clock gates and {len(tree)} further cells and macros on"
-                  f" {base.clock_nets} clock nets keep their masters and places")
+                  f" {base.clock_nets} clock nets keep their masters and places"
+                  + (f", {len(added_flops)} flops added" if new_flops else ""))
 
 
 # share of changed instances
 
-def check_changes(base, eco):
+def check_changes(base, eco, count_removed=False):
     base.require("base DEF")
     eco.require("ECO DEF")
     before = {name: value for name, value in base.components.items() if not FILL_MASTER.match(value[0])}
@@ -486,11 +491,12 @@ def check_changes(base, eco):
     kept = set(before) & set(after)
     resized = {name for name in kept if before[name][0] != after[name][0]}
     moved = {name for name in kept if before[name][1] != after[name][1]}
-    changed = len(added) + len(resized | moved)
+    changed = len(added) + len(resized | moved) + (len(removed) if count_removed else 0)
     share = changed / len(before)
     limit = int(CHANGE_LIMIT * len(before))
     text = (f"{len(before)} base instances, {len(added)} added, {len(resized)} resized, {len(moved)} moved"
-            f" ({len(removed)} removed, not counted): {changed} changed, {100 * share:.3f}%"
+            f" ({len(removed)} removed, {'counted' if count_removed else 'not counted'}): {changed} changed,"
+            f" {100 * share:.3f}%"
             f" (at most {100 * CHANGE_LIMIT:g}%, {limit} instances)")
     return changed <= CHANGE_LIMIT * len(before), text
 
@@ -550,6 +556,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--signoff-dir", required=True)
     parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--items", default="1,2,3,4,5", help="items to judge, by number")
+    parser.add_argument("--new-flops", action="store_true", help="flops may be added, as by a functional ECO")
+    parser.add_argument("--count-removed", action="store_true", help="removed instances count as changes")
     arguments = parser.parse_args()
 
     base = Design(arguments.base_def, with_nets=True)
@@ -557,10 +566,14 @@ def main():
     items = [
         ("1 port budgets", lambda: check_budgets(eco, arguments.signoff_dir)),
         ("2 east pins", lambda: check_east_pins(base, eco, arguments.settings)),
-        ("3 clock cells", lambda: check_clock_cells(base, eco)),
-        ("4 changes", lambda: check_changes(base, eco)),
+        ("3 clock cells", lambda: check_clock_cells(base, eco, arguments.new_flops)),
+        ("4 changes", lambda: check_changes(base, eco, arguments.count_removed)),
         ("5 clock report", lambda: check_clock_report(arguments.clock_report)),
     ]
+    chosen = arguments.items.split(",")
+    if not chosen or any(item not in [title.split()[0] for title, _ in items] for item in chosen):
+        parser.error(f"--items takes numbers from 1 to {len(items)}")
+    items = [(title, check) for title, check in items if title.split()[0] in chosen]
     failed = 0
     for title, check in items:
         try:

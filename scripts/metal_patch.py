@@ -63,7 +63,7 @@ def parse_netlist(path):
     assigns = []
     for match in re.finditer(r'^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;', body, re.M):
         assigns.append((clean(match.group(1)), clean(match.group(2))))
-    pattern = re.compile(r'^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);', re.M | re.S)
+    pattern = re.compile(r'^\s*(\w+)\s+(\\\S+\s|[\w$]+)\s*\((.*?)\);', re.M | re.S)
     for match in pattern.finditer(body):
         master, name, pins = match.groups()
         if master in ('module', 'input', 'output', 'wire', 'assign', 'inout'):
