@@ -74,3 +74,60 @@ equiv-release:
 	for file in $(SYNTH_RTL); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_RTL_DIR)/$$file || exit 1; done
 	$(MAKE) --no-print-directory equiv SYNTH_RTL="$(addprefix $(RELEASE_RTL_DIR)/,$(SYNTH_RTL))" \
 	  EQUIV_DIR=$(BUILD)/wcb/equiv-release EQUIV_JOB=$(EQUIV_RELEASE_JOB)
+
+# the same two releases one changed unit at a time, where the proof of the whole block found no
+# answer. Each unit of the present RTL is synthesized alone, then its netlist is proved equal to the
+# present unit with the clock gates as cells, and to the release 1.0 unit with every clock gate read as
+# the enable of its flops. Both proofs run from the reset and compare every output in every cycle, so
+# together they make the two RTL units equal at their ports.
+RELEASE_UNITS ?= wcb_read wcb_scoreboard wcb_tracker
+RELEASE_UNITS_DIR ?= $(BUILD)/wcb/equiv-release-units
+RELEASE_UNITS_RTL ?= $(SYNTH_RTL)
+UNIT_PARAMETERS_wcb_scoreboard = SB_DEPTH=$(SB_DEPTH)
+
+.PHONY: equiv-release-units
+equiv-release-units:
+	rm -rf $(RELEASE_UNITS_DIR)
+	mkdir -p $(RELEASE_UNITS_DIR)/release/rtl
+	for file in $(SYNTH_RTL); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_UNITS_DIR)/release/$$file || exit 1; done
+	status=0; \
+	for unit in $(RELEASE_UNITS); do \
+	  $(MAKE) --no-print-directory equiv-release-unit-$$unit || status=1; \
+	done; \
+	for unit in $(RELEASE_UNITS); do cat $(RELEASE_UNITS_DIR)/$$unit/result.txt 2>/dev/null || echo "$$unit not run"; done; \
+	exit $$status
+
+equiv-release-unit-%:
+	test -s $(RELEASE_UNITS_DIR)/release/rtl/$*.sv
+	rm -rf $(RELEASE_UNITS_DIR)/$*
+	mkdir -p $(RELEASE_UNITS_DIR)/$*/present/in $(RELEASE_UNITS_DIR)/$*/release/in
+
+	$(call EQUIV_UNIT_SYNTH,$(RELEASE_UNITS_DIR)/$*/synth,$*,$(UNIT_PARAMETERS_$*),$(RELEASE_UNITS_RTL)) \
+	  > $(RELEASE_UNITS_DIR)/$*/synth.log 2>&1 || { tail -20 $(RELEASE_UNITS_DIR)/$*/synth.log; exit 1; }
+	$(call EQUIV_UNIT_REFERENCE,$*,$(UNIT_PARAMETERS_$*)) -o $(RELEASE_UNITS_DIR)/$*/present/in/ref.v \
+	  $(RELEASE_UNITS_RTL) > $(RELEASE_UNITS_DIR)/$*/present/reference.log 2>&1 \
+	  || { tail -20 $(RELEASE_UNITS_DIR)/$*/present/reference.log; exit 1; }
+	$(call EQUIV_UNIT_REFERENCE,$*,$(UNIT_PARAMETERS_$*)) -o $(RELEASE_UNITS_DIR)/$*/release/in/ref.v \
+	  $(addprefix $(RELEASE_UNITS_DIR)/release/,$(SYNTH_RTL)) > $(RELEASE_UNITS_DIR)/$*/release/reference.log 2>&1 \
+	  || { tail -20 $(RELEASE_UNITS_DIR)/$*/release/reference.log; exit 1; }
+
+# only the proof against release 1.0 may take a clock gate for an enable
+	for side in present release; do \
+	  gates=as_cells; if [ $$side = release ]; then gates=as_enables; fi; \
+	  cp $(RELEASE_UNITS_DIR)/$*/synth/$*.v $(RELEASE_UNITS_DIR)/$*/$$side/in/net.v; \
+	  cp -r $(RELEASE_UNITS_DIR)/$*/synth/stages $(RELEASE_UNITS_DIR)/$*/$$side/in/stages; \
+	  sed -e 's|@TOP@|$*|' -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e 's|@MACRO_LIB@|$(EQUIV_MACRO_LIB)|' \
+	    -e "s|@CLOCK_GATES@|$$gates|" -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
+	    $(EQUIV_UNIT_JOB) > $(RELEASE_UNITS_DIR)/$*/$$side/job.yaml; \
+	done
+
+	status=0; \
+	for side in present release; do \
+	  folder=$$(realpath $(RELEASE_UNITS_DIR)/$*/$$side); \
+	  start=$$(date +%s); result=0; \
+	  ( cd $$folder && $(EQUIV_RUN) > run.log 2>&1 ) || result=$$?; \
+	  echo "$* against $$side: exit $$result after $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_UNITS_DIR)/$*/result.txt; \
+	  tail -1 $$folder/run.log; \
+	  if [ $$result -ne 0 ]; then status=1; fi; \
+	done; \
+	exit $$status
