@@ -9,3 +9,49 @@ $(BUILD)/%/wcb.jpg: $(BUILD)/%/wcb.def scripts/layout_image.tcl
 # route.mk, which sets LAST_STAGE, is read after this file
 .SECONDEXPANSION:
 layout-images: $$(BUILD)/wcb/$$(LAST_STAGE)/wcb.jpg
+
+# marked pictures of MARK_DEF, drawn dimmed
+# a line of MARK_CELLS is a cell name or pattern, and a label after it puts all its cells in one box
+# MARK_NETS holds a net name or pattern a line
+IMAGE_DIR ?= $(BUILD)/images
+MARK_CELL_COLOR ?= yellow
+MARK_NET_COLOR ?= magenta
+MARK_VIEWER = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(IMAGE_DIR))/.xdg \
+  taskset -c $(PNR_CPUS) openroad -gui -no_splash -threads $(PNR_THREADS)
+
+.PHONY: marked-images
+
+# the display session exits with status 0 even after an error, so its log decides
+$(IMAGE_DIR)/%.jpg: $(MARK_DEF) $(MARK_CELLS) $(MARK_NETS) scripts/layout_marks.tcl
+	@mkdir -p -m 700 $(IMAGE_DIR)/.xdg
+	@rm -f $@
+	LAYOUT_DEF=$(MARK_DEF) LAYOUT_IMAGE=$(abspath $@) MARK_CELLS=$(MARK_CELLS) MARK_NETS=$(MARK_NETS) \
+	  MARK_CELL_COLOR=$(MARK_CELL_COLOR) MARK_NET_COLOR=$(MARK_NET_COLOR) \
+	  $(MARK_VIEWER) scripts/layout_marks.tcl > $(@:.jpg=.log) 2>&1 || true
+	@grep -q "^layout_marks: picture written" $(@:.jpg=.log) && test -s $@ \
+	  || { grep -v "^\[INFO" $(@:.jpg=.log) | tail -n 20; rm -f $@; exit 1; }
+	@grep "^layout_marks:" $(@:.jpg=.log) | head -n 1
+
+# spare clusters of the routed base, one box and number each
+$(IMAGE_DIR)/wcb_spares.cells: $$(SPARE_PLACES)
+	@mkdir -p $(@D)
+	cut -f 1 $< | sed -E 's/^(spare_c([0-9]+))_.*/\1_* \2/' | sort -u > $@
+
+$(IMAGE_DIR)/wcb_spares.jpg: MARK_DEF = $(METAL_BASE)/wcb.def
+$(IMAGE_DIR)/wcb_spares.jpg: MARK_CELLS = $(IMAGE_DIR)/wcb_spares.cells
+$(IMAGE_DIR)/wcb_spares.jpg: $$(METAL_BASE)/wcb.def $(IMAGE_DIR)/wcb_spares.cells
+
+# nets and cells that the metal revision rewired, found by comparing its DEF with the base
+$(IMAGE_DIR)/wcb_metal_nets.nets $(IMAGE_DIR)/wcb_metal_nets.cells &: $$(METAL_BASE)/wcb.def $$(METAL_DIR)/final/wcb.def \
+  scripts/def_changes.py
+	@mkdir -p $(@D)
+	python3 scripts/def_changes.py --base $(METAL_BASE)/wcb.def --revised $(METAL_DIR)/final/wcb.def \
+	  --nets $(IMAGE_DIR)/wcb_metal_nets.nets --cells $(IMAGE_DIR)/wcb_metal_nets.cells
+
+$(IMAGE_DIR)/wcb_metal_nets.jpg: MARK_DEF = $(METAL_DIR)/final/wcb.def
+$(IMAGE_DIR)/wcb_metal_nets.jpg: MARK_CELLS = $(IMAGE_DIR)/wcb_metal_nets.cells
+$(IMAGE_DIR)/wcb_metal_nets.jpg: MARK_NETS = $(IMAGE_DIR)/wcb_metal_nets.nets
+$(IMAGE_DIR)/wcb_metal_nets.jpg: MARK_CELL_COLOR = cyan
+$(IMAGE_DIR)/wcb_metal_nets.jpg: $$(METAL_DIR)/final/wcb.def $(IMAGE_DIR)/wcb_metal_nets.cells $(IMAGE_DIR)/wcb_metal_nets.nets
+
+marked-images: $(IMAGE_DIR)/wcb_spares.jpg $(IMAGE_DIR)/wcb_metal_nets.jpg

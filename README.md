@@ -161,6 +161,7 @@ Other targets:
 | `make density` | the kit's density rules on a revision's GDS, tabulated (`DENSITY_REVISION=wcb_eco` for the ECO) |
 | `make cell-classes` | the routed base's cells by class against the synthesized netlist |
 | `make layout-images` | the picture of the routed base |
+| `make marked-images` | pictures in `build/images` of the routed base with its spare clusters boxed and of the metal revision with its rewired nets and cells. Other lists are marked with `make build/images/NAME.jpg MARK_DEF=... MARK_CELLS=... MARK_NETS=...` |
 | `make bench`, `make bench-four-state` | the testbench runs in the two-state and four-state simulators |
 | `make metal-bench` | the patched testbench on the patched RTL |
 | `make bench-misses` | directed cases that the RTL fails, kept as listed misses (`tests/misses/`); fails while they stand |
