@@ -108,7 +108,7 @@ proc touched_wires {} {
   set count 0
   dict for {name value} $::touched {
     set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -120,7 +120,7 @@ proc touched_wires {} {
     if {$inst eq "NULL"} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set ::touched [$net getName] 1
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -162,7 +162,10 @@ proc hold_others {} {
   }
   set held_nets {}
   foreach net [$::block getNets] {
-    if {[dict exists $::touched [$net getName]] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set type [$net getSigType]
+    if {$type in {POWER GROUND} || [$net isDoNotTouch]} continue
+    # clock nets stay held even where new flops joined them, so that no clock buffer changes
+    if {$type eq "SIGNAL" && [dict exists $::touched [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -244,7 +247,7 @@ if {$moved} {
 set handle [open $::env(STAGE_DIR)/added_cells.txt w]
 dict for {name cell} $now {
   if {![dict exists $start_cells $name]} {
-    puts $handle $name
+    puts $handle [string map {\\ {}} $name]
   }
 }
 close $handle
@@ -252,7 +255,7 @@ set handle [open $::env(STAGE_DIR)/scan_nets.txt w]
 foreach {flop follower} $::scan_segments {
   foreach name [list $flop $follower] {
     set net [[[$block findInst $name] findITerm SCD] getNet]
-    puts $handle [$net getName]
+    puts $handle [string map {\\ {}} [$net getName]]
   }
 }
 close $handle

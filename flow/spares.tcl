@@ -5,6 +5,17 @@ read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# a trial can set the number of clusters, and SPARE_CLUSTERS=0 places none
+if {[info exists ::env(SPARE_CLUSTERS)]} {
+  set spare_clusters $::env(SPARE_CLUSTERS)
+}
+if {$spare_clusters == 0} {
+  puts "spares: no clusters placed"
+  write_spare_places $::env(STAGE_DIR)/spares.tsv
+  save_stage
+  exit
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

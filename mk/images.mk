@@ -55,3 +55,19 @@ $(IMAGE_DIR)/wcb_metal_nets.jpg: MARK_CELL_COLOR = cyan
 $(IMAGE_DIR)/wcb_metal_nets.jpg: $$(METAL_DIR)/final/wcb.def $(IMAGE_DIR)/wcb_metal_nets.cells $(IMAGE_DIR)/wcb_metal_nets.nets
 
 marked-images: $(IMAGE_DIR)/wcb_spares.jpg $(IMAGE_DIR)/wcb_metal_nets.jpg
+
+# the fix revisions: the cells that the functional ECO added and the scan nets it rewired, as its
+# layout stage lists them
+$(IMAGE_DIR)/wcb_fix_cells.jpg: MARK_DEF = $(FIX_DIR)/final/wcb.def
+$(IMAGE_DIR)/wcb_fix_cells.jpg: MARK_CELLS = $(FIX_DIR)/final/added_cells.txt
+$(IMAGE_DIR)/wcb_fix_cells.jpg: MARK_NETS = $(FIX_DIR)/final/scan_nets.txt
+$(IMAGE_DIR)/wcb_fix_cells.jpg: MARK_CELL_COLOR = cyan
+$(IMAGE_DIR)/wcb_fix_cells.jpg: $$(FIX_DIR)/final/wcb.def
+
+$(IMAGE_DIR)/wcb_eco_fix_cells.jpg: MARK_DEF = $(FIX_ECO_DIR)/final/wcb.def
+$(IMAGE_DIR)/wcb_eco_fix_cells.jpg: MARK_CELLS = $(FIX_ECO_DIR)/final/added_cells.txt
+$(IMAGE_DIR)/wcb_eco_fix_cells.jpg: MARK_NETS = $(FIX_ECO_DIR)/final/scan_nets.txt
+$(IMAGE_DIR)/wcb_eco_fix_cells.jpg: MARK_CELL_COLOR = cyan
+$(IMAGE_DIR)/wcb_eco_fix_cells.jpg: $$(FIX_ECO_DIR)/final/wcb.def
+
+marked-images: $(IMAGE_DIR)/wcb_fix_cells.jpg $(IMAGE_DIR)/wcb_eco_fix_cells.jpg

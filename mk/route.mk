@@ -1,10 +1,11 @@
 # clock tree, repair, routing and the final database, each stage from the one before
 # tracks of global-route overflow that the detailed router may start from. Release 1.0 left 984,
-# nearly all in the column gap beside row 6 on the tracker's tag and stage-6 nets; release 1.1 left 33
-# where channel B meets the column gap. The tree of release 1.2 is built around the spare cells and
-# leaves 156 there (167 on the first route, and 198 with only the two fabric clusters placed, so the
-# tree's change and not the spares' sites sets it). The detailed router clears them with no
-# violation (run 021), so the gate stands at 200
+# nearly all in the column gap beside row 6 on the tracker's tag and stage-6 nets. Channel B at the
+# mouth of the east column is about full in every later run: release 1.1 left 33 there, and runs with
+# the spare cells 98 to 258 (156 in the release build), horizontal on Metal3. The spares change the
+# clock tree only through the sites they take, and as many clock nets cross the mouth with them as
+# without, so the figure follows the router's convergence and not the tree. The detailed router
+# clears it with no violation (run 021), so the gate stands at 200
 export ROUTE_OVERFLOW_LIMIT ?= 200
 ROUTE_INPUTS = flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT)
 PYTHON_EXE ?= python3
