@@ -442,10 +442,12 @@ revision). Writing the cases found the rows below.
        another 65,536 cycles, against "the age never wraps" in the wcb
        Interface, section Timeout and enable.
      - minor
-     - Open. The RTL of the base is frozen for this release, whose function
-       does not change. The case stands as a listed miss
-       (``make bench-misses``, run ``wrap``), which fails on this RTL.
-     - ``make bench-misses``
+     - Fixed in the fix revisions ``wcb_fix`` and ``wcb_eco_fix`` (wcb
+       Specification, section Fix revisions). The base, ECO and metal
+       revisions keep the frozen RTL and the fault, and the case stays a
+       listed miss there (``make bench-misses``, and ``make
+       fix-cases-release``, which fails on 4 of the 8 new cases).
+     - ``wrap``, ``wrap_three``, ``aw_hold``, ``aw_hold_long`` (fix bench)
    * - V2
      - The timeout case of N5 needs a bound for a line that expired while AW
        was held. The interface gives the idle bound of ``TIMEOUT`` + 24 only
@@ -485,3 +487,99 @@ revision). Writing the cases found the rows below.
      - The ahb run sends a stray R beat alone, in idle, in traffic and in the
        same cycle as an owed B, and fails on that fault.
      - ``ahb`` (metal revision)
+
+
+Release 1.3 line-age fix
+========================
+
+The fix of V1 was read against the wcb Interface, section Timeout and enable,
+before it landed: the specification's section Fix revisions and the RTL patch
+were read by someone who had no part in the change, with a random testbench of
+the patched tracker alone (441 drains over about 16 million cycles, none early,
+none later than 5 cycles after the later of due, the end of a hold and the
+previous drain) and two directed cases. Writing the fix's testbench from the
+interface found the same first row. No row is a fault of the RTL.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - The bound counted n as the AW transfers after the start. A line that
+       becomes due just after three AWs waits for the W burst ahead of it:
+       with ``TIMEOUT`` 0 a line due at cycle 232 behind a burst whose AW went
+       at 230 issued AWVALID at 262, 30 cycles against 24 (9 of 19 runs failed
+       a checker with that reading). A flush case gave 28 cycles.
+     - minor
+     - The interface now counts in n the bursts whose W beats are still being
+       sent at the start, once, and the specification refers to it.
+     - the fix bench's checker, active in every run where its conditions hold
+   * - W2
+     - The bound was given with AW not held, yet counted from the last cycle
+       in which AW was held.
+     - minor
+     - Reworded: the start is the later of the due cycle and the last cycle
+       with ``axi_awvalid`` high and ``axi_awready`` low, and AW is not held
+       after it.
+     - text
+   * - W3
+     - Allocation cannot be seen at the ports, so "due" could not be tested as
+       written.
+     - minor
+     - The interface counts the age at the ports from the later of the
+       write's acceptance and its last payload beat, as the idle bound does.
+     - the fix bench's checker
+   * - W4
+     - Raising ``TIMEOUT`` while two lines wait behind a held AW: the oldest
+       has already latched its timeout, the next is judged by the new value.
+     - minor
+     - The interface states it. No directed case raises ``TIMEOUT`` with due
+       lines waiting, and the checker leaves out lines that see a
+       ``TIMEOUT`` write, so the behaviour is described, not tested.
+     - reasoning on the RTL
+   * - W5
+     - The specification said "more than 65,536 cycles old" for a line whose
+       bit is set at the second wrap; with stamp 0xFFFF it is exactly 65,536.
+     - minor
+     - "At least"; nothing is due early.
+     - text
+   * - W6
+     - ``wrapped_since`` is clocked in every cycle but changes only in the
+       cycles that open the ``timed_out`` gate.
+     - minor
+     - Kept: that gate's four leaf nets hold 8 sinks each, so joining it would
+       need a new clock buffer. The specification says so.
+     - text
+   * - W7
+     - The synthesized cell count depends on the synthesis thread count
+       (31,881 at one thread against 31,870 at four).
+     - minor
+     - The specification gives the release run's figure.
+     - release run
+   * - W8
+     - The STRAY row and V1 did not name the fix revisions, which are built
+       from the base's RTL and have no STRAY flag.
+     - minor
+     - Both updated.
+     - text
+   * - W9
+     - "With ``TIMEOUT`` 0 a line drains in the cycle after it opens" is not
+       what the RTL does: it is chosen 5 cycles after allocation (an earlier
+       text, not changed by the fix).
+     - minor
+     - Reworded to "a few cycles after it opens", within the 24-cycle bound.
+     - ``timeout_zero``
+   * - W10
+     - The back-pressure conditions of the bound give no interval. The
+       checker asks for no W back-pressure and room in the scoreboard from
+       1,600 cycles before a line opens until it drains, so it judges few
+       lines in the random runs (1 to 3).
+     - minor
+     - Open as a weakness of the checker.
+     - per-run counts in each log's NOTE line
+

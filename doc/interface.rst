@@ -496,7 +496,8 @@ owed one cannot be told from the expected response and is taken as that
 response. Such a response is an AXI protocol violation by the slave and lies
 outside this interface.
 
-The metal revision (``ID`` 0x57CB0101) also records such responses. A B
+The metal revision (``ID`` 0x57CB0101) also records such responses. The fix
+revisions, made from the base's RTL, do not. A B
 response taken while no burst is owed one, or an R beat taken while no read is
 owed beats, sets ``STATUS.STRAY``, whatever its ``axi_bresp`` or
 ``axi_rresp``. It still retires nothing, gives no completion beat and changes
@@ -616,8 +617,8 @@ listed read 0 and ignore writes.
      - RO
      - 0
      - a B response or R beat arrived that no burst or read was owed, since
-       the core reset (sticky). Metal revision only; reads 0 in the base and
-       ECO revisions
+       the core reset (sticky). Metal revision only; reads 0 in the base,
+       ECO and fix revisions
    * - 0x0C
      - ``CNT_UNSUPPORTED``
      - [15:0]
@@ -825,23 +826,31 @@ In an otherwise idle block, with ``CTRL.ENABLE`` 1, more free lines than
 ``LOW_WATER``, no read and AXI not back-pressured, a write's line issues its
 AW after the later of the write's acceptance and the transfer of its last
 payload beat, by at least ``TIMEOUT.CYCLES`` and at most ``TIMEOUT.CYCLES`` +
-24 ``clk_core`` cycles. With ``TIMEOUT`` 0 a line drains in the cycle after it
-opens, so a write of several beats can leave as more than one burst of the
+24 ``clk_core`` cycles. With ``TIMEOUT`` 0 a line is chosen a few cycles after
+it opens, so a write of several beats can leave as more than one burst of the
 same line address. With ``TIMEOUT`` 65535 a line waits 65535 cycles (about
 491 us) unless another reason drains it first.
 
 A line is due once its age, counted in ``clk_core`` cycles from its
 allocation, has reached ``TIMEOUT.CYCLES``, and lines drain for their timeout
-oldest first. In the fix revisions (``ID`` 0x57CB0102) a line that waits behind
-others, because AW is held or lines ahead of it drain, stays due however long
-it waits. With AW not held (``axi_awready`` high whenever ``axi_awvalid`` is),
-W not back-pressured and fewer than ``SB_DEPTH`` bursts outstanding, a due line
-issues its AW at most 24 + 32n ``clk_core`` cycles after the later of the cycle
-in which it became due and the last cycle in which AW was held, where n is the
-number of AW transfers of other lines in between. The base, ECO and metal
-revisions keep the age in 16 bits, so a line that is 65,536 cycles old or more
-when the line ahead of it drains waits up to 65,536 cycles more (wcb Design
-Review, finding V1).
+oldest first. At the ports the age is counted from the later of the write's
+acceptance and the transfer of its last payload beat, as above. In the fix
+revisions (``ID`` 0x57CB0102) a line that waits behind others, because AW is
+held or lines ahead of it drain, stays due however long it waits, and a line
+65,536 cycles old or more is due whatever the value of ``TIMEOUT``. Take as the
+start the later of the cycle in which a line became due and the last cycle in
+which AW was held (``axi_awvalid`` high and ``axi_awready`` low). With AW not
+held after the start, W not back-pressured and fewer than ``SB_DEPTH`` bursts
+outstanding, the line issues its AW at most 24 + 32n ``clk_core`` cycles after
+the start. Here n counts the bursts of other lines whose AW is transferred
+after the start, and those whose AW came earlier but whose W beats are still
+being transferred at the start. The base, ECO and metal revisions keep the age
+in 16 bits, so a line that is 65,536 cycles old or more when the line ahead of
+it drains waits up to 65,536 cycles more (wcb Design Review, finding V1).
+
+When ``TIMEOUT`` is raised while lines are open, a line that the block has
+already found due (the oldest line, once its age reached the old value) stays
+due, and the other lines are judged by the new value.
 
 When ``CTRL.ENABLE`` falls with lines open, the block accepts no header later
 than 2 ``clk_core`` cycles after the value reaches the core. It goes on taking

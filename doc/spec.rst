@@ -1630,7 +1630,7 @@ which is set by every wrap and cleared when the slot is allocated, except that
 a wrap in the allocation cycle sets it, since that stamp is 0xFFFF. A line
 whose bit is set and whose stamp ``now`` has reached again is at least 65,536
 cycles old, and so due for every ``TIMEOUT`` from 0 to 65535. A line whose bit
-is already set when the counter wraps again is more than 65,536 cycles old,
+is already set when the counter wraps again is at least 65,536 cycles old,
 and that wrap sets its ``timed_out`` bit, which holds until the slot is
 allocated again. The age pipeline carries a third term beside the age and the
 one-hot of the oldest line:
@@ -1662,12 +1662,14 @@ one-hot of the oldest line:
 The gate of ``timed_out`` also opens when ``now_wraps`` is 1, one cycle in
 65,536, so its enable gains one term and the gate cell is unchanged. The 33 new
 flops are written as plain registers on ``clk_core`` with the core reset, so
-they need no new clock gate or clock buffer. No line is due early: the new
-terms hold only for lines that are at least 65,536 cycles old. A due line keeps
-the drain order and the pipeline delay of release 1.2, so the interface's bound
-of 24 cycles after the later of the due cycle and the last cycle in which AW
-was held, plus 32 cycles for each burst that leaves ahead of it, holds however
-long AW was held (wcb Interface, section Timeout and enable).
+they need no new clock gate or clock buffer. They change only in the cycles
+that open the ``timed_out`` gate, and could have joined it, but its leaf nets
+have no room for 32 more sinks within the fan-out limit, so the layout would
+have needed a new clock buffer. The clock power of the 33 flops is the cost of
+that choice. No line is due early: the new terms hold only for lines that are
+at least 65,536 cycles old. A due line keeps the drain order and the pipeline
+delay of release 1.2, so the bound of the wcb Interface, section Timeout and
+enable, holds however long AW was held.
 
 Synthesis of the patched RTL gives 31,870 cells against 31,833. The comparison
 below copies 189 gates and 33 flops into the routed base. It cannot be made in

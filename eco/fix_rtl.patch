@@ -19,13 +19,11 @@
    logic [SLOTS-1:0] expired_onehot_q;
    logic             expired_q;
    logic [SLOTS-1:0] timed_out;
-@@ -385,19 +386,39 @@
+@@ -385,19 +386,37 @@
      end
    end
  
-+  // the time counter wraps every 65,536 cycles. A line that has seen it wrap once is 65,536 cycles old or
-+  // more when the counter has come back to its stamp, and one that sees it wrap twice is marked timed out,
-+  // so a line's age never wraps however long it waits behind another
++  // set by every wrap of now and cleared at allocation; a second wrap marks the line timed out
 +  logic             now_wraps;
 +  logic [SLOTS-1:0] wrapped_since;
 +  logic             oldest_wrapped;
@@ -60,7 +58,7 @@
      end
    end
  
-@@ -438,7 +459,7 @@
+@@ -438,7 +457,7 @@
  
    wcb_clock_gate u_timeout_gate (
      .clk         (clk),
@@ -69,7 +67,7 @@
      .test_enable (scan_en),
      .gated_clk   (timeout_clk)
    );
-@@ -447,7 +468,8 @@
+@@ -447,7 +466,8 @@
      if (!rst_n) begin
        timed_out <= '0;
      end else begin

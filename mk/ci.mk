@@ -3,7 +3,7 @@ PLACED_NETLIST = $(BUILD)/wcb/spares/wcb.v
 PLACED_DEF = $(BUILD)/wcb/spares/wcb.def
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model-tests ci-function ci-metal ci-flow ci-equiv ci-early
+.PHONY: ci ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early
 
 ci-model-tests:
 	python3 -m pytest -q tests
@@ -14,6 +14,10 @@ ci-function:
 # the metal revision's patched RTL under its patched testbench
 ci-metal:
 	$(MAKE) metal-bench
+
+# the line-age fix's patched RTL under its patched testbench
+ci-fix:
+	$(MAKE) fix-bench
 
 ci-flow: place check_floorplan
 
@@ -26,7 +30,7 @@ ci-early: ci-flow
 	signoff run signoff/wcb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # every step runs even after a failure, and the tally closes the log
-CI_STEPS = ci-model-tests ci-function ci-metal ci-flow ci-equiv ci-early
+CI_STEPS = ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \

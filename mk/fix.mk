@@ -23,8 +23,20 @@ $(FIX_SRC)/inputs.sha256: FORCE
 
 $(FIX_RTL) $(FIX_TB): $(FIX_SRC)/inputs.sha256
 
+# the new cases of the fix, beside the design file's runs, which sign-off holds to twelve
+FIX_CASE_RUNS = "+test=wrap +seed=8" "+test=wrap_three +seed=12" "+test=aw_hold +seed=13" "+test=aw_hold_long +seed=18" \
+  "+test=timeout_zero +seed=14" "+test=timeout_one +seed=15" "+test=counter_wrap +seed=16" "+test=reset_held +seed=17"
+
+# the design file's runs and the new cases on the patched RTL
 fix-bench: fix-src
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_JSON) BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" BENCH_FILES="$(FIX_TB)"
+	@mkdir -p $(FIX_DIR)/tb
+	@python3 -c 'import json, sys; design = json.load(open("$(FIX_JSON)")); \
+	  design["bench"]["plusargs"] += sys.argv[1:]; json.dump(design, open("$(FIX_DIR)/tb/design.json.new", "w"), indent=2)' \
+	  $(FIX_CASE_RUNS)
+	@if cmp -s $(FIX_DIR)/tb/design.json.new $(FIX_DIR)/tb/design.json; then rm $(FIX_DIR)/tb/design.json.new; \
+	  else mv $(FIX_DIR)/tb/design.json.new $(FIX_DIR)/tb/design.json; fi
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_DIR)/tb/design.json BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" \
+	  BENCH_FILES="$(FIX_TB)"
 
 fix-synth: fix-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(FIX_DIR)/synth SYNTH_RTL="$(FIX_RTL)"
@@ -143,17 +155,15 @@ eco-fix-own-checks: eco-fix
 
 # the new cases of the fix testbench on the release RTL, which reads ID 0x57CB0100, so that only the drain timing is
 # judged; the target fails while any case fails
-FIX_CASES = wrap wrap_three aw_hold timeout_zero timeout_one counter_wrap reset_held
 FIX_RELEASE_DIR = $(FIX_DIR)/release
 
 .PHONY: fix-cases-release
 fix-cases-release: fix-src
 	@mkdir -p $(FIX_RELEASE_DIR)
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); fix = json.load(open("$(FIX_JSON)")); \
-	  design["bench"]["files"] = sys.argv[1:]; \
-	  design["bench"]["plusargs"] = [runs + " +id=57CB0100" for runs in fix["bench"]["plusargs"] \
-	                                 if runs.split()[0][6:] in "$(FIX_CASES)".split()]; \
-	  json.dump(design, open("$(FIX_RELEASE_DIR)/design.json.new", "w"), indent=2)' $(FIX_TB)
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["bench"]["files"] = sys.argv[1:2]; \
+	  design["bench"]["plusargs"] = [runs + " +id=57CB0100" for runs in sys.argv[2:]]; \
+	  json.dump(design, open("$(FIX_RELEASE_DIR)/design.json.new", "w"), indent=2)' $(FIX_TB) $(FIX_CASE_RUNS)
 	@if cmp -s $(FIX_RELEASE_DIR)/design.json.new $(FIX_RELEASE_DIR)/design.json; then rm $(FIX_RELEASE_DIR)/design.json.new; \
 	  else mv $(FIX_RELEASE_DIR)/design.json.new $(FIX_RELEASE_DIR)/design.json; fi
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_RELEASE_DIR)/design.json BENCH_DIR=$(FIX_RELEASE_DIR)
