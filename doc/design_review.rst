@@ -543,18 +543,23 @@ interface found the same first row. No row is a fault of the RTL.
        ``TIMEOUT`` write, so the behaviour is described, not tested.
      - reasoning on the RTL
    * - W5
-     - The specification said "more than 65,536 cycles old" for a line whose
-       bit is set at the second wrap; with stamp 0xFFFF it is exactly 65,536.
+     - In the first form of the fix the specification said "more than 65,536
+       cycles old" for a line marked at the second wrap; with stamp 0xFFFF it
+       is exactly 65,536.
      - minor
-     - "At least"; nothing is due early.
+     - "At least" in the present text; nothing is due early.
      - text
    * - W6
-     - ``wrapped_since`` is clocked in every cycle but changes only in the
-       cycles that open the ``timed_out`` gate.
+     - The first form clocked its 32 per-slot bits in every cycle, although
+       they change only in the cycles that open the ``timed_out`` gate, whose
+       four leaf nets hold 8 sinks each.
      - minor
-     - Kept: that gate's four leaf nets hold 8 sinks each, so joining it would
-       need a new clock buffer. The specification says so.
-     - text
+     - Confirmed by sign-off: power at the workload rose to 51.28 mW, over
+       the goal of 51.2. The fix now stores the epoch bit with each stamp
+       under the slot's own gate, and only two new flops take the clock in
+       every cycle (wcb Specification, section Fix revisions). The new form
+       was read again against the interface (W11).
+     - sign-off power
    * - W7
      - The synthesized cell count depends on the synthesis thread count
        (31,881 at one thread against 31,870 at four).
@@ -582,4 +587,11 @@ interface found the same first row. No row is a fault of the RTL.
      - minor
      - Open as a weakness of the checker.
      - per-run counts in each log's NOTE line
+   * - W11
+     - The second form of the fix (epoch bit with each stamp, mark at the wrap
+       for lines of the ending epoch) was read against the interface as the
+       first was.
+     - minor
+     - See the paragraph below this table.
+     - the fix bench, 20 of 20 runs
 

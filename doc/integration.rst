@@ -11,7 +11,9 @@ ports is specified in the wcb Interface document, and its construction in the
 wcb Specification. Three revisions are delivered: the base revision, an ECO
 revision that moves the AXI pins to the east edge and meets raised port
 budgets, and a metal revision of the base that adds ``STATUS[4]`` and reads
-``ID`` 0x57CB0101 with every base layer unchanged.
+``ID`` 0x57CB0101 with every base layer unchanged. Two fix revisions,
+``wcb_fix`` on the base and ``wcb_eco_fix`` on the ECO revision, correct the
+line-age fault of design review V1 and read ``ID`` 0x57CB0102.
 
 The die is 2,470.08 x 1,648.08 um (4.07 mm2) with a core of 2,429.76 x
 1,602.72 um, fixed at RTL freeze from the routed area and the same in both
@@ -332,11 +334,34 @@ the new logic, which ends at ``ahb_hrdata[4]`` and ``ahb_hrdata[0]`` and at
 registers inside the block. The base and the ECO revision keep their spares
 unused, 880 cells in 44 clusters, for a later change of the same kind.
 
+Fix revisions
+=============
+
+The base, ECO and metal revisions are built from the frozen RTL and carry the
+fault of design review V1: a line that waits behind another for 65,536 cycles
+or more, while AW is held or lines ahead of it drain, can wait up to 65,536
+cycles more (about 491 us at 133 MHz) once it is the oldest. The fix
+revisions correct it (wcb Interface, section Timeout and enable, and wcb
+Specification, section Fix revisions). ``wcb_fix`` is the routed base and
+``wcb_eco_fix`` the routed ECO revision, each with 34 flops and their logic
+added on free sites and every start cell in its place. Each keeps the pins,
+pin order, outline and port budgets of its start, so ``wcb_eco_fix`` has the
+AXI pins on the east edge and the raised budgets. Neither has ``STATUS[4]``,
+which only the metal revision records.
+
+A top with the moved AXI edge should take ``wcb_eco_fix``, and one with the
+AXI pins on the north edge ``wcb_fix``. The metal revision is the only one
+with ``STATUS[4]`` and carries the fault. Unlike the metal revision, the fix
+revisions change the base layers, so their GDS is a new mask set for every
+layer. Their timing views differ from their start's on the paths through the
+tracker's timeout logic, ``ahb_hrdata[1]`` and the rewired scan chains 2 and 3,
+which grow from 1,331 to 1,332 and from 1,330 to 1,363 flops.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of each revision in ``build/handoff/REVISION/`` from the
-revision's routed database. ``REVISIONS`` names the revisions that it builds, all three by default. The cell is
+revision's routed database. ``REVISIONS`` names the revisions that it builds, all five by default. The cell is
 ``wcb`` in every view of every revision,
 and each Liberty library is named after its revision and corner (``wcb_slow_1p08V_125C``,
 ``wcb_eco_fast_1p32V_m40C``).

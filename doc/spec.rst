@@ -1625,15 +1625,25 @@ Change
 ------
 
 The time counter ``now`` wraps once every 65,536 cycles, in the cycle in which
-it is all ones (``now_wraps``). Each slot gets one bit, ``wrapped_since``,
-which is set by every wrap and cleared when the slot is allocated, except that
-a wrap in the allocation cycle sets it, since that stamp is 0xFFFF. A line
-whose bit is set and whose stamp ``now`` has reached again is at least 65,536
-cycles old, and so due for every ``TIMEOUT`` from 0 to 65535. A line whose bit
-is already set when the counter wraps again is at least 65,536 cycles old,
-and that wrap sets its ``timed_out`` bit, which holds until the slot is
-allocated again. The age pipeline carries a third term beside the age and the
-one-hot of the oldest line:
+it is all ones (``now_wraps``), and a new register ``epoch`` flips at each
+wrap. Each slot stores ``epoch`` beside its stamp when it is allocated
+(``stored_epoch``, under the slot's own clock gate). The oldest line's age is
+then told apart in two ways:
+
+* A line stamped in the epoch before the present one is at least 65,536 cycles
+  old once ``now`` has come back to its stamp (``now`` >= stamp), and so due
+  for every ``TIMEOUT`` from 0 to 65535. The age pipeline carries this as
+  ``age_wrapped_q``, beside ``age_q``.
+* At each wrap, every allocated line stamped in the epoch that is ending (one
+  whose ``stored_epoch`` differs from ``epoch``) is marked ``timed_out``. Its
+  age is then between 65,537 and 131,072 cycles. A line that is still open at
+  the next wrap was marked at this one, so no age is ever read modulo 65,536
+  once it matters.
+
+A line stamped with 0xFFFF in the wrap cycle belongs to the epoch that ends in
+that cycle and is 65,536 cycles old at the next wrap, where the first term has
+already made it due. No line is due early: both terms hold only for lines that
+are at least 65,536 cycles old.
 
 .. list-table:: Registers of the fix
    :header-rows: 1
@@ -1642,38 +1652,47 @@ one-hot of the oldest line:
    * - Register
      - Flops
      - Next state
-   * - ``u_tracker.wrapped_since[s]``
+   * - ``u_tracker.epoch``
+     - 1
+     - flips when ``now_wraps``, cleared by the core reset
+   * - ``u_tracker.g_entry[s].stored_epoch``
      - 32
-     - ``now_wraps``, or the bit held while slot s is not allocated
+     - ``epoch``, loaded with the stamp when slot s is allocated (no reset,
+       like the stamp)
    * - ``u_tracker.age_wrapped_q``
      - 1
-     - the oldest line of ``oldest_open_q`` has its bit set and ``now`` >=
-       ``oldest_stamp_q``, aligned with ``age_q``
+     - the line of ``oldest_open_q`` has a ``stored_epoch`` other than
+       ``epoch`` and ``now`` >= ``oldest_stamp_q``, aligned with ``age_q``
    * - ``u_tracker.expired_q``
      - (kept)
      - an oldest line exists and ``age_wrapped_q`` or ``age_q`` >= ``TIMEOUT``
    * - ``u_tracker.timed_out[s]``
      - (kept)
-     - also set when ``now_wraps`` finds ``wrapped_since[s]`` set
+     - also set when ``now_wraps`` finds slot s allocated with
+       ``stored_epoch`` other than ``epoch``
    * - ``u_regs`` read data
      - none
      - ``ID`` reads 0x57CB0102
 
 The gate of ``timed_out`` also opens when ``now_wraps`` is 1, one cycle in
-65,536, so its enable gains one term and the gate cell is unchanged. The 33 new
-flops are written as plain registers on ``clk_core`` with the core reset, so
-they need no new clock gate or clock buffer. They change only in the cycles
-that open the ``timed_out`` gate, and could have joined it, but its leaf nets
-have no room for 32 more sinks within the fan-out limit, so the layout would
-have needed a new clock buffer. The clock power of the 33 flops is the cost of
-that choice. No line is due early: the new terms hold only for lines that are
-at least 65,536 cycles old. A due line keeps the drain order and the pipeline
-delay of release 1.2, so the bound of the wcb Interface, section Timeout and
-enable, holds however long AW was held.
+65,536, so its enable gains one term and the gate cell is unchanged. The new
+stamp bits load only at an allocation, under the gates of their slots, and
+only ``epoch`` and ``age_wrapped_q`` take the clock in every cycle, so the fix
+adds little clock power. The mark at the wrap is masked by ``slot_is_free``,
+so the unreset stamp bit of a slot that has never been allocated cannot reach
+``timed_out``. A due line keeps the drain order and the pipeline delay of
+release 1.2, so the bound of the wcb Interface, section Timeout and enable,
+holds however long AW was held.
 
-Synthesis of the patched RTL gives 31,870 cells against 31,833. The comparison
-below copies 189 gates and 33 flops into the routed base. It cannot be made in
-metal alone: the 33 flops must be scan flops, while the spare flops have no
+An earlier form of the fix kept one bit for each slot, set by every wrap and
+cleared at allocation. Those 32 flops took the clock in every cycle, because
+no gate with room on its leaves opens both at allocations and at wraps, and
+they raised the power at the workload from 50.89 to 51.28 mW, over the goal
+of 51.2 mW.
+
+Synthesis of the patched RTL gives 31,901 cells against 31,833. The comparison
+below copies 178 gates and 34 flops into the routed base. It cannot be made in
+metal alone: the 34 flops must be scan flops, while the spare flops have no
 scan input, and within 300 um of the tracker's timeout flops the spares hold 6
 flops and 39 gates.
 
@@ -1697,10 +1716,17 @@ left to the equivalence checker, which compares the routed netlist of each
 level with the synthesized netlist register by register.
 
 The new flops are ``sg13g2_sdfrbpq_1`` cells named as in the synthesized
-netlist. Each takes the nearest leaf net of the ungated ``clk_core`` tree with
-fewer than seven sinks, a copy of the core reset and a copy of ``scan_en``, and
-joins the scan chain ahead of the nearest chain flop of its clock, whose scan
-input it takes over. The layout script places the new cells on free sites
+netlist. Each joins the clock tree of its group without a new clock cell:
+``epoch`` and ``age_wrapped_q`` take a leaf net of the ungated ``clk_core``
+tree, and each slot's stamp bit a leaf net of its slot's gate, with fewer than
+eight sinks, whose driver is nearest the flop's legal place. A gated flop is
+placed among the sinks of that leaf, so its clock wire stays short. Six slots
+(0, 2, 5, 15, 20 and 27) have every leaf full, eight sinks each, and their bit
+takes the net two levels below the gate, one level above the leaves. Each new
+flop also takes a copy of the core reset or a tie cell with room, a copy of
+``scan_en``, and a place in the scan chain ahead of the nearest chain flop of
+its clock, whose scan input it takes over.
+The layout script places the new cells on free sites
 with every start cell locked, rewires the start pins, removes the wires of
 every changed net and routes them again. It then extracts the wires, repairs
 slew, capacitance, fan-out, setup and hold with every other cell and net held
@@ -1718,17 +1744,17 @@ is moved, resized or removed, or a clock cell changes.
      - routed base
      - routed ECO revision
    * - cells from the comparison
-     - 222 (33 flops, 1 spare rewired)
-     - 222 (33 flops, 1 spare rewired)
-   * - cells added in all
-     - 253 of 42,734 (0.59%)
-     - 258 of 42,965 (0.60%)
+     - 212 (34 flops, 1 spare rewired)
+     - 212 (34 flops, 1 spare rewired)
+   * - cells added in all, with the repair
+     - 223 of 42,734 (0.52%)
+     - 223 of 42,965 (0.52%)
    * - scan chains 0 to 7
-     - 1330, 1331, 1331, 1363, 1331, 1331, 1331, 137
-     - 1330, 1331, 1331, 1363, 1331, 1331, 1331, 137
+     - 1330, 1331, 1332, 1363, 1331, 1331, 1331, 137
+     - 1330, 1331, 1332, 1363, 1331, 1331, 1331, 137
 
-Every new flop lies in chain 3, beside the tracker, which grows by 33 to 1,363
-flops, so a shift takes 33 cycles more.
+Chain 3, beside the tracker, takes 33 of the new flops and grows to 1,363, and
+chain 2 takes one, so a shift takes 33 cycles more.
 
 Protocol models
 ===============

@@ -87,6 +87,11 @@ proc fix_spare_used {name} {
   lappend ::spares_used $name
 }
 
+set ::clock_candidates [dict create]
+proc fix_clock_candidates {flop args} {
+  dict set ::clock_candidates $flop $args
+}
+
 set ::scan_segments {}
 proc fix_scan_segment {flop previous follower} {
   puts "fix: scan segment $previous -> $flop -> $follower"
@@ -103,6 +108,43 @@ set locked [lock_cells_except $::new_cells]
 detailed_placement
 unlock_cells $locked
 check_placement
+
+# each new flop takes the leaf net whose driver is nearest its legal place, among those with room
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+dict for {flop nets} $::clock_candidates {
+  set inst [$::block findInst $flop]
+  lassign [$inst getLocation] x y
+  set clock_pin [$inst findITerm CLK]
+  set best ""
+  set best_distance inf
+  foreach name $nets {
+    set net [$::block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set sinks [expr {[llength [$net getITerms]] - 1 - ([$clock_pin getNet] eq $net ? 1 : 0)}]
+    if {$sinks >= $library_max_fanout} continue
+    lassign [$driver getLocation] dx dy
+    set far [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$far < $best_distance} {
+      set best $name
+      set best_distance $far
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no leaf net with room near $flop"
+  }
+  if {[[$clock_pin getNet] getName] ne $best} {
+    fix_connect $flop CLK $best
+  }
+  puts [format "fix: %s clocked from %s, %.1f um from its driver" $flop $best [expr {$best_distance / double($dbu)}]]
+}
 
 proc touched_wires {} {
   set count 0

@@ -385,6 +385,12 @@ def main():
         if anchor[key] is None:
             sys.exit(f'fix_patch: no place found for {register}')
 
+    tie_nets = {0: [], 1: []}
+    for net, (name, pin) in start.driver.items():
+        if name not in ('PIN', 'ASSIGN') and not name.startswith('spare_') \
+                and start.master(name) in ('sg13g2_tiehi', 'sg13g2_tielo'):
+            tie_nets[1 if start.master(name) == 'sg13g2_tiehi' else 0].append(net)
+
     # the patch: new cells, their connections, and pins of the start moved to new nets
     load_count = {net: len(start.loads.get(net, [])) for net in start.driver}
     new_cells = {}
@@ -425,8 +431,18 @@ def main():
             net_map[target_net] = result
             return result
         if leaf is not None and leaf[0] == 'CONST':
-            result = f'{arguments.prefix}_const_{leaf[1]}'
-            net_map[target_net] = result
+            # a constant takes a tie cell of the start with room, or a new one beside its load
+            with_room = [net for net in tie_nets[leaf[1]] if load_count.get(net, 0) < FANOUT_LIMIT - 1]
+            if with_room:
+                result = choose(with_room, place)
+            else:
+                tie = f'{arguments.prefix}_tie_{len(new_cells)}'
+                result = f'{arguments.prefix}_const_{len(new_cells)}'
+                new_cells[tie] = {'master': 'sg13g2_tiehi' if leaf[1] else 'sg13g2_tielo', 'place': place,
+                                  'source': 'constant'}
+                connections.append((tie, 'L_HI' if leaf[1] else 'L_LO', result))
+                tie_nets[leaf[1]].append(result)
+            load_count[result] = load_count.get(result, 0) + 1
             return result
         if leaf is not None:
             sys.exit(f'fix_patch: no net of the start carries {leaf} ({target_net})')
@@ -465,15 +481,32 @@ def main():
     for name, (master, pins) in start.instances.items():
         if master.startswith('sg13g2_sdfrbp') and 'SCD' in pins and clock_root(start, pins['CLK'], clock_memo) is not None:
             chain_flops.append(name)
+    # nets of each clock tree by root: leaves feed registers, the rest feed tree buffers
     clock_nets = defaultdict(list)
+    tree_nets = defaultdict(list)
     for net, loads in start.loads.items():
+        if net not in start.driver or start.driver[net][0] in ('PIN', 'ASSIGN'):
+            continue
         sinks = [load for load, pin in loads if pin == 'CLK' and load not in ('PIN', 'ASSIGN') and start.is_register(load)]
+        buffers = [load for load, pin in loads if pin == 'A' and load not in ('PIN', 'ASSIGN')
+                   and re.match(r'sg13g2_(buf|inv)_', start.master(load))
+                   and clock_root(start, start.instances[load][1].get('X', start.instances[load][1].get('Y', '')), clock_memo)]
+        if not sinks and not buffers:
+            continue
+        root = clock_root(start, net, clock_memo)
+        if root is None:
+            continue
         if sinks:
-            root = clock_root(start, net, clock_memo)
-            if root is not None:
-                clock_nets[root].append(net)
+            clock_nets[root].append(net)
+        depth, current = 0, net
+        while start.driver.get(current, ('PIN', ''))[0] not in ('PIN', 'ASSIGN') \
+                and not start.is_clock_gate(start.driver[current][0]):
+            depth += 1
+            current = start.instances[start.driver[current][0]][1]['A']
+        tree_nets[root].append((net, depth))
     scd_net = {name: start.instances[name][1]['SCD'] for name in chain_flops}
     stitched = []
+    clock_choices = []
     for register in new_registers:
         key = ('D', register)
         flop = target_points[key][1]
@@ -483,6 +516,37 @@ def main():
             sys.exit(f'fix_patch: no scan flop for {master} ({register})')
         cell = flop
         new_cells[cell] = {'master': FLOP_MASTERS[master], 'place': place, 'source': flop}
+        root = clock_root(target, pins['CLK'], {})
+        if root is None:
+            sys.exit(f'fix_patch: the clock of {register} comes from no port or clock gate')
+        candidates = [net for net in clock_nets.get(root, []) if load_count.get(net, 0) < FANOUT_LIMIT]
+        if not candidates:
+            # every leaf of the group is full: the deepest net of its tree with room, the gate output at worst
+            inner = [(net, depth) for net, depth in tree_nets.get(root, []) if load_count.get(net, 0) < FANOUT_LIMIT]
+            if not inner:
+                sys.exit(f'fix_patch: no net of the clock tree from {root} has room for {register}')
+            deepest = max(depth for _, depth in inner)
+            candidates = [net for net, depth in inner if depth == deepest]
+            report.append(f'  register {register}: every leaf from {root} is full, clocked {deepest} levels below the root')
+        # a clock net is judged by its driver, which the new sink's wire runs from; the layout stage picks
+        # again among the nearest once the flop has its legal place
+        def driver_distance(net):
+            driver = start.driver[net][0]
+            return distance(locations[driver], place) if driver in locations else math.inf
+        nearest = sorted(candidates, key=driver_distance)[:16]
+        clock_net = min([net for net in nearest if load_count.get(net, 0) < FANOUT_LIMIT] or nearest, key=driver_distance)
+        load_count[clock_net] = load_count.get(clock_net, 0) + 1
+        connections.append((cell, 'CLK', clock_net))
+        clock_choices.append((cell, nearest))
+        if root[0] == 'GATE':
+            # a gated flop stands among the sinks of its group's net, so that its clock wire stays short
+            sinks = [locations.get(load) for load, pin in start.loads.get(clock_net, []) if pin == 'CLK']
+            driver = start.driver[clock_net][0]
+            group = centroid(sinks) or locations.get(driver)
+            if group:
+                place = group
+                new_cells[cell]['place'] = place
+                anchor[key] = place
         connections.append((cell, 'D', map_net(pins['D'], place)))
         q_net = name_net(pins['Q']) if 'Q' in pins else f'{arguments.prefix}_{register}_q'
         net_map.setdefault(pins.get('Q', q_net), q_net)
@@ -492,15 +556,6 @@ def main():
             new_cells[inverter] = {'master': 'sg13g2_inv_1', 'place': place, 'source': flop}
             connections.extend([(inverter, 'A', q_net), (inverter, 'Y', map_net(pins['Q_N'], place))])
         connections.append((cell, 'RESET_B', map_net(pins['RESET_B'], place)))
-        root = clock_root(target, pins['CLK'], {})
-        if root is None:
-            sys.exit(f'fix_patch: the clock of {register} comes from no port or clock gate')
-        candidates = clock_nets.get(root, [])
-        if not candidates:
-            sys.exit(f'fix_patch: no clock net of the start comes from {root}')
-        clock_net = choose(candidates, place)
-        load_count[clock_net] = load_count.get(clock_net, 0) + 1
-        connections.append((cell, 'CLK', clock_net))
         enable_net = choose(scan_enable_nets, place)
         load_count[enable_net] = load_count.get(enable_net, 0) + 1
         connections.append((cell, 'SCE', enable_net))
@@ -555,13 +610,6 @@ def main():
         patched.instances[name][1][pin] = net
     for cell, pin, net in connections:
         patched.instances[cell][1][pin] = net
-    for net_name in {net for _, _, net in connections if net.startswith(f'{arguments.prefix}_const_')}:
-        value = int(net_name.rsplit('_', 1)[1])
-        tie = f'{arguments.prefix}_tie_{value}'
-        new_cells[tie] = {'master': 'sg13g2_tiehi' if value else 'sg13g2_tielo', 'place': None, 'source': 'constant'}
-        pin = 'L_HI' if value else 'L_LO'
-        connections.append((tie, pin, net_name))
-        patched.instances[tie] = (new_cells[tie]['master'], {pin: net_name})
     patched.driver, patched.loads = {}, defaultdict(list)
     for name, (master, pins) in patched.instances.items():
         for pin, net in pins.items():
@@ -623,6 +671,8 @@ def main():
             handle.write(f'fix_connect {{{escaped(name)}}} {pin} {{{net}}}\n')
         for cell in sorted(used_spares.values()):
             handle.write(f'fix_spare_used {{{cell}}}\n')
+        for cell, nets in clock_choices:
+            handle.write(f'fix_clock_candidates {{{escaped(cell)}}} {" ".join("{" + net + "}" for net in nets)}\n')
         for cell, previous, follower in stitched:
             handle.write(f'fix_scan_segment {{{escaped(cell)}}} {{{previous}}} {{{escaped(follower)}}}\n')
     masters = defaultdict(int)
