@@ -136,10 +136,13 @@ eco-fix-check: $(FIX_ECO_DIR)/final/clock_report.txt
 	  --signoff-dir $(ECO_FIX_SIGNOFF_DIR) --clock-report $< || status=1; \
 	exit $$status
 
+# the new flops join the nearest chain, so the chains' balance may differ by their number
+FIX_ADDED_FLOPS = 34
+
 # every chain runs through the new flops, none is listed as unscanned
 fix-own-checks: fix
 	@status=0; \
-	for check in fix-check "check_floorplan_def FLOORPLAN_DEF=$(FIX_DIR)/final/wcb.def" \
+	for check in fix-check "check_floorplan_def FLOORPLAN_DEF=$(FIX_DIR)/final/wcb.def FLOORPLAN_ADDED_FLOPS=$(FIX_ADDED_FLOPS)" \
 	  "scan-check NETLIST=$(FIX_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-fix" \
 	  "xprop-check XPROP_DESIGN=$(FIX_JSON) CHECKS_DIR=$(BUILD)/checks-fix" equiv-fix equiv-fix-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
@@ -148,7 +151,8 @@ fix-own-checks: fix
 eco-fix-own-checks: eco-fix
 	@status=0; \
 	for check in eco-fix-check \
-	  "check_floorplan_def FLOORPLAN_DEF=$(FIX_ECO_DIR)/final/wcb.def FLOORPLAN_OPTIONS=--eco-settings=flow/eco_settings.tcl" \
+	  "check_floorplan_def FLOORPLAN_DEF=$(FIX_ECO_DIR)/final/wcb.def FLOORPLAN_OPTIONS=--eco-settings=flow/eco_settings.tcl \
+	  FLOORPLAN_ADDED_FLOPS=$(FIX_ADDED_FLOPS)" \
 	  "scan-check NETLIST=$(FIX_ECO_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-eco-fix" equiv-fix equiv-eco-fix-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status

@@ -26,7 +26,8 @@ eco-own-checks: eco
 FLOORPLAN_DEF ?= $(FINAL_DEF)
 .PHONY: check_floorplan_def eco-own-checks
 check_floorplan_def:
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS) \
+	  $(addprefix --added-flops=,$(FLOORPLAN_ADDED_FLOPS))
 
 # the five revisions from a clean checkout to GDS, then side by side the command with the release bars
 # and the kit's extra DRC rules on each, and the own checks of each
@@ -40,7 +41,7 @@ SIGNOFF_RUN_DIR_wcb_eco_fix = $(ECO_FIX_SIGNOFF_DIR)
 # runs side by side and the threads of each, at most about the machine's cores together
 SIGNOFF_PARALLEL ?= 10
 SIGNOFF_RUN_THREADS ?= 2
-OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks
+OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units
 
 .PHONY: signoff signoff-runs $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
 signoff: layout-final eco metal fix eco-fix

@@ -175,6 +175,8 @@ def read_def(path):
 
 
 class Checker:
+    added_flops = 0
+
     def __init__(self, design, settings, lef, legal=True):
         self.legal = legal
         self.design = design
@@ -563,7 +565,8 @@ class Checker:
         if missing:
             self.fail(f"{len(missing)} flops are in no scan chain, such as {', '.join(sorted(missing)[:3])}")
         core = [lengths[chain] for chain in range(8) if chain != int(self.number("scan_fabric_chain"))]
-        if core and max(core) - min(core) > max(2, 0.02 * max(core)):
+        allowed = max(2, 0.02 * max(core)) + self.added_flops if core else 0
+        if core and max(core) - min(core) > allowed:
             self.fail(f"clk_core chains are not balanced: {core}")
         self.notes.append("scan chains " + ", ".join(f"{chain}: {length}" for chain, length in sorted(lengths.items())))
 
@@ -578,6 +581,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
     parser.add_argument("--eco-settings", help="the ECO revision's settings (Tcl), whose pins_east replaces the north edge")
+    parser.add_argument("--added-flops", type=int, default=0,
+                        help="flops that a functional ECO stitched into the nearest chain, allowed on top of the balance")
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet, so only rows are held to the keep-outs")
     args = parser.parse_args()
@@ -592,6 +597,7 @@ def main():
         if None in lefs:
             raise CheckError("the settings name no tech_lef, cell_lef or sram_lef")
         checker = Checker(read_def(args.def_path), settings, read_lef(lefs), legal=not args.global_placement)
+        checker.added_flops = args.added_flops
         checker.run()
     except CheckError as error:
         print(f"check_floorplan: FAIL: {error}")
