@@ -592,6 +592,15 @@ interface found the same first row. No row is a fault of the RTL.
        for lines of the ending epoch) was read against the interface as the
        first was.
      - minor
-     - See the paragraph below this table.
+     - No fault. Four documentation rows were taken into the texts: the
+       wrap mark's wording, which had the epochs the wrong way round, the
+       line stamped 0xFFFF (made due by the mark, a cycle after the first
+       term), the reset value of ``ID``, and a clause on ``TIMEOUT`` that said
+       nothing. A random testbench of the patched tracker alone ran about 20
+       runs of 0.3 to 4 million cycles with AW held up to 220,000 cycles,
+       ``TIMEOUT`` changes and resets in held drains: no early choice, no
+       missed due line, every mark at an age of 65,537 to 131,072. It caught
+       each of four mutants of the patch. Not covered by it: reads, flushes
+       and ``ENABLE`` = 0.
      - the fix bench, 20 of 20 runs
 

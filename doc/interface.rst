@@ -647,7 +647,7 @@ listed read 0 and ignore writes.
      - ``ID``
      - [31:0]
      - RO
-     - 0x57CB0100
+     - per revision
      - block identifier and revision: 0x57CB0100 in the base and ECO
        revisions, 0x57CB0101 in the metal revision, 0x57CB0102 in the
        two fix revisions
@@ -837,7 +837,8 @@ oldest first. At the ports the age is counted from the later of the write's
 acceptance and the transfer of its last payload beat, as above. In the fix
 revisions (``ID`` 0x57CB0102) a line that waits behind others, because AW is
 held or lines ahead of it drain, stays due however long it waits, and a line
-65,536 cycles old or more is due whatever the value of ``TIMEOUT``. Take as the
+stays due once it is 65,536 cycles old, even after ``TIMEOUT`` is raised. Take
+as the
 start the later of the cycle in which a line became due and the last cycle in
 which AW was held (``axi_awvalid`` high and ``axi_awready`` low). With AW not
 held after the start, W not back-pressured and fewer than ``SB_DEPTH`` bursts

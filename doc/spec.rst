@@ -1634,15 +1634,15 @@ then told apart in two ways:
   old once ``now`` has come back to its stamp (``now`` >= stamp), and so due
   for every ``TIMEOUT`` from 0 to 65535. The age pipeline carries this as
   ``age_wrapped_q``, beside ``age_q``.
-* At each wrap, every allocated line stamped in the epoch that is ending (one
-  whose ``stored_epoch`` differs from ``epoch``) is marked ``timed_out``. Its
-  age is then between 65,537 and 131,072 cycles. A line that is still open at
-  the next wrap was marked at this one, so no age is ever read modulo 65,536
-  once it matters.
+* At each wrap, every allocated line stamped before the epoch that is ending
+  (its ``stored_epoch`` differs from ``epoch``) is marked ``timed_out``. From
+  the next cycle its age is between 65,537 and 131,072 cycles. A line stamped
+  in the ending epoch is marked at the following wrap if it is still
+  allocated, so no age is read modulo 65,536 once it can matter.
 
-A line stamped with 0xFFFF in the wrap cycle belongs to the epoch that ends in
-that cycle and is 65,536 cycles old at the next wrap, where the first term has
-already made it due. No line is due early: both terms hold only for lines that
+A line stamped with 0xFFFF is 65,536 cycles old at the next wrap, where the
+first term holds for that one cycle and the mark makes it due. Up to then
+``age_q`` is exact. No line is due early: both terms hold only for lines that
 are at least 65,536 cycles old.
 
 .. list-table:: Registers of the fix

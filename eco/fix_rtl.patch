@@ -53,8 +53,8 @@
      end
    end
  
-+  // epoch flips when now wraps. A line stamped in the epoch before is 65,536 cycles old once now has
-+  // come back to its stamp, and the next wrap marks it timed out
++  // epoch flips at each wrap of now. a line stamped in the epoch before is at least 65,536 cycles
++  // old once now is back at its stamp, and the next wrap marks it timed out
 +  logic now_wraps;
 +  logic oldest_wrapped;
 +
