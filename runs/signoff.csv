@@ -29,6 +29,36 @@ wcb_eco,setup_slack_ns,0.165619
 wcb_eco,synth_cells,31833
 wcb_eco,timed_endpoints,44564
 wcb_eco,wire_length_um,4.17734e+06
+wcb_eco_fix,bench_cycles,7832
+wcb_eco_fix,bench_ingress_mbps,1066.7
+wcb_eco_fix,cell_area_um2,965979
+wcb_eco_fix,core_area_um2,3.89422e+06
+wcb_eco_fix,die_area_um2,4.07089e+06
+wcb_eco_fix,excepted_endpoints,4566
+wcb_eco_fix,exceptions,11
+wcb_eco_fix,hold_slack_ns,0.020992
+wcb_eco_fix,max_delays_ns,67.5
+wcb_eco_fix,period_ns,7.5
+wcb_eco_fix,power_mw,50.8752
+wcb_eco_fix,setup_slack_ns,0.15451
+wcb_eco_fix,synth_cells,31901
+wcb_eco_fix,timed_endpoints,44705
+wcb_eco_fix,wire_length_um,4.23139e+06
+wcb_fix,bench_cycles,7832
+wcb_fix,bench_ingress_mbps,1066.7
+wcb_fix,cell_area_um2,963528
+wcb_fix,core_area_um2,3.89422e+06
+wcb_fix,die_area_um2,4.07089e+06
+wcb_fix,excepted_endpoints,4566
+wcb_fix,exceptions,11
+wcb_fix,hold_slack_ns,0.015116
+wcb_fix,max_delays_ns,67.5
+wcb_fix,period_ns,7.5
+wcb_fix,power_mw,50.934
+wcb_fix,setup_slack_ns,0.139517
+wcb_fix,synth_cells,31901
+wcb_fix,timed_endpoints,44705
+wcb_fix,wire_length_um,4.25345e+06
 wcb_metal,bench_cycles,7832
 wcb_metal,bench_ingress_mbps,1066.7
 wcb_metal,cell_area_um2,959496
