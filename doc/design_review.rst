@@ -603,4 +603,16 @@ interface found the same first row. No row is a fault of the RTL.
        each of four mutants of the patch. Not covered by it: reads, flushes
        and ``ENABLE`` = 0.
      - the fix bench, 20 of 20 runs
+   * - W12
+     - Sign-off's mutant that inverts slot 30's bit of the wrap mark into
+       ``timed_out`` survived the twelve sign-off runs: the mark is then set
+       at any allocation of another slot, and slot 30's line drains at once
+       when it becomes the oldest, before its timeout.
+     - minor
+     - The ``timeout`` run now ends with a walk over all 32 slots: 32 lines
+       open with ``TIMEOUT`` 20000, ``LOW_WATER`` is raised one step at a
+       time, and each step must drain exactly the oldest line and leave the
+       next, young, line open. It fails on that mutant (slot 30's line
+       leaves with slot 29's) and passes on the fix (8,734 cycles more).
+     - ``timeout`` (fix bench)
 

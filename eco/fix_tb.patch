@@ -283,7 +283,43 @@
    // drain timeout and low water
  
    task automatic test_timeout();
-@@ -3901,6 +4108,7 @@
+@@ -3461,6 +3668,35 @@
+     for (int i = 0; i < 6; i++)
+       random_page_write(random_range(0, LINES - 1), 16);
+     wait_quiet(4000);
++
++    // raising LOW_WATER by one frees exactly one more line, so each slot in turn is the oldest open line while far
++    // younger than TIMEOUT and must stay open until the next step
++    note("every slot as the young oldest line");
++    checkpoint();
++    set_timeout(20000);
++    set_control(1'b1, 0);
++    settle_control();
++    for (int i = 0; i < 31; i++)
++      full_write(line_address(96 + i), 2);
++    wait_tlp_sent(2000);
++    expect_no_drain(200, "31 open lines with LOW_WATER 0");
++    for (int slot = 0; slot < 32; slot++) begin
++      seen = aw_log.size();
++      if (slot == 0) begin
++        full_write(line_address(127), 2);
++        wait_tlp_sent(200);
++      end else begin
++        set_control(1'b1, slot);
++        settle_control();
++      end
++      wait_core(200);
++      if (aw_log.size() == seen)
++        fail($sformatf("slot %0d: line %010x not drained at LOW_WATER %0d", slot, line_address(96 + slot), slot));
++      for (int j = seen; j < aw_log.size(); j++)
++        if ({24'h0, aw_log[j]} != line_address(96 + slot))
++          fail($sformatf("slot %0d: line %010x drained at LOW_WATER %0d, where only the oldest line may leave", slot,
++                         aw_log[j], slot));
++    end
+     end_run();
+   endtask
+ 
+@@ -3901,6 +4137,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      unrequested_mode = $test$plusargs("unrequested");
@@ -291,7 +327,7 @@
      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
      core_state = core_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
      fabric_state = fabric_state ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
-@@ -3928,7 +4136,8 @@
+@@ -3928,7 +4165,8 @@
      choose_hot_lines();
      $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
      if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
@@ -301,7 +337,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -4001,4 +4210,235 @@
+@@ -4001,4 +4239,235 @@
        test_crossing();
    end
  
