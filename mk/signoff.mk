@@ -38,9 +38,11 @@ SIGNOFF_RUN_DIR_wcb_eco = $(ECO_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_metal = $(METAL_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_fix = $(FIX_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_eco_fix = $(ECO_FIX_SIGNOFF_DIR)
-# runs side by side and the threads of each, at most about the machine's cores together
-SIGNOFF_PARALLEL ?= 10
-SIGNOFF_RUN_THREADS ?= 2
+# runs side by side and the threads of each. Memory binds first: five sign-off runs beside the five
+# extra DRC runs took 47 GB and were stopped by the kernel, so the extra rules, mostly on one core
+# and the longest, start first, and the sign-off runs follow one at a time
+SIGNOFF_PARALLEL ?= 6
+SIGNOFF_RUN_THREADS ?= 4
 OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units
 
 .PHONY: signoff signoff-runs $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
@@ -52,7 +54,7 @@ signoff: layout-final eco metal fix eco-fix
 	done; \
 	exit $$status
 
-signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
+signoff-runs: $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS)) $(addprefix signoff-run-,$(SIGNOFF_REVISIONS))
 
 # no layout prerequisites here, so that runs side by side never rebuild the same file
 $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)): signoff-run-%:
