@@ -229,3 +229,13 @@ Area is the standard-cell area without fill.
      - 0
      - 959,496
      - Release 1.2: spare cells and the metal revision
+   * - 022
+     - 3f01610, clean checkout; fix RTL by ``eco/fix_rtl.patch``
+     - five revisions to GDS, the line-age fix as a functional ECO on the routed base and ECO revision; ``make signoff`` with the extra DRC rules on each GDS (release 1.3)
+     - +0.140 (``wcb_fix``), +0.155 (``wcb_eco_fix``)
+     - 0.000
+     - +0.015, +0.021
+     - 156 after repair on the base (gate 200), 0 after the router
+     - 0, extra rules included
+     - 963,528 (``wcb_fix``)
+     - Release 1.3: the line-age fix
