@@ -3,7 +3,7 @@ PLACED_NETLIST = $(BUILD)/wcb/spares/wcb.v
 PLACED_DEF = $(BUILD)/wcb/spares/wcb.def
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early
+.PHONY: ci ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade
 
 ci-model-tests:
 	python3 -m pytest -q tests
@@ -30,7 +30,11 @@ ci-early: ci-flow
 	signoff run signoff/wcb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # every step runs even after a failure, and the tally closes the log
-CI_STEPS = ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early
+# the 150 MHz grade's synthesis, its layout through global placement and its constraints by --early
+ci-grade:
+	$(MAKE) grade-early
+
+CI_STEPS = ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \

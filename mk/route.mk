@@ -20,8 +20,9 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/detail_route/wcb.def $(ROUTE_INPU
 
 # the sign-off's extraction of the routed database, which the last repair times on
 EXTRACT_DIR = $(BUILD)/signoff/extract
+EXTRACT_RUN = signoff run signoff/wcb.toml -D stage=final
 $(EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef: $(LAYOUT_DIR)/final/wcb.def $(LAYOUT_DIR)/final/wcb.gds
-	signoff run signoff/wcb.toml -D stage=final --only parasitics --out $(EXTRACT_DIR)
+	$(EXTRACT_RUN) --only parasitics --out $(EXTRACT_DIR)
 	test -s $(EXTRACT_DIR)/parasitics/fast_1p32V_m40C.spef
 	test -s $(EXTRACT_DIR)/parasitics/typ_1p20V_25C.spef
 

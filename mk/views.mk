@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its routed database
-REVISIONS ?= wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
+REVISIONS ?= wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix wcb_150
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -48,6 +48,14 @@ SDC_SHIFT_wcb_eco_fix ?= constraints/wcb_shift.sdc
 SDC_VIEW_wcb_eco_fix ?= $(HANDOFF_WORK)/wcb_eco_fix/view_constraints.sdc
 SIGNOFF_CONFIG_wcb_eco_fix ?= signoff/wcb_eco_fix.toml
 SIGNOFF_VARS_wcb_eco_fix ?=
+
+# the 150 MHz speed grade
+DATABASE_wcb_150 ?= $(GRADE_DIR)/$(GRADE_LAST_STAGE)/wcb
+SDC_FUNC_wcb_150 ?= $(GRADE_SDC)
+SDC_SHIFT_wcb_150 ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb_150 ?= $(HANDOFF_WORK)/wcb_150/view_constraints.sdc
+SIGNOFF_CONFIG_wcb_150 ?= signoff/wcb_150.toml
+SIGNOFF_VARS_wcb_150 ?= -D layout=$(GRADE_DIR)/$(GRADE_LAST_STAGE)
 
 HANDOFF_GROUPS = gds lef liberty netlist spef sdc pin-order
 .PHONY: handoff update-pin-order $(addprefix handoff-,$(HANDOFF_GROUPS))
