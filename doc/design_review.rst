@@ -616,3 +616,58 @@ interface found the same first row. No row is a fault of the RTL.
        leaves with slot 29's) and passes on the fix (8,734 cycles more).
      - ``timeout`` (fix bench)
 
+
+Release 1.4 speed grade plan
+============================
+
+The plan of the 150 MHz speed grade ``wcb_150`` and its limits were read by one
+reader against the requirements and the released design before the work
+began. Its findings were taken into the grade's limits and plan; each row names
+what covers it now.
+
+.. list-table:: Release 1.4 plan findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - TLP and AXI budgets scaled with the period (2.4 and 2.67 ns) would
+       let a TLP output closed at zero slack arrive 6.667 - 0.25 - 2.4 =
+       4.02 ns after the mean clock, which leaves the transaction layer 2.4
+       of the 2.7 ns that its own side takes. The top would then miss by
+       0.30 ns on TLP and 0.33 ns on AXI paths while the block signs off.
+     - serious
+     - The budgets stay at 2.7 and 3.0 ns, which leaves 3.72 and 3.42 ns
+       inside the block (wcb Specification, section Speed grade).
+     - sign-off's slack and port budget checks of ``wcb_150``
+       (``constraints/wcb_150_func.sdc`` sets 2.7 and 3.0 ns)
+   * - G2
+     - A failing locked test listed in a testbench list of open items beside a
+       miss in the sign-off list: the command stops on two lists, so every
+       sign-off and CI run would end in an error.
+     - serious
+     - The project keeps ``signoff/pending`` as its only list of open items;
+       the locked testbench list admits any row there and is not copied.
+     - the lock check in CI's function step and in every sign-off run
+   * - G3
+     - After three missed attempts the grade would carry a listed setup miss,
+       and ``make signoff`` runs every level with ``--release``, which allows
+       nothing open, so the release run would fail.
+     - serious
+     - The plan: in that case ``make signoff`` runs ``wcb_150`` without
+       ``--release`` and passes only on SIGNOFF OPEN with exactly the listed
+       rows. The grade closed at its first layout with a second routed
+       repair, so the fallback was not needed and ``make signoff`` runs
+       ``wcb_150`` with ``--release`` like the other levels; the fallback is
+       not built.
+     - the release run
+   * - G4
+     - The power aim was scaled from the 51.2 mW goal, not from the 50.93 mW
+       that ``wcb_fix`` measured in run 022.
+     - minor
+     - The aim is 57.3 mW (50.93 x 150 / 133.3).
+     - the power goal of ``signoff/wcb_150.toml``

@@ -1756,6 +1756,167 @@ is moved, resized or removed, or a clock cell changes.
 Chain 3, beside the tracker, takes 33 of the new flops and grows to 1,363, and
 chain 2 takes one, so a shift takes 33 cycles more.
 
+Speed grade
+===========
+
+``wcb_150`` is the fixed design (``rtl/`` with ``eco/fix_rtl.patch``, ``ID``
+0x57CB0102) closed at 150 MHz on the base's die, ports and pin order, so that it
+can take the base's place in the top. ``clk_core`` has a period of 6.667 ns at the
+slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns of setup uncertainty and
+0.05 ns of hold uncertainty; ``clk_fabric`` stays at 50 MHz and scan shift at
+25 MHz. The port budgets stay at the base's, 2.7 ns on TLP ports and 3.0 ns on
+AXI ports, because the transaction layer's and the interconnect's own delays do
+not shrink with this block's clock (wcb Design Review, finding G1); the scan
+ports keep 1.875 ns outside the block. The grade is laid out anew from its own
+synthesis, not by an ECO of a 133 MHz layout.
+
+Budget at 6.667 ns
+------------------
+
+The routed ``wcb_fix`` of release 1.3 was first timed at the grade's period and
+budgets, every corner, before any change (run 023). It misses setup at the slow
+corner on 103 endpoints by 0.694 ns at worst and meets hold at every corner; the
+typical and fast corners meet setup. The classes below take each path by its
+ends (``scripts/budget_classes.py``); run 023 holds the worst path of each class
+stage by stage.
+
+The terms that every register-to-register class shares, at the slow corner:
+0.25 ns of uncertainty, 0.35 to 0.40 ns of setup of ``sg13g2_sdfrbpq_1``, 0.34 to
+0.57 ns from its clock to ``Q``, and about 0.1 ns of clock OCV between two
+registers far apart after the common part of their clock path is credited. That
+leaves 6.667 - 0.25 - 0.40 - 0.45 - 0.10 = 5.47 ns for logic and wires,
+against 6.30 ns at 7.5 ns; the 5% late derate is in the cell and wire delays.
+
+.. list-table:: Path classes at 6.667 ns, slow corner
+   :header-rows: 1
+   :widths: 16 34 14 14 22
+
+   * - Class
+     - Budget at 6.667 ns
+     - ``wcb_fix`` (run 023): failing, worst
+     - ``wcb_150`` (run 024): worst
+     - Fix
+   * - overlap check (``scan_page`` to ``flush_request``)
+     - 5.47 ns for the range compare with every tag, the OR over the
+       comparisons and the flush request
+     - 25, -0.694 ns
+     - +0.052 ns
+     - synthesis at 6.667 ns, a placement made for it, and the second
+       routed repair
+   * - tag lookup (stage 5 to ``stage6_slot``)
+     - 5.47 ns for the 32-way tag compare and the slot encode
+     - 8, -0.621 ns
+     - +0.064 ns
+     - synthesis and placement
+   * - line timeout (``now`` to ``timed_out``)
+     - 5.47 ns for the 16-bit age compare and the fix's wrap mark
+     - 30, -0.371 ns
+     - +1.019 ns
+     - placement: the fix's cells sit with their cones, not on the free
+       sites that the ECO of release 1.3 found
+   * - drain pick (``pick_line``, ``oldest_stamp_q``)
+     - 5.47 ns for the oldest-line choice
+     - 25, -0.287 ns
+     - +0.268 ns
+     - synthesis and placement
+   * - ``core_idle``
+     - 5.47 ns for the OR over the free slots
+     - 1, -0.311 ns
+     - +1.168 ns
+     - placement
+   * - port paths
+     - TLP 6.667 - 2.7 - 0.25 = 3.72 ns inside the block, AXI 3.42 ns; an
+       output loses its register's offset above the mean (0.144 ns in run
+       024), about 0.13 ns of OCV and 0.45 ns of clock to output, which leaves
+       2.99 ns (TLP) and 2.69 ns (AXI) for buffers and the route to the pins;
+       an input loses its register's offset below the mean (0.180 ns), the
+       OCV and about 0.35 ns of setup, which leaves 2.76 ns on AXI inputs for
+       the buffer, the route and the logic
+     - 2, -0.271 ns (``tlp_cpl_data[5]``)
+     - +0.281 ns
+     - placement of the port registers, as the base's floorplan sets them
+   * - macro reads
+     - 6.667 - 0.25 - 5.32 - 0.27 (5% on the macro) - 0.30 = 0.53 ns before
+       the clock lead; with the lead of 0.129 ns and a capture flop at the
+       earliest arrival, 0.180 ns below the mean, 0.48 ns for the route from
+       the pin to the capture flop
+     - 9, -0.159 ns
+     - +0.396 ns
+     - placement: capture flops in the channel in front of their macro; the
+       clock keeps its lead of one balancing step
+   * - macro writes and their hold cells
+     - address and enable setup of up to 0.85 ns: 6.667 - 0.25 - 0.85 -
+       0.45 - 0.27 = 4.85 ns for the route and up to two hold cells of 0.54 to
+       0.66 ns each
+     - 0 (worst +0.588 ns)
+     - +1.636 ns
+     - none needed
+   * - write and drain buses to the four banks
+     - 5.47 ns for a route across the die with repeaters
+     - 0 (worst +0.286 ns)
+     - +0.590 ns
+     - none needed
+   * - clock-gate enables
+     - a gate sits one or two buffer levels above its registers and takes
+       the clock about 0.35 ns earlier, so its enable has about 5.1 ns
+     - 3, -0.050 ns
+     - +0.174 ns
+     - synthesis and placement
+   * - fabric crossing
+     - the bound of 6.667 ns (the faster period) without clock latency, for
+       one flop-to-flop route
+     - 0 (worst +5.876 ns)
+     - +4.403 ns
+     - none needed
+
+No class needs an RTL change: every miss of run 023 comes from a netlist mapped
+for 7.5 ns and a placement made for it, with weak gates driving wires of 300 to
+400 um on the overlap check and the tag lookup, and the fix's cells of the
+line timeout placed on the free sites that the ECO found. Synthesis at
+6.667 ns, with the same 10% late derate as room for the layout, and a placement
+of its own close every class. The clock keeps the base's plan and its macro
+lead (0.129 ns); no useful skew was needed.
+
+Layout of the grade
+-------------------
+
+The grade runs the base's stage scripts unchanged on its own netlist and
+constraints (``mk/speed.mk``), from the base's floorplan: the same die, rows,
+macro columns, channels, fences, pin order and power grid. It places no spare
+cells, since it is laid out anew from its netlist and a later change of it is a
+new layout too, and the spare rules of the base (a cluster within 300 um of
+every cell, two among the fabric registers) were missed by 10 um and one
+cluster on its placement. After the base's repair on the routed database
+(``timing_eco``), timed on sign-off's extraction, one overlap-check endpoint
+still missed by 0.011 ns through a weak gate on a wire of about 300 um, so a
+second repair (``flow/grade_eco.tcl``) times the routed database on sign-off's
+extraction of the first, repairs slew and load with a 10% margin and setup
+with a 0.06 ns margin, and routes the touched nets again.
+
+That layout met timing and read 57.43 mW at the workload, 0.13 mW over the aim
+of 57.3 mW (``wcb_fix``'s 50.93 mW at the same energy per cycle). Against
+``wcb_fix`` scaled by 150 / 133.3, the macros, flops and clock tree matched
+within 0.5%, and the excess lay in 1,451 more repair buffers and inverters
+(+0.07 mW), logic mapped for the shorter period (+0.11 mW) and 117 more hold
+cells (+0.16 mW). The second repair therefore also makes smaller every cell
+whose paths keep 0.1 ns of setup slack (2,683 cells) and takes out the hold
+cells that the routed tree no longer needs: a delay cell whose hold slack
+exceeds its own delay by 0.05 ns at every corner in both modes is removed and
+its loads joined to its input, one at a time (144 of 570). No hold repair was
+needed after it.
+
+Run 024 gives, at the slow corner: setup slack +SETUP ns, hold slack +HOLD ns,
+insertion delay 2.465 ns (mean of early and late arrival; latest late arrival
+2.589 ns), skew 0.324 ns over 9,371 sinks, macro lead 0.129 ns, POWER mW at the
+workload against the aim of 57.3 mW, and an ingress rate of RATE MB/s against
+1,190. The hold cells number 426 ``sg13g2_dlygate4sd3_1`` (570 placed before
+routing, 144 taken out as surplus), against the estimate of 1,000 to 1,660 of
+section Hold repair, which the grade's period does not change, since a hold
+check does not depend on the period; the estimate takes the hold time at a
+sharp input slew and stays above the count, as in releases 1.0 and 1.1 (2,131
+and 640). The scan chains hold 1,335, 1,336, 1,335, 1,336, 1,335, 1,336, 1,336 and
+137 flops (9,486).
+
 Protocol models
 ===============
 

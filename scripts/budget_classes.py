@@ -2,7 +2,7 @@
 """Sort the failing endpoints of scripts/budget_paths.tcl into path classes.
 
 Each endpoint joins the first class whose rule matches: the fabric crossing (start and end on
-different clocks), clock-gate enables, port paths, macro reads (start at a macro's clock pin),
+different clocks), reset recovery (end at a flop's reset pin), clock-gate enables, port paths, macro reads (start at a macro's clock pin),
 macro writes (end at a macro pin), the overlap check (end in the read unit or the scoreboard), the
 write and drain buses (start or end in the line buffer), the line timeout (the age compare into
 timed_out), the drain's pick of the next line, the tag lookup from stage 5 to stage 6, and otherwise
@@ -23,6 +23,8 @@ def classify(row):
     start, end = row["start"], row["end"]
     if row["start_clock"] != row["end_clock"] and row["start_clock"] and row["end_clock"]:
         return "fabric crossing"
+    if end.endswith("/RESET_B"):
+        return "reset recovery"
     if "lgcp" in row["end_master"]:
         return "clock-gate enables"
     if row["start_master"] == "port" or row["end_master"] == "port":
@@ -46,7 +48,7 @@ def classify(row):
 
 # the classes that the budget names, listed even when nothing fails in them
 NAMED = ["overlap check", "macro reads", "macro writes", "port paths", "write and drain buses",
-         "clock-gate enables", "fabric crossing", "line timeout", "drain pick", "tag lookup"]
+         "clock-gate enables", "fabric crossing", "line timeout", "drain pick", "tag lookup", "reset recovery"]
 
 
 def main():
@@ -71,7 +73,7 @@ def main():
         print(f"{'class':28} {'count':>6} {'WNS ns':>8} {'TNS ns':>9}  worst start -> end")
         for name, rows in sorted(classes.items(), key=lambda item: min(r["slack"] for r in item[1])):
             worst = min(rows, key=lambda r: r["slack"])
-            print(f"{name:28} {len(rows):6d} {worst['slack']:8.3f} {sum(r['slack'] for r in rows):9.3f}  "
+            print(f"{name:28} {len(rows):6d} {worst['slack']:8.3f} {sum(min(0.0, r['slack']) for r in rows):9.3f}  "
                   f"{worst['start']} -> {worst['end']}")
             out.write(f"{name}\t{worst['start']}\t{worst['end']}\n")
         for name in NAMED:

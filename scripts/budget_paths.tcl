@@ -1,7 +1,8 @@
 # every failing endpoint of one corner of a routed database at a given set of constraints, with its
 # start, end, path group and slack, and the full path of the worst endpoint of each class that
 # scripts/budget_classes.py gives; one session for each corner, as sign-off times
-# env: BUDGET_DEF, BUDGET_SPEF, BUDGET_CORNER (slow, typ, fast), BUDGET_SDC, BUDGET_OUT (folder)
+# env: BUDGET_DEF, BUDGET_SPEF, BUDGET_CORNER (slow, typ, fast), BUDGET_SDC, BUDGET_OUT (folder), and
+# BUDGET_SLACK_MAX (default 0: failing endpoints only; a positive bound lists the nearly failing too)
 source flow/settings.tcl
 set corner $::env(BUDGET_CORNER)
 set corner_libs [dict create \
@@ -21,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BUDGET_SDC)
 
 set out $::env(BUDGET_OUT)
+set slack_max [expr {[info exists ::env(BUDGET_SLACK_MAX)] ? $::env(BUDGET_SLACK_MAX) : 0.0}]
 file mkdir $out
 proc pin_master {pin} {
   if {[get_property $pin is_port]} {
@@ -54,7 +56,7 @@ proc path_pins {name} {
 foreach {kind delay} {setup max hold min} {
   set handle [open $out/${corner}_$kind.tsv w]
   puts $handle "slack\tgroup\tstart\tstart_master\tstart_clock\tend\tend_master\tend_clock"
-  set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
   foreach path_end $ends {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
@@ -63,7 +65,7 @@ foreach {kind delay} {setup max hold min} {
       [get_full_name $end] [pin_master $end] [clock_name [get_property $path_end endpoint_clock]]] "\t"]
   }
   close $handle
-  puts "budget: $corner $kind [llength $ends] failing endpoints"
+  puts "budget: $corner $kind [llength $ends] endpoints with slack below $slack_max ns"
 }
 
 # the worst path of each class, stage by stage
