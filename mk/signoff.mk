@@ -29,44 +29,83 @@ check_floorplan_def:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS) \
 	  $(addprefix --added-flops=,$(FLOORPLAN_ADDED_FLOPS))
 
-# the five revisions from a clean checkout to GDS, then side by side the command with the release bars
-# and the kit's extra DRC rules on each, and the own checks of each
+# the six levels from a clean checkout to GDS, then the command with the release bars on each, the
+# kit's extra DRC rules where a GDS is new, and the own checks of each
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
+SIGNOFF_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix wcb_150
 SIGNOFF_RUN_DIR_wcb = $(SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_eco = $(ECO_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_metal = $(METAL_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_fix = $(FIX_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_eco_fix = $(ECO_FIX_SIGNOFF_DIR)
-# runs side by side and the threads of each. Memory binds first: five sign-off runs beside the five
-# extra DRC runs took 47 GB and were stopped by the kernel, so the extra rules, mostly on one core
-# and the longest, start first, and the sign-off runs follow one at a time
-SIGNOFF_PARALLEL ?= 6
+SIGNOFF_RUN_DIR_wcb_150 = $(GRADE_SIGNOFF_DIR)
+# the peak memory of every job, summed over its processes, goes to one file (scripts/memory_peak.py)
+MEMORY_LOG = $(BUILD)/signoff/memory.txt
+MEASURE = python3 scripts/memory_peak.py --out $(MEMORY_LOG) --name
+# The schedule, within 48 GB and no swap. Run 024 measured each kind of job, its processes summed
+# (MEMORY_LOG): the grade's layout from its netlist to GDS 6.2 GB, one sign-off run with four threads
+# 10.6 GB, and the kit's extra DRC rules on one GDS about 6 GB, on one core for 100 minutes, the
+# longest job. The grade is laid out first and its extra DRC rules start at once, beside the other
+# layouts (at most 6.2 + 6 GB); the five released levels' GDS are held to run 022's by digest
+# (scripts/gds_digest.py), whose extra rules passed, and checked again only where one differs. The
+# sign-off runs then go two at a time beside that DRC run, at most 6 + 2 x 10.6 = 27 GB, and end
+# before it does; the own checks follow one at a time
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_RUN_THREADS ?= 4
-OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units
+OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units grade-own-checks
+SIGNOFF_LAYOUTS = layout-final eco metal fix eco-fix
+RELEASED_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
+RELEASED_GDS_DIGESTS = runs/022/gds-digests.txt
 
-.PHONY: signoff signoff-runs $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
-signoff: layout-final eco metal fix eco-fix
+.PHONY: signoff signoff-runs released-gds-check $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
+  $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
+signoff:
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs || status=1; \
+	$(MEASURE) layout-grade $(MAKE) --no-print-directory grade || exit 1; \
+	$(MAKE) --no-print-directory drc-extra-run-wcb_150 & drc=$$!; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MEASURE) layout-$$layout $(MAKE) --no-print-directory $$layout || { status=1; break; }; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-pins || status=1; \
+	  $(MAKE) --no-print-directory released-gds-check || status=1; \
+	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs || status=1; \
+	fi; \
+	wait $$drc || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own checks $$check failed"; status=1; }; \
+	  $(MEASURE) own-$$check $(MAKE) --no-print-directory $$check || { echo "own checks $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-runs: $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS)) $(addprefix signoff-run-,$(SIGNOFF_REVISIONS))
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_REVISIONS))
+
+# the released levels' GDS against run 022's; the extra DRC rules run again on each that differs
+released-gds-check:
+	@mkdir -p $(BUILD)/signoff
+	@sed -e 's|  build/|  $(BUILD)/|' $(RELEASED_GDS_DIGESTS) > $(BUILD)/signoff/gds-digests.txt
+	@status=0; for revision in $(RELEASED_REVISIONS); do \
+	  grep "  $(BUILD)/$$revision/[a-z_]*/wcb.gds$$" $(BUILD)/signoff/gds-digests.txt > $(BUILD)/signoff/gds-$$revision.txt \
+	    || { echo "no digest of $$revision in $(RELEASED_GDS_DIGESTS)"; status=1; continue; }; \
+	  if python3 scripts/gds_digest.py --check $(BUILD)/signoff/gds-$$revision.txt; then \
+	    echo "extra DRC rules $$revision: GDS equal to run 022's, whose extra rules passed; not run again"; \
+	  else \
+	    $(MAKE) --no-print-directory drc-extra-run-$$revision || status=1; \
+	  fi; \
+	done; exit $$status
 
 # no layout prerequisites here, so that runs side by side never rebuild the same file
 $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)): signoff-run-%:
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); status=0; \
-	signoff run signoff/$*.toml --out $(SIGNOFF_RUN_DIR_$*) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff/$*.log 2>&1 || status=1; \
+	$(MEASURE) signoff-$* signoff run signoff/$*.toml --out $(SIGNOFF_RUN_DIR_$*) -j $(SIGNOFF_RUN_THREADS) \
+	  $(or $(SIGNOFF_FLAGS_$*),$(SIGNOFF_FLAGS)) > $(BUILD)/signoff/$*.log 2>&1 || status=1; \
 	echo "signoff $*: $$(tail -n 1 $(BUILD)/signoff/$*.log) after $$(( $$(date +%s) - start )) s"; exit $$status
 
 $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS)): drc-extra-run-%:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory drc-extra-config DRC_EXTRA_REVISION=$* > $(BUILD)/signoff/drc-extra-$*.log 2>&1 \
+	$(MEASURE) drc-extra-$* $(MAKE) --no-print-directory drc-extra-config DRC_EXTRA_REVISION=$* \
+	  > $(BUILD)/signoff/drc-extra-$*.log 2>&1 \
 	  || status=1; \
 	echo "extra DRC rules $*: $$(tail -n 1 $(BUILD)/signoff/drc-extra-$*.log) after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -80,6 +119,7 @@ DRC_EXTRA_LAYOUT_wcb_eco = eco
 DRC_EXTRA_LAYOUT_wcb_metal = metal
 DRC_EXTRA_LAYOUT_wcb_fix = fix
 DRC_EXTRA_LAYOUT_wcb_eco_fix = eco-fix
+DRC_EXTRA_LAYOUT_wcb_150 = grade
 DRC_EXTRA_THREADS ?= 1
 
 .PHONY: drc-extra drc-extra-config

@@ -163,5 +163,7 @@ update-pin-order: handoff-pin-order
 	@mkdir -p doc/pins
 	$(foreach revision,$(REVISIONS),cp $(HANDOFF_DIR)/$(revision)/pins.txt doc/pins/$(revision).txt;)
 
-# sign-off compares the committed pin order with the built one
-signoff: $(foreach revision,$(SIGNOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/pins.txt)
+# sign-off compares the committed pin order with the built one; make signoff builds these once the
+# layouts stand
+.PHONY: signoff-pins
+signoff-pins: $(foreach revision,$(SIGNOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/pins.txt)

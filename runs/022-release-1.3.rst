@@ -6,7 +6,9 @@ the routed base and ``wcb_eco_fix`` on the routed ECO revision, without placing 
 block again (wcb Specification, section Fix revisions). The base, ECO and metal revisions are
 rebuilt from the frozen RTL and still carry the fault. The fix revisions were first built in the
 working checkout with ``THREADS=8`` and signed off with ``--record``. The release run is one
-``make signoff THREADS=8`` on a clean checkout of 2977eb9, described at the end.
+``make signoff THREADS=8`` on a clean checkout of 3f01610, described at the end. (This record
+first named 2977eb9 here; 3f01610 is the commit that the release run checked out, as the section
+Release run says.)
 
 The first form of the fix
 -------------------------
@@ -204,7 +206,9 @@ Release run
 One ``make signoff THREADS=8`` on a clean checkout of 3f01610, with ``build/`` an empty folder,
 built the five revisions to GDS in 13 minutes, then ran the extra DRC rules on each GDS and the
 sign-off with the release bars on each, and then the own checks of each. It took 7,489 s and
-exited 0. ``make handoff`` ran in the same checkout while the sign-off runs went on, with four
+exited 0. The machine had a 16 GB swap file, added by hand for this run after a first attempt ran
+out of memory, and about 3 GB of it was in use at the peak; a machine with 48 GB and no swap may not
+rebuild the release with this schedule (run 023 measures the jobs and schedules them within it). ``make handoff`` ran in the same checkout while the sign-off runs went on, with four
 threads, and passed 13 of 13 view checks for each revision. Excerpts are in ``022/`` and
 ``handoff/``.
 
