@@ -1902,15 +1902,15 @@ cells (+0.16 mW). The second repair therefore also makes smaller every cell
 whose paths keep 0.1 ns of setup slack (2,683 cells) and takes out the hold
 cells that the routed tree no longer needs: a delay cell whose hold slack
 exceeds its own delay by 0.05 ns at every corner in both modes is removed and
-its loads joined to its input, one at a time (144 of 570). No hold repair was
-needed after it.
+its loads joined to its input, one at a time (141 of 570); a delay cell next
+to a port stays, as that port's buffer. No hold repair was needed after it.
 
 Run 024 gives, at the slow corner: setup slack +SETUP ns, hold slack +HOLD ns,
 insertion delay 2.465 ns (mean of early and late arrival; latest late arrival
 2.589 ns), skew 0.324 ns over 9,371 sinks, macro lead 0.129 ns, POWER mW at the
 workload against the aim of 57.3 mW, and an ingress rate of RATE MB/s against
-1,190. The hold cells number 426 ``sg13g2_dlygate4sd3_1`` (570 placed before
-routing, 144 taken out as surplus), against the estimate of 1,000 to 1,660 of
+1,190. The hold cells number 429 ``sg13g2_dlygate4sd3_1`` (570 placed before
+routing, 141 taken out as surplus), against the estimate of 1,000 to 1,660 of
 section Hold repair, which the grade's period does not change, since a hold
 check does not depend on the period; the estimate takes the hold time at a
 sharp input slew and stays above the count, as in releases 1.0 and 1.1 (2,131

@@ -86,7 +86,9 @@ foreach name $hold_cells {
   set output [$inst findITerm X]
   set in_net [$input getNet]
   set out_net [$output getNet]
-  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] || ![surplus_hold_cell $name 0.05]} {
+  # a delay cell next to a port is that port's buffer, which stays
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$in_net getBTerms]] || [llength [$out_net getBTerms]]
+      || ![surplus_hold_cell $name 0.05]} {
     continue
   }
   foreach iterm [$out_net getITerms] {
