@@ -23,8 +23,9 @@ $(GRADE_ECO_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(GRADE_DIR)/timing_eco/wc
 ifeq ($(LAYOUT_DIR),$(GRADE_DIR))
 $(eval $(call layout_stage,grade_eco,$(LAYOUT_DIR)/timing_eco/wcb.def $(GRADE_ECO_EXTRACT)/parasitics/slow_1p08V_125C.spef \
   $(ROUTE_INPUTS),timing_eco))
-$(LAYOUT_DIR)/grade_eco/wcb.odb $(LAYOUT_DIR)/grade_eco/wcb.def: export ECO_SPEF_DIR = $(GRADE_ECO_EXTRACT)/parasitics
 endif
+# a variable of its own, since a target's variables would reach the stages before it too
+export GRADE_SPEF_DIR = $(GRADE_ECO_EXTRACT)/parasitics
 
 .PHONY: grade-synth grade-place grade-route grade grade-clock-report grade-signoff grade-early
 
