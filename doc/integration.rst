@@ -357,11 +357,59 @@ layer. Their timing views differ from their start's on the paths through the
 tracker's timeout logic, ``ahb_hrdata[1]`` and the rewired scan chains 2 and 3,
 which grow from 1,331 to 1,332 and from 1,330 to 1,363 flops.
 
+Speed grade
+===========
+
+``wcb_150`` is the fixed design (``ID`` 0x57CB0102, as ``wcb_fix``) closed at
+150 MHz on the base's die, ports and pin order, so that it takes the base's
+place in the top: its ``doc/pins/wcb_150.txt`` equals ``doc/pins/wcb.txt``
+line for line after the header, which ``make grade-pin-order`` checks. It is a
+layout of its own, so every view differs from the base's, and it has no spare
+cells. Software cannot tell it from ``wcb_fix`` by ``ID``.
+
+.. list-table:: What the top provides and gets (run 024, slow corner unless named)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``wcb_150``
+   * - ``clk_core``
+     - 6.667 ns, 0.25 ns setup and 0.05 ns hold uncertainty; hold is met at
+       every corner
+   * - ``clk_fabric``, scan shift
+     - 20 ns and 40 ns, as the base
+   * - TLP port budgets
+     - 2.7 ns outside the block for inputs and outputs, as the base: the
+       transaction layer keeps the time its own side takes, and the block
+       closes on 3.72 ns (wcb Design Review, finding G1)
+   * - AXI port budgets
+     - 3.0 ns outside, as the base, 3.42 ns inside
+   * - AHB port budgets
+     - 8 ns on ``clk_fabric``
+   * - scan ports in ``func``
+     - 1.875 ns outside, as the base
+   * - ``clk_core`` insertion delay
+     - 2.465 ns mean of early and late arrival at the slowest sink, 2.589 ns
+       latest late arrival; mean flop arrival 2.321 ns; the top balances the
+       block on the mean flop arrival
+   * - ``clk_core`` skew
+     - 0.324 ns over 9,371 sinks (cap 0.6 ns); macro pins lead the mean flop
+       by 0.129 ns
+   * - power at the workload
+     - 57.19 mW, within the aim of 57.3 mW
+   * - static IR drop
+     - 0.098% of the supply for the block, fed at the same points as the
+       base (the top's share stays 2.0%)
+
+The hand-off views of ``wcb_150`` come from ``make handoff`` like those of the
+other levels (``build/handoff/wcb_150``), with the Liberty libraries named
+``wcb_150_slow_1p08V_125C`` and so on and the cell ``wcb``.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of each revision in ``build/handoff/REVISION/`` from the
-revision's routed database. ``REVISIONS`` names the revisions that it builds, all five by default. The cell is
+revision's routed database. ``REVISIONS`` names the revisions that it builds, all six by default. The cell is
 ``wcb`` in every view of every revision,
 and each Liberty library is named after its revision and corner (``wcb_slow_1p08V_125C``,
 ``wcb_eco_fast_1p32V_m40C``).

@@ -239,3 +239,23 @@ Area is the standard-cell area without fill.
      - 0, extra rules included
      - 963,528 (``wcb_fix``)
      - Release 1.3: the line-age fix
+   * - 023
+     - 3f01610 fix RTL (the routed ``wcb_fix`` of run 022)
+     - timing only at 6.667 ns and the grade's budgets, every corner
+     - -0.694
+     - -22.9
+     - +0.015 (met at every corner)
+     - not run
+     - not run
+     - 963,528
+     - Budget of the 150 MHz grade before any change
+   * - 024
+     - fix RTL by ``eco/fix_rtl.patch``, synthesized at 6.667 ns
+     - ``wcb_150`` to GDS and a whole sign-off with ``--record`` (working checkout)
+     - +0.035
+     - 0.000
+     - +0.031
+     - 95 after repair (gate 200), 0 after the router
+     - 0
+     - 958,901
+     - The 150 MHz speed grade

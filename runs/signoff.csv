@@ -14,6 +14,21 @@ wcb,setup_slack_ns,0.080948
 wcb,synth_cells,31833
 wcb,timed_endpoints,44564
 wcb,wire_length_um,4.1998e+06
+wcb_150,bench_cycles,7843
+wcb_150,bench_ingress_mbps,1199.9
+wcb_150,cell_area_um2,958901
+wcb_150,core_area_um2,3.89422e+06
+wcb_150,die_area_um2,4.07089e+06
+wcb_150,excepted_endpoints,4564
+wcb_150,exceptions,11
+wcb_150,hold_slack_ns,0.030784
+wcb_150,max_delays_ns,66.667
+wcb_150,period_ns,6.667
+wcb_150,power_mw,57.1883
+wcb_150,setup_slack_ns,0.035461
+wcb_150,synth_cells,32023
+wcb_150,timed_endpoints,44704
+wcb_150,wire_length_um,4.28581e+06
 wcb_eco,bench_cycles,7832
 wcb_eco,bench_ingress_mbps,1066.7
 wcb_eco,cell_area_um2,961948
