@@ -652,7 +652,9 @@ what covers it now.
      - serious
      - The project keeps ``signoff/pending`` as its only list of open items;
        the locked testbench list admits any row there and is not copied.
-     - the lock check in CI's function step and in every sign-off run
+     - sign-off's lock check, which passed (3 of 3) in the whole run of
+       ``wcb_150`` in run 024; a checkout without the locked copies beside it
+       has nothing to compare, and the check is not applicable there
    * - G3
      - After three missed attempts the grade would carry a listed setup miss,
        and ``make signoff`` runs every level with ``--release``, which allows

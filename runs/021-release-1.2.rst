@@ -149,7 +149,7 @@ figures.
 Release run
 -----------
 
-``make signoff THREADS=8`` on a clean clone of 219ed87 (no ``../shared``, empty ``HOME``) built the
+``make signoff THREADS=8`` on a clean clone of 219ed87 (with no locked copies beside it, empty ``HOME``) built the
 three revisions from the RTL; the routed DEFs equal those of the working checkout (base
 ``6bea3d6e...``, metal ``1351ad59...``). Sign-off with the release bars, excerpts in ``021/``:
 

@@ -65,3 +65,14 @@ layout from its netlist to GDS peaked at 6.2 GB, one sign-off run with four thre
 the grade's own checks at 0.9 GB; the kit's extra DRC rules on one GDS held about 5.7 GB (3.7 GB
 for the rule deck and 2.0 GB for the command) twelve minutes into a run. ``make signoff`` is
 scheduled on these figures (``mk/signoff.mk``).
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad input. ``make grade-pin-order`` with one pin renamed in a copy
+of the built pin order failed and printed the differing line. ``scripts/gds_digest.py --check``
+failed on a copy of a GDS with one bit flipped (the digest differed) and on a copy cut short (no
+record header), and passed on a GDS streamed again from the same DEF, whose bytes differ in the
+dates only. ``scripts/memory_peak.py`` passed a failing command's status on (exit 1).
+``scripts/budget_classes.py`` failed on a table without the start and end columns and on a row
+with too few fields, and ``scripts/path_excerpt.py`` on a report without class blocks.
