@@ -1869,6 +1869,13 @@ against 6.30 ns at 7.5 ns; the 5% late derate is in the cell and wire delays.
      - +4.403 ns
      - none needed
 
+The columns come from ``scripts/budget_paths.tcl`` on sign-off's extraction, one
+session a corner. For run 023 it gives sign-off's figures to the picosecond;
+for run 024 sign-off's own worst setup slack is +0.035 ns on the tag lookup
+(``stage5_address[26]`` to ``stage6_slot[3]``), 0.03 ns below the script's
+figure for that class, and the next, +0.067 ns, on the read unit's head
+address; the difference was not traced.
+
 No class needs an RTL change: every miss of run 023 comes from a netlist mapped
 for 7.5 ns and a placement made for it, with weak gates driving wires of 300 to
 400 um on the overlap check and the tag lookup, and the fix's cells of the

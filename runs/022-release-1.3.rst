@@ -208,7 +208,7 @@ built the five revisions to GDS in 13 minutes, then ran the extra DRC rules on e
 sign-off with the release bars on each, and then the own checks of each. It took 7,489 s and
 exited 0. The machine had a 16 GB swap file, added by hand for this run after a first attempt ran
 out of memory, and about 3 GB of it was in use at the peak; a machine with 48 GB and no swap may not
-rebuild the release with this schedule (run 023 measures the jobs and schedules them within it). ``make handoff`` ran in the same checkout while the sign-off runs went on, with four
+rebuild the release with this schedule (run 024 measures the jobs, and run 025 schedules them within it). ``make handoff`` ran in the same checkout while the sign-off runs went on, with four
 threads, and passed 13 of 13 view checks for each revision. Excerpts are in ``022/`` and
 ``handoff/``.
 
