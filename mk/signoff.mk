@@ -42,14 +42,14 @@ SIGNOFF_RUN_DIR_wcb_150 = $(GRADE_SIGNOFF_DIR)
 # the peak memory of every job, summed over its processes, goes to one file (scripts/memory_peak.py)
 MEMORY_LOG = $(BUILD)/signoff/memory.txt
 MEASURE = python3 scripts/memory_peak.py --out $(MEMORY_LOG) --name
-# The schedule, within 48 GB and no swap. Run 024 measured each kind of job, its processes summed
-# (MEMORY_LOG): the grade's layout from its netlist to GDS 6.2 GB, one sign-off run with four threads
-# 10.6 GB, and the kit's extra DRC rules on one GDS about 6 GB, on one core for 100 minutes, the
-# longest job. The grade is laid out first and its extra DRC rules start at once, beside the other
-# layouts (at most 6.2 + 6 GB); the five released levels' GDS are held to run 022's by digest
-# (scripts/gds_digest.py), whose extra rules passed, and checked again only where one differs. The
-# sign-off runs then go two at a time beside that DRC run, at most 6 + 2 x 10.6 = 27 GB, and end
-# before it does; the own checks follow one at a time
+# The schedule, within 48 GB and no swap. Runs 024 and 025 measured each kind of job, its processes
+# summed (MEMORY_LOG): a layout up to 6.3 GB, one sign-off run with four threads 9.2 to 12.3 GB, and
+# the kit's extra DRC rules on one GDS 8.8 GB, on one core for 84 minutes, the longest job. The grade
+# is laid out first and its extra DRC rules start at once, beside the other layouts (at most 6.3 +
+# 8.8 GB); the five released levels' GDS are held to run 022's by digest (scripts/gds_digest.py),
+# whose extra rules passed, and checked again only where one differs. The sign-off runs then go two
+# at a time beside that DRC run, at most 8.8 + 2 x 12.3 = 34 GB, and end before it does; the own
+# checks follow one at a time (under 2 GB)
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_RUN_THREADS ?= 4
 OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units grade-own-checks
