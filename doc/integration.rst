@@ -367,7 +367,7 @@ line for line after the header, which ``make grade-pin-order`` checks. It is a
 layout of its own, so every view differs from the base's, and it has no spare
 cells. Software cannot tell it from ``wcb_fix`` by ``ID``.
 
-.. list-table:: What the top provides and gets (run 024, slow corner unless named)
+.. list-table:: What the top provides and gets (run 025, slow corner unless named)
    :header-rows: 1
    :widths: 30 70
 
@@ -389,12 +389,12 @@ cells. Software cannot tell it from ``wcb_fix`` by ``ID``.
    * - scan ports in ``func``
      - 1.875 ns outside, as the base
    * - ``clk_core`` insertion delay
-     - 2.465 ns mean of early and late arrival at the slowest sink, 2.589 ns
+     - 2.464 ns mean of early and late arrival at the slowest sink, 2.587 ns
        latest late arrival; mean flop arrival 2.321 ns; the top balances the
        block on the mean flop arrival
    * - ``clk_core`` skew
-     - 0.324 ns over 9,371 sinks (cap 0.6 ns); macro pins lead the mean flop
-       by 0.129 ns
+     - 0.321 ns over 9,371 sinks (cap 0.6 ns); macro pins lead the mean flop
+       by 0.128 ns
    * - power at the workload
      - 57.19 mW, within the aim of 57.3 mW
    * - static IR drop

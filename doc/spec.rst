@@ -1826,10 +1826,10 @@ against 6.30 ns at 7.5 ns; the 5% late derate is in the cell and wire delays.
      - placement
    * - port paths
      - TLP 6.667 - 2.7 - 0.25 = 3.72 ns inside the block, AXI 3.42 ns; an
-       output loses its register's offset above the mean (0.144 ns in run
+       output loses its register's offset above the mean (0.143 ns in run
        024), about 0.13 ns of OCV and 0.45 ns of clock to output, which leaves
        2.99 ns (TLP) and 2.69 ns (AXI) for buffers and the route to the pins;
-       an input loses its register's offset below the mean (0.180 ns), the
+       an input loses its register's offset below the mean (0.178 ns), the
        OCV and about 0.35 ns of setup, which leaves 2.76 ns on AXI inputs for
        the buffer, the route and the logic
      - 2, -0.271 ns (``tlp_cpl_data[5]``)
@@ -1837,8 +1837,8 @@ against 6.30 ns at 7.5 ns; the 5% late derate is in the cell and wire delays.
      - placement of the port registers, as the base's floorplan sets them
    * - macro reads
      - 6.667 - 0.25 - 5.32 - 0.27 (5% on the macro) - 0.30 = 0.53 ns before
-       the clock lead; with the lead of 0.129 ns and a capture flop at the
-       earliest arrival, 0.180 ns below the mean, 0.48 ns for the route from
+       the clock lead; with the lead of 0.128 ns and a capture flop at the
+       earliest arrival, 0.178 ns below the mean, 0.48 ns for the route from
        the pin to the capture flop
      - 9, -0.159 ns
      - +0.396 ns
@@ -1882,7 +1882,7 @@ for 7.5 ns and a placement made for it, with weak gates driving wires of 300 to
 line timeout placed on the free sites that the ECO found. Synthesis at
 6.667 ns, with the same 10% late derate as room for the layout, and a placement
 of its own close every class. The clock keeps the base's plan and its macro
-lead (0.129 ns); no useful skew was needed.
+lead (0.128 ns); no useful skew was needed.
 
 Layout of the grade
 -------------------
@@ -1913,8 +1913,8 @@ its loads joined to its input, one at a time (141 of 570); a delay cell next
 to a port stays, as that port's buffer. No hold repair was needed after it.
 
 Run 024 gives, at the slow corner: setup slack +SETUP ns, hold slack +HOLD ns,
-insertion delay 2.465 ns (mean of early and late arrival; latest late arrival
-2.589 ns), skew 0.324 ns over 9,371 sinks, macro lead 0.129 ns, POWER mW at the
+insertion delay 2.464 ns (mean of early and late arrival; latest late arrival
+2.587 ns), skew 0.321 ns over 9,371 sinks, macro lead 0.128 ns, POWER mW at the
 workload against the aim of 57.3 mW, and an ingress rate of RATE MB/s against
 1,190. The hold cells number 429 ``sg13g2_dlygate4sd3_1`` (570 placed before
 routing, 141 taken out as surplus), against the estimate of 1,000 to 1,660 of

@@ -46,7 +46,7 @@ A whole ``signoff run signoff/wcb_150.toml --record -j 4`` on ``build/wcb_150/gr
 
 Clock skew 0.338 ns and port skew 0.180 ns by sign-off; IR drop 0.098%; mutants 28 of 30 and 20
 of 20; coverage 100% of lines and 99.6% of branches. The own checks (``make grade-own-checks``)
-passed: the clock report (insertion 2.465 ns, skew 0.324 ns, macro lead 0.129 ns at the slow
+passed: the clock report (insertion 2.464 ns, skew 0.321 ns, macro lead 0.128 ns at the slow
 corner, limits 3.0 and 0.6 ns), the floorplan check (utilization 51.8%, chains 1,335 and 1,336
 seven times and 137), scan shift through every chain, the four-state reset check, equivalence of
 the fix's RTL with the grade's synthesized netlist and of the layout netlist with that netlist,
@@ -63,8 +63,9 @@ Memory
 ``scripts/memory_peak.py`` sums the resident memory of a job's processes each second. The grade's
 layout from its netlist to GDS peaked at 6.2 GB, one sign-off run with four threads at 10.6 GB,
 the grade's own checks at 0.9 GB; the kit's extra DRC rules on one GDS held about 5.7 GB (3.7 GB
-for the rule deck and 2.0 GB for the command) twelve minutes into a run. ``make signoff`` is
-scheduled on these figures (``mk/signoff.mk``).
+for the rule deck and 2.0 GB for the command) twelve minutes into a run, and the whole run on the
+grade's final GDS in this checkout peaked at 8.85 GB and passed (``drc`` 3 of 3, 5,154 s).
+``make signoff`` was scheduled on the first of these figures; run 025 measured every job again.
 
 Checks seen to fail
 -------------------

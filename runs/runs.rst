@@ -259,3 +259,13 @@ Area is the standard-cell area without fill.
      - 0
      - 958,901
      - The 150 MHz speed grade
+   * - 025
+     - 8489650, clean checkout; fix RTL by ``eco/fix_rtl.patch``
+     - six levels to GDS, ``make signoff`` with ``--release`` on each, the extra DRC rules on ``wcb_150``'s GDS (release 1.4)
+     - +0.035 (``wcb_150``), +0.140 (``wcb_fix``)
+     - 0.000
+     - +0.031, +0.015
+     - 95 after repair on the grade (gate 200), 0 after the router
+     - 0, extra rules included on ``wcb_150``
+     - 958,901 (``wcb_150``)
+     - Release 1.4: the 150 MHz speed grade

@@ -25,10 +25,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.4 adds `wcb_150`, a 150 MHz speed grade of the fixed design on the base's outline and
-pins, to the five revisions of release 1.3. The figures below are from run 024 in the working
-checkout (`wcb_150`) and from run 022 (the other five); the release run on a clean checkout is
-recorded separately once it has run. Six levels are delivered:
+Release 1.4 is commit 8489650. It adds `wcb_150`, a 150 MHz speed grade of the fixed design on
+the base's outline and pins, to the five revisions of release 1.3. Six levels are delivered:
 
 | Revision | Made from | Function | `ID` | Line-age fault | `clk_core` |
 |---|---|---|---|---|---|
@@ -40,20 +38,29 @@ recorded separately once it has run. Six levels are delivered:
 | `wcb_150` | the fix's RTL synthesized, placed and routed at 6.667 ns on the base's floorplan | as `wcb_fix` | 0x57CB0102 | fixed | 150 MHz |
 
 `rtl/` stays frozen, so `wcb`, `wcb_eco` and `wcb_metal` rebuild as in release 1.2 and still carry
-V1, and the five 133 MHz levels rebuild to the DEFs of run 022. A top that runs `clk_core` at
-150 MHz with the AXI pins on the north edge takes `wcb_150` in the base's slot
-(doc/integration.rst, section Speed grade).
+V1. A top that runs `clk_core` at 150 MHz with the AXI pins on the north edge takes `wcb_150` in
+the base's slot (doc/integration.rst, section Speed grade). From a clean checkout of 8489650, on
+this machine with no swap, one `make signoff` (run 025) built the six levels to GDS and ran
+`signoff run --release` on each, the kit's extra DRC rules on the grade's GDS and the own checks
+of each:
 
-`wcb_150` in run 024 (a whole `signoff run --record` on the grade's routed database):
+    SIGNOFF PASS wcb: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS wcb_metal: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS wcb_fix: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS wcb_eco_fix: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS wcb_150: 30 passed; not applicable: lock, frozen, levels, faults
 
-    SIGNOFF PASS wcb_150: 30 passed; not applicable: frozen, levels, faults, record
-
-Setup +0.035 ns at 6.667 ns, hold +0.031 ns, power 57.19 mW at the workload against the aim of
-57.3 mW, 1,199.9 MB/s against 1,190 MB/s, and every own check of the grade passed: clock report,
-outline, utilization and chains, scan shift, the four-state reset check, equivalence of the fix's
-RTL with the grade's netlist and of the layout with that netlist, and the pin order equal to the
-base's line for line. The kit's extra DRC rules on its GDS and the other levels' runs come with
-the release run.
+The drc check with the kit's extra rules passed on `wcb_150`'s GDS (5,025 s). The five 133 MHz
+levels rebuilt to the DEFs of run 022, and their GDS equal run 022's by `scripts/gds_digest.py`,
+so their extra rules, which passed in run 022, were not run again. Every own check of the six
+passed in the same run, the grade's pin order equal to the base's among them. `make signoff` took
+1 h 39 min with at most two sign-off runs and one DRC run together (33 GB by their measured
+peaks), and `make handoff` in the same checkout passed 13 of 13 view checks for each level
+(`runs/handoff/`). The lock check, not applicable in a clone without the locked copies, passed in
+the whole run of `wcb_150` in the working checkout (run 024). The record is
+[runs/025-release-1.4.rst](runs/025-release-1.4.rst); the grade's budget and layout are runs
+[023](runs/023-speed-budget.rst) and [024](runs/024-speed-grade.rst).
 
 Releases:
 
@@ -63,7 +70,7 @@ Releases:
 | 1.1 | ac0face | 019 | clock gates on idle registers, the clock tree and macro timing reworked |
 | 1.2 | b1c163e | 021 | spare cells and the metal revision |
 | 1.3 | 3f01610 | 022 | the line-age fix as two fix revisions, the release 1.1 RTL proved equal to 1.0 |
-| 1.4 | (release run pending) | | the 150 MHz speed grade `wcb_150` |
+| 1.4 | 8489650 | 025 | the 150 MHz speed grade `wcb_150` |
 
 Each release builds from its own commit with `make signoff`.
 
@@ -82,10 +89,10 @@ What changed from release 1.3:
   Port budgets stay at 2.7 and 3.0 ns (design review G1). No RTL change, so the locked testbench
   and the fix's testbench patch pass unchanged.
 * `make signoff` builds and signs off six levels within 48 GB without swap: each job's peak
-  memory is measured (the grade's layout 6.2 GB, one sign-off run 10.6 GB, one extra DRC run about
-  6 GB), the grade's extra DRC rules run beside the other layouts, the five released GDS are
-  held to run 022's by a digest with the stream's dates cleared (`scripts/gds_digest.py`), and
-  the sign-off runs go two at a time.
+  memory is measured (run 025: a layout up to 6.3 GB, one sign-off run 9.2 to 12.3 GB, the extra
+  DRC rules on one GDS 8.8 GB), the grade's extra DRC rules run beside the other layouts, the five
+  released GDS are held to run 022's by a digest with the stream's dates cleared
+  (`scripts/gds_digest.py`), and the sign-off runs go two at a time: at most about 34 GB.
 * CI also synthesizes the grade, places it through global placement and runs `signoff run
   --early` on it.
 
@@ -101,19 +108,21 @@ Open:
 * The bound's back-pressure conditions give no interval, so the checker judges few lines in the
   random runs (W10); raising `TIMEOUT` with due lines waiting is described, not tested (W4).
 * The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
-  0.324 ns); the spread of the macro clock pins is not measured (design review T3, T5).
+  0.321 ns); the spread of the macro clock pins is not measured (design review T3, T5).
 * No level has metal or active fill; the kit's density rules find every metal and Activ below
   its minimum (run 019, not measured again).
 * `wcb_150` has no spare cells, and, like the fix revisions, no `STATUS[4]`; software tells it
   from `wcb_fix` by nothing in `ID`.
+* Run 025 did not run the kit's extra DRC rules on the five 133 MHz levels again: their GDS equal
+  run 022's by digest, where the rules passed on each.
 * The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
   by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
   input.
 
 ## Targets and results
 
-Figures are from run 022 (the five 133 MHz levels) and run 024 (`wcb_150`), and from the project's
-scripts named in the row on the same databases.
+Figures are from run 025, the release run, and from the project's scripts named in the row on the
+same databases; the five 133 MHz levels read as in run 022.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -121,8 +130,8 @@ scripts named in the row on the same databases.
 | hold, every corner, 50 ps uncertainty | slack >= 0 | +0.016 ns (fast) | +0.020 ns (fast) | +0.016 ns (fast) | +0.015 ns (fast) | +0.021 ns (fast) | +0.031 ns | sign-off slack |
 | TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | 2.7 and 3.0 ns: met; port skew 0.18 ns | sign-off slack and clocks; `make eco-check`, `make eco-fix-check` for the raised values |
 | AHB port budget | 8 ns | met | met | met | met | met | met | sign-off slack |
-| clk_core insertion delay | at most 3.0 ns | 2.45 ns slow | 2.45 ns | 2.45 ns | 2.46 ns | 2.45 ns | 2.47 ns | clock report of each revision |
-| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.324 ns | same |
+| clk_core insertion delay | at most 3.0 ns | 2.45 ns slow | 2.45 ns | 2.45 ns | 2.46 ns | 2.45 ns | 2.46 ns | clock report of each revision |
+| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.321 ns | same |
 | AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | north, as the base | north, as the base | east, as `wcb_eco` | north, pin order equal to `wcb`'s | `make eco-check`, `make eco-fix-check`, sign-off rebuilt and frozen |
 | ECO changes | at most 3% of instances | | 578 of 42,734 (1.35%) | none added, moved, resized or removed | 223 added of 42,734 (0.52%) | 223 of 42,965 (0.52%); 801 of the base's (1.87%) | a new layout | `make eco-check`, `make fix-check`, `make eco-fix-check`; sign-off frozen |
 | function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | bench, equivalence with the patched RTL |
@@ -133,7 +142,7 @@ scripts named in the row on the same databases.
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | sign-off goal and frozen |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.112% | 0.112% | 0.112% | 0.112% | 0.112% | 0.098% | sign-off ir and goal |
-| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules in the release run | sign-off drc, lvs; `make drc-extra` |
+| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | sign-off coverage |
 | mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | sign-off mutants |
 
