@@ -72,7 +72,9 @@ Releases:
 | 1.3 | 3f01610 | 022 | the line-age fix as two fix revisions, the release 1.1 RTL proved equal to 1.0 |
 | 1.4 | 8489650 | 025 | the 150 MHz speed grade `wcb_150` |
 
-Each release builds from its own commit with `make signoff`.
+Each release builds from its own commit with `make signoff`. The commits after 8489650 change
+records, documents, tool excerpts and one comment in `mk/signoff.mk`, nothing that changes what a
+build does.
 
 What changed from release 1.3:
 
