@@ -1,9 +1,9 @@
 EQUIV_REFERENCE = gatesyn ref --top wcb --remove-port scan_out \
-  --lib $(EQUIV_STDCELL_LIB) --lib $(EQUIV_MACRO_LIB) -G SB_DEPTH=$(SB_DEPTH)
+  --lib $(EQUIV_STDCELL_LIB) $(addprefix --lib ,$(EQUIV_MACRO_LIB)) -G SB_DEPTH=$(SB_DEPTH)
 EQUIV_JOB = tools/equiv.yaml
 EQUIV_RUN = eqcheck --config job.yaml
 EQUIV_STEP_JOB = tools/equiv_step.yaml
 EQUIV_RELEASE_JOB = tools/equiv_release.yaml
 EQUIV_UNIT_JOB = tools/equiv_unit.yaml
 EQUIV_UNIT_SYNTH = gatesyn tools/synth_unit.tcl $(1) $(THREADS) $(2) $(3) -- $(4)
-EQUIV_UNIT_REFERENCE = gatesyn ref --top $(1) --lib $(EQUIV_STDCELL_LIB) --lib $(EQUIV_MACRO_LIB) $(addprefix -G ,$(2))
+EQUIV_UNIT_REFERENCE = gatesyn ref --top $(1) --lib $(EQUIV_STDCELL_LIB) $(addprefix --lib ,$(EQUIV_MACRO_LIB)) $(addprefix -G ,$(2))

@@ -7,9 +7,17 @@ set_thread_count $threads
 # slow corner, macro last so that the cells set the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# a derivative's further macros, named by the environment
+set extra_macros [expr {[info exists ::env(SYNTH_MACROS)] ? $::env(SYNTH_MACROS) : ""}]
+foreach macro $extra_macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $extra_macros {
+  read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+}
 
 # every flop is sg13g2_dfrbpq_1 until the layout flow swaps it for its scan twin
 set_dont_use {
