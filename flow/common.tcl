@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 file mkdir $::env(STAGE_DIR)
 foreach lib $slow_libs {
   read_liberty $lib

@@ -32,17 +32,22 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
   }
 }
 set channels [lsort -unique -real $channels]
-if {[llength $channels] != 3} {
-  error "expected three macro channels, found [llength $channels]"
+if {[llength $channels] != $macro_channels} {
+  error "expected $macro_channels macro channels, found [llength $channels]"
 }
 
-# tap grid: the strips and macro columns across, the three channels and the north band up
+# tap grid: the strips and macro columns across, the channels and the north band up, four tap rows in
+# all, so a stack of two channels gets two in the north band
 set tap_x [list \
   [expr {($core_llx + $stack_x1) / 2}] \
   [expr {($stack_x1 + $west_x2) / 2}] \
   [expr {($east_x1 + $stack_x2) / 2}] \
   [expr {($stack_x2 + $core_urx) / 2}]]
-set tap_y [concat $channels [expr {($stack_top + $core_ury) / 2}]]
+set north_rows [expr {4 - [llength $channels]}]
+set tap_y $channels
+for {set row 1} {$row <= $north_rows} {incr row} {
+  lappend tap_y [expr {$north_rows == 1 ? ($stack_top + $core_ury) / 2 : $stack_top + $row * ($core_ury - $stack_top) / ($north_rows + 1)}]
+}
 set root_y [expr {([lindex $tap_y 0] + [lindex $tap_y 1] + [lindex $tap_y 2] + [lindex $tap_y 3]) / 4}]
 puts [format "cts: tap columns %s um, tap rows %s um, distribution point (%.2f, %.2f)" \
   [lmap x $tap_x {format %.1f $x}] [lmap y $tap_y {format %.1f $y}] $gap_x $root_y]
@@ -114,7 +119,7 @@ foreach half {south north} rows {{0 1} {2 3}} {
         set x [lindex $tap_x $column]
         set tap_net [clock_buffer clock_tap_${row}_$column $x $y $side_net]
         dict set taps $row,$column [list $x $y $tap_net]
-        if {$row < 3 && $column in {1 2}} {
+        if {$row < [llength $channels] && $column in {1 2}} {
           dict set macro_taps $row,$column [list $x $y $side_net]
         }
       }

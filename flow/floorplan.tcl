@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + $scan_area - $area}]
   }
 }
-if {[llength $macros] != 11} {
-  error "expected 11 macros of $sram_master, found [llength $macros]"
+if {[llength $macros] != $macro_count} {
+  error "expected $macro_count macros of $sram_masters, found [llength $macros]"
 }
 
 # die and core
@@ -52,7 +52,7 @@ set die_height [expr {$core_height + 2 * $core_inset_y}]
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: cells %.0f um2 (%d flops), scan swap +%.0f um2, tree and repair +%.0f%%: %.0f um2" \
   $cell_area $flop_count $scan_growth [expr {100 * $tree_repair_growth}] $planned_cells]
-puts [format "floorplan: macros 11 x %.0f = %.0f um2" [expr {$macro_area / 11}] $macro_area]
+puts [format "floorplan: macros %d x %.0f = %.0f um2" $macro_count [expr {$macro_area / $macro_count}] $macro_area]
 puts [format "floorplan: core (%.0f + %.0f) / %.2f = %.0f um2, aimed %.0f um2" \
   $planned_cells $macro_area $target_utilization $core_area $core_target]
 puts [format "floorplan: die %.2f x %.2f um (ratio %.3f), core %.2f x %.2f um inset %.2f/%.2f um" \
@@ -74,20 +74,42 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 
-# macro stack
-set macro_master [$db findMaster $sram_master]
-set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+# macro stack: rows from the south as the settings list them, the west column flush with the column gap
+proc macro_place {name} {
+  global macro_rows
+  set row 0
+  foreach plan $macro_rows {
+    incr row
+    foreach {column pattern} [lindex $plan 1] {
+      if {[string match *$pattern* $name]} {
+        return [list $row $column [lindex $plan 0]]
+      }
+    }
+  }
+  error "macro $name has no place in the macro rows"
+}
+
+set macro_width 0.0
+foreach inst $macros {
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set macro_width [expr {max($macro_width, $width)}]
+  set row [lindex [macro_place [$inst getName]] 0]
+  if {![info exists row_height_of($row)] || $height > $row_height_of($row)} {
+    set row_height_of($row) $height
+  }
+}
+set row_count [llength $macro_rows]
 set stack_width [expr {2 * $macro_width + $column_gap}]
 set west_x [expr {$core_llx + round(($core_width - $stack_width) / 2 / $site_width) * $site_width}]
 set east_x [expr {$west_x + $macro_width + $column_gap}]
 set row_y(1) [expr {$core_lly + $south_gap}]
-set row_y(2) [expr {$row_y(1) + $macro_height + $channel_width}]
-set row_y(3) [expr {$row_y(2) + $macro_height + $back_to_back_gap}]
-set row_y(4) [expr {$row_y(3) + $macro_height + $channel_width}]
-set row_y(5) [expr {$row_y(4) + $macro_height + $back_to_back_gap}]
-set row_y(6) [expr {$row_y(5) + $macro_height + $channel_width}]
-set stack_top [expr {$row_y(6) + $macro_height}]
+for {set row 2} {$row <= $row_count} {incr row} {
+  set below [expr {$row - 1}]
+  set space [expr {$below % 2 ? $channel_width : $back_to_back_gap}]
+  set row_y($row) [expr {$row_y($below) + $row_height_of($below) + $space}]
+}
+set stack_top [expr {$row_y($row_count) + $row_height_of($row_count)}]
 set north_band [expr {$core_ury - $stack_top}]
 puts [format "floorplan: stack %.2f x %.2f um at x %.2f, west strip %.2f um, east strip %.2f um, north band %.2f um, south gap %.2f um" \
   $stack_width [expr {$stack_top - $row_y(1)}] $west_x [expr {$west_x - $core_llx}] \
@@ -99,24 +121,13 @@ if {$north_band < 150} {
 set placed {}
 foreach inst $macros {
   set name [$inst getName]
-  if {[string match *map* $name]} {
-    set row 1
-    set column east
-  } elseif {[regexp {bank([0-3])} $name -> bank]} {
-    set row [expr {$bank + 2}]
-    set column [expr {[string match *high* $name] ? "east" : "west"}]
-  } elseif {[string match *stag* $name]} {
-    set row 6
-    set column [expr {[string match *high* $name] ? "east" : "west"}]
-  } else {
-    error "macro $name is neither staging, bank nor map"
-  }
+  lassign [macro_place $name] row column orient
   if {[dict exists $placed $row$column]} {
     error "macros [dict get $placed $row$column] and $name both map to row $row $column"
   }
   dict set placed $row$column $name
-  set orient [expr {$row % 2 ? "MX" : "R0"}]
-  set x [expr {$column eq "west" ? $west_x : $east_x}]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set x [expr {$column eq "west" ? $west_x + ($macro_width - $width) : $east_x}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y($row) * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -127,14 +138,24 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set west_urx [expr {$west_x + $macro_width}]
 set east_urx [expr {$east_x + $macro_width}]
-set keep_outs [list \
-  [list $west_x $row_y(2) $east_urx [expr {$row_y(3) + $macro_height}]] \
-  [list $west_x $row_y(4) $east_urx [expr {$row_y(5) + $macro_height}]] \
-  [list $west_urx $row_y(6) $east_x [expr {$row_y(6) + $macro_height}]]]
-# the empty west slot of row 1 draws loosely tied clusters away from their units, so no cell is placed there
-set empty_slot [odb::dbBlockage_create $block \
-  [expr {round(($west_x - $macro_halo) * $dbu)}] [expr {round(($row_y(1) - $macro_halo) * $dbu)}] \
-  [expr {round(($west_urx + $macro_halo) * $dbu)}] [expr {round(($row_y(1) + $macro_height + $macro_halo) * $dbu)}]]
+# a back-to-back pair of rows as one box, and the column gap beside a last row that stands alone
+set keep_outs {}
+for {set row 2} {$row <= $row_count} {incr row 2} {
+  if {$row < $row_count} {
+    lappend keep_outs [list $west_x $row_y($row) $east_urx [expr {$row_y([expr {$row + 1}]) + $row_height_of([expr {$row + 1}])}]]
+  } else {
+    lappend keep_outs [list $west_urx $row_y($row) $east_x [expr {$row_y($row) + $row_height_of($row)}]]
+  }
+}
+# an empty slot of a row draws loosely tied clusters away from their units, so no cell is placed there
+for {set row 1} {$row <= $row_count} {incr row} {
+  foreach column {west east} x1 [list $west_x $east_x] {
+    if {[dict exists $placed $row$column]} continue
+    odb::dbBlockage_create $block \
+      [expr {round(($x1 - $macro_halo) * $dbu)}] [expr {round(($row_y($row) - $macro_halo) * $dbu)}] \
+      [expr {round(($x1 + $macro_width + $macro_halo) * $dbu)}] [expr {round(($row_y($row) + $row_height_of($row) + $macro_halo) * $dbu)}]
+  }
+}
 foreach box $keep_outs {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block \

@@ -26,8 +26,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# sram grid: Metal5 straps across the upright Metal4 supply pins
-define_pdn_grid -name sram -macro -cells $sram_master
+# sram grid: Metal5 straps across the upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!), which the
+# 256x32 and 512x32 masters share
+define_pdn_grid -name sram -macro -cells $sram_masters
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset $sram_strap_offset -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -225,8 +225,8 @@ foreach channel $channels {
   }
   incr index
 }
-if {[llength $channels] != 3} {
-  error "expected three channels between facing macro rows, found [llength $channels]"
+if {[llength $channels] != $macro_channels} {
+  error "expected $macro_channels channels between facing macro rows, found [llength $channels]"
 }
 if {$choked} {
   error "$choked channels are filled beyond [expr {100 * $channel_density_limit}]% of their area"

@@ -1,9 +1,5 @@
-set typ_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
-set fast_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [corner_libraries typ_1p20V_25C]
+set fast_libs [corner_libraries fast_1p32V_m40C]
 foreach lib [concat $typ_libs $fast_libs] {
   read_liberty $lib
 }
@@ -102,7 +98,8 @@ proc report_scenes {file} {
 
 # hold margin over the uncertainty: 0.1 ns at the sram data and mask pins, 0.05 ns elsewhere
 proc repair_hold {} {
-  set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "name =~ *_CLK"]
+  set macros [concat {*}[lmap master $::sram_masters {get_cells -filter "ref_name == $master"}]]
+  set macro_clock_pins [get_pins -of_objects $macros -filter "name =~ *_CLK"]
   set_clock_uncertainty -hold 0.10 $macro_clock_pins
   repair_timing -hold -hold_margin 0.05
   unset_clock_uncertainty -hold $macro_clock_pins

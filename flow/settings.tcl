@@ -5,10 +5,18 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
-set slow_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set sram_masters [list $sram_master]
+set macro_count 11
+# macro rows from the south, each an orientation and its macros by column and instance name
+set macro_rows {
+  {MX {east map}}
+  {R0 {west bank0_low east bank0_high}}
+  {MX {west bank1_low east bank1_high}}
+  {R0 {west bank2_low east bank2_high}}
+  {MX {west bank3_low east bank3_high}}
+  {R0 {west staging_low east staging_high}}
+}
+set macro_channels 3
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # floorplan
@@ -87,6 +95,28 @@ set spare_clusters 44
 set spare_distance 300.0
 set spare_fabric_clusters 2
 set spare_fabric_reach 30.0
+# each fabric cluster's centre: the mean of its registers, or the register nearest to that mean
+set spare_fabric_anchor mean
 set spare_bin 20.0
 set spare_search 40.0
 set spare_gap_keep_out 150.0
+
+# a derivative's own settings override any of the above
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
+# sram views of every master, derived after the overlay. The fast sram corner is at -55 C, the cells at -40 C
+set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
+set sram_lefs [lmap master $sram_masters {format %s/sg13g2_sram/lef/%s.lef $kit_dir $master}]
+
+proc sram_libraries {corner} {
+  set sram_corner [dict get $::sram_corners $corner]
+  lmap master $::sram_masters {format %s/sg13g2_sram/lib/%s_%s.lib $::kit_dir $master $sram_corner}
+}
+
+proc corner_libraries {corner} {
+  concat [list $::platform_dir/lib/sg13g2_stdcell_$corner.lib] [sram_libraries $corner]
+}
+
+set slow_libs [corner_libraries slow_1p08V_125C]

@@ -142,6 +142,13 @@ proc farthest {points centres} {
 set fixed [lmap group [cluster_by_location $fabric_flops [expr {([llength $fabric_flops] + 1) / $spare_fabric_clusters}]] {
   set x [expr {[::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
   set y [expr {[::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+  # a group spread in two clumps has its mean between them, away from every register: the register
+  # nearest to the mean serves as the centre instead
+  if {$spare_fabric_anchor eq "register"} {
+    set nearest [lindex [lsort -integer -index 0 [lmap item $group {
+      list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lindex $item 1] [lindex $item 2]}]] 0]
+    lassign $nearest -> x y
+  }
   list $x $y
 }]
 

@@ -2,19 +2,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set corner $::env(VIEW_CORNER)
-set sram_corner [dict create \
-  slow_1p08V_125C slow_1p08V_125C \
-  typ_1p20V_25C typ_1p20V_25C \
-  fast_1p32V_m40C fast_1p32V_m55C]
-if {![dict exists $sram_corner $corner]} {
+if {![dict exists $sram_corners $corner]} {
   error "view_timing: no libraries for corner $corner"
 }
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_[dict get $sram_corner $corner].lib
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
 read_db $::env(VIEW_DB)
 
 set ::clock_tree_built 1

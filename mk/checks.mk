@@ -1,12 +1,16 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# a derivative's further macros, by master name
+CHECK_MACROS ?=
 CHECK_LIBERTY = \
   $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 CHECK_MODELS = \
   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # the final layout unless NETLIST is given, since other stages default NETLIST to the synthesis netlist

@@ -3,7 +3,14 @@ EQUIV_DIR ?= $(BUILD)/wcb/equiv
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_BUDGET ?= 3600
 EQUIV_STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-EQUIV_MACRO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# a derivative's further macros, by master name
+EQUIV_MACROS ?=
+EQUIV_MACRO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(foreach macro,$(EQUIV_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# the job files list the libraries as quoted YAML items
+comma := ,
+space := $(subst x,,x x)
+EQUIV_MACRO_ITEMS = $(subst $(space),'$(comma) ',$(strip $(EQUIV_MACRO_LIB)))
 
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below
@@ -21,7 +28,7 @@ equiv:
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
-	sed -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e 's|@MACRO_LIB@|$(EQUIV_MACRO_LIB)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	sed -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e "s|@MACRO_LIB@|$(EQUIV_MACRO_ITEMS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
 	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
@@ -42,7 +49,7 @@ equiv-step:
 	    $$1 > $(EQUIV_STEP_DIR)/in/$$2.v; \
 	  grep -q '^\s*wire \[7:0\] scan_out;' $(EQUIV_STEP_DIR)/in/$$2.v || exit 1; \
 	done
-	sed -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e 's|@MACRO_LIB@|$(EQUIV_MACRO_LIB)|' \
+	sed -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e "s|@MACRO_LIB@|$(EQUIV_MACRO_ITEMS)|" \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_STEP_JOB) > $(EQUIV_STEP_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_STEP_DIR)) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
 	  && tail -1 run.log && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status
@@ -83,13 +90,17 @@ equiv-release:
 RELEASE_UNITS ?= wcb_read wcb_scoreboard wcb_tracker
 RELEASE_UNITS_DIR ?= $(BUILD)/wcb/equiv-release-units
 RELEASE_UNITS_RTL ?= $(SYNTH_RTL)
+# a folder of the earlier sources in place of the release commit, for a derivative against the fix
+RELEASE_UNITS_FROM ?=
 UNIT_PARAMETERS_wcb_scoreboard = SB_DEPTH=$(SB_DEPTH)
 
 .PHONY: equiv-release-units
 equiv-release-units:
 	rm -rf $(RELEASE_UNITS_DIR)
 	mkdir -p $(RELEASE_UNITS_DIR)/release/rtl
-	for file in $(SYNTH_RTL); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_UNITS_DIR)/release/$$file || exit 1; done
+	$(if $(RELEASE_UNITS_FROM),for file in $(SYNTH_RTL); do mkdir -p $(RELEASE_UNITS_DIR)/release/$$(dirname $$file) \
+	  && cp $(RELEASE_UNITS_FROM)/$$(basename $$file) $(RELEASE_UNITS_DIR)/release/$$file || exit 1; done, \
+	  for file in $(SYNTH_RTL); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_UNITS_DIR)/release/$$file || exit 1; done)
 	status=0; \
 	for unit in $(RELEASE_UNITS); do \
 	  $(MAKE) --no-print-directory equiv-release-unit-$$unit || status=1; \
@@ -98,7 +109,7 @@ equiv-release-units:
 	exit $$status
 
 equiv-release-unit-%:
-	test -s $(RELEASE_UNITS_DIR)/release/rtl/$*.sv
+	test -s $(RELEASE_UNITS_DIR)/release/$(filter %/$*.sv,$(SYNTH_RTL))
 	rm -rf $(RELEASE_UNITS_DIR)/$*
 	mkdir -p $(RELEASE_UNITS_DIR)/$*/present/in $(RELEASE_UNITS_DIR)/$*/release/in
 
@@ -116,7 +127,7 @@ equiv-release-unit-%:
 	  gates=as_cells; if [ $$side = release ]; then gates=as_enables; fi; \
 	  cp $(RELEASE_UNITS_DIR)/$*/synth/$*.v $(RELEASE_UNITS_DIR)/$*/$$side/in/net.v; \
 	  cp -r $(RELEASE_UNITS_DIR)/$*/synth/stages $(RELEASE_UNITS_DIR)/$*/$$side/in/stages; \
-	  sed -e 's|@TOP@|$*|' -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e 's|@MACRO_LIB@|$(EQUIV_MACRO_LIB)|' \
+	  sed -e 's|@TOP@|$*|' -e 's|@STDCELL_LIB@|$(EQUIV_STDCELL_LIB)|' -e "s|@MACRO_LIB@|$(EQUIV_MACRO_ITEMS)|" \
 	    -e "s|@CLOCK_GATES@|$$gates|" -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
 	    $(EQUIV_UNIT_JOB) > $(RELEASE_UNITS_DIR)/$*/$$side/job.yaml; \
 	done

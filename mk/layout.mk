@@ -3,7 +3,9 @@ LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/wcb.v
 SDC_FUNC ?= constraints/wcb_func.sdc
 export SDC_SHIFT ?= constraints/wcb_shift.sdc
 SDC_INPUTS = $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))wcb_*.tcl)
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl tools/pnr.mk mk/layout.mk
+# a derivative's settings overlay, which flow/settings.tcl sources last
+export LAYOUT_SETTINGS ?=
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_SETTINGS) tools/pnr.mk mk/layout.mk
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR))/.xdg openroad -no_splash -exit
 
 .PHONY: FORCE floorplan scan_swap pdn place_global scan_stitch spares place_detail place layout_image check_floorplan

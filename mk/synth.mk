@@ -9,6 +9,8 @@ SYNTH_LIBRARIES = \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+# a derivative's further macros, by master name
+SYNTH_MACROS ?=
 SYNTH_INPUTS = design.json $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl \
   tools/synth.tcl tools/synth.mk mk/synth.mk $(SYNTH_LIBRARIES)
 
@@ -18,7 +20,8 @@ synth: $(SYNTH_DIR)/wcb.v
 # the stamp changes only when an input's content does, so touching a file does not rerun synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "SB_DEPTH=$(SB_DEPTH)" && $(SYNTH_VERSION); } > $@.new || { rm -f $@.new; exit 1; }
+	@{ sha256sum $(SYNTH_INPUTS) $(foreach macro,$(SYNTH_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	  && echo "SB_DEPTH=$(SB_DEPTH)" && $(SYNTH_VERSION); } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/wcb.v: $(SYNTH_DIR)/inputs.sha256

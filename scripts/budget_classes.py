@@ -12,7 +12,8 @@ and end for the stage-by-stage report.
 import argparse
 import sys
 
-SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# the kit's SRAM masters, of every size
+SRAM_PREFIX = "RM_IHPSG13_"
 
 
 def unit(name):
@@ -29,9 +30,9 @@ def classify(row):
         return "clock-gate enables"
     if row["start_master"] == "port" or row["end_master"] == "port":
         return "port paths"
-    if row["start_master"] == SRAM:
+    if row["start_master"].startswith(SRAM_PREFIX):
         return "macro reads"
-    if row["end_master"] == SRAM:
+    if row["end_master"].startswith(SRAM_PREFIX):
         return "macro writes"
     if unit(start) == "u_read" or unit(end) in ("u_read", "u_scoreboard") or ".flush_request[" in end:
         return "overlap check"

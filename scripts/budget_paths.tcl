@@ -7,11 +7,13 @@ source flow/settings.tcl
 set corner $::env(BUDGET_CORNER)
 set corner_libs [dict create \
   slow $slow_libs \
-  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
-  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+  typ [corner_libraries typ_1p20V_25C] \
+  fast [corner_libraries fast_1p32V_m40C]]
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }

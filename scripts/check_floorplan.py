@@ -13,7 +13,7 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(path, overlay=""):
     script = (
         "source {%s}\n"
         "set out {}\n"
@@ -25,7 +25,10 @@ def read_settings(path):
         "puts $out\n" % os.path.abspath(path)
     )
     try:
-        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
+        # the overlay comes in through the environment, as in the flow, so that the SRAM views follow it
+        environment = dict(os.environ, LAYOUT_SETTINGS=os.path.abspath(overlay) if overlay else "")
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False,
+                                env=environment)
     except OSError as error:
         raise CheckError(f"cannot run tclsh to read {path}: {error}")
     if result.returncode != 0:
@@ -212,6 +215,10 @@ class Checker:
         if abs(ratio - aim) > 0.05:
             self.fail(f"aspect ratio {ratio:.3f} is outside {aim} +/- 0.05 (long side east-west)")
 
+    def core_centre_x(self):
+        cx1, _, cx2, _ = self.core()
+        return (cx1 + cx2) / 2
+
     def core(self):
         rows = self.design["rows"]
         if not rows:
@@ -262,52 +269,69 @@ class Checker:
             self.fail(f"utilization {utilization:.1f}% is outside {target:.0f}% +/- 2")
 
     def check_macros(self):
-        sram = self.settings.get("sram_master")
+        masters = tcl_list(self.settings.get("sram_masters", ""))
+        if not masters:
+            raise CheckError("the settings name no sram_masters")
+        count = int(self.number("macro_count"))
         macros = {name: component for name, component in self.design["components"].items()
-                  if component["master"] == sram}
-        if len(macros) != 11:
-            self.fail(f"{len(macros)} macros of {sram}, 11 expected")
+                  if component["master"] in masters}
+        if len(macros) != count:
+            self.fail(f"{len(macros)} macros of {' '.join(masters)}, {count} expected")
             return
-        lef = self.master(sram)
-        width, height = lef["width"], lef["height"]
+        sizes = {name: (self.master(macro["master"])["width"], self.master(macro["master"])["height"])
+                 for name, macro in macros.items()}
+        width = max(size[0] for size in sizes.values())
+        height = max(size[1] for size in sizes.values())
         for name, macro in macros.items():
             if not macro["placed"]:
                 self.fail(f"macro {name} is not placed")
                 return
             if macro["orient"] not in ("N", "FS"):
                 self.fail(f"macro {name} is in {macro['orient']}, only N (R0) and FS (MX) are allowed")
+        # the plan: rows from the south, each an orientation and its macros by column and name
+        plan = {}
+        for row, entry in enumerate(tcl_list(self.settings.get("macro_rows", "")), start=1):
+            words = tcl_list(entry)
+            if len(words) != 2:
+                raise CheckError(f"macro row {row} of the settings is not an orientation and a list: {entry}")
+            slots = tcl_list(words[1])
+            plan[row] = ({"MX": "FS", "R0": "N"}[words[0]], list(zip(slots[0::2], slots[1::2])))
+        if not plan:
+            raise CheckError("the settings name no macro_rows")
         row_bottoms = sorted({round(macro["y"], 3) for macro in macros.values()})
-        if len(row_bottoms) != 6:
-            self.fail(f"macros stand in {len(row_bottoms)} rows, six expected")
+        if len(row_bottoms) != len(plan):
+            self.fail(f"macros stand in {len(row_bottoms)} rows, {len(plan)} planned")
             return
-        columns = sorted({round(macro["x"], 3) for macro in macros.values()})
-        if len(columns) != 2:
-            self.fail(f"macros stand in {len(columns)} columns, two expected")
+        # the west column is flush with the column gap, so its macros share their east edge
+        side = {}
+        for name, macro in macros.items():
+            side[name] = "west" if macro["x"] + sizes[name][0] / 2 < self.core_centre_x() else "east"
+        west_edges = {round(macro["x"] + sizes[name][0], 3) for name, macro in macros.items() if side[name] == "west"}
+        east_edges = {round(macro["x"], 3) for name, macro in macros.items() if side[name] == "east"}
+        if len(west_edges) != 1 or len(east_edges) != 1:
+            self.fail(f"the west column ends at {sorted(west_edges)} and the east column starts at {sorted(east_edges)} um,"
+                      " one edge each planned")
             return
-        gap = columns[1] - columns[0] - width
+        west_urx, east_x = west_edges.pop(), east_edges.pop()
+        gap = east_x - west_urx
         if abs(gap - self.number("column_gap")) > 0.01:
             self.fail(f"column gap {gap:.2f} um differs from the planned {self.number('column_gap')}")
-        plan = {1: ("FS", [("east", r"map")]),
-                2: ("N", [("west", r"bank0.*low"), ("east", r"bank0.*high")]),
-                3: ("FS", [("west", r"bank1.*low"), ("east", r"bank1.*high")]),
-                4: ("N", [("west", r"bank2.*low"), ("east", r"bank2.*high")]),
-                5: ("FS", [("west", r"bank3.*low"), ("east", r"bank3.*high")]),
-                6: ("N", [("west", r"staging.*low"), ("east", r"staging.*high")])}
         for row, bottom in enumerate(row_bottoms, start=1):
             orient, slots = plan[row]
-            members = {("west" if round(macro["x"], 3) == columns[0] else "east"): name
-                       for name, macro in macros.items() if round(macro["y"], 3) == bottom}
+            members = {side[name]: name for name, macro in macros.items() if round(macro["y"], 3) == bottom}
             if sorted(members) != sorted(column for column, _ in slots):
                 self.fail(f"row {row} holds macros in columns {sorted(members)}, planned {[c for c, _ in slots]}")
                 continue
             for column, pattern in slots:
                 name = members[column]
-                if not re.search(pattern, name):
-                    self.fail(f"row {row} {column} holds {name}, planned /{pattern}/")
+                if pattern not in name:
+                    self.fail(f"row {row} {column} holds {name}, planned *{pattern}*")
                 if macros[name]["orient"] != orient:
                     self.fail(f"macro {name} in row {row} is {macros[name]['orient']}, planned {orient}")
-        for row in range(1, 6):
-            space = row_bottoms[row] - row_bottoms[row - 1] - height
+        row_heights = {bottom: max(sizes[name][1] for name, macro in macros.items()
+                                   if round(macro["y"], 3) == bottom) for bottom in row_bottoms}
+        for row in range(1, len(row_bottoms)):
+            space = row_bottoms[row] - row_bottoms[row - 1] - row_heights[row_bottoms[row - 1]]
             if row % 2:
                 if space < self.number("channel_width") - 0.01:
                     self.fail(f"channel between rows {row} and {row + 1} is {space:.2f} um, at least "
@@ -315,9 +339,10 @@ class Checker:
             elif abs(space - self.number("back_to_back_gap")) > 0.01:
                 self.fail(f"rows {row} and {row + 1} stand {space:.2f} um back to back, "
                           f"{self.number('back_to_back_gap')} planned")
-        self.macro_boxes = [(macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
-                            for macro in macros.values()]
-        self.columns = columns
+        self.row_heights = row_heights
+        self.macro_boxes = [(macro["x"], macro["y"], macro["x"] + sizes[name][0], macro["y"] + sizes[name][1])
+                            for name, macro in macros.items()]
+        self.columns = (west_urx - width, east_x)
         self.row_bottoms = row_bottoms
         self.macro_size = (width, height)
         cx1, cy1, cx2, cy2 = self.core()
@@ -349,9 +374,12 @@ class Checker:
         width, height = self.macro_size
         west, east = self.columns
         bottoms = self.row_bottoms
-        wanted = [(west, bottoms[2] - self.number("back_to_back_gap") + 0.5, east + width, bottoms[2] - 0.5),
-                  (west, bottoms[4] - self.number("back_to_back_gap") + 0.5, east + width, bottoms[4] - 0.5),
-                  (west + width + 0.5, bottoms[5], east - 0.5, bottoms[5] + height)]
+        # the gap of each back-to-back pair, and the column gap beside a last row that stands alone
+        wanted = [(west, bottoms[row] - self.number("back_to_back_gap") + 0.5, east + width, bottoms[row] - 0.5)
+                  for row in range(2, len(bottoms), 2)]
+        if len(bottoms) % 2 == 0:
+            last = bottoms[-1]
+            wanted.append((west + width + 0.5, last, east - 0.5, last + self.row_heights[last]))
         soft = [box for is_soft, box in self.design["blockages"] if is_soft]
         for wx1, wy1, wx2, wy2 in wanted:
             if not any(bx1 <= wx1 + 0.01 and by1 <= wy1 + 0.01 and bx2 >= wx2 - 0.01 and by2 >= wy2 - 0.01
@@ -579,7 +607,8 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the layout settings to the floorplan and scan plan.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the layout settings (Tcl), then a derivative's overlay, which overrides them")
     parser.add_argument("--eco-settings", help="the ECO revision's settings (Tcl), whose pins_east replaces the north edge")
     parser.add_argument("--added-flops", type=int, default=0,
                         help="flops that a functional ECO stitched into the nearest chain, allowed on top of the balance")
@@ -587,15 +616,17 @@ def main():
                         help="the cells are not legalized yet, so only rows are held to the keep-outs")
     args = parser.parse_args()
     try:
-        settings = read_settings(args.settings)
+        if len(args.settings) > 2:
+            raise CheckError(f"{len(args.settings)} settings files given, the settings and one overlay at most")
+        settings = read_settings(*args.settings)
         if args.eco_settings:
             eco = read_settings(args.eco_settings)
             if not tcl_list(eco.get("pins_east", "")):
                 raise CheckError(f"{args.eco_settings} has no pins_east list")
             settings["pins_east"] = eco["pins_east"]
-        lefs = [settings.get(key) for key in ("tech_lef", "cell_lef", "sram_lef")]
-        if None in lefs:
-            raise CheckError("the settings name no tech_lef, cell_lef or sram_lef")
+        lefs = [settings.get(key) for key in ("tech_lef", "cell_lef")] + tcl_list(settings.get("sram_lefs", ""))
+        if None in lefs or len(lefs) < 3:
+            raise CheckError("the settings name no tech_lef, cell_lef or sram_lefs")
         checker = Checker(read_def(args.def_path), settings, read_lef(lefs), legal=not args.global_placement)
         checker.added_flops = args.added_flops
         checker.run()

@@ -4,12 +4,14 @@ set insertion_limit 3.0
 set skew_limit 0.6
 set corners [dict create \
   slow $slow_libs \
-  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
-  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+  typ [corner_libraries typ_1p20V_25C] \
+  fast [corner_libraries fast_1p32V_m40C]]
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 dict for {corner libs} $corners {
   foreach lib $libs {
     read_liberty $lib
@@ -93,7 +95,7 @@ dict for {mode sdc} $modes {
       }
       set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
       lappend late [lindex $pair 1]
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
         lappend macro_arrivals $middle
       } else {
         lappend arrivals $middle

@@ -12,7 +12,14 @@ args = parser.parse_args()
 
 pdk = os.environ["PDK_ROOT"] + "/ihp-sg13g2"
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
-sram = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+with open(args.def_file) as handle:
+    text = handle.read()
+
+# the kit's SRAM masters that the DEF places
+components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+if components is None:
+    sys.exit("gds_merge: the DEF has no COMPONENTS section")
+srams = sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\S+)", components.group(1), re.M)))
 
 # absolute LEF paths, so that the vias resolve wherever the DEF lies
 config = db.LEFDEFReaderConfiguration()
@@ -21,15 +28,13 @@ config.map_file = platform + "/sg13g2.map"
 config.lef_files = [
     platform + "/lef/sg13g2_tech.lef",
     platform + "/lef/sg13g2_stdcell.lef",
-    pdk + "/libs.ref/sg13g2_sram/lef/" + sram + ".lef",
-]
+] + [pdk + "/libs.ref/sg13g2_sram/lef/" + sram + ".lef" for sram in srams]
 config.read_lef_with_def = False
 # cells come from their layouts alone, so that a missing one shows as an empty cell
 config.macro_resolution_mode = 2
 config.macro_layout_files = [
     pdk + "/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
-    pdk + "/libs.ref/sg13g2_sram/gds/" + sram + ".gds",
-]
+] + [pdk + "/libs.ref/sg13g2_sram/gds/" + sram + ".gds" for sram in srams]
 options = db.LoadLayoutOptions()
 options.lefdef_config = config
 
@@ -49,8 +54,6 @@ if empty:
     sys.exit(f"gds_merge: {len(empty)} cells have no layout, such as {empty[:5]}")
 
 # the router's vias, counted in the DEF and in the stream
-with open(args.def_file) as handle:
-    text = handle.read()
 via_section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
 via_names = set(re.findall(r"^\s*- (\S+)", via_section.group(1), re.M)) if via_section else set()
 with open(config.lef_files[0]) as handle:

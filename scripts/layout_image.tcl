@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 read_def $::env(LAYOUT_DEF)
 
 # the grid hides the cells at this scale, so the picture leaves it out

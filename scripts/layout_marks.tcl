@@ -80,7 +80,9 @@ proc draw_box {block names label color pixels_per_micron} {
 if {[catch {
   read_lef $tech_lef
   read_lef $cell_lef
-  read_lef $sram_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
   read_def $::env(LAYOUT_DEF)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -20,7 +20,8 @@ LAYOUT_PREFIXES = {
 }
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 CLOCK_INPUT_PINS = {"A", "CLK"}
-MACRO_CELL = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# the kit's SRAM masters, of every size
+MACRO_PREFIX = "RM_IHPSG13_"
 RARE_CHANGE = 0.10
 
 # read data of each macro port is captured by one register whose clock gate enable is sampled one edge after the read
@@ -365,7 +366,7 @@ def analyse(arguments):
     # class of every instance
     def kind(name):
         cell = instances[name][0]
-        if cell == MACRO_CELL:
+        if cell.startswith(MACRO_PREFIX):
             return "macro"
         return {"sequential": "sequential", "clock": "clock"}.get(groups.get(name), "combinational")
 
@@ -492,7 +493,7 @@ def analyse(arguments):
     flop_bits = {}
     unmatched = []
     for name, info in flops.items():
-        if instances[name][0] == MACRO_CELL:
+        if instances[name][0].startswith(MACRO_PREFIX):
             continue
         found = locate(variables, top, register_name(name))
         if not found:
