@@ -6,6 +6,7 @@ BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BENCH_DESIGN = python3 -c 'import json, sys; design = json.load(open("$(BENCH_JSON)")); print(eval(sys.argv[1]))'
