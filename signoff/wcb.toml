@@ -1,4 +1,4 @@
-include = ["signoff/wcb.limits.toml", "signoff/wcb.common.toml"]
+include = ["signoff/wcb.limits.toml", "signoff/wcb.common.toml", "signoff/wcb.power.toml"]
 design = "design.json"
 
 # the last layout stage; the repair after routing times on the extraction of the stage before it

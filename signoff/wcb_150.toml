@@ -1,4 +1,4 @@
-include = ["signoff/wcb_150.limits.toml", "signoff/wcb.common.toml"]
+include = ["signoff/wcb_150.limits.toml", "signoff/wcb.common.toml", "signoff/wcb.power.toml"]
 name = "wcb_150"
 design = "eco/wcb_150.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/wcb.limits.toml", "signoff/wcb.common.toml"]
+include = ["signoff/wcb.limits.toml", "signoff/wcb.common.toml", "signoff/wcb.power.toml"]
 name = "wcb_metal"
 design = "eco/wcb_metal.json"
 
