@@ -1,0 +1,135 @@
+# the derivative wcb_m512: the fix's function with its line buffer in four 512x32 macros, two 64-bit
+# banks read in two cycles, on a smaller die (specification, section Derivative with 512-word macros)
+M512_DIR ?= $(BUILD)/wcb_m512
+M512_SRC = $(M512_DIR)/src
+M512_PATCHES = eco/fix_rtl.patch eco/m512_rtl.patch $(wildcard eco/fix_tb.patch)
+M512_JSON = eco/wcb_m512.json
+M512_DESIGN = python3 -c 'import json, sys; design = json.load(open("$(M512_JSON)")); print(eval(sys.argv[1]))'
+M512_RTL := $(patsubst build/%,$(BUILD)/%,$(shell $(M512_DESIGN) '" ".join(design["files"])'))
+M512_TB := $(patsubst build/%,$(BUILD)/%,$(shell $(M512_DESIGN) '" ".join(design["bench"]["files"])'))
+M512_SDC = constraints/wcb_m512_func.sdc
+M512_MACRO_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+# its own six threads and cores, so that it is built beside the speed grade and repeats exactly
+M512_THREADS = 6
+
+.PHONY: m512-src m512-bench m512-synth
+
+m512-src: $(M512_SRC)/inputs.sha256
+
+# the copy is made again only when rtl/, tb/ or a patch changes in content
+$(M512_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum rtl/*.sv tb/*.sv $(M512_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -rf $(@D)/rtl $(@D)/tb && cp -r rtl tb $(@D)/ && \
+	  for patch in $(M512_PATCHES); do patch -s -d $(@D) -p1 < $$patch || exit 1; done && mv $@.new $@; fi
+
+$(M512_RTL) $(M512_TB): $(M512_SRC)/inputs.sha256
+
+# the design file's runs and the fix's cases on the derivative's RTL
+m512-bench: m512-src
+	@mkdir -p $(M512_DIR)/tb
+	@python3 -c 'import json, sys; design = json.load(open("$(M512_JSON)")); \
+	  design["bench"]["plusargs"] += sys.argv[1:]; json.dump(design, open("$(M512_DIR)/tb/design.json.new", "w"), indent=2)' \
+	  $(FIX_CASE_RUNS)
+	@if cmp -s $(M512_DIR)/tb/design.json.new $(M512_DIR)/tb/design.json; then rm $(M512_DIR)/tb/design.json.new; \
+	  else mv $(M512_DIR)/tb/design.json.new $(M512_DIR)/tb/design.json; fi
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(M512_DIR)/tb/design.json BENCH_DIR=$(M512_DIR)/tb BENCH_RTL="$(M512_RTL)" \
+	  BENCH_FILES="$(M512_TB)"
+
+m512-synth: m512-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M512_DIR)/synth SYNTH_RTL="$(M512_RTL)" SYNTH_SDC=$(M512_SDC) \
+	  SYNTH_MACROS="$(M512_MACRO_MASTER)" THREADS=$(M512_THREADS)
+
+# the layout rules of mk/layout.mk and mk/route.mk on the derivative's folder, netlist, constraints and
+# settings overlay
+M512_SETTINGS = flow/wcb_m512.tcl
+M512_CPUS ?= 8-13
+M512_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(M512_DIR) LAYOUT_NETLIST=$(M512_DIR)/synth/wcb.v \
+  PNR_THREADS=$(M512_THREADS) PNR_CPUS=$(M512_CPUS) \
+  LAYOUT_SETTINGS=$(M512_SETTINGS) SDC_FUNC=$(M512_SDC) EXTRACT_DIR=$(M512_DIR)/extract \
+  EXTRACT_RUN="signoff run signoff/wcb_m512.toml -D layout=$(M512_DIR)/final"
+M512_LAST_STAGE = timing_eco
+M512_FINAL = $(M512_DIR)/$(M512_LAST_STAGE)
+
+.PHONY: m512-place m512-route m512 m512-clock-report m512-signoff m512-early
+
+# placement to the spare cells, as the base's
+m512-place: m512-synth
+	$(M512_MAKE) place
+
+# clock tree, repair and global route, where ideas are judged before detailed routing
+m512-route: m512-synth
+	$(M512_MAKE) global_route
+
+m512: m512-synth
+	$(M512_MAKE) layout-final LAST_STAGE=$(M512_LAST_STAGE)
+
+m512-clock-report: m512
+	$(M512_MAKE) clock_report LAST_STAGE=$(M512_LAST_STAGE)
+
+m512-signoff: m512
+	signoff run signoff/wcb_m512.toml --out $(BUILD)/signoff/wcb_m512 -j $(THREADS)
+
+# the derivative's constraints and taps on its placed database, which CI runs
+m512-early: m512-synth
+	$(M512_MAKE) place_global
+	signoff run signoff/wcb_m512.toml --early $(M512_DIR)/place_global/wcb.def --out $(BUILD)/signoff/ci-early-m512
+
+# own checks of the derivative: outline, utilization and chain balance, scan shift through its netlist,
+# the four-state reset check, equivalence of the RTL with the synthesized netlist and of the layout
+# with that netlist, the units it leaves alone against the fix's, the clock report, the pin order, the
+# feed points, and the proof of the two-cycle read with the faults that it and the testbench must catch
+M512_CHECKS_DIR = $(BUILD)/checks-m512
+M512_UNITS = wcb_ingress wcb_tracker wcb_read wcb_scoreboard wcb_regs
+
+.PHONY: equiv-m512 equiv-m512-layout equiv-m512-units m512-pin-order m512-own-checks
+
+equiv-m512: m512-synth
+	$(MAKE) --no-print-directory equiv SYNTH_RTL="$(M512_RTL)" NETLIST=$(M512_DIR)/synth/wcb.v \
+	  EQUIV_STAGES=$(M512_DIR)/synth/stages EQUIV_DIR=$(M512_DIR)/equiv EQUIV_MACROS=$(M512_MACRO_MASTER)
+
+equiv-m512-layout: m512
+	$(MAKE) --no-print-directory equiv-step GOLDEN=$(M512_DIR)/synth/wcb.v NETLIST=$(M512_FINAL)/wcb.v \
+	  EQUIV_STEP_DIR=$(M512_DIR)/equiv-layout EQUIV_MACROS=$(M512_MACRO_MASTER)
+
+# each unit that the derivative leaves alone, synthesized from its RTL and proved equal to the same unit
+# of the fix
+equiv-m512-units: m512-src fix-src
+	$(MAKE) --no-print-directory equiv-release-units SYNTH_RTL="$(M512_RTL)" RELEASE_UNITS="$(M512_UNITS)" \
+	  RELEASE_UNITS_FROM=$(FIX_SRC)/rtl RELEASE_UNITS_DIR=$(M512_DIR)/equiv-units
+
+# the same pins on the same edges in the same order as the base's, spaced for the shorter edges
+M512_PINS_BUILT ?= $(BUILD)/handoff/wcb_m512/pins.txt
+m512-pin-order: $(M512_PINS_BUILT)
+	@test -s doc/pins/wcb.txt && test -s $(M512_PINS_BUILT)
+	@if diff <(tail -n +3 doc/pins/wcb.txt | cut -d " " -f 1-4) <(tail -n +3 $(M512_PINS_BUILT) | cut -d " " -f 1-4) \
+	  > $(M512_CHECKS_DIR)-pins.diff; then \
+	  echo "pin order of wcb_m512: $$(tail -n +3 $(M512_PINS_BUILT) | wc -l) pins in the base's edges and order"; \
+	else echo "pin order of wcb_m512 differs from the base's:"; head -n 20 $(M512_CHECKS_DIR)-pins.diff; exit 1; fi
+
+m512-own-checks: m512
+	@mkdir -p $(M512_CHECKS_DIR)
+	@status=0; \
+	for check in m512-clock-report \
+	  "check_floorplan_def FLOORPLAN_DEF=$(M512_FINAL)/wcb.def FLOORPLAN_OPTIONS=--settings=$(M512_SETTINGS)" \
+	  "scan-check NETLIST=$(M512_FINAL)/wcb.def CHECKS_DIR=$(M512_CHECKS_DIR) CHECK_MACROS=$(M512_MACRO_MASTER)" \
+	  "xprop-check XPROP_DESIGN=$(M512_JSON) CHECKS_DIR=$(M512_CHECKS_DIR) CHECK_MACROS=$(M512_MACRO_MASTER)" \
+	  equiv-m512 equiv-m512-layout equiv-m512-units m512-pin-order m512-power-sources-check m512-proof m512-proof-faults; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+# the feed points of sign-off's IR analysis, from the derivative's own TopMetal1 stripes; the committed
+# file is held to the one built from the routed DEF
+M512_POWER_SOURCES = signoff/wcb_m512.power.toml
+
+.PHONY: m512-power-sources m512-power-sources-check
+m512-power-sources: m512
+	python3 scripts/power_sources.py --def $(M512_FINAL)/wcb.def --out $(M512_POWER_SOURCES) --name wcb_m512
+
+m512-power-sources-check: m512
+	@mkdir -p $(M512_CHECKS_DIR)
+	python3 scripts/power_sources.py --def $(M512_FINAL)/wcb.def --out $(M512_CHECKS_DIR)/power_sources.toml --name wcb_m512
+	@if cmp -s $(M512_POWER_SOURCES) $(M512_CHECKS_DIR)/power_sources.toml; then \
+	  echo "feed points of wcb_m512: $(M512_POWER_SOURCES) equals the ones built from the routed DEF"; \
+	else echo "feed points of wcb_m512 differ from $(M512_POWER_SOURCES)"; exit 1; fi
