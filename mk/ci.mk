@@ -3,7 +3,7 @@ PLACED_NETLIST = $(BUILD)/wcb/spares/wcb.v
 PLACED_DEF = $(BUILD)/wcb/spares/wcb.def
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade
+.PHONY: ci ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade ci-m512
 
 ci-model-tests:
 	python3 -m pytest -q tests
@@ -34,7 +34,14 @@ ci-early: ci-flow
 ci-grade:
 	$(MAKE) grade-early
 
-CI_STEPS = ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade
+# the derivative's RTL under the fix's testbench, the proof of its two-cycle read, its synthesis, its
+# layout through global placement and its constraints by --early
+ci-m512:
+	$(MAKE) m512-bench
+	$(MAKE) m512-proof
+	$(MAKE) m512-early
+
+CI_STEPS = ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade ci-m512
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \

@@ -8,7 +8,11 @@ $(BUILD)/%/wcb.jpg: $(BUILD)/%/wcb.def scripts/layout_image.tcl
 
 # route.mk, which sets LAST_STAGE, is read after this file
 .SECONDEXPANSION:
-layout-images: $$(BUILD)/wcb/$$(LAST_STAGE)/wcb.jpg $$(GRADE_DIR)/$$(GRADE_LAST_STAGE)/wcb.jpg
+layout-images: $$(BUILD)/wcb/$$(LAST_STAGE)/wcb.jpg $$(GRADE_DIR)/$$(GRADE_LAST_STAGE)/wcb.jpg $$(M512_FINAL)/wcb.jpg
+
+# the derivative's pictures read its settings overlay, which names its second macro; m512.mk is read
+# after this file, so the folder and the overlay are named here
+$(BUILD)/wcb_m512/%/wcb.jpg: LAYOUT_SETTINGS = flow/wcb_m512.tcl
 
 # marked pictures of MARK_DEF, drawn dimmed
 # a line of MARK_CELLS is a cell name or pattern, and a label after it puts all its cells in one box

@@ -29,30 +29,33 @@ check_floorplan_def:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(FLOORPLAN_OPTIONS) \
 	  $(addprefix --added-flops=,$(FLOORPLAN_ADDED_FLOPS))
 
-# the six levels from a clean checkout to GDS, then the command with the release bars on each, the
+# the seven levels from a clean checkout to GDS, then the command with the release bars on each, the
 # kit's extra DRC rules where a GDS is new, and the own checks of each
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix wcb_150
+SIGNOFF_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix wcb_150 wcb_m512
 SIGNOFF_RUN_DIR_wcb = $(SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_eco = $(ECO_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_metal = $(METAL_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_fix = $(FIX_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_eco_fix = $(ECO_FIX_SIGNOFF_DIR)
 SIGNOFF_RUN_DIR_wcb_150 = $(GRADE_SIGNOFF_DIR)
+SIGNOFF_RUN_DIR_wcb_m512 = $(BUILD)/signoff/wcb_m512
 # the peak memory of every job, summed over its processes, goes to one file (scripts/memory_peak.py)
 MEMORY_LOG = $(BUILD)/signoff/memory.txt
 MEASURE = python3 scripts/memory_peak.py --out $(MEMORY_LOG) --name
 # The schedule, within 48 GB and no swap. Runs 024 and 025 measured each kind of job, its processes
 # summed (MEMORY_LOG): a layout up to 6.3 GB, one sign-off run with four threads 9.2 to 12.3 GB, and
 # the kit's extra DRC rules on one GDS 8.8 GB, on one core for 84 minutes, the longest job. The grade
-# is laid out first and its extra DRC rules start at once, beside the other layouts (at most 6.3 +
-# 8.8 GB); the five released levels' GDS are held to run 022's by digest (scripts/gds_digest.py),
-# whose extra rules passed, and checked again only where one differs. The sign-off runs then go two
-# at a time beside that DRC run, at most 8.8 + 2 x 12.3 = 34 GB, and end before it does; the own
-# checks follow one at a time (under 2 GB)
+# and the derivative are laid out first, side by side on their own cores, and the extra DRC rules of
+# both start at once, beside the other layouts (at most 2 x 8.8 + 6.3 GB); the five released levels'
+# GDS are held to run 022's by digest (scripts/gds_digest.py), whose extra rules passed, and checked
+# again only where one differs. The sign-off runs then go two at a time beside those DRC runs, at most
+# 2 x 8.8 + 2 x 12.3 = 42 GB; the own checks follow one at a time (under 2 GB). The last line of the
+# log gives make's exit status
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_RUN_THREADS ?= 4
-OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units grade-own-checks
+OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units grade-own-checks \
+  m512-own-checks
 SIGNOFF_LAYOUTS = layout-final eco metal fix eco-fix
 RELEASED_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
 RELEASED_GDS_DIGESTS = runs/022/gds-digests.txt
@@ -62,8 +65,12 @@ RELEASED_GDS_DIGESTS = runs/022/gds-digests.txt
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MEASURE) layout-grade $(MAKE) --no-print-directory grade || exit 1; \
+	$(MEASURE) layout-grade $(MAKE) --no-print-directory grade & grade=$$!; \
+	$(MEASURE) layout-m512 $(MAKE) --no-print-directory m512 & m512=$$!; \
+	wait $$grade || status=1; wait $$m512 || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: exit 1"; exit 1; fi; \
 	$(MAKE) --no-print-directory drc-extra-run-wcb_150 & drc=$$!; \
+	$(MAKE) --no-print-directory drc-extra-run-wcb_m512 & drc_m512=$$!; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
 	  $(MEASURE) layout-$$layout $(MAKE) --no-print-directory $$layout || { status=1; break; }; \
 	done; \
@@ -73,10 +80,11 @@ signoff:
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs || status=1; \
 	fi; \
 	wait $$drc || status=1; \
+	wait $$drc_m512 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MEASURE) own-$$check $(MAKE) --no-print-directory $$check || { echo "own checks $$check failed"; status=1; }; \
 	done; \
-	exit $$status
+	echo "signoff: exit $$status"; exit $$status
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_REVISIONS))
 
@@ -120,6 +128,7 @@ DRC_EXTRA_LAYOUT_wcb_metal = metal
 DRC_EXTRA_LAYOUT_wcb_fix = fix
 DRC_EXTRA_LAYOUT_wcb_eco_fix = eco-fix
 DRC_EXTRA_LAYOUT_wcb_150 = grade
+DRC_EXTRA_LAYOUT_wcb_m512 = m512
 DRC_EXTRA_THREADS ?= 1
 
 .PHONY: drc-extra drc-extra-config

@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its routed database
-REVISIONS ?= wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix wcb_150
+REVISIONS ?= wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix wcb_150 wcb_m512
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -57,6 +57,15 @@ SDC_VIEW_wcb_150 ?= $(HANDOFF_WORK)/wcb_150/view_constraints.sdc
 SIGNOFF_CONFIG_wcb_150 ?= signoff/wcb_150.toml
 SIGNOFF_VARS_wcb_150 ?= -D layout=$(GRADE_DIR)/$(GRADE_LAST_STAGE)
 
+# the derivative with 512-word macros, whose scripts read its settings overlay
+DATABASE_wcb_m512 ?= $(M512_FINAL)/wcb
+SDC_FUNC_wcb_m512 ?= $(M512_SDC)
+SDC_SHIFT_wcb_m512 ?= constraints/wcb_shift.sdc
+SDC_VIEW_wcb_m512 ?= $(HANDOFF_WORK)/wcb_m512/view_constraints.sdc
+SIGNOFF_CONFIG_wcb_m512 ?= signoff/wcb_m512.toml
+SIGNOFF_VARS_wcb_m512 ?= -D layout=$(M512_FINAL)
+LAYOUT_SETTINGS_wcb_m512 = $(M512_SETTINGS)
+
 HANDOFF_GROUPS = gds lef liberty netlist spef sdc pin-order
 .PHONY: handoff update-pin-order $(addprefix handoff-,$(HANDOFF_GROUPS))
 
@@ -89,17 +98,17 @@ $(HANDOFF_DIR)/$(1)/wcb_%.spef: $(HANDOFF_WORK)/$(1)/extract/parasitics/%.spef
 
 # one corner a session, from the view SDC, which has no driving cell
 $(HANDOFF_DIR)/$(1)/wcb_%.lib: $(HANDOFF_WORK)/$(1)/extract/parasitics/%.spef $(DATABASE_$(1)).odb \
-  $(SDC_VIEW_$(1)) flow/view_timing.tcl flow/settings.tcl
+  $(SDC_VIEW_$(1)) flow/view_timing.tcl flow/settings.tcl $(LAYOUT_SETTINGS_$(1))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	VIEW_CORNER=$$* VIEW_DB=$(DATABASE_$(1)).odb VIEW_SDC=$(SDC_VIEW_$(1)) VIEW_SPEF=$$< \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(1)) VIEW_CORNER=$$* VIEW_DB=$(DATABASE_$(1)).odb VIEW_SDC=$(SDC_VIEW_$(1)) VIEW_SPEF=$$< \
 	  VIEW_LIBRARY=$(1)_$$* VIEW_LIBERTY=$$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/$(1)/liberty_$$*.log flow/view_timing.tcl > /dev/null 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/liberty_$$*.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/wcb.lef $(HANDOFF_DIR)/$(1)/wcb.v $(HANDOFF_DIR)/$(1)/wcb_physical.v &: \
-  $(DATABASE_$(1)).odb flow/view_abstract.tcl flow/settings.tcl
+  $(DATABASE_$(1)).odb flow/view_abstract.tcl flow/settings.tcl $(LAYOUT_SETTINGS_$(1))
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	VIEW_DB=$(DATABASE_$(1)).odb VIEW_LEF=$(HANDOFF_DIR)/$(1)/wcb.lef \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(1)) VIEW_DB=$(DATABASE_$(1)).odb VIEW_LEF=$(HANDOFF_DIR)/$(1)/wcb.lef \
 	  VIEW_NETLIST=$(HANDOFF_DIR)/$(1)/wcb.v VIEW_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1)/wcb_physical.v \
 	  $(PNR) -log $(HANDOFF_WORK)/$(1)/abstract.log flow/view_abstract.tcl > /dev/null 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
@@ -127,7 +136,7 @@ $(HANDOFF_WORK)/$(1)/check.txt: $$(HANDOFF_VIEWS_$(1)) $(DATABASE_$(1)).def $(SD
 	  VIEW_LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/wcb_$(corner).lib)" \
 	  $(VIEW_READER) scripts/view_pins.tcl > $$(@D)/view_pins.log 2>&1 \
 	  || { tail -n 20 $$(@D)/view_pins.log; exit 1; }
-	VIEW_DB=$(DATABASE_$(1)).odb VIEW_WORK=$$(@D) VIEW_SDC_MODES="func $(SDC_FUNC_$(1)) view $(SDC_VIEW_$(1)) \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(1)) VIEW_DB=$(DATABASE_$(1)).odb VIEW_WORK=$$(@D) VIEW_SDC_MODES="func $(SDC_FUNC_$(1)) view $(SDC_VIEW_$(1)) \
 	  shift $(SDC_SHIFT_$(1)) handoff_func $(HANDOFF_DIR)/$(1)/wcb_func.sdc handoff_shift $(HANDOFF_DIR)/$(1)/wcb_shift.sdc" \
 	  $(PNR) -log $$(@D)/view_sdc_modes.log scripts/view_sdc_modes.tcl > /dev/null 2>&1 \
 	  || { tail -n 20 $$(@D)/view_sdc_modes.log; exit 1; }
