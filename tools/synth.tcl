@@ -47,7 +47,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_timing_derate -late 1.10
 
 file mkdir $out_dir
-synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.txt
+# a derivative may weigh power instead of the default balance
+set goal [expr {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne "" ? $::env(SYNTH_GOAL) : "balanced"}]
+synthesize -effort high -goal $goal -stages $out_dir/stages -removed $out_dir/removed.txt
 report_results
 report_estimate -path_count 10
 report_checks -path_count 20 -group_path_count 20 -format end
