@@ -207,7 +207,7 @@ foreach net $tree_nets {
 set_dont_touch [get_cells [lmap inst $tree_insts {$inst getName}]]
 set_dont_touch [get_nets [lsearch -all -inline -not [lmap net $tree_nets {$net getName}] clock_tap_*]]
 set_dont_touch [get_nets [$port_net getName]]
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size 8 -apply_ndr none
 detailed_placement
 

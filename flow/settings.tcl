@@ -74,6 +74,10 @@ set sram_strap_width 2.0
 set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
 
+# clock tree below the taps
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
 # placement
 set place_density 0.60
 set channel_density_limit 0.75

@@ -11,8 +11,11 @@ set macro_rows {
   {R0 {west staging_low east staging_high}}
 }
 
-# outline from the area until the first placement has been measured
-unset -nocomplain frozen_core_width frozen_core_height
+# outline fixed from the first placement, which the area gave: 51.6% of the core before the clock tree
+# and 51.7% routed, a die of 2,372.16 x 1,580.04 um
+set frozen_core_width 2331.84
+set frozen_core_height 1534.68
 
-# the fabric registers of u_regs lie in two clumps here, so a cluster's mean falls between them
+# on the first placement the mean of one of the two groups of fabric registers lay more than the reach
+# of 30 um from every register of its group, so each centre is taken on a register
 set spare_fabric_anchor register

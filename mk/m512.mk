@@ -11,6 +11,9 @@ M512_SDC = constraints/wcb_m512_func.sdc
 M512_MACRO_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
 # its own six threads and cores, so that it is built beside the speed grade and repeats exactly
 M512_THREADS = 6
+# synthesis weighs power: the derivative misses the base's power goal by its 512x32 macros, and this
+# took 0.24 mW more off its clock tree and hold cells than the routed power repair alone (run 026)
+M512_SYNTH_GOAL = power
 
 .PHONY: m512-src m512-bench m512-synth
 
@@ -39,7 +42,7 @@ m512-bench: m512-src
 
 m512-synth: m512-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M512_DIR)/synth SYNTH_RTL="$(M512_RTL)" SYNTH_SDC=$(M512_SDC) \
-	  SYNTH_MACROS="$(M512_MACRO_MASTER)" THREADS=$(M512_THREADS)
+	  SYNTH_MACROS="$(M512_MACRO_MASTER)" SYNTH_GOAL=$(M512_SYNTH_GOAL) THREADS=$(M512_THREADS)
 
 # the layout rules of mk/layout.mk and mk/route.mk on the derivative's folder, netlist, constraints and
 # settings overlay
@@ -48,9 +51,24 @@ M512_CPUS ?= 8-13
 M512_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(M512_DIR) LAYOUT_NETLIST=$(M512_DIR)/synth/wcb.v \
   PNR_THREADS=$(M512_THREADS) PNR_CPUS=$(M512_CPUS) \
   LAYOUT_SETTINGS=$(M512_SETTINGS) SDC_FUNC=$(M512_SDC) EXTRACT_DIR=$(M512_DIR)/extract \
-  EXTRACT_RUN="signoff run signoff/wcb_m512.toml -D layout=$(M512_DIR)/final"
-M512_LAST_STAGE = timing_eco
+  EXTRACT_RUN="signoff run signoff/wcb_m512.toml -D layout=$(M512_DIR)/final" \
+  GRADE_SPEF_DIR=$(M512_ECO_EXTRACT)/parasitics
+M512_LAST_STAGE = grade_eco
 M512_FINAL = $(M512_DIR)/$(M512_LAST_STAGE)
+
+# the speed grade's second routed repair (flow/grade_eco.tcl) on sign-off's extraction of the first,
+# for power: cells on paths with 0.1 ns of slack to spare are made smaller, and hold cells that the
+# routed tree no longer needs are taken out (0.10 mW on the first layout, run 026)
+M512_ECO_EXTRACT = $(M512_DIR)/extract-timing_eco
+$(M512_ECO_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(M512_DIR)/timing_eco/wcb.def $(M512_DIR)/timing_eco/wcb.gds
+	signoff run signoff/wcb_m512.toml -D layout=$(M512_DIR)/timing_eco --only parasitics --out $(M512_ECO_EXTRACT)
+	test -s $(M512_ECO_EXTRACT)/parasitics/fast_1p32V_m40C.spef
+	test -s $(M512_ECO_EXTRACT)/parasitics/typ_1p20V_25C.spef
+
+ifeq ($(LAYOUT_DIR),$(M512_DIR))
+$(eval $(call layout_stage,grade_eco,$(LAYOUT_DIR)/timing_eco/wcb.def $(M512_ECO_EXTRACT)/parasitics/slow_1p08V_125C.spef \
+  flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT),timing_eco))
+endif
 
 .PHONY: m512-place m512-route m512 m512-clock-report m512-signoff m512-early
 
@@ -133,3 +151,20 @@ m512-power-sources-check: m512
 	@if cmp -s $(M512_POWER_SOURCES) $(M512_CHECKS_DIR)/power_sources.toml; then \
 	  echo "feed points of wcb_m512: $(M512_POWER_SOURCES) equals the ones built from the routed DEF"; \
 	else echo "feed points of wcb_m512 differ from $(M512_POWER_SOURCES)"; exit 1; fi
+
+# the worst slow-corner path of each class on sign-off's extraction, stage by stage, with every endpoint
+# within 0.5 ns of failing sorted into classes (scripts/budget_paths.tcl, scripts/path_excerpt.py)
+M512_PATHS_DIR = $(M512_DIR)/paths
+
+.PHONY: m512-paths
+m512-paths:
+	test -s $(BUILD)/signoff/wcb_m512/parasitics/slow_1p08V_125C.spef
+	@mkdir -p $(M512_PATHS_DIR)
+	LAYOUT_SETTINGS=$(M512_SETTINGS) BUDGET_DEF=$(M512_FINAL)/wcb.def \
+	  BUDGET_SPEF=$(BUILD)/signoff/wcb_m512/parasitics/slow_1p08V_125C.spef BUDGET_CORNER=slow BUDGET_SDC=$(M512_SDC) \
+	  BUDGET_OUT=$(M512_PATHS_DIR) BUDGET_SLACK_MAX=0.5 \
+	  taskset -c $(M512_CPUS) openroad -no_init -no_splash -threads $(M512_THREADS) -exit scripts/budget_paths.tcl \
+	  > $(M512_PATHS_DIR)/paths.log 2>&1 || { tail -n 20 $(M512_PATHS_DIR)/paths.log; exit 1; }
+	grep "^budget:" $(M512_PATHS_DIR)/paths.log
+	cat $(M512_PATHS_DIR)/slow_setup_classes.txt
+	python3 scripts/path_excerpt.py $(M512_PATHS_DIR)/slow_setup_paths.rpt > $(M512_PATHS_DIR)/worst-paths-slow.txt

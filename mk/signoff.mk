@@ -102,13 +102,21 @@ released-gds-check:
 	  fi; \
 	done; exit $$status
 
+# a level with rows in signoff/pending runs without the release bars, which allow nothing open, and
+# passes only on SIGNOFF OPEN with a failure under each of its rows and none elsewhere
+SIGNOFF_OPEN_LEVELS = $(sort $(shell sed -n 's/^\([a-z0-9_]*\):.*/\1/p' signoff/pending 2> /dev/null))
+
 # no layout prerequisites here, so that runs side by side never rebuild the same file
 $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)): signoff-run-%:
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); status=0; \
 	$(MEASURE) signoff-$* signoff run signoff/$*.toml --out $(SIGNOFF_RUN_DIR_$*) -j $(SIGNOFF_RUN_THREADS) \
-	  $(or $(SIGNOFF_FLAGS_$*),$(SIGNOFF_FLAGS)) > $(BUILD)/signoff/$*.log 2>&1 || status=1; \
-	echo "signoff $*: $$(tail -n 1 $(BUILD)/signoff/$*.log) after $$(( $$(date +%s) - start )) s"; exit $$status
+	  $(if $(filter $*,$(SIGNOFF_OPEN_LEVELS)),,$(or $(SIGNOFF_FLAGS_$*),$(SIGNOFF_FLAGS))) \
+	  > $(BUILD)/signoff/$*.log 2>&1 || status=1; \
+	verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$*.log | tail -n 1); \
+	$(if $(filter $*,$(SIGNOFF_OPEN_LEVELS)),python3 scripts/open_items.py --pending signoff/pending --level $* \
+	  --report $(SIGNOFF_RUN_DIR_$*)/report.json || status=1;) \
+	echo "signoff $*: $${verdict:-no verdict} after $$(( $$(date +%s) - start )) s"; exit $$status
 
 $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS)): drc-extra-run-%:
 	@start=$$(date +%s); status=0; \

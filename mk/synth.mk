@@ -9,8 +9,10 @@ SYNTH_LIBRARIES = \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-# a derivative's further macros, by master name
+# a derivative's further macros, by master name, and what synthesis weighs beside the constraints
+# (empty: the default balance)
 SYNTH_MACROS ?=
+SYNTH_GOAL ?=
 SYNTH_INPUTS = design.json $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl \
   tools/synth.tcl tools/synth.mk mk/synth.mk $(SYNTH_LIBRARIES)
 
@@ -21,7 +23,7 @@ synth: $(SYNTH_DIR)/wcb.v
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS) $(foreach macro,$(SYNTH_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
-	  && echo "SB_DEPTH=$(SB_DEPTH)" && $(SYNTH_VERSION); } > $@.new || { rm -f $@.new; exit 1; }
+	  && echo "SB_DEPTH=$(SB_DEPTH) SYNTH_GOAL=$(SYNTH_GOAL)" && $(SYNTH_VERSION); } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/wcb.v: $(SYNTH_DIR)/inputs.sha256

@@ -5,7 +5,7 @@ design = "eco/wcb_m512.json"
 # the derivative with its line buffer in four 512x32 macros, laid out anew from its own synthesis on
 # a smaller die; the layout folder is a variable so that a stage before the last can be judged too
 [vars]
-layout = "build/wcb_m512/timing_eco"
+layout = "build/wcb_m512/grade_eco"
 
 [files]
 synth = "build/wcb_m512/synth/wcb.v"
