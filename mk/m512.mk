@@ -99,7 +99,10 @@ m512-early: m512-synth
 # with that netlist, the units it leaves alone against the fix's, the clock report, the pin order, the
 # feed points, and the proof of the two-cycle read with the faults that it and the testbench must catch
 M512_CHECKS_DIR = $(BUILD)/checks-m512
-M512_UNITS = wcb_ingress wcb_tracker wcb_read wcb_scoreboard wcb_regs
+# units proved one by one; the proof's job takes one clock and one reset, so wcb_regs, on both clocks,
+# is held to the fix's by its text, as every file that the patch leaves alone is
+M512_UNITS = wcb_ingress wcb_tracker wcb_read wcb_scoreboard
+M512_CHANGED_FILES = wcb_sram_2p.sv wcb_linebuf.sv wcb_drain.sv wcb.sv
 
 .PHONY: equiv-m512 equiv-m512-layout equiv-m512-units m512-pin-order m512-own-checks
 
@@ -114,6 +117,9 @@ equiv-m512-layout: m512
 # each unit that the derivative leaves alone, synthesized from its RTL and proved equal to the same unit
 # of the fix
 equiv-m512-units: m512-src fix-src
+	@for file in $(filter-out $(M512_CHANGED_FILES),$(notdir $(M512_RTL))); do \
+	  cmp -s $(M512_SRC)/rtl/$$file $(FIX_SRC)/rtl/$$file || { echo "$$file differs from the fix's"; exit 1; }; \
+	done; echo "$(words $(filter-out $(M512_CHANGED_FILES),$(notdir $(M512_RTL)))) files the same as the fix's, byte for byte"
 	$(MAKE) --no-print-directory equiv-release-units SYNTH_RTL="$(M512_RTL)" RELEASE_UNITS="$(M512_UNITS)" \
 	  RELEASE_UNITS_FROM=$(FIX_SRC)/rtl RELEASE_UNITS_DIR=$(M512_DIR)/equiv-units
 
