@@ -102,6 +102,21 @@ foreach name $hold_cells {
   lappend joined_nets [$in_net getName]
 }
 puts "grade_eco: [llength $joined_nets] of [llength $hold_cells] hold cells taken out as surplus"
+# a hold cell taken out can leave a driver that power recovery made smaller alone on a long wire; on
+# the derivative one such buf_1 drove a bank macro's data pin at twice its slew limit, so slew and
+# load are repaired again where the settings ask for it
+if {$eco_repair_after_removal} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $test_ports
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $test_ports
+  }
+  set_mode func
+}
 repair_timing -hold -hold_margin 0.02 -hold_missed_only
 detailed_placement
 check_placement

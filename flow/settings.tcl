@@ -74,6 +74,9 @@ set sram_strap_width 2.0
 set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
 
+# the second routed repair repairs slew and load again after it takes out surplus hold cells
+set eco_repair_after_removal 0
+
 # clock tree below the taps
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
