@@ -25,17 +25,20 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # the test ports are constant in both modes; their nets keep the slew limit, as in the first round
-set test_ports [get_ports {scan_en test_mode}]
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis $test_ports
+proc repair_slew_and_load {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $test_ports
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $test_ports
+  }
+  set_mode func
 }
-repair_design -slew_margin 10 -cap_margin 10
-foreach {mode value} {func 0 shift 1} {
-  set_mode $mode
-  set_case_analysis $value $test_ports
-}
-set_mode func
+repair_slew_and_load
 repair_timing -setup -setup_margin 0.06
 # power: at 6.667 ns the grade read 57.43 mW at the workload against its aim of 57.3 mW, with 1,451
 # more repair buffers and inverters than wcb_fix; cells on paths that keep 0.1 ns of slack are made
@@ -106,16 +109,7 @@ puts "grade_eco: [llength $joined_nets] of [llength $hold_cells] hold cells take
 # the derivative one such buf_1 drove a bank macro's data pin at twice its slew limit, so slew and
 # load are repaired again where the settings ask for it
 if {$eco_repair_after_removal} {
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis $test_ports
-  }
-  repair_design -slew_margin 10 -cap_margin 10
-  foreach {mode value} {func 0 shift 1} {
-    set_mode $mode
-    set_case_analysis $value $test_ports
-  }
-  set_mode func
+  repair_slew_and_load
 }
 repair_timing -hold -hold_margin 0.02 -hold_missed_only
 detailed_placement
