@@ -74,6 +74,22 @@ wcb_fix,setup_slack_ns,0.139517
 wcb_fix,synth_cells,31901
 wcb_fix,timed_endpoints,44705
 wcb_fix,wire_length_um,4.25345e+06
+wcb_m512,bench_cycles,7832
+wcb_m512,bench_ingress_mbps,1066.7
+wcb_m512,cell_area_um2,946420
+wcb_m512,core_area_um2,3.57863e+06
+wcb_m512,die_area_um2,3.74811e+06
+wcb_m512,excepted_endpoints,4840
+wcb_m512,exceptions,13
+wcb_m512,hold_slack_ns,0.023549
+wcb_m512,max_delays_ns,67.5
+wcb_m512,multicycles,3
+wcb_m512,period_ns,7.5
+wcb_m512,power_mw,54.2873
+wcb_m512,setup_slack_ns,0.235604
+wcb_m512,synth_cells,30998
+wcb_m512,timed_endpoints,44016
+wcb_m512,wire_length_um,3.87221e+06
 wcb_metal,bench_cycles,7832
 wcb_metal,bench_ingress_mbps,1066.7
 wcb_metal,cell_area_um2,959496
