@@ -673,3 +673,82 @@ what covers it now.
      - minor
      - The aim is 57.3 mW (50.93 x 150 / 133.3).
      - the power goal of ``signoff/wcb_150.toml``
+
+
+Release 1.5 derivative plan
+===========================
+
+The plan of the derivative ``wcb_m512`` (the fixed design with its line
+buffer in four 512x32 macros, on a smaller die) and its limits were read by one
+reader against the requirements, the plan and the released design before the
+work began. One serious and two minor faults were found and fixed in the plan;
+each row names what covers it now.
+
+.. list-table:: Release 1.5 plan findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - The drain issues a read only against one of six W-buffer credits, and
+       a credit returns when its beat leaves the buffer. With the two-cycle
+       read the loop from an issue to its credit's return is seven cycles, so
+       six credits carry six beats in seven cycles, 133.33 MHz x 8 B x 6/7 =
+       914 MB/s against the goal of 1,060 MB/s, and a due line's AW after six
+       bursts comes at about 248 cycles against the bound of 24 + 32 x 6 =
+       216. The plan also let W back-pressure hold the read pipeline, which
+       would either hold a capture past its second edge or let it overwrite a
+       beat still waiting.
+     - serious
+     - Seven credits and a seven-entry W buffer. The read pipeline is never
+       held between a read and its capture (wcb Specification, section
+       Derivative with 512-word macros).
+     - the workload run's ``bench_ingress_mbps`` in ``make m512-bench``
+       (1,066.7 MB/s); ``make m512-credit-fault``, which runs the workload
+       with six credits and must see the testbench's due-line bound stop it;
+       the fix bench's due-line cases ``aw_hold`` and ``aw_hold_long`` in
+       ``make m512-bench``. With six credits the ingress figure stays at
+       1,066.7 MB/s, because the 32-line buffer absorbs the drain's deficit
+       over the measured window, so the figure alone does not catch the
+       fault. The drain falls behind (9,004 cycles against 7,832) and 35
+       due lines miss the bound.
+   * - D2
+     - The multicycle's condition was to be proved on the line buffer alone.
+       Its drain inputs are then free, so a solver drives beat 0 and then beat
+       2 in consecutive cycles and reads bank 0 twice in a row. The condition
+       holds only because the drain steps the beat by one for each read and a
+       line has an even number of beats.
+     - minor
+     - The drain and the line buffer are proved together, outside reset.
+     - ``make m512-proof`` (``bank_read_spacing``, ``bank_capture_edge``);
+       ``make m512-proof-faults``, which must see the proof fail on a drain
+       that skips a beat and on a capture one edge early
+   * - D3
+     - The base's IR analysis is fed at TopMetal1 points up to x = 2,445 um
+       and y = 1,600 um. On a die of about 2,367 x 1,578 um some of them lie
+       outside the outline.
+     - minor
+     - Feed points derived from the derivative's own outline and TopMetal1
+       strap pitch.
+     - sign-off's ir check of ``wcb_m512``
+
+The same reading found the rest of the plan sound. Two-cycle setup leaves
+about 7.6 ns, and hold at the launch edge is about +2 ns at the fast corner,
+where the clock-to-output is at least 2.35 ns (sign-off's timing of the
+layout covers both). A macro holds its output while its read port is idle,
+through port A writes and map clears. The banks alternate across back-to-back
+bursts and across credit stalls. A reallocated slot is written no earlier than
+two edges after the capture of its beat 31. The map strobes need one more
+register and no more. The die goal of 3.60 to 3.85 mm2 spans 50.4% to 54.0%
+utilization, and the TLP, AXI and AHB pins fit the shorter edges.
+
+Of these, the alternation of the banks across bursts and stalls is proved by
+``make m512-proof``. That a macro holds its output through port A writes, and
+that a reallocated slot is written no earlier than two edges after the capture
+of its beat 31, rest on that reading and on the testbench runs, whose wrapper
+assertion ``read_hold_collision`` would stop a write to a word in the cycle
+after its read. They were not proved.

@@ -405,11 +405,77 @@ The hand-off views of ``wcb_150`` come from ``make handoff`` like those of the
 other levels (``build/handoff/wcb_150``), with the Liberty libraries named
 ``wcb_150_slow_1p08V_125C`` and so on and the cell ``wcb``.
 
+Derivative with 512-word macros
+===============================
+
+``wcb_m512`` is the fixed design (``ID`` 0x57CB0102, as ``wcb_fix`` and
+``wcb_150``) with its line buffer in four ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+macros, on a die of its own. Its ports, port budgets, clocks, modes and
+registers are those of ``wcb_fix``, so a top connects it as it connects the
+base, on a smaller footprint. Software cannot tell it from ``wcb_fix`` by
+``ID``.
+
+.. list-table:: What the top provides and gets (run 026, slow corner unless named)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``wcb_m512``
+   * - die
+     - 2,372.16 x 1,580.04 um (3.748 mm2), core 2,331.84 x 1,534.68 um at
+       (20.16, 22.68) um; the base's die is 2,470.08 x 1,648.08 um
+   * - pins
+     - the base's edges, order, layers, sizes and pitches from the
+       derivative's own edges (``doc/pins/wcb_m512.txt``): TLP on the west
+       edge from y = 287.70 to 1,292.34 um, AXI on the north edge from
+       x = 2,350.08 um westward to 1,980.00 um, ``clk_core`` at x = 22.08 um
+       on the south edge, AHB and scan on the south edge
+   * - macros
+     - seven: the map (row 1, east), bank 0 and bank 1 (rows 2 and 3, both
+       columns, 512x32), staging (row 4, both columns); the kit's views, black
+       boxes in LVS as in the base
+   * - ``clk_core``, ``clk_fabric``, scan shift
+     - 7.5 ns, 20 ns and 40 ns, with the base's uncertainties; hold is met at
+       every corner
+   * - port budgets
+     - as the base: TLP 2.7 ns, AXI 3.0 ns, AHB 8 ns outside the block, scan
+       ports 1.875 ns in ``func``
+   * - W after AW
+     - the first W beat of a burst trails its AW by one more cycle than in
+       ``wcb_fix`` (specification, section Derivative with 512-word macros);
+       AW timing and the due-line bound are unchanged
+   * - timing exception
+     - a multicycle of 2 for setup and 1 for hold from the bank macros'
+       ``B_CLK`` pins to their capture flops, inside the block; the hand-off
+       constraints carry it
+   * - ``clk_core`` insertion delay
+     - 2.182 ns mean of early and late arrival at the slowest sink, 2.291 ns
+       latest late arrival; mean flop arrival 2.004 ns; the top balances the
+       block on the mean flop arrival as for the base
+   * - ``clk_core`` skew
+     - 0.352 ns over 9,350 sinks (cap 0.6 ns); macro pins lead the mean flop
+       by 0.084 ns
+   * - static IR drop
+     - 0.096% of the supply for the block (limit 1.0%), fed where the top's TopMetal2 straps, every
+       100 um east to west as for the base (section Power), cross the
+       derivative's own TopMetal1 stripes: 368 ``VDD`` and 365 ``VSS``
+       points (``signoff/wcb_m512.power.toml``, written by
+       ``scripts/power_sources.py`` from the routed DEF)
+   * - power at the workload
+     - 54.29 mW, above the base's goal of 51.2 mW and open in
+       ``signoff/pending``: the four 512x32 macros take 4.56 mW more than
+       ``wcb_fix``'s eight 256x32 (specification, section Derivative with
+       512-word macros), which the top's power budget must take
+
+The hand-off views of ``wcb_m512`` come from ``make handoff`` like those of the
+other levels (``build/handoff/wcb_m512``), with the Liberty libraries named
+``wcb_m512_slow_1p08V_125C`` and so on and the cell ``wcb``.
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of each revision in ``build/handoff/REVISION/`` from the
-revision's routed database. ``REVISIONS`` names the revisions that it builds, all six by default. The cell is
+revision's routed database. ``REVISIONS`` names the revisions that it builds, all seven by default. The cell is
 ``wcb`` in every view of every revision,
 and each Liberty library is named after its revision and corner (``wcb_slow_1p08V_125C``,
 ``wcb_eco_fast_1p32V_m40C``).

@@ -1912,10 +1912,10 @@ exceeds its own delay by 0.05 ns at every corner in both modes is removed and
 its loads joined to its input, one at a time (141 of 570); a delay cell next
 to a port stays, as that port's buffer. No hold repair was needed after it.
 
-Run 024 gives, at the slow corner: setup slack +SETUP ns, hold slack +HOLD ns,
+Run 024 gives, at the slow corner: setup slack +0.035 ns, hold slack +0.031 ns,
 insertion delay 2.464 ns (mean of early and late arrival; latest late arrival
-2.587 ns), skew 0.321 ns over 9,371 sinks, macro lead 0.128 ns, POWER mW at the
-workload against the aim of 57.3 mW, and an ingress rate of RATE MB/s against
+2.587 ns), skew 0.321 ns over 9,371 sinks, macro lead 0.128 ns, 57.19 mW at the
+workload against the aim of 57.3 mW, and an ingress rate of 1,199.9 MB/s against
 1,190. The hold cells number 429 ``sg13g2_dlygate4sd3_1`` (570 placed before
 routing, 141 taken out as surplus), against the estimate of 1,000 to 1,660 of
 section Hold repair, which the grade's period does not change, since a hold
@@ -1923,6 +1923,460 @@ check does not depend on the period; the estimate takes the hold time at a
 sharp input slew and stays above the count, as in releases 1.0 and 1.1 (2,131
 and 640). The scan chains hold 1,335, 1,336, 1,335, 1,336, 1,335, 1,336, 1,336 and
 137 flops (9,486).
+
+Derivative with 512-word macros
+===============================
+
+``wcb_m512`` (release 1.5) is the fixed design (``rtl/`` with
+``eco/fix_rtl.patch``, ``ID`` 0x57CB0102) with its line buffer in four
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros instead of eight
+``RM_IHPSG13_2P_256x32_c2_bm_bist``, on a die about 8% smaller. Staging (two
+macros) and the byte-valid map (one) stay on the 256-word macro, so the block
+has seven macros. The change is ``eco/m512_rtl.patch``, applied after the fix
+to a copy of the frozen RTL. The macro wrapper ``wcb_sram_2p`` takes a
+parameter ``DEPTH`` (256 or 512) that selects the macro. Ports, port budgets,
+clocks, modes, registers, ``ID`` and the cycle behaviour at the TLP and AHB
+ports are those of ``wcb_fix``, and the buffer still holds 32 lines of 256
+bytes. The derivative is laid out anew from its own synthesis. The released
+levels and ``rtl/`` are unchanged and rebuild to the same databases.
+
+Buffer mapping of the derivative
+--------------------------------
+
+Each of the two 64-bit banks is a low macro (data bits 31 to 0) and a high
+macro (bits 63 to 32), written under their bit masks as in the base. Address
+bit 3 of a beat selects the bank, and the bank word is ``{s, address[7:4]}``
+(9 bits), so each bank holds 16 words of every line and 512 words in all. Beat
+k of a drained line is read from bank ``k[0]``, word ``{s, k[4:1]}``. The map
+is unchanged. Its word ``{s, address[7:5]}`` holds the valid bits of four
+beats, two in each bank, and beat k takes its strobes from byte lane
+``k[1:0]`` of that word.
+
+.. list-table:: Buffer mapping of wcb_m512
+   :header-rows: 1
+   :widths: 12 36 24 28
+
+   * - Bank
+     - Macros
+     - Beats
+     - Word
+   * - 0
+     - ``u_bank0_low``, ``u_bank0_high`` (512x32)
+     - even (address bit 3 = 0)
+     - ``{s, address[7:4]}``
+   * - 1
+     - ``u_bank1_low``, ``u_bank1_high`` (512x32)
+     - odd (address bit 3 = 1)
+     - ``{s, address[7:4]}``
+   * - map
+     - ``u_map`` (256x32)
+     - all, four to a word
+     - ``{s, address[7:5]}``
+
+Read timing of the 512-word macro
+---------------------------------
+
+The table gives the clock-to-output of ``DOUT`` from the kit's Liberty, the
+``cell_rise`` and ``cell_fall`` tables of ``B_DOUT`` against ``B_CLK`` (port A
+has the same tables). Their first index is the slew at the clock pin and their
+second the load on ``DOUT``. The first entry of each table (the smallest slew
+and load) is read, because it is the smallest delay of the table and so the
+bound for hold at the fast corner. The slow and typical figures are the larger
+of rise and fall, and the fast figures the smaller. The delay grows with both
+indices, so the slow figure at the first entry is the most favourable for
+setup.
+
+.. list-table:: Clock-to-output of DOUT (ns)
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Corner
+     - Entry read (clock slew, load)
+     - 256x32
+     - 512x32
+   * - slow (1.08 V, 125 C), maximum
+     - 0.0080 ns, 0.0008 pF
+     - 5.25
+     - 6.56
+   * - slow, maximum
+     - 0.1920 ns, 0.0051 pF
+     - 5.33
+     - 6.62
+   * - typical (1.20 V, 25 C), maximum
+     - 0.0056 ns, 0.0008 pF
+     - 3.04
+     - 3.90
+   * - fast (1.32 V, -55 C), minimum
+     - 0.0040 ns, 0.0008 pF
+     - 1.87
+     - 2.35
+
+A read captured on the next edge has 7.5 - 0.25 - 6.56 x 1.05 = 0.36 ns left
+after the uncertainty and 5% late OCV on the macro. That must hold the capture
+flop's setup (0.30 ns in section Macro timing), about 0.06 ns of OCV on the
+clock paths and the route from the pin, so nothing is left for the route. One
+cycle would close only if the bank macros' clock pins led the mean flop arrival
+by enough to cover a capture flop at the earliest arrival (0.262 ns below the
+mean in run 019) and a short route of about 0.05 ns, which is at least 0.31 ns.
+The tree adds delay in steps of 0.125 ns, so the lead would be set at 0.375 ns.
+With the latest flop 0.225 ns above the mean (section Clock tree) the skew
+would then be 0.60 ns before the macro pins' own spread of 0.1 ns, which puts
+it over the specification's cap of 0.6 ns. At a slower clock slew and a larger
+load the macro takes longer (6.62 ns at 0.192 ns and 0.0051 pF), and the
+shortfall grows.
+
+Two-cycle bank read
+-------------------
+
+The bank read therefore takes two cycles. The drain issues the read of beat k
+(``drain_read``) in one cycle, and in the next the port B registers
+(``bank_b_en``, ``b_addr``) present it to bank ``k[0]``, whose macros sample
+it at the edge that ends that cycle (the read edge). ``bank_read`` marks the
+first cycle after the read edge and ``bank_capture_en`` the second, and
+``bank_capture_en`` opens the clock gate of the bank's capture flops, so the
+capture loads on the second edge after the read edge. Consecutive beats of a
+line alternate between the banks, and so do the last beat of a burst (odd) and
+the first beat of the next (even). A bank is therefore read at most every
+other cycle, and its output holds from the read until its next read edge,
+which is no earlier than the capture edge.
+
+.. list-table:: Drain stages of wcb_m512 against wcb_fix
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - ``wcb_fix``
+     - ``wcb_m512``
+   * - 0
+     - line chosen, AW registered, scoreboard entry written
+     - same
+   * - 1
+     - wait for merges in flight
+     - same
+   * - 2
+     - bank and map read on port B
+     - same
+   * - 3
+     - bank and map data captured beside their macros
+     - first cycle of the bank read, map data captured (``map_stored``)
+   * - 3b
+     -
+     - second cycle of the bank read, bank data captured and map strobes
+       registered again (``map_capture``), slot freed after beat 31
+   * - 4
+     - bank select, strobes aligned
+     - same, bank ``k[0]`` and lane ``k[1:0]``
+   * - 5
+     - repeater register
+     - same
+   * - 6
+     - W registered at the boundary
+     - same
+
+The constraints set a multicycle of 2 for setup and 1 for hold from the
+``B_CLK`` pins of the four bank macros to their capture flops
+(``u_linebuf.g_capture[k].stored``) and to nothing else. The setup check is
+then at the second edge, with about 15 - 0.25 - 6.89 - 0.30 = 7.6 ns left for
+the route, and the hold check stays at the launch edge. The map read, the
+staging reads and every other macro path keep one cycle.
+
+Hold at the launch edge is set by the fast corner. The data changes no earlier
+than 2.35 x 0.95 = 2.23 ns after the macro's clock edge, with 5% early OCV.
+Against a capture flop at the mean arrival the macro lead of 0.15 ns, the hold
+uncertainty of 0.05 ns and a flop hold time of at most 0.10 ns
+(``sg13g2_sdfrbpq_1`` at the fast corner) leave about
++1.9 ns, and against a flop at the latest arrival, 0.225 ns above the mean at
+the slow corner, about +1.7 ns. The bank's next read edge is at least two
+edges after the read, so it launches no earlier than the capture edge and
+meets the same check.
+
+Condition of the multicycle
+---------------------------
+
+The multicycle is valid only while no bank is read in the cycle after its own
+read and the capture loads exactly two edges after the read. Two assertions in
+``wcb_linebuf`` state this for each bank k on ``clk``, outside reset:
+
+.. list-table:: Assertions of the two-cycle read
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Assertion
+     - Property
+   * - ``bank_read_spacing``
+     - ``bank_read[k]`` and ``bank_b_en[k]`` are never both 1, so bank k is
+       not read in the cycle after its own read
+   * - ``bank_capture_edge``
+     - ``bank_capture_en[k]`` equals ``bank_b_en[k]`` of two cycles earlier,
+       so the capture loads on the second edge after the read edge
+   * - ``read_hold_collision``
+     - in ``wcb_sram_2p`` with ``DEPTH`` 512: no word is written on one port
+       in the cycle after the other port read it
+
+The first two are armed once reset has been seen low, like the wrapper's
+collision check, and are on in every testbench run of the derivative.
+``read_hold_collision`` extends the wrapper's ``port_collision``, which covers
+the read edge, to the second cycle of a read.
+
+The line buffer alone does not keep ``bank_read_spacing``, because it takes
+any beat order at its drain inputs. The property holds because the drain
+steps the beat by one for each read and a line has an even number of beats.
+``make m512-proof`` therefore proves both properties on the drain and the line
+buffer together, connected as in ``wcb``, with the tracker, the scoreboard and
+the AXI handshakes left free, outside reset. ``make m512-proof-faults`` runs
+the same proof on two faulty copies and must see each fail: a drain that steps
+from beat 6 to beat 8, which reads bank 0 in two consecutive cycles, and a
+capture enable taken from the read's first register, which captures one edge
+early.
+
+Credits and the W buffer
+------------------------
+
+The drain issues a read only against a credit for an entry of the W buffer,
+and a credit returns when its beat moves from the buffer to the W output
+register. The loop from an issue to the return of its credit is seven cycles
+in the derivative (six in ``wcb_fix``): the issue, stages 2, 3, 3b, 4 and 5,
+and the cycle in which the beat leaves the buffer. Seven credits and a
+seven-entry W buffer (``W_CREDITS`` = 7) keep one read in every cycle, so W
+can carry one beat in every cycle as in ``wcb_fix``. With six credits the
+drain would issue six beats in seven cycles, 133.33 MHz x 8 B x 6/7 =
+914 MB/s against the specification's goal of 1,060 MB/s, and a due line
+would miss the bound of the wcb Interface, section Timeout and enable. The
+workload shows the second and not the first: with six credits its ingress
+figure stays at 1,066.7 MB/s, since the 32-line buffer takes up the drain's
+deficit over the measured window, while the drain falls behind (9,004 cycles
+against 7,832) and 35 due lines miss the bound, which stops the run
+(``make m512-credit-fault``).
+
+The read pipeline is never held between a read and its capture. Under W
+back-pressure the credits run out and issue stops, and the beats already read
+go on into the W buffer, which has an entry for every credit.
+
+Map alignment
+-------------
+
+The map read stays one cycle on its 256-word macro, because the drain clears
+the word on port B in the next cycle, with the read of the second beat of the
+word. The map data is captured beside the macro (``map_stored``) on the edge
+after its read and registered once more (``map_capture``, under the gate of
+``map_align``) on the edge that captures the bank data of the word's first
+beat. Stage 4 then finds the strobes of the four beats of the word beside
+their data, and ``map_capture`` changes only at the next map read, four beats
+later.
+
+Slot freeing
+------------
+
+The drain frees a slot (``slot_free``) on the edge that captures the bank data
+of its beat 31, one edge later than in ``wcb_fix``. Its last map word was
+cleared earlier, with the read of beat 29. Stage 6 can allocate the slot from
+the next cycle, and a merge into the new line writes port A of a bank no
+earlier than two edges after that capture, so a word is never written while
+its read is in flight, which ``read_hold_collision`` also checks.
+
+W after AW
+----------
+
+Stage 3b delays every W beat by one cycle after its read, so the first W beat
+of a burst trails its AW by one more cycle than in ``wcb_fix``. The wcb
+Interface relates W to AW only as AXI does: the block raises neither valid in
+wait for the other channel's ready, and W beats follow the AW order. It gives
+no cycle count between AW and W, so the extra cycle changes nothing that it
+specifies. Its bounds on AW (edge 14 for a flushed line in section Requests
+that meet, and 24 + 32n cycles for a due line in section Timeout and enable)
+count to the AW, which stage 3b does not move, as long as seven credits keep
+the reads at one per cycle. The fix bench's cases ``aw_hold`` and
+``aw_hold_long`` check the due-line bound on the derivative in
+``make m512-bench``.
+
+Pipeline model
+--------------
+
+The pipeline model (section Protocol models) is unaffected. Its rule ``clock``
+reads a beat's word and moves it into a two-entry queue that stands for drain
+stages 3 to 6 in the same step as the read, and on the last beat it clears the
+map word and frees the slot in that step too. Neither the read's latency nor
+the credit count is a state of the model, so stage 3b, the second read cycle
+and the seven credits lie below its detail, and ``make model`` checks the
+derivative as it checks ``wcb_fix``. The window between a bank read and its
+capture is therefore not model-checked: ``make m512-proof`` proves the read
+spacing and the capture edge, and the simulation assertions check the rest.
+
+Power of the derivative
+-----------------------
+
+The derivative keeps the base's power goal of 51.2 mW at the workload and aims
+at ``wcb_fix``'s 50.93 mW. Its layout reads 54.29 mW by sign-off (run 026),
+which misses the goal. The table splits sign-off's instance power by class
+(``scripts/power_classes.py``).
+
+.. list-table:: Power at the workload by class (mW, run 026)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - ``wcb_fix``
+     - ``wcb_m512``
+     - Difference
+   * - line-buffer banks
+     - 4.71
+     - 9.27
+     - +4.56
+   * - map and staging macros
+     - 17.90
+     - 17.91
+     - +0.01
+   * - clock tree and clock gates
+     - 9.36
+     - 8.66
+     - -0.70
+   * - registers
+     - 14.31
+     - 14.56
+     - +0.25
+   * - hold cells and other logic
+     - 4.65
+     - 3.88
+     - -0.77
+   * - total
+     - 50.93
+     - 54.29
+     - +3.35
+
+The banks carry the difference. Every beat is still written once and read
+once from one bank, two macros at a time, but each 512x32 macro now takes
+half of all accesses on each port instead of a quarter, and its Liberty gives
+42.3 pJ for a write and 36.0 pJ for a read at the typical corner, against
+33.4 pJ for a write of the 256x32 macro. Sign-off takes the state of a macro's
+clock edge as the product of its pins' probabilities, so an enable and a write
+enable driven by one net count the duty squared, and a bank macro reads 2.31
+mW against 0.59 mW in ``wcb_fix``. The clock tree and the logic take 1.5 mW
+less, from the smaller die's shorter wires and the attempts below. No change within the line
+buffer, the drain or the wrapper lowers the number of bank accesses at the
+workload, and three attempts on the rest (a routed power repair, smaller
+clock-tree buffers, synthesis weighing power) took 0.35 mW off, so the miss
+stands in ``signoff/pending``.
+
+Area and outline
+----------------
+
+The LEF sizes are 685.49 x 219.77 um (150,650 um2) for the 512x32 macro and
+702.83 x 136.97 um (96,267 um2) for the 256x32 macro, so the seven macros take
+4 x 150,650 + 3 x 96,267 = 891,400 um2, against 1,058,933 um2 in the base. The
+standard cells are taken at the 963,528 um2 without fill of the routed
+``wcb_fix`` (run 022). The patch changes the flop count little: the banks
+lose 128 capture flops, and the seventh W-buffer entry (73 flops), the map
+alignment (32) and stage 3b (11) add about as many. The ``wcb_fix`` figure
+includes the base's spare cells (13,811 um2), which the derivative need not
+place, so the estimate is high by up to 1.4% of the standard cells.
+
+At 52% utilization the core is (891,400 + 963,528) / 0.52 = 3,567,170 um2.
+With the base's ring insets (20.16 um east and west, 22.68 um north and south)
+a 3:2 die of about 2,367 x 1,578 um (3.74 mm2) holds a core of about
+2,327 x 1,533 um. That is 8% below the base's 2,470.08 x 1,648.08 um
+(4.07 mm2). The goal on the die area is 3.60 to 3.85 mm2, which at 3:2 spans
+54.0% to 50.4% utilization.
+
+Floorplan of the derivative
+---------------------------
+
+The base's structure stays: two macro columns between a west and an east
+logic strip, a logic band across the north, writes entering the channels from
+the west and drain data leaving to the east, and the AXI registers fenced near
+the northeast corner. The columns keep the width of the 256-word macro
+(702.83 um) and the 80 um gap of section Floorplan, 1,486 um in all, which
+leaves about 420 um for each logic strip. The stack has four rows,
+2 x 136.97 + 2 x 219.77 + 2 x 80 + 30 = 903 um tall, and with the north band
+of about 300 um it takes about 1,203 um of the core's 1,533 um.
+
+.. list-table:: Macro rows of wcb_m512
+   :header-rows: 1
+   :widths: 16 22 44 18
+
+   * - Row (from south)
+     - Orientation
+     - Macros
+     - Channel
+   * - 1
+     - MX, pins north
+     - map in the east column, west slot left to logic
+     - A
+   * - 2
+     - R0, pins south
+     - bank 0 (512x32)
+     - A
+   * - 3
+     - MX, pins north
+     - bank 1 (512x32)
+     - B
+   * - 4
+     - R0, pins south
+     - staging low, staging high
+     - B
+
+In each bank row the low macro is in the west column and the high macro in
+the east column. The pins keep the base's sides and order (TLP west, AXI on
+the north edge's east half, AHB and scan south, ``clk_core`` at the southwest
+corner), spaced for the shorter edges: about 5.3 um for each of the 300 TLP
+pins along 1,578 um, and about 4.6 um for each of the 258 AXI pins along
+1,183 um. The clock tree, the power grid and the scan structure (seven
+``clk_core`` chains and one ``clk_fabric`` chain) follow the base, and the
+block keeps its 1.0% of the specification's 3% IR drop (section Power grid).
+The static IR analysis feeds the block at the crossings of the top's
+TopMetal2 with the derivative's own TopMetal1 straps, derived from its outline
+and strap pitch, because some of the base's feed points (up to x = 2,445 um
+and y = 1,600 um) lie outside the smaller die.
+
+Outline as built
+----------------
+
+The outline is fixed from the first placement's measured area. The floorplan
+script sized the core from the synthesized netlist (685,789 um2 of cells,
+137,502 um2 more for the scan flops, 18% for the tree and repairs, 891,400 um2
+of macros) at 52% and 3:2: a core of 2,331.84 x 1,534.68 um inside insets of
+20.16 and 22.68 um, a die of 2,372.16 x 1,580.04 um (3.748 mm2, 7.9% below
+the base's 4.071 mm2). The first placement filled 51.6% of that core before
+the clock tree and the first routed layout 51.7%, both within the floorplan check's
+band of 2 points, so the outline was frozen at these figures in the
+derivative's settings overlay (``flow/wcb_m512.tcl``).
+
+The macro stack is 1,485.66 x 903.48 um at x = 443.04 um, which leaves west
+and east strips of 422.88 and 423.30 um and a north band of 591.20 um. The
+west column is flush with the 80 um column gap, so the narrower 512x32 macros
+of rows 2 and 3 start 17.34 um east of the 256x32 staging macro above them.
+
+.. list-table:: Macro rows of wcb_m512 as placed (lower left corner, um)
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - Row
+     - Orientation
+     - West column
+     - East column
+   * - 1
+     - MX
+     - none (a hard blockage)
+     - ``u_map`` (1,225.87, 62.68)
+   * - 2
+     - R0
+     - ``u_bank0_low`` (460.38, 279.65)
+     - ``u_bank0_high`` (1,225.87, 279.65)
+   * - 3
+     - MX
+     - ``u_bank1_low`` (460.38, 529.42)
+     - ``u_bank1_high`` (1,225.87, 529.42)
+   * - 4
+     - R0
+     - ``u_staging_low`` (443.04, 829.19)
+     - ``u_staging_high`` (1,225.87, 829.19)
+
+The pins keep the base's edges, order, layers and pitches, placed from the
+derivative's own edges (``doc/pins/wcb_m512.txt``): the 300 TLP pins on the
+west edge from y = 287.70 to 1,292.34 um, centred, the 258 AXI pins on the
+north edge from x = 2,350.08 um westward to 1,980.00 um, and on the south
+edge ``clk_core`` at x = 22.08 um, the AHB pins from 60 um into the core and
+the scan pins from three quarters of the core's width. ``make m512-pin-order``
+holds the edge, place, pin and layer of each line to ``doc/pins/wcb.txt``.
 
 Protocol models
 ===============
