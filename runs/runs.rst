@@ -269,3 +269,13 @@ Area is the standard-cell area without fill.
      - 0, extra rules included on ``wcb_150``
      - 958,901 (``wcb_150``)
      - Release 1.4: the 150 MHz speed grade
+   * - 026
+     - fix RTL with ``eco/m512_rtl.patch``, synthesized weighing power
+     - ``wcb_m512`` to GDS, three power attempts, a whole sign-off with ``--record`` (working checkout)
+     - +0.236
+     - 0.000
+     - +0.024
+     - 18 after repair (gate 200), 0 after the router
+     - 0
+     - 946,420
+     - The derivative wcb_m512

@@ -7,12 +7,15 @@ in eight two-port SRAM macros, and drains each line as one aligned 32-beat AXI4 
 strobes from a byte-valid map. Reads are issued on AR once no open line, outstanding burst or
 earlier write overlaps them. A 32-bit AHB-Lite slave on a 50 MHz fabric clock holds the enables,
 the timeout and the status. The block is placed and routed flat in IHP SG13G2 at 133 MHz with the
-kit's standard cells and eleven `RM_IHPSG13_2P_256x32_c2_bm_bist` macros, and as a speed grade at
-150 MHz on the same outline and pins.
+kit's standard cells and eleven `RM_IHPSG13_2P_256x32_c2_bm_bist` macros, as a speed grade at
+150 MHz on the same outline and pins, and as a derivative, `wcb_m512`, with its line buffer in four
+`RM_IHPSG13_2P_512x32_c2_bm_bist` macros on a die 7.9% smaller.
 
 ![routed base with its 44 spare clusters numbered](runs/wcb_final.jpg)
 
 ![routed speed grade wcb_150](runs/wcb_150_final.jpg)
+
+![routed derivative wcb_m512](runs/wcb_m512_final.jpg)
 
 The pictures of the metal revision's rewired nets and of the cells that the fix added are
 [runs/wcb_metal_nets.jpg](runs/wcb_metal_nets.jpg), [runs/wcb_fix_cells.jpg](runs/wcb_fix_cells.jpg)
@@ -25,8 +28,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.4 is commit 8489650. It adds `wcb_150`, a 150 MHz speed grade of the fixed design on
-the base's outline and pins, to the five revisions of release 1.3. Six levels are delivered:
+Release 1.5 adds `wcb_m512`, a derivative of the fixed design with its line buffer in four 512x32
+macros (two 64-bit banks read in two cycles) on a die of 2,372.16 x 1,580.04 um, to the six levels
+of release 1.4. It is laid out and checked, and open on one item: its power at the workload is
+54.29 mW against the base's goal of 51.2 mW, listed in `signoff/pending`, so `wcb_m512` is not
+signed off. Seven levels are delivered:
 
 | Revision | Made from | Function | `ID` | Line-age fault | `clk_core` |
 |---|---|---|---|---|---|
@@ -36,31 +42,19 @@ the base's outline and pins, to the five revisions of release 1.3. Six levels ar
 | `wcb_fix` | a functional ECO on the routed base | fixed | 0x57CB0102 | fixed | 133 MHz |
 | `wcb_eco_fix` | the same ECO on the routed `wcb_eco` | fixed, east AXI edge, raised budgets | 0x57CB0102 | fixed | 133 MHz |
 | `wcb_150` | the fix's RTL synthesized, placed and routed at 6.667 ns on the base's floorplan | as `wcb_fix` | 0x57CB0102 | fixed | 150 MHz |
+| `wcb_m512` | the fix's RTL with `eco/m512_rtl.patch`, synthesized, placed and routed on a die of its own | as `wcb_fix`; W one cycle later after AW | 0x57CB0102 | fixed | 133 MHz |
 
 `rtl/` stays frozen, so `wcb`, `wcb_eco` and `wcb_metal` rebuild as in release 1.2 and still carry
-V1. A top that runs `clk_core` at 150 MHz with the AXI pins on the north edge takes `wcb_150` in
-the base's slot (doc/integration.rst, section Speed grade). From a clean checkout of 8489650, on
-this machine with no swap, one `make signoff` (run 025) built the six levels to GDS and ran
-`signoff run --release` on each, the kit's extra DRC rules on the grade's GDS and the own checks
-of each:
+V1. A top that wants the smaller footprint takes `wcb_m512` (doc/integration.rst, section
+Derivative with 512-word macros). The derivative's figures below come from run 026 in the working
+checkout ([runs/026-derivative.rst](runs/026-derivative.rst)): a whole `signoff run
+signoff/wcb_m512.toml --record` on its routed layout gave
 
-    SIGNOFF PASS wcb: 30 passed; not applicable: lock, frozen, levels, faults
-    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
-    SIGNOFF PASS wcb_metal: 31 passed; not applicable: lock, levels, faults
-    SIGNOFF PASS wcb_fix: 31 passed; not applicable: lock, levels, faults
-    SIGNOFF PASS wcb_eco_fix: 31 passed; not applicable: lock, levels, faults
-    SIGNOFF PASS wcb_150: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF OPEN wcb_m512 (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
 
-The drc check with the kit's extra rules passed on `wcb_150`'s GDS (5,025 s). The five 133 MHz
-levels rebuilt to the DEFs of run 022, and their GDS equal run 022's by `scripts/gds_digest.py`,
-so their extra rules, which passed in run 022, were not run again. Every own check of the six
-passed in the same run, the grade's pin order equal to the base's among them. `make signoff` took
-1 h 39 min with at most two sign-off runs and one DRC run together (33 GB by their measured
-peaks), and `make handoff` in the same checkout passed 13 of 13 view checks for each level
-(`runs/handoff/`). The lock check, not applicable in a clone without the locked copies, passed in
-the whole run of `wcb_150` in the working checkout (run 024). The record is
-[runs/025-release-1.4.rst](runs/025-release-1.4.rst); the grade's budget and layout are runs
-[023](runs/023-speed-budget.rst) and [024](runs/024-speed-grade.rst).
+with the power goal as its only open item. The six other levels stand as released in 1.4 (run
+025); the flow's scripts now take the derivative's second macro and macro plan, and all six were
+built again with them in run 026 to the same DEFs, with the five 133 MHz GDS equal to run 022's.
 
 Releases:
 
@@ -72,81 +66,91 @@ Releases:
 | 1.3 | 3f01610 | 022 | the line-age fix as two fix revisions, the release 1.1 RTL proved equal to 1.0 |
 | 1.4 | 8489650 | 025 | the 150 MHz speed grade `wcb_150` |
 
-Each release builds from its own commit with `make signoff`. The commits after 8489650 change
-records, documents, tool excerpts and one comment in `mk/signoff.mk`, nothing that changes what a
-build does.
+Each release builds from its own commit with `make signoff`.
 
-What changed from release 1.3:
+What changed from release 1.4:
 
-* The budget before any change (run 023): the routed `wcb_fix` timed at 6.667 ns with the grade's
-  port budgets misses setup at the slow corner on 103 endpoints, by up to 0.694 ns on the read
-  unit's overlap check, and meets hold at every corner. The specification's section Speed grade
-  derives each path class's budget at 6.667 ns (a macro read keeps 6.667 - 0.25 - 5.32 - 0.27 -
-  0.30 = 0.53 ns before the clock lead) and names its fix; none needs an RTL change.
-* The grade (`make grade`, `mk/speed.mk`): the fix's RTL synthesized at 6.667 ns and laid out by
-  the base's stage scripts on the base's floorplan in `build/wcb_150`, without spare cells; the
-  base's routed repair, then a second one (`flow/grade_eco.tcl`) timed on sign-off's extraction
-  of the first, which also makes smaller 2,683 cells with 0.1 ns of slack to spare and takes out
-  141 of 570 hold cells that the routed tree no longer needs, for power (57.43 to 57.19 mW).
-  Port budgets stay at 2.7 and 3.0 ns (design review G1). No RTL change, so the locked testbench
-  and the fix's testbench patch pass unchanged.
-* `make signoff` builds and signs off six levels within 48 GB without swap: each job's peak
-  memory is measured (run 025: a layout up to 6.3 GB, one sign-off run 9.2 to 12.3 GB, the extra
-  DRC rules on one GDS 8.8 GB), the grade's extra DRC rules run beside the other layouts, the five
-  released GDS are held to run 022's by a digest with the stream's dates cleared
-  (`scripts/gds_digest.py`), and the sign-off runs go two at a time: at most about 34 GB.
-* CI also synthesizes the grade, places it through global placement and runs `signoff run
-  --early` on it.
+* The derivative's RTL (`eco/m512_rtl.patch` on the fix): beat bit 0 selects one of two 64-bit
+  banks of 512x32 macros, the bank word is `{slot, beat[4:1]}`, and a bank read takes two cycles,
+  its capture loading on the second edge after the read; the map strobes are registered once more;
+  the drain has one more stage, seven W credits and a seven-entry W buffer; the macro wrapper takes
+  the depth. The locked testbench and the fix's cases pass on it (20 of 20, 1,066.7 MB/s).
+* The constraints give a multicycle of 2 for setup and 1 for hold from the bank macros' `B_CLK`
+  pins to their capture flops. Its condition is proved on the drain and the line buffer together
+  by k-induction (`make m512-proof`), seen failing on a drain that skips a beat and on a capture
+  one edge early, and asserted in simulation (`make m512-proof-faults`).
+* The layout flow takes a list of SRAM masters, a macro plan by rows, a channel count and a
+  settings overlay (`flow/wcb_m512.tcl`); the derivative's IR feed points are derived from its own
+  TopMetal1 stripes (`scripts/power_sources.py`). The six released levels rebuild with the changed
+  scripts to the same DEFs (run 026).
+* Design review D1 to D3 (doc/design_review.rst, section Release 1.5 derivative plan), and the
+  specification's section Derivative with 512-word macros.
+* `make signoff` lays out the grade and the derivative side by side, runs the derivative's extra
+  DRC rules beside the grade's, runs a level with pending rows without `--release` and passes it
+  only on SIGNOFF OPEN with exactly those rows (`scripts/open_items.py`), and ends its log with
+  make's exit status. CI also runs the derivative's testbench, its proof, and its synthesis and
+  placement with `signoff run --early` (run 026: 9 steps passed in 726 s on a clean clone).
 
 Open:
 
+* `wcb_m512` misses the power goal: 54.29 mW at the workload against 51.2 mW (aim 50.93 mW). Its
+  four 512x32 macros take 4.56 mW more than the fix's eight 256x32; three attempts took 0.35 mW
+  off (run 026). It is listed in `signoff/pending` and `wcb_m512` is not signed off.
+* The derivative's proof models the clock gates as open and the macros without data, which is
+  sound for its assertions only because their cone is on the ungated clock (found by reading);
+  `bank_capture_edge` checks the shift of the enable, not the capture's gate itself; the window
+  between a bank read and its capture is not in the pipeline model. `wcb_regs` is held to the
+  fix's by its text, since the unit proof takes one clock.
+* With six credits the workload's ingress figure does not drop (the buffer absorbs the drain's
+  deficit); the due-line bound catches it instead (design review D1).
 * The base, ECO and metal revisions carry V1 by design (frozen RTL); `make bench-misses` and
   `make fix-cases-release` fail on it.
 * Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
   which the detailed router clears; the gate stands at 200 tracks (run 022). The grade's global
-  route leaves 95 tracks.
+  route leaves 95 tracks, the derivative's 18.
 * Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
   and V5.
 * The bound's back-pressure conditions give no interval, so the checker judges few lines in the
   random runs (W10); raising `TIMEOUT` with due lines waiting is described, not tested (W4).
 * The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
-  0.321 ns); the spread of the macro clock pins is not measured (design review T3, T5).
+  0.321 ns, the derivative's 0.352 ns); the spread of the macro clock pins is not measured (design
+  review T3, T5).
 * No level has metal or active fill; the kit's density rules find every metal and Activ below
   its minimum (run 019, not measured again).
-* `wcb_150` has no spare cells, and, like the fix revisions, no `STATUS[4]`; software tells it
-  from `wcb_fix` by nothing in `ID`.
-* Run 025 did not run the kit's extra DRC rules on the five 133 MHz levels again: their GDS equal
-  run 022's by digest, where the rules passed on each.
+* `wcb_150` has no spare cells, and, like the fix revisions and `wcb_m512`, no `STATUS[4]`;
+  software tells `wcb_150` and `wcb_m512` from `wcb_fix` by nothing in `ID`.
+* The kit's extra DRC rules on the five 133 MHz levels were last run in run 022; later runs hold
+  their GDS to run 022's by digest.
 * The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
   by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
   input.
 
 ## Targets and results
 
-Figures are from run 025, the release run, and from the project's scripts named in the row on the
-same databases; the five 133 MHz levels read as in run 022.
+Figures are from run 025, the release run of 1.4, and from the project's scripts named in the row on
+the same databases; the five 133 MHz levels read as in run 022, and `wcb_m512` as in run 026.
 
-| Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Source |
-|---|---|---|---|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.081 ns | +0.166 ns | +0.081 ns | +0.140 ns | +0.155 ns | 6.667 ns: +0.035 ns | sign-off slack |
-| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.016 ns (fast) | +0.020 ns (fast) | +0.016 ns (fast) | +0.015 ns (fast) | +0.021 ns (fast) | +0.031 ns | sign-off slack |
-| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | 2.7 and 3.0 ns: met; port skew 0.18 ns | sign-off slack and clocks; `make eco-check`, `make eco-fix-check` for the raised values |
-| AHB port budget | 8 ns | met | met | met | met | met | met | sign-off slack |
-| clk_core insertion delay | at most 3.0 ns | 2.45 ns slow | 2.45 ns | 2.45 ns | 2.46 ns | 2.45 ns | 2.46 ns | clock report of each revision |
-| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.321 ns | same |
-| AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | north, as the base | north, as the base | east, as `wcb_eco` | north, pin order equal to `wcb`'s | `make eco-check`, `make eco-fix-check`, sign-off rebuilt and frozen |
-| ECO changes | at most 3% of instances | | 578 of 42,734 (1.35%) | none added, moved, resized or removed | 223 added of 42,734 (0.52%) | 223 of 42,965 (0.52%); 801 of the base's (1.87%) | a new layout | `make eco-check`, `make fix-check`, `make eco-fix-check`; sign-off frozen |
-| function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | bench, equivalence with the patched RTL |
-| sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | 1,066.7 MB/s | same RTL | 1,199.9 MB/s (target 1,190 MB/s at 150 MHz) | bench `+test=workload` |
-| power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | 50.93 mW | 50.88 mW | 57.19 mW (aim 57.3 mW) | sign-off power and goal |
-| cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed | 42,954 | 31,892 at synthesis of its RTL | 31,901 at synthesis of its RTL, 42,946 placed | 43,177 | 32,023 at synthesis, 43,828 placed | sign-off size, `make cell-classes` |
-| scan chains | full scan | 8 chains | same | 3 spare flops off the chains | chain 3 of 1,363, chain 2 of 1,332 | same | 8 chains, 1,335 or 1,336 and 137 | own scan shift check |
-| utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | `scripts/check_floorplan.py` |
-| outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | sign-off goal and frozen |
-| static IR drop | 3% for the chip, 1.0% for the block | 0.112% | 0.112% | 0.112% | 0.112% | 0.112% | 0.098% | sign-off ir and goal |
-| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra` |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | sign-off coverage |
-| mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | sign-off mutants |
+| Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Derivative `wcb_m512` | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.081 ns | +0.166 ns | +0.081 ns | +0.140 ns | +0.155 ns | 6.667 ns: +0.035 ns | +0.236 ns | sign-off slack |
+| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.016 ns (fast) | +0.020 ns (fast) | +0.016 ns (fast) | +0.015 ns (fast) | +0.021 ns (fast) | +0.031 ns | +0.024 ns (fast) | sign-off slack |
+| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | 2.7 and 3.0 ns: met; port skew 0.18 ns | 2.7 and 3.0 ns: met; port skew 0.12 ns | sign-off slack and clocks; `make eco-check`, `make eco-fix-check` for the raised values |
+| AHB port budget | 8 ns | met | met | met | met | met | met | met | sign-off slack |
+| clk_core insertion delay | at most 3.0 ns | 2.45 ns slow | 2.45 ns | 2.45 ns | 2.46 ns | 2.45 ns | 2.46 ns | 2.18 ns | clock report of each revision |
+| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.321 ns | 0.352 ns | same |
+| AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | north, as the base | north, as the base | east, as `wcb_eco` | north, pin order equal to `wcb`'s | north, the base's order from its own edges | `make eco-check`, `make eco-fix-check`, sign-off rebuilt and frozen |
+| ECO changes | at most 3% of instances | | 578 of 42,734 (1.35%) | none added, moved, resized or removed | 223 added of 42,734 (0.52%) | 223 of 42,965 (0.52%); 801 of the base's (1.87%) | a new layout | a new layout | `make eco-check`, `make fix-check`, `make eco-fix-check`; sign-off frozen |
+| function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | as `wcb_fix`, `ID` 0x57CB0102; W one cycle later after AW | bench, equivalence with the patched RTL |
+| sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | 1,066.7 MB/s | same RTL | 1,199.9 MB/s (target 1,190 MB/s at 150 MHz) | 1,066.7 MB/s | bench `+test=workload` |
+| power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | 50.93 mW | 50.88 mW | 57.19 mW (aim 57.3 mW) | 54.29 mW, open (goal 51.2 mW) | sign-off power and goal |
+| cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed | 42,954 | 31,892 at synthesis of its RTL | 31,901 at synthesis of its RTL, 42,946 placed | 43,177 | 32,023 at synthesis, 43,828 placed | 30,998 at synthesis, 40,927 placed | sign-off size, `make cell-classes` |
+| scan chains | full scan | 8 chains | same | 3 spare flops off the chains | chain 3 of 1,363, chain 2 of 1,332 | same | 8 chains, 1,335 or 1,336 and 137 | 8 chains, 1,333 or 1,334 and 137 | own scan shift check |
+| utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | 51.4% | `scripts/check_floorplan.py` |
+| outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | 2,372.16 x 1,580.04 um (3.748 mm2; goal 3.60 to 3.85 mm2) | sign-off goal and frozen |
+| static IR drop | 3% for the chip, 1.0% for the block | 0.112% | 0.112% | 0.112% | 0.112% | 0.112% | 0.098% | 0.096% | sign-off ir and goal |
+| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules see Status | sign-off drc, lvs; `make drc-extra` |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
+| mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 
 ## Building and testing
 
@@ -158,9 +162,11 @@ It installs pytest if missing and runs `make ci`: the reference model's tests, `
 --only lock,design,bench,coverage,mutants`, the metal revision's testbench on its patched RTL, the
 fix's testbench on the fix's patched RTL (`make fix-bench`, 20 runs), the
 flow through detailed placement and the spare cells with the floorplan and scan check, equivalence of the synthesized netlist with the RTL and of the placed netlist with
-the synthesized one, `signoff run --early` on the placed DEF, and the speed grade's synthesis and
-placement through global placement with `signoff run --early` on it. It ends with a line
-`ci: N passed, N failed`.
+the synthesized one, `signoff run --early` on the placed DEF, the speed grade's synthesis and
+placement through global placement with `signoff run --early` on it, and for the derivative
+`wcb_m512` its testbench runs (`make m512-bench`), the proof of its two-cycle bank read (`make
+m512-proof`), and its synthesis and placement through global placement with `signoff run --early`
+on it. It ends with a line `ci: N passed, N failed`.
 
 Other targets:
 
@@ -175,14 +181,18 @@ Other targets:
 | `make grade` | the speed grade `wcb_150`: the fix's RTL synthesized at 6.667 ns, the base's stages and the second routed repair into `build/wcb_150/grade_eco` |
 | `make grade-budget` | the routed `wcb_fix` timed at the grade's period and budgets, every corner, its failing endpoints sorted into path classes (`build/wcb_150/budget`) |
 | `make grade-own-checks` | the grade's clock report, floorplan and chains, scan shift, four-state reset check, equivalence and pin order against the base's |
-| `make signoff` | the six levels from a clean checkout, the grade's extra DRC rules beside the other layouts and the released GDS held to run 022's by digest, `signoff run --release` on each two at a time, then the own checks of each and `make equiv-release-units`; every job's peak memory in `build/signoff/memory.txt` |
+| `make m512` | the derivative `wcb_m512`: the fix's RTL with `eco/m512_rtl.patch` in `build/wcb_m512/src`, its synthesis, the base's stages with the overlay `flow/wcb_m512.tcl` and the second routed repair into `build/wcb_m512/grade_eco` |
+| `make m512-bench`, `make m512-proof`, `make m512-proof-faults` | the locked testbench and the fix's cases on the derivative's RTL; the proof of its two-cycle bank read on the drain and the line buffer; the faults that the proof and the testbench must catch |
+| `make m512-own-checks` | the derivative's clock report, floorplan and chains, scan shift, four-state reset check, equivalence (RTL, layout, and the units it leaves alone against the fix's), pin order against the base's, feed points, proof and faults |
+| `make m512-paths` | the derivative's worst slow-corner path of each class on sign-off's extraction (`build/wcb_m512/paths`) |
+| `make signoff` | the seven levels from a clean checkout (the grade and the derivative laid out side by side first, their extra DRC rules beside the other layouts, the released GDS held to run 022's by digest), `signoff run --release` on each two at a time, or, for a level with rows in `signoff/pending`, without the release bars and passing only on SIGNOFF OPEN with exactly those rows; then the own checks of each and `make equiv-release-units`; every job's peak memory in `build/signoff/memory.txt` and make's exit status as the log's last line |
 | `make own-checks`, `make eco-own-checks`, `make metal-own-checks`, `make fix-own-checks`, `make eco-fix-own-checks` | clock report, utilization and outline, scan shift through every chain, four-state reset check; for the ECO also `equiv-eco` and `eco-check`; for the metal revision the equivalence of its synthesized netlist with the patched RTL; for the fix revisions the change count, clock cells and flops against the start (and the base), the east pins and raised budgets of `wcb_eco_fix`, and the equivalence of the patched RTL, its synthesized netlist and each layout netlist |
 | `make equiv-release-units` | the release 1.1 RTL proved equal to release 1.0's, one changed unit at a time |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of every revision into `build/handoff` |
-| `make drc-extra` | the `drc` check with the kit's extra rules (`DRC_EXTRA_REVISION=` any of the six levels) |
+| `make drc-extra` | the `drc` check with the kit's extra rules (`DRC_EXTRA_REVISION=` any of the seven levels) |
 | `make density` | the kit's density rules on a revision's GDS, tabulated (`DENSITY_REVISION=wcb_eco` for the ECO) |
 | `make cell-classes` | the routed base's cells by class against the synthesized netlist |
-| `make layout-images` | the pictures of the routed base and of the routed grade |
+| `make layout-images` | the pictures of the routed base, the routed grade and the routed derivative |
 | `make marked-images` | pictures in `build/images` of the routed base with its spare clusters boxed, of the metal revision with its rewired nets and cells, and of each fix revision with its added cells and rewired scan nets. Other lists are marked with `make build/images/NAME.jpg MARK_DEF=... MARK_CELLS=... MARK_NETS=...` |
 | `make bench`, `make bench-four-state` | the testbench runs in the two-state and four-state simulators |
 | `make metal-bench`, `make fix-bench` | the patched testbench on the patched RTL of the metal revision and of the fix |
@@ -208,13 +218,13 @@ The kit is IHP SG13G2 from `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench (`wcb_tb`) |
-| `eco/` | the RTL and testbench patches and design files of the metal revision and of the fix |
+| `eco/` | the RTL and testbench patches and design files of the metal revision, of the fix and of the derivative |
 | `model/` | Murphi models and the Python reference model |
-| `tests/` | directed cases with generated expected results, reference-model tests, four-state check bench |
+| `tests/` | directed cases with generated expected results, reference-model tests, four-state check bench, the derivative's read proof (`tests/proof/`) and its deliberate faults (`tests/faults/`) |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
-| `flow/` | one layout script per stage, the spare cells, the ECO's stages (`eco_*.tcl`), the metal revision's stage, the fix revisions' stage, the grade's second repair (`grade_eco.tcl`) and the hand-off views |
+| `flow/` | one layout script per stage, the spare cells, the ECO's stages (`eco_*.tcl`), the metal revision's stage, the fix revisions' stage, the grade's second repair (`grade_eco.tcl`), the derivative's settings overlay (`wcb_m512.tcl`) and the hand-off views |
 | `scripts/` | own checks: floorplan, clock report, scan shift, four-state reset, ECO check, GDS merge, pictures; the metal revision's spare mapping and the fix's patch derivation |
-| `signoff/` | sign-off configurations of the six levels, their shared entries and the locked limits (`wcb.limits.toml`, `wcb_150.limits.toml`); no `signoff/pending`, since nothing is open at sign-off. The locked testbench list of open items is not copied: `signoff/pending` would be the only list |
+| `signoff/` | sign-off configurations of the seven levels, their shared entries, the IR feed points of each outline (`wcb.power.toml`, `wcb_m512.power.toml`, the second generated by `scripts/power_sources.py`), the locked limits (`wcb.limits.toml`, `wcb_150.limits.toml`, `wcb_m512.limits.toml`) and `signoff/pending`, the only list of open items. The locked testbench list of open items is not copied |
 | `mk/`, `tools/` | make rules by stage, and the tool-specific commands |
 | `doc/` | specification, interface, design review, integration notes, and the pin order of each revision in `doc/pins/`, generated from its routed DEF |
 | `runs/` | run table, run records, report excerpts (`runs/handoff/` for the hand-off timing, IR and view checks) and layout pictures |
