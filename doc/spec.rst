@@ -2197,8 +2197,9 @@ reads a beat's word and moves it into a two-entry queue that stands for drain
 stages 3 to 6 in the same step as the read, and on the last beat it clears the
 map word and frees the slot in that step too. Neither the read's latency nor
 the credit count is a state of the model, so stage 3b, the second read cycle
-and the seven credits lie below its detail, and ``make model`` checks the
-derivative as it checks ``wcb_fix``. The window between a bank read and its
+and the seven credits lie below its detail, and the model stands for the
+derivative as it stands for ``wcb_fix``. ``make model`` passed on it unchanged
+beside run 027 (three models without error, ten mutants caught). The window between a bank read and its
 capture is therefore not model-checked: ``make m512-proof`` proves the read
 spacing and the capture edge, and the simulation assertions check the rest.
 

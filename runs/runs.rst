@@ -279,3 +279,13 @@ Area is the standard-cell area without fill.
      - 0
      - 946,420
      - The derivative wcb_m512
+   * - 027
+     - 2561c4e, clean checkout; fix RTL by ``eco/fix_rtl.patch``, ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - seven levels to GDS, ``make signoff`` with ``--release`` on the six released levels and ``wcb_m512`` open on its power goal, the extra DRC rules on ``wcb_150``'s and ``wcb_m512``'s GDS (release 1.5)
+     - +0.236 (``wcb_m512``), +0.035 (``wcb_150``)
+     - 0.000
+     - +0.024, +0.031
+     - 18 after repair on the derivative (gate 200), 0 after the router
+     - 0, extra rules included on ``wcb_150`` and ``wcb_m512``
+     - 946,420 (``wcb_m512``)
+     - Release 1.5: the derivative wcb_m512

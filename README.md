@@ -28,11 +28,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.5 adds `wcb_m512`, a derivative of the fixed design with its line buffer in four 512x32
-macros (two 64-bit banks read in two cycles) on a die of 2,372.16 x 1,580.04 um, to the six levels
-of release 1.4. It is laid out and checked, and open on one item: its power at the workload is
-54.29 mW against the base's goal of 51.2 mW, listed in `signoff/pending`, so `wcb_m512` is not
-signed off. Seven levels are delivered:
+Release 1.5 is commit 2561c4e. It adds `wcb_m512`, a derivative of the fixed design with its line
+buffer in four 512x32 macros (two 64-bit banks read in two cycles) on a die of 2,372.16 x 1,580.04
+um, to the six levels of release 1.4. `wcb_m512` is laid out, checked and open on one item: its
+power at the workload is 54.29 mW against the base's goal of 51.2 mW, listed in `signoff/pending`,
+so `wcb_m512` is not signed off. Seven levels are delivered:
 
 | Revision | Made from | Function | `ID` | Line-age fault | `clk_core` |
 |---|---|---|---|---|---|
@@ -46,15 +46,28 @@ signed off. Seven levels are delivered:
 
 `rtl/` stays frozen, so `wcb`, `wcb_eco` and `wcb_metal` rebuild as in release 1.2 and still carry
 V1. A top that wants the smaller footprint takes `wcb_m512` (doc/integration.rst, section
-Derivative with 512-word macros). The derivative's figures below come from run 026 in the working
-checkout ([runs/026-derivative.rst](runs/026-derivative.rst)): a whole `signoff run
-signoff/wcb_m512.toml --record` on its routed layout gave
+Derivative with 512-word macros). From a clean checkout of 2561c4e, with the locked copies beside
+it, on this machine with no swap, one `make signoff` (run 027) built the seven levels to GDS and
+ran `signoff run` on each, the kit's extra DRC rules on the grade's and the derivative's GDS and
+the own checks of each:
 
-    SIGNOFF OPEN wcb_m512 (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS wcb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS wcb_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS wcb_metal: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS wcb_fix: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS wcb_eco_fix: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS wcb_150: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
 
-with the power goal as its only open item. The six other levels stand as released in 1.4 (run
-025); the flow's scripts now take the derivative's second macro and macro plan, and all six were
-built again with them in run 026 to the same DEFs, with the five 133 MHz GDS equal to run 022's.
+The six released levels ran with `--release`; `wcb_m512` ran without it and was held to exactly
+its one pending row. The drc check with the kit's extra rules passed on `wcb_150`'s and
+`wcb_m512`'s GDS. The five 133 MHz levels rebuilt to the DEFs of run 025, and their GDS equal run
+022's by `scripts/gds_digest.py`, so their extra rules, which passed in run 022, were not run
+again. Every own check of the seven passed in the same run. `make signoff` took 1 h 52 min with
+at most two sign-off runs and two DRC runs together (41.8 GB by their measured peaks) and ended
+with `signoff: exit 0`; `make handoff` in the same checkout passed 13 of 13 view checks for each
+level (`runs/handoff/`). The record is [runs/027-release-1.5.rst](runs/027-release-1.5.rst); the
+derivative's layout and its power attempts are run [026](runs/026-derivative.rst).
 
 Releases:
 
@@ -65,8 +78,10 @@ Releases:
 | 1.2 | b1c163e | 021 | spare cells and the metal revision |
 | 1.3 | 3f01610 | 022 | the line-age fix as two fix revisions, the release 1.1 RTL proved equal to 1.0 |
 | 1.4 | 8489650 | 025 | the 150 MHz speed grade `wcb_150` |
+| 1.5 | 2561c4e | 027 | the derivative `wcb_m512` with 512x32 macros, open on its power goal |
 
-Each release builds from its own commit with `make signoff`.
+Each release builds from its own commit with `make signoff`. The commits after 2561c4e change
+records, documents and tool excerpts, nothing that changes what a build does.
 
 What changed from release 1.4:
 
@@ -127,8 +142,9 @@ Open:
 
 ## Targets and results
 
-Figures are from run 025, the release run of 1.4, and from the project's scripts named in the row on
-the same databases; the five 133 MHz levels read as in run 022, and `wcb_m512` as in run 026.
+Figures are from run 027, the release run of 1.5, and from the project's scripts named in the row on
+the same databases; the five 133 MHz levels and the grade read as in runs 022 and 025, whose DEFs
+run 027 rebuilt.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Derivative `wcb_m512` | Source |
 |---|---|---|---|---|---|---|---|---|---|
@@ -148,7 +164,7 @@ the same databases; the five 133 MHz levels read as in run 022, and `wcb_m512` a
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | 51.4% | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | 2,372.16 x 1,580.04 um (3.748 mm2; goal 3.60 to 3.85 mm2) | sign-off goal and frozen |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.112% | 0.112% | 0.112% | 0.112% | 0.112% | 0.098% | 0.096% | sign-off ir and goal |
-| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules see Status | sign-off drc, lvs; `make drc-extra` |
+| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
 | mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 
