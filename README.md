@@ -104,7 +104,8 @@ What changed from release 1.4:
   DRC rules beside the grade's, runs a level with pending rows without `--release` and passes it
   only on SIGNOFF OPEN with exactly those rows (`scripts/open_items.py`), and ends its log with
   make's exit status. CI also runs the derivative's testbench, its proof, and its synthesis and
-  placement with `signoff run --early` (run 026: 9 steps passed in 726 s on a clean clone).
+  placement with `signoff run --early`. On a clean clone of c5f461d with an empty home folder, CI
+  passed its 9 steps in 624 s.
 
 Open:
 
