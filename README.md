@@ -175,7 +175,9 @@ The test command, which CI runs on a clean checkout, is
 
     bash .ci/run
 
-It installs pytest if missing and runs `make ci`: the reference model's tests, `signoff run
+It first checks that the checkout's disk has at least 6 GB free (`CI_MIN_FREE_GB`; a clean run
+leaves about 2 GB) and fails with that reason otherwise, then installs pytest if missing and runs
+`make ci`: the reference model's tests, `signoff run
 --only lock,design,bench,coverage,mutants`, the metal revision's testbench on its patched RTL, the
 fix's testbench on the fix's patched RTL (`make fix-bench`, 20 runs), the
 flow through detailed placement and the spare cells with the floorplan and scan check, equivalence of the synthesized netlist with the RTL and of the placed netlist with
