@@ -104,8 +104,8 @@ What changed from release 1.4:
   DRC rules beside the grade's, runs a level with pending rows without `--release` and passes it
   only on SIGNOFF OPEN with exactly those rows (`scripts/open_items.py`), and ends its log with
   make's exit status. CI also runs the derivative's testbench, its proof, and its synthesis and
-  placement with `signoff run --early`. On a clean clone of c5f461d with an empty home folder, CI
-  passed its 9 steps in 624 s.
+  placement with `signoff run --early`. On a clean clone of 1a2f6a0 (which adds the free-space check) with an
+  empty home folder, CI passed its 9 steps in 760 s (624 s on c5f461d).
 
 Open:
 
