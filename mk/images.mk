@@ -75,3 +75,10 @@ $(IMAGE_DIR)/wcb_eco_fix_cells.jpg: MARK_CELL_COLOR = cyan
 $(IMAGE_DIR)/wcb_eco_fix_cells.jpg: $$(FIX_ECO_DIR)/final/wcb.def
 
 marked-images: $(IMAGE_DIR)/wcb_fix_cells.jpg $(IMAGE_DIR)/wcb_eco_fix_cells.jpg
+
+# the README's picture, the routed base scaled down
+.PHONY: readme-image
+readme-image: runs/wcb_final_small.jpg
+
+runs/wcb_final_small.jpg: runs/wcb_final.jpg
+	convert $< -resize 800x -strip -quality 90 $@

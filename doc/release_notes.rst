@@ -1,0 +1,438 @@
+=================
+wcb Release Notes
+=================
+
+The block ``wcb`` is delivered in numbered releases. A release is one commit. Its release run is
+one ``make signoff`` on a clean checkout, which builds every level of the release to GDS and runs
+the sign-off on each. The figures of a release come from its release run unless another run is
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - What it brought
+   * - 1.5
+     - 2561c4e
+     - 027
+     - the derivative ``wcb_m512`` with 512x32 macros, open on its power goal
+   * - 1.4
+     - 8489650
+     - 025
+     - the 150 MHz speed grade ``wcb_150``
+   * - 1.3
+     - 3f01610
+     - 022
+     - the line-age fix as two fix revisions, the release 1.1 RTL proved equal to 1.0
+   * - 1.2
+     - b1c163e
+     - 021
+     - spare cells and the metal revision
+   * - 1.1
+     - ac0face
+     - 019
+     - clock gates on idle registers, the clock tree and macro timing reworked
+   * - 1.0
+     - c4352ad
+     - 013
+     - the block signed off, and the ECO revision
+
+Each release builds from its own commit with ``make signoff``. The commits after 2561c4e change
+records, documents and tool excerpts, nothing that changes what a build does.
+
+Release 1.6
+===========
+
+Release 1.6 (commit to follow)
+
+Release 1.5
+===========
+
+Release 1.5 is commit 2561c4e, and its release run is run 027. It adds ``wcb_m512``, a derivative
+of the fixed design with its line buffer in four 512x32 macros (two 64-bit banks read in two
+cycles) on a die of 2,372.16 x 1,580.04 um, to the six levels of release 1.4. ``wcb_m512`` is laid
+out and checked, and it is open on one item. Its power at the workload is 54.29 mW against the
+base's goal of 51.2 mW, which is listed in ``signoff/pending``, so ``wcb_m512`` is not signed off.
+
+Levels
+------
+
+Seven levels are delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Made from
+     - Function
+     - ``ID``
+     - Line-age fault
+     - ``clk_core``
+   * - ``wcb``
+     - the RTL, placed and routed
+     - the interface
+     - 0x57CB0100
+     - carries it
+     - 133 MHz
+   * - ``wcb_eco``
+     - a script on the routed base, with the AXI pins on the east edge and raised budgets
+     - as ``wcb``
+     - 0x57CB0100
+     - carries it
+     - 133 MHz
+   * - ``wcb_metal``
+     - 18 spare cells rewired on the routed base, base layers unchanged
+     - adds ``STATUS[4]``
+     - 0x57CB0101
+     - carries it
+     - 133 MHz
+   * - ``wcb_fix``
+     - a functional ECO on the routed base
+     - fixed
+     - 0x57CB0102
+     - fixed
+     - 133 MHz
+   * - ``wcb_eco_fix``
+     - the same ECO on the routed ``wcb_eco``
+     - fixed, east AXI edge, raised budgets
+     - 0x57CB0102
+     - fixed
+     - 133 MHz
+   * - ``wcb_150``
+     - the fix's RTL synthesized, placed and routed at 6.667 ns on the base's floorplan
+     - as ``wcb_fix``
+     - 0x57CB0102
+     - fixed
+     - 150 MHz
+   * - ``wcb_m512``
+     - the fix's RTL with ``eco/m512_rtl.patch``, synthesized, placed and routed on a die of its own
+     - as ``wcb_fix``, with W one cycle later after AW
+     - 0x57CB0102
+     - fixed
+     - 133 MHz
+
+``rtl/`` stays frozen, so ``wcb``, ``wcb_eco`` and ``wcb_metal`` rebuild as in release 1.2 and
+still carry V1. A top that wants the smaller footprint takes ``wcb_m512`` (wcb Integration Notes,
+section Derivative with 512-word macros).
+
+Changes from release 1.4
+------------------------
+
+* The derivative's RTL (``eco/m512_rtl.patch`` on the fix) selects one of two 64-bit banks of
+  512x32 macros by beat bit 0 and addresses the bank word as ``{slot, beat[4:1]}``. A bank read
+  takes two cycles, and its capture loads on the second edge after the read. The map strobes are
+  registered once more. The drain has one more stage, seven W credits and a seven-entry W buffer,
+  and the macro wrapper takes the depth. The project's testbench and the fix's cases pass on it
+  (20 of 20, 1,066.7 MB/s).
+* The constraints give a multicycle of 2 for setup and 1 for hold from the bank macros' ``B_CLK``
+  pins to their capture flops. Its condition is proved on the drain and the line buffer together
+  by k-induction (``make m512-proof``), which was seen failing on a drain that skips a beat and on
+  a capture one edge early. The condition is also asserted in simulation
+  (``make m512-proof-faults``).
+* The layout flow takes a list of SRAM masters, a macro plan by rows, a channel count and a
+  settings overlay (``flow/wcb_m512.tcl``). The derivative's IR feed points are derived from its
+  own TopMetal1 stripes (``scripts/power_sources.py``). The six released levels rebuild with the
+  changed scripts to the same DEFs (run 026).
+* Design review D1 to D3 (wcb Design Review, section Release 1.5 derivative plan), and the
+  specification's section Derivative with 512-word macros.
+* ``make signoff`` lays out the grade and the derivative side by side and runs the derivative's
+  extra DRC rules beside the grade's. A level with pending rows is run without ``--release`` and
+  passes only on SIGNOFF OPEN with exactly those rows (``scripts/open_items.py``). The log ends
+  with make's exit status.
+* CI also runs the derivative's testbench, its proof, and its synthesis and placement with
+  ``signoff run --early``.
+
+Release run
+-----------
+
+Run 027 started from a clean checkout of 2561c4e, with the three locked limits files beside it, on
+this machine with no swap. One ``make signoff`` built the seven levels to GDS and ran
+``signoff run`` on each, the kit's extra DRC rules on the grade's and the derivative's GDS, and the
+own checks of each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS wcb_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
+The six released levels ran with ``--release``. ``wcb_m512`` ran without it and was held to
+exactly its one pending row. The drc check with the kit's extra rules passed on ``wcb_150``'s and
+``wcb_m512``'s GDS. The five 133 MHz levels rebuilt to the DEFs of run 025, and their GDS equal
+run 022's by ``scripts/gds_digest.py``, so their extra rules, which passed in run 022, were not run
+again. Every own check of the seven passed in the same run.
+
+``make signoff`` took 1 h 52 min with at most two sign-off runs and two DRC runs together (41.8 GB
+by their measured peaks) and ended with ``signoff: exit 0``. ``make handoff`` in the same checkout
+passed 13 of 13 view checks for each level (``runs/handoff/``). The record is run 027, and the
+derivative's layout and its power attempts are run 026.
+
+On a clean clone of 1a2f6a0, which adds the free-space check, with an empty home folder, CI passed
+its 9 steps in 760 s. On c5f461d it took 624 s.
+
+Open items
+----------
+
+The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its one row
+is the first item below. The others are known weaknesses and limits of release 1.5 and are not
+sign-off misses.
+
+* ``wcb_m512`` misses the power goal with 54.29 mW at the workload against 51.2 mW (aim
+  50.93 mW). Its four 512x32 macros take 4.56 mW more than the fix's eight 256x32, and three
+  attempts took 0.35 mW off (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is
+  not signed off.
+* The derivative's proof models the clock gates as open and the macros without data. That is
+  sound for its assertions only because their cone is on the ungated clock, which was found by
+  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
+  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
+  held to the fix's by its text, since the unit proof takes one clock.
+* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
+  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
+  slot are asserted in simulation only, not proved.
+* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
+  drain's deficit. The due-line bound catches it instead (design review D1).
+* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses`` and
+  ``make fix-cases-release`` fail on it.
+* Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
+  which the detailed router clears. The gate stands at 200 tracks (run 022). The grade's global
+  route leaves 95 tracks, and the derivative's 18.
+* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
+  and V5.
+* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
+  random runs (W10). Raising ``TIMEOUT`` with due lines waiting is described, not tested (W4).
+* The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
+  0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
+  review T3, T5).
+* No level has metal or active fill. The kit's density rules find every metal and Activ below its
+  minimum (run 019, not measured again).
+* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
+  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
+* The kit's extra DRC rules on the five 133 MHz levels were last run in run 022. Later runs hold
+  their GDS to run 022's by digest.
+* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
+  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
+  input.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 8489650, and its release run is run 025. It adds the speed grade
+``wcb_150`` (runs 023 and 024, wcb Specification, section Speed grade) to the five levels of
+release 1.3. The grade is the fix's RTL synthesized, placed and routed at 6.667 ns on the base's
+floorplan, with the same outline and pins.
+
+Run 025 gave SIGNOFF PASS with ``--release`` on all six levels and took 5,938 s. Its five 133 MHz
+DEFs equal run 022's, and their GDS equal run 022's by digest, so their extra DRC rules were not
+run again. The extra rules passed on ``wcb_150``'s GDS. The grade read setup +0.035 ns at
+6.667 ns, hold +0.031 ns, 57.19 mW at the workload and 1,199.9 MB/s sustained ingress in run 025.
+
+Release 1.3
+===========
+
+Release 1.3 is commit 3f01610, and its release run is run 022. It corrects the line-age fault of
+design review V1 in two new revisions, ``wcb_fix`` on the routed base and ``wcb_eco_fix`` on the
+routed ECO revision, by a functional ECO (wcb Specification, section Fix revisions). ``ID`` reads
+0x57CB0102 on both. The base, ECO and metal revisions are rebuilt from the frozen RTL and still
+carry the fault. ``make equiv-release-units`` proves the release 1.1 RTL equal to release 1.0's,
+one changed unit at a time.
+
+Run 022 gave SIGNOFF PASS with ``--release`` on all five revisions, and the kit's extra DRC rules
+passed on all five GDS. The fix added 223 cells against either start (0.52%), and ``wcb_eco_fix``
+changed 801 instances against the base (1.87%).
+
+Release 1.2
+===========
+
+Release 1.2 is commit b1c163e, and its release run is run 021. It adds spare cells to the base and
+a third revision, ``wcb_metal``, that rewires 18 of them to add ``STATUS[4]`` and raise ``ID`` to
+0x57CB0101 (wcb Specification, sections Spare cells and Metal revision). The spares are placed
+after detailed placement on free sites only, so no placed cell moves. The base read 50.89 mW at the
+workload in run 021.
+
+Run 021 built the three revisions from a clean clone of 219ed87 and gave SIGNOFF PASS with the
+release bars on each. The own checks then failed on the scan shift check, which counted the tied
+spare flops as flops off the chains. Commit b1c163e corrects the check, and the own checks of the
+three revisions passed with it in the same checkout.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ac0face, and its release run is run 019. It keeps the function, the
+outline, the pins and every target of release 1.0, and recovers power and the cells that served no
+function. Clock gates were added on the registers that hold in most cycles. Tie cells are shared by
+nearby loads, the scan enable tree is planned (run 017), and the clock tree is built without its
+smallest taps (run 018). The power of the base at the workload fell from 57.6 mW (run 013) to
+51.2 mW (run 019), and a sign-off goal holds both revisions at 51.2 mW from this release on.
+
+Release 1.0
+===========
+
+Release 1.0 is commit c4352ad, and its release run is run 013. It signs off the base revision
+``wcb`` and the ECO revision ``wcb_eco``, which moves the AXI ports to the east edge and raises
+their budgets on the routed base. Run 013 gave SIGNOFF PASS with ``--release`` on both revisions,
+and the ECO check found 0 of 5 items failing.
+
+Layout pictures
+===============
+
+The README shows the routed base with its 44 spare clusters numbered (run 022). The other
+pictures are below.
+
+.. figure:: ../runs/wcb_150_final.jpg
+   :width: 800px
+
+   The routed speed grade ``wcb_150`` (run 024).
+
+.. figure:: ../runs/wcb_m512_final.jpg
+   :width: 800px
+
+   The routed derivative ``wcb_m512`` (run 026).
+
+.. figure:: ../runs/wcb_metal_nets.jpg
+   :width: 800px
+
+   The metal revision with its rewired nets and cells marked (run 022).
+
+.. figure:: ../runs/wcb_fix_cells.jpg
+   :width: 800px
+
+   ``wcb_fix`` with the cells that the fix added and the scan nets it rewired (run 022).
+
+.. figure:: ../runs/wcb_eco_fix_cells.jpg
+   :width: 800px
+
+   ``wcb_eco_fix`` with the cells that the fix added and the scan nets it rewired (run 022).
+
+``make layout-images`` draws the routed base, grade and derivative, and ``make marked-images``
+draws the marked pictures into ``build/images``. ``make readme-image`` scales the routed base down
+to the README's copy (``runs/wcb_final_small.jpg``).
+
+Continuous integration
+======================
+
+CI runs ``bash .ci/run`` on a clean checkout. The script first checks that the checkout's disk has
+at least 6 GB free (``CI_MIN_FREE_GB``), because a clean run leaves about 2 GB, and fails with that
+reason otherwise. It then installs pytest if missing and runs ``make ci``, which contains these
+steps:
+
+* the reference model's tests
+* ``signoff run --only lock,design,bench,coverage,mutants``
+* the metal revision's testbench on its patched RTL
+* the fix's testbench on the fix's patched RTL (``make fix-bench``, 20 runs)
+* the flow through detailed placement and the spare cells, with the floorplan and scan check
+* equivalence of the synthesized netlist with the RTL and of the placed netlist with the
+  synthesized one
+* ``signoff run --early`` on the placed DEF
+* the speed grade's synthesis and placement through global placement, with ``signoff run --early``
+  on it
+* for the derivative ``wcb_m512``, its testbench runs (``make m512-bench``), the proof of its
+  two-cycle bank read (``make m512-proof``), and its synthesis and placement through global
+  placement with ``signoff run --early`` on it
+
+It ends with a line ``ci: N passed, N failed``.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis at the slow corner into ``build/wcb/synth``
+   * - ``make place``
+     - floorplan, scan swap, power grid, placement and scan stitching
+   * - ``make layout-final``
+     - clock tree, repair, routing, the last repair on sign-off's extraction, and GDS into
+       ``build/wcb/timing_eco``
+   * - ``make eco``
+     - the ECO revision on the routed base into ``build/wcb_eco/final``
+   * - ``make metal``
+     - the metal revision: patched RTL and testbench in ``build/wcb_metal/src``, their synthesis,
+       the spare mapping (``build/wcb_metal/patch``) and the rewired layout in
+       ``build/wcb_metal/final``
+   * - ``make fix``, ``make eco-fix``
+     - the fix revisions: patched RTL and testbench in ``build/wcb_fix/src``, their synthesis, the
+       derived patch (``build/wcb_fix/patch``, ``build/wcb_eco_fix/patch``) and the ECO on the
+       routed base and on the routed ECO revision
+   * - ``make grade``
+     - the speed grade ``wcb_150``: the fix's RTL synthesized at 6.667 ns, the base's stages and the
+       second routed repair into ``build/wcb_150/grade_eco``
+   * - ``make grade-budget``
+     - the routed ``wcb_fix`` timed at the grade's period and budgets, every corner, its failing
+       endpoints sorted into path classes (``build/wcb_150/budget``)
+   * - ``make grade-own-checks``
+     - the grade's clock report, floorplan and chains, scan shift, four-state reset check,
+       equivalence and pin order against the base's
+   * - ``make m512``
+     - the derivative ``wcb_m512``: the fix's RTL with ``eco/m512_rtl.patch`` in
+       ``build/wcb_m512/src``, its synthesis, the base's stages with the overlay
+       ``flow/wcb_m512.tcl`` and the second routed repair into ``build/wcb_m512/grade_eco``
+   * - ``make m512-bench``, ``make m512-proof``, ``make m512-proof-faults``
+     - the testbench and the fix's cases on the derivative's RTL, the proof of its two-cycle bank
+       read on the drain and the line buffer, and the faults that the proof and the testbench
+       must catch
+   * - ``make m512-own-checks``
+     - the derivative's clock report, floorplan and chains, scan shift, four-state reset check,
+       equivalence (RTL, layout, and the units it leaves alone against the fix's), pin order
+       against the base's, feed points, proof and faults
+   * - ``make m512-paths``
+     - the derivative's worst slow-corner path of each class on sign-off's extraction
+       (``build/wcb_m512/paths``)
+   * - ``make signoff``
+     - the seven levels from a clean checkout (the grade and the derivative laid out side by side
+       first, their extra DRC rules beside the other layouts, the released GDS held to run 022's
+       by digest), then ``signoff run --release`` on each, two at a time, or, for a level with
+       rows in ``signoff/pending``, a run without the release bars that passes only on SIGNOFF
+       OPEN with exactly those rows, then the own checks of each and
+       ``make equiv-release-units``. Every job's peak memory goes to
+       ``build/signoff/memory.txt``, and make's exit status is the log's last line.
+   * - ``make own-checks``, ``make eco-own-checks``, ``make metal-own-checks``,
+       ``make fix-own-checks``, ``make eco-fix-own-checks``
+     - clock report, utilization and outline, scan shift through every chain and the four-state
+       reset check. The ECO adds ``equiv-eco`` and ``eco-check``. The metal revision adds the
+       equivalence of its synthesized netlist with the patched RTL. The fix revisions add the
+       change count, the clock cells and flops against the start (and the base), the east pins
+       and raised budgets of ``wcb_eco_fix``, and the equivalence of the patched RTL, its
+       synthesized netlist and each layout netlist.
+   * - ``make equiv-release-units``
+     - the release 1.1 RTL proved equal to release 1.0's, one changed unit at a time
+   * - ``make handoff``
+     - GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of every revision
+       into ``build/handoff``
+   * - ``make drc-extra``
+     - the ``drc`` check with the kit's extra rules (``DRC_EXTRA_REVISION=`` any of the seven
+       levels)
+   * - ``make density``
+     - the kit's density rules on a revision's GDS, tabulated (``DENSITY_REVISION=wcb_eco`` for
+       the ECO)
+   * - ``make cell-classes``
+     - the routed base's cells by class against the synthesized netlist
+   * - ``make layout-images``
+     - the pictures of the routed base, the routed grade and the routed derivative
+   * - ``make marked-images``
+     - pictures in ``build/images`` of the routed base with its spare clusters boxed, of the metal
+       revision with its rewired nets and cells, and of each fix revision with its added cells
+       and rewired scan nets. Other lists are marked with
+       ``make build/images/NAME.jpg MARK_DEF=... MARK_CELLS=... MARK_NETS=...``
+   * - ``make readme-image``
+     - the README's copy of the routed base, 800 pixels wide (``runs/wcb_final_small.jpg``)
+   * - ``make bench``, ``make bench-four-state``
+     - the testbench runs in the two-state and four-state simulators
+   * - ``make metal-bench``, ``make fix-bench``
+     - the patched testbench on the patched RTL of the metal revision and of the fix
+   * - ``make fix-cases-release``
+     - the fix's new cases on the release RTL, which fail while the release RTL carries V1 (4 of
+       8 fail)
+   * - ``make bench-misses``
+     - directed cases that the RTL fails, kept as listed misses (``tests/misses/``), which fail
+       while they stand
+   * - ``make model``
+     - the Murphi protocol models (outside CI, needs Debian's ``rumur``)
