@@ -682,7 +682,8 @@ The plan of the derivative ``wcb_m512`` (the fixed design with its line
 buffer in four 512x32 macros, on a smaller die) and its limits were read by one
 reader against the requirements, the plan and the released design before the
 work began. One serious and two minor faults were found and fixed in the plan;
-each row names what covers it now.
+each row names what covers it now. A fourth fault, D4, was not found by that
+reading but in run 026, and it stays open.
 
 .. list-table:: Release 1.5 plan findings
    :header-rows: 1
@@ -735,6 +736,19 @@ each row names what covers it now.
      - Feed points derived from the derivative's own outline and TopMetal1
        strap pitch.
      - sign-off's ir check of ``wcb_m512``
+   * - D4
+     - The plan kept the base's power goal of 51.2 mW at the workload for
+       the derivative without the memories' energy. A 512x32 macro takes
+       about 27% more energy an access than a 256x32 one, and each bank macro
+       is enabled in half the cycles on each port, so the line-buffer banks
+       alone add 4.56 mW to sign-off's figure against ``wcb_fix``.
+     - serious
+     - None in this release. The goal is kept and the miss is listed in
+       ``signoff/pending`` (54.29 mW, run 027), after three attempts that
+       took 0.35 mW off. Found in run 026 by the power split by class, not
+       by the reading of the plan.
+     - sign-off's goals check of ``wcb_m512``, which stays open on exactly
+       that row
 
 The same reading found the rest of the plan sound. Two-cycle setup leaves
 about 7.6 ns, and hold at the launch edge is about +2 ns at the fast corner,
