@@ -388,8 +388,9 @@ Make targets
        (``build/wcb_m512/paths``)
    * - ``make signoff``
      - the seven levels from a clean checkout (the grade and the derivative laid out side by side
-       first, their extra DRC rules beside the other layouts, the released GDS held to run 022's
-       by digest), then ``signoff run --release`` on each, two at a time, or, for a level with
+       first, every GDS held by digest to run 027's, whose five 133 MHz GDS equal run 022's, and the
+       kit's extra DRC rules run again only on one that differs), then ``signoff run --release`` on
+       each, three at a time, or, for a level with
        rows in ``signoff/pending``, a run without the release bars that passes only on SIGNOFF
        OPEN with exactly those rows, then the own checks of each and
        ``make equiv-release-units``. Every job's peak memory goes to

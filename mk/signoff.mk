@@ -43,22 +43,24 @@ SIGNOFF_RUN_DIR_wcb_m512 = $(BUILD)/signoff/wcb_m512
 # the peak memory of every job, summed over its processes, goes to one file (scripts/memory_peak.py)
 MEMORY_LOG = $(BUILD)/signoff/memory.txt
 MEASURE = python3 scripts/memory_peak.py --out $(MEMORY_LOG) --name
-# The schedule, within 48 GB and no swap. Runs 024 and 025 measured each kind of job, its processes
-# summed (MEMORY_LOG): a layout up to 6.3 GB, one sign-off run with four threads 9.2 to 12.3 GB, and
-# the kit's extra DRC rules on one GDS 8.8 GB, on one core for 84 minutes, the longest job. The grade
-# and the derivative are laid out first, side by side on their own cores, and the extra DRC rules of
-# both start at once, beside the other layouts (at most 2 x 8.8 + 6.3 GB); the five released levels'
-# GDS are held to run 022's by digest (scripts/gds_digest.py), whose extra rules passed, and checked
-# again only where one differs. The sign-off runs then go two at a time beside those DRC runs, at most
-# 2 x 8.8 + 2 x 12.3 = 42 GB; the own checks follow one at a time (under 2 GB). The last line of the
-# log gives make's exit status
-SIGNOFF_PARALLEL ?= 2
+# The schedule, within 48 GB and no swap. Runs 024 to 027 measured each kind of job, its processes
+# summed (MEMORY_LOG): a layout up to 6.4 GB, one sign-off run with four threads 9.1 to 12.3 GB, and
+# the kit's extra DRC rules on one GDS 8.5 to 9.1 GB, on one core for 84 to 88 minutes. The grade and
+# the derivative are laid out first, side by side on their own cores, then the five released levels.
+# Every GDS is held by digest (scripts/gds_digest.py) to the release run whose extra rules passed on
+# it, run 022 for the five 133 MHz levels and run 027 for the grade and the derivative, and the extra
+# rules run again only where one differs. The sign-off runs then go three at a time, at most
+# 3 x 12.3 = 37 GB, and the own checks follow one at a time (under 2 GB). The last line of the log
+# gives make's exit status
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_RUN_THREADS ?= 4
 OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units grade-own-checks \
   m512-own-checks
 SIGNOFF_LAYOUTS = layout-final eco metal fix eco-fix
-RELEASED_REVISIONS = wcb wcb_eco wcb_metal wcb_fix wcb_eco_fix
-RELEASED_GDS_DIGESTS = runs/022/gds-digests.txt
+# each level with the release run whose extra DRC rules passed on its GDS; run 027's digests hold all
+# seven, and its five 133 MHz GDS equal run 022's
+RELEASED_GDS_RUNS = wcb:022 wcb_eco:022 wcb_metal:022 wcb_fix:022 wcb_eco_fix:022 wcb_150:027 wcb_m512:027
+RELEASED_GDS_DIGESTS = runs/027/gds-digests.txt
 
 .PHONY: signoff signoff-runs released-gds-check $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
   $(addprefix drc-extra-run-,$(SIGNOFF_REVISIONS))
@@ -69,8 +71,6 @@ signoff:
 	$(MEASURE) layout-m512 $(MAKE) --no-print-directory m512 & m512=$$!; \
 	wait $$grade || status=1; wait $$m512 || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: exit 1"; exit 1; fi; \
-	$(MAKE) --no-print-directory drc-extra-run-wcb_150 & drc=$$!; \
-	$(MAKE) --no-print-directory drc-extra-run-wcb_m512 & drc_m512=$$!; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
 	  $(MEASURE) layout-$$layout $(MAKE) --no-print-directory $$layout || { status=1; break; }; \
 	done; \
@@ -79,8 +79,6 @@ signoff:
 	  $(MAKE) --no-print-directory released-gds-check || status=1; \
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs || status=1; \
 	fi; \
-	wait $$drc || status=1; \
-	wait $$drc_m512 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MEASURE) own-$$check $(MAKE) --no-print-directory $$check || { echo "own checks $$check failed"; status=1; }; \
 	done; \
@@ -88,15 +86,16 @@ signoff:
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_REVISIONS))
 
-# the released levels' GDS against run 022's; the extra DRC rules run again on each that differs
+# the released levels' GDS against the runs whose extra DRC rules passed on them; the extra rules run
+# again on each that differs
 released-gds-check:
 	@mkdir -p $(BUILD)/signoff
 	@sed -e 's|  build/|  $(BUILD)/|' $(RELEASED_GDS_DIGESTS) > $(BUILD)/signoff/gds-digests.txt
-	@status=0; for revision in $(RELEASED_REVISIONS); do \
+	@status=0; for entry in $(RELEASED_GDS_RUNS); do revision=$${entry%:*}; run=$${entry#*:}; \
 	  grep "  $(BUILD)/$$revision/[a-z_]*/wcb.gds$$" $(BUILD)/signoff/gds-digests.txt > $(BUILD)/signoff/gds-$$revision.txt \
 	    || { echo "no digest of $$revision in $(RELEASED_GDS_DIGESTS)"; status=1; continue; }; \
 	  if python3 scripts/gds_digest.py --check $(BUILD)/signoff/gds-$$revision.txt; then \
-	    echo "extra DRC rules $$revision: GDS equal to run 022's, whose extra rules passed; not run again"; \
+	    echo "extra DRC rules $$revision: GDS equal to run $$run's, whose extra rules passed; not run again"; \
 	  else \
 	    $(MAKE) --no-print-directory drc-extra-run-$$revision || status=1; \
 	  fi; \
