@@ -131,9 +131,14 @@ drives = [line for line in pathlib.Path(args.view_sdc).read_text().splitlines() 
 record("sdc/driving_cell", not drives, f"{len(drives)} set_driving_cell lines in the view SDC")
 
 
+# a hand-off SDC names one corner's reference register, which the project's constraints choose in each
+# session; the interface timing check holds the reference, so it is left out here
+reference = re.compile(r" -reference_pin (\[get_pins \{[^}]*\}\]|\S+)")
+
+
 def constraints(mode):
     path = pathlib.Path(args.read) / f"read_{mode}.sdc"
-    return [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    return [reference.sub("", line) for line in path.read_text().splitlines() if line and not line.startswith("#")]
 
 
 # the view SDC against the func SDC, and each hand-off SDC, read from the hand-off folder, against its source
