@@ -187,8 +187,9 @@ The block's sign-off analysis feeds it at the feed points below (391 for
 ``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 021,
 at the workload's 50.9 mW, the worst drop was 0.112% (1.35 mV), against 0.135%
 in release 1.1 (run 019). The ECO and the metal revision of run 021 gave the
-same. The block draws about
-43 mA, and the macros lie mostly under the centre of the die.
+same. The block draws about 43 mA by sign-off's power and about 54 mA with its
+macros counted (section Power at the workload), and the macros lie mostly under
+the centre of the die.
 
 The block's figure holds only if the top feeds it at these points, so the top
 must meet the following:
@@ -206,6 +207,143 @@ must meet the following:
 
 A top that feeds the block at fewer or other points must show again that the
 block's drop stays within 1.0%.
+
+Power at the workload
+---------------------
+
+A top's power budget must take the power with the macros counted, not sign-off's
+figure. Sign-off's power takes the state of a macro's clock edge as the product
+of its pins' probabilities. The macro wrapper drives a port's ``MEN`` and its
+``WEN`` or ``REN`` from one enable, so a port enabled in a share d of the cycles
+is counted at about d squared. A bank macro of the 133 MHz levels is enabled in
+1,760 of the workload's 7,833 edges on each port (0.225), and sign-off counts it
+at 0.59 mW, where its accesses at the Liberty's energies (33.4 pJ a write and
+26.0 pJ a read at the typical corner) take 1.95 mW. ``make macro-power`` counts
+every macro port's clock edges by state in the workload's simulation of each
+level's routed netlist, over the same window as sign-off's activity, prices them
+with the kit's typical Liberty and adds the other pins' toggle energy
+(``scripts/macro_power.py``). The level's power with its macros counted is
+sign-off's total, less sign-off's macro power, plus the counted macro power.
+
+.. list-table:: Power at the workload, typical corner (mW, layouts of run 027)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Sign-off
+     - Macros by sign-off
+     - Macros counted
+     - With macros counted
+     - Banks by sign-off
+     - Banks counted
+   * - ``wcb``
+     - 50.89
+     - 22.61
+     - 36.32
+     - 64.60
+     - 4.71
+     - 15.61
+   * - ``wcb_eco``
+     - 50.83
+     - 22.61
+     - 36.32
+     - 64.54
+     - 4.71
+     - 15.61
+   * - ``wcb_metal``
+     - 50.90
+     - 22.61
+     - 36.32
+     - 64.61
+     - 4.71
+     - 15.61
+   * - ``wcb_fix``
+     - 50.93
+     - 22.61
+     - 36.32
+     - 64.65
+     - 4.71
+     - 15.61
+   * - ``wcb_eco_fix``
+     - 50.88
+     - 22.61
+     - 36.32
+     - 64.59
+     - 4.71
+     - 15.61
+   * - ``wcb_150``
+     - 57.19
+     - 25.34
+     - 40.77
+     - 72.62
+     - 5.28
+     - 17.52
+   * - ``wcb_m512``
+     - 54.29
+     - 27.19
+     - 40.22
+     - 67.32
+     - 9.27
+     - 19.49
+
+The goals of the specification (51.2 mW at the workload, 57.3 mW for the speed
+grade) were set on sign-off's figure and are judged on it, so they stand as
+they are. Sign-off's product of probabilities reproduces its own macro figures to
+0.1 uW, which confirms that the squared duty is the whole difference. The counted
+figure is an estimate from the Liberty's scalar energies in a zero-delay
+simulation. It leaves out glitches between clock edges and prices edges with an
+unknown pin at their largest energy (at most 0.0002 mW).
+
+The static IR drop grows with the counted current. Scaled by each level's power
+with the macros counted, sign-off's worst drop becomes an estimate. Because the
+drop is linear in the sink currents, sign-off's worst drop times the largest
+ratio of a macro's counted power to sign-off's is a bound. Both lie well within
+the block's 1.0%.
+
+.. list-table:: Static IR drop with the macros counted (% of 1.2 V, layouts of run 027)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Sign-off
+     - Estimate
+     - Largest macro ratio
+     - Bound
+   * - ``wcb``
+     - 0.112
+     - 0.143
+     - 3.318
+     - 0.373
+   * - ``wcb_eco``
+     - 0.112
+     - 0.143
+     - 3.318
+     - 0.373
+   * - ``wcb_metal``
+     - 0.112
+     - 0.143
+     - 3.318
+     - 0.373
+   * - ``wcb_fix``
+     - 0.112
+     - 0.142
+     - 3.318
+     - 0.372
+   * - ``wcb_eco_fix``
+     - 0.112
+     - 0.142
+     - 3.318
+     - 0.372
+   * - ``wcb_150``
+     - 0.098
+     - 0.124
+     - 3.322
+     - 0.325
+   * - ``wcb_m512``
+     - 0.096
+     - 0.119
+     - 2.104
+     - 0.201
 
 
 Metal fill and density
@@ -503,7 +641,7 @@ and each Liberty library is named after its revision and corner (``wcb_slow_1p08
      - ``wcb_slow_1p08V_125C.spef``, ``wcb_typ_1p20V_25C.spef``, ``wcb_fast_1p32V_m40C.spef``
      - ``handoff-spef``
    * - SDC
-     - ``wcb_func.sdc``, ``wcb_shift.sdc``
+     - ``wcb_func_CORNER.sdc``, ``wcb_shift_CORNER.sdc`` for each of the three corners
      - ``handoff-sdc``
    * - Pin order
      - ``pins.txt``, committed as ``doc/pins/REVISION.txt``
@@ -540,19 +678,39 @@ layers and antenna figures (Metal3 on the west edge, Metal4 on the north and sou
 
 Each Liberty file is written in a session of its own, because with several corners loaded the
 fast view takes the slow corner's clock to output. The session reads that corner's SPEF and the
-view constraints, which are the revision's functional constraints with the sourced files written in
-and the driving cell of the inputs left out (``build/handoff_work/REVISION/view_constraints.sdc``). The model leaves out the bounds and hold exclusions between
-``clk_core`` and ``clk_fabric``, which name a clock after ``-to``.
+view constraints of that corner, which are the hand-off SDC of the functional mode at that corner
+with the driving cell of the inputs left out (``build/handoff_work/REVISION/view_constraints_CORNER.sdc``).
+The model leaves out the bounds and hold exclusions between ``clk_core`` and ``clk_fabric``, which
+name a clock after ``-to``.
 
 The logical netlist leaves out the fill and decap cells and well taps (the kit has no taps). It
 keeps every cell with a signal pin, tie cells and antenna diodes included, so it matches the SPEF.
 The physical netlist holds every instance and the supply connections. The SPEF is sign-off's own
 extraction of the routed database. Its capacitance is scaled through the ``C_UNIT`` line, by 1.12
 at the slow corner and by 0.88 at the fast one, which a reader that takes only powers of ten will
-refuse. The SDC files are the mode constraints with the project's sourced files written in. They
-still source sign-off's installed procedures for the port budgets, which count each budget from
-the mean clock arrival at the port registers, because that file ends with a ``return`` and cannot
-be written in.
+refuse.
+
+The SDC files are plain SDC and source nothing. Each holds one mode's constraints at one corner,
+with the project's constraint files written in and the clocks propagated. The project's
+constraints count each TLP, AXI, AHB and scan budget from the mean clock arrival of the clock's
+registers, through sign-off's installed procedure, which takes the register nearest that mean at
+the corner being timed. In the hand-off SDC that register is written in as ``-reference_pin``
+(for example ``set core_edge [list -clock clk_core -reference_pin [get_pins {...}]]``). The
+register differs between corners, and no single register of a released layout lies within 2 ps
+of the mean at all three (the best lies 1.1 ps to 2.3 ps off in the databases of run 027), so
+there is one file for each corner. The register is chosen on the routed database with sign-off's
+own parasitics, by ``scripts/interface_timing.tcl`` and ``scripts/handoff_references.py``, and
+``build/handoff_work/REVISION/sdc/references_MODE_CORNER.txt`` names it.
+
+Each hand-off SDC is checked by timing. A plain OpenSTA session reads only the kit's libraries
+and the hand-off netlist, SPEF and SDC of the corner. An OpenROAD session reads the routed DEF,
+the same SPEF and the project's mode constraints, in the order that sign-off's timing uses. Both
+report the worst setup and hold slack of the inputs and of the outputs of each interface, and
+``scripts/handoff_sdc_check.py`` requires the two to agree within 2 ps and every hand-off SDC to
+source nothing (``build/handoff_work/REVISION/sdc_check.txt``, 102 checks for each revision).
+``make handoff-sdc-fault`` raises one budget (``tlp_delay``) of the base's functional SDC at the
+slow corner by 0.1 ns and must see the check fail, which it does on the TLP inputs and outputs
+(-100.00 ps).
 
 The pin order has one line for each signal pin: its edge (``W``, ``N``, ``E``, ``S``), its place
 along the edge going clockwise from the southwest corner, its name and layer, and the centre of its
@@ -569,8 +727,9 @@ revision with the one just built, and ``make update-pin-order`` copies the built
   to the fast corner.
 * The view constraints hold no ``set_driving_cell``, and the timer reads the same constraints from
   them as from the functional ones, the driving cell aside.
-* The timer reads the same constraints from each hand-off SDC, in the hand-off folder, as from the
-  mode's own file.
+* The timer reads the same constraints from each hand-off SDC of the slow corner, in the hand-off
+  folder, as from the mode's own file, the reference register aside, which the timing check above
+  holds.
 
 The views of the three revisions were built with ``make handoff`` from the databases of the
 release run 021 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,

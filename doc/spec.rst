@@ -1131,6 +1131,15 @@ the block at exactly these points, and a goal of the sign-off configuration
 holds its result to the block's 1.0%. On the database of run 005, at the
 workload's 56.1 mW, the drop was 0.089% (1.07 mV).
 
+Every power figure in this specification, the goals and their derivations
+included (the clock gates, the speed grade's aim, the derivative's split by
+class), is sign-off's power at the workload. That figure takes the state of a
+macro's clock edge as the product of its pins' probabilities, so it counts a
+macro port whose enable and write or read enable share one net at about the
+square of its duty. The power that a top budgets with counts every macro access
+at its Liberty energy and is 13 to 16 mW higher on every level. The wcb
+Integration Notes, section Power at the workload, give both figures.
+
 
 Scan
 ====

@@ -57,7 +57,7 @@ macro-power:
 	  $(MAKE) --no-print-directory macro-power-$$revision || { echo "macro power of $$revision failed"; status=1; }; \
 	done; test $$status -eq 0
 	python3 scripts/macro_power.py --summary $(foreach revision,$(REVISIONS),$(MACRO_POWER_DIR)/$(revision)/report.json) \
-	  --out $(MACRO_POWER_DIR)/summary.txt
+	  --signoff-reports $(foreach revision,$(REVISIONS),$(MACRO_POWER_SIGNOFF)/$(revision)/report.json) --out $(MACRO_POWER_DIR)/summary.txt
 
 # the report must refuse a count line cut short, a macro missing from the counts and a Liberty cut short
 MACRO_POWER_BAD = $(MACRO_POWER_DIR)/bad-input

@@ -576,7 +576,7 @@ def report(arguments):
     return text, summary
 
 
-def summarize(paths):
+def summarize(paths, signoff_reports):
     summaries = [json.loads(need(path).read_text()) for path in paths]
     lines = ["Macro power at the workload by level, typical corner (mW)", "",
              f"{'level':12s} {'macros':>9s} {'macros':>9s} {'level':>9s} {'level with':>11s} {'banks':>9s} {'banks':>9s}"
@@ -594,6 +594,24 @@ def summarize(paths):
     for summary in summaries:
         lines.append(f"{summary['level']:12s} product {summary['product_macros_internal_w'] * 1e3:9.4f}"
                      f"  sign-off {summary['signoff_macros_internal_w'] * 1e3:9.4f}")
+    if signoff_reports:
+        # static drop is linear in the sink currents with non-negative transfer resistances, so raising
+        # every current by at most a factor raises the worst drop by at most that factor
+        if len(signoff_reports) != len(summaries):
+            raise InputError("--signoff-reports needs one sign-off report for each summary, in the same order")
+        lines += ["", "Static IR drop with the macros counted (% of 1.2 V), from sign-off's worst drop: an estimate",
+                  "scaled by the level's power, and a bound scaled by the largest ratio of a macro's counted power to",
+                  "sign-off's", "",
+                  f"{'level':12s} {'sign-off':>9s} {'estimate':>9s} {'ratio':>7s} {'bound':>7s}  macro of the largest ratio"]
+        for summary, path in zip(summaries, signoff_reports):
+            figures = json.loads(need(path).read_text()).get("figures", {})
+            if "ir_drop_pct" not in figures:
+                raise InputError(f"{path}: no ir_drop_pct figure")
+            drop = figures["ir_drop_pct"]
+            worst = max(summary["macros"], key=lambda result: result["counted_total_w"] / result["signoff_total_w"])
+            ratio = max(1.0, worst["counted_total_w"] / worst["signoff_total_w"])
+            estimate = drop * summary["level_counted_w"] / summary["signoff_total_w"]
+            lines.append(f"{summary['level']:12s} {drop:9.3f} {estimate:9.3f} {ratio:7.3f} {drop * ratio:7.3f}  {worst['instance']}")
     return "\n".join(lines) + "\n"
 
 
@@ -608,10 +626,12 @@ def main():
     parser.add_argument("--seconds", help="file with the simulation's run time, for the summary")
     parser.add_argument("--out")
     parser.add_argument("--summary", nargs="+", help="summary files of several levels, tabled to --out")
+    parser.add_argument("--signoff-reports", nargs="+", default=[],
+                        help="sign-off's report.json of each summarized level, for the IR drop with the macros counted")
     arguments = parser.parse_args()
     try:
         if arguments.summary:
-            text = summarize(arguments.summary)
+            text = summarize(arguments.summary, arguments.signoff_reports)
         else:
             for option in ("level", "counts", "instances", "activity", "out"):
                 if not getattr(arguments, option):
