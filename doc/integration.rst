@@ -225,7 +225,7 @@ with the kit's typical Liberty and adds the other pins' toggle energy
 (``scripts/macro_power.py``). The level's power with its macros counted is
 sign-off's total, less sign-off's macro power, plus the counted macro power.
 
-.. list-table:: Power at the workload, typical corner (mW, layouts of run 027)
+.. list-table:: Power at the workload, typical corner (mW, run 029)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -300,7 +300,7 @@ drop is linear in the sink currents, sign-off's worst drop times the largest
 ratio of a macro's counted power to sign-off's is a bound. Both lie well within
 the block's 1.0%.
 
-.. list-table:: Static IR drop with the macros counted (% of 1.2 V, layouts of run 027)
+.. list-table:: Static IR drop with the macros counted (% of 1.2 V, run 029)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -731,6 +731,7 @@ revision with the one just built, and ``make update-pin-order`` copies the built
   folder, as from the mode's own file, the reference register aside, which the timing check above
   holds.
 
-The views of the three revisions were built with ``make handoff`` from the databases of the
-release run 021 and passed all 13 checks each (``runs/handoff/wcb-views.txt``,
-``runs/handoff/wcb_eco-views.txt``, ``runs/handoff/wcb_metal-views.txt``).
+The views of the seven revisions were built with ``make handoff`` from the databases of the
+release run 028. Each passed its 13 view checks and the 102 checks of its hand-off SDC, the plain
+timer's interface slacks equal to the project's within 0.02 ps (``runs/handoff/REVISION-views.txt``,
+``runs/handoff/REVISION-sdc.txt``).

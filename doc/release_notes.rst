@@ -14,6 +14,10 @@ named.
      - Commit
      - Run
      - What it brought
+   * - 1.6
+     - 9565d7f
+     - 028
+     - power with the macros counted, a plain hand-off SDC, a short README
    * - 1.5
      - 2561c4e
      - 027
@@ -39,22 +43,16 @@ named.
      - 013
      - the block signed off, and the ECO revision
 
-Each release builds from its own commit with ``make signoff``. The commits after 2561c4e change
+Each release builds from its own commit with ``make signoff``. The commits after 9565d7f change
 records, documents and tool excerpts, nothing that changes what a build does.
 
 Release 1.6
 ===========
 
-Release 1.6 (commit to follow)
-
-Release 1.5
-===========
-
-Release 1.5 is commit 2561c4e, and its release run is run 027. It adds ``wcb_m512``, a derivative
-of the fixed design with its line buffer in four 512x32 macros (two 64-bit banks read in two
-cycles) on a die of 2,372.16 x 1,580.04 um, to the six levels of release 1.4. ``wcb_m512`` is laid
-out and checked, and it is open on one item. Its power at the workload is 54.29 mW against the
-base's goal of 51.2 mW, which is listed in ``signoff/pending``, so ``wcb_m512`` is not signed off.
+Release 1.6 is commit 9565d7f, and its release run is run 028. It changes no layout: the GDS of
+all seven levels equal run 027's. It corrects what the top receives. The power of every level is
+given twice, by sign-off and with the macros counted, the hand-off SDC is plain SDC that sources
+nothing, and the README is short. ``wcb_m512`` stays open on its power goal.
 
 Levels
 ------
@@ -117,6 +115,110 @@ Seven levels are delivered.
 still carry V1. A top that wants the smaller footprint takes ``wcb_m512`` (wcb Integration Notes,
 section Derivative with 512-word macros).
 
+Changes from release 1.5
+------------------------
+
+* ``make macro-power`` counts every SRAM port's clock edges by state, and the other pins' toggles,
+  in the workload's simulation of each level's routed netlist, and prices them with the kit's
+  typical Liberty (``scripts/macro_power.py``). Sign-off's power counts a port whose enable and
+  write or read enable share one net at about the square of its duty, and the count finds every
+  level 13 to 16 mW above sign-off's figure. The goals stay on sign-off's figure. The integration
+  notes give both figures and the IR drop with the macros counted (section Power at the
+  workload).
+* The hand-off SDC of each revision is written for each mode and corner with the port budgets'
+  reference register written in, and sources nothing. ``make handoff`` times each revision in a
+  plain OpenSTA session on the hand-off views and holds each interface's worst slack to the
+  project's constraints on the routed database within 2 ps. The Liberty views are written from the
+  same references.
+* ``make signoff`` holds all seven GDS by digest to run 027's, so the kit's extra DRC rules run
+  again only on a GDS that differs, and the sign-off runs go three at a time.
+* The README is short, and the release history, the open items and the pictures are in these
+  notes. Design review D4 records the derivative plan's power goal.
+
+Release run
+-----------
+
+Run 028 started from a clean checkout of 9565d7f, with the three locked limits files beside it, on
+this machine with no swap. One ``make signoff`` built the seven levels to GDS and ran
+``signoff run`` on each and the own checks of each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS wcb_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
+The six released levels ran with ``--release``. ``wcb_m512`` ran without it and was held to
+exactly its one pending row. All seven DEFs and GDS equal run 027's, so the kit's extra DRC rules,
+which passed on these GDS in runs 022 and 027, were not run again. Every own check of the seven
+passed in the same run, and every figure equals run 027's. ``make signoff`` took 1 h 28 min with at
+most three sign-off runs together (37.9 GB by their three largest peaks) and ended with
+``signoff: exit 0``. ``make handoff`` in the same checkout passed 13 of 13 view checks and 102 of
+102 SDC checks for each level (``runs/handoff/``), and ``make macro-power`` counted the macros'
+power on the same databases (run 029). The record is run 028.
+
+
+Open items
+----------
+
+The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its one row
+is the first item below. The others are known weaknesses and limits of release 1.6 and are not
+sign-off misses.
+
+* ``wcb_m512`` misses the power goal with 54.29 mW at the workload against 51.2 mW (aim
+  50.93 mW). Its four 512x32 macros take 4.56 mW more than the fix's eight 256x32, and three
+  attempts took 0.35 mW off (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is
+  not signed off.
+* The derivative's proof models the clock gates as open and the macros without data. That is
+  sound for its assertions only because their cone is on the ungated clock, which was found by
+  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
+  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
+  held to the fix's by its text, since the unit proof takes one clock.
+* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
+  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
+  slot are asserted in simulation only, not proved.
+* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
+  drain's deficit. The due-line bound catches it instead (design review D1).
+* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses`` and
+  ``make fix-cases-release`` fail on it.
+* Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
+  which the detailed router clears. The gate stands at 200 tracks (run 022). The grade's global
+  route leaves 95 tracks, and the derivative's 18.
+* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
+  and V5.
+* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
+  random runs (W10). Raising ``TIMEOUT`` with due lines waiting is described, not tested (W4).
+* The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
+  0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
+  review T3, T5).
+* No level has metal or active fill. The kit's density rules find every metal and Activ below its
+  minimum (run 019, not measured again).
+* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
+  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
+* The kit's extra DRC rules on the five 133 MHz levels were last run in run 022, and on
+  ``wcb_150`` and ``wcb_m512`` in run 027. Later runs hold their GDS to those runs' by digest.
+* With its macros counted, every level takes 64.5 to 72.6 mW at the workload, above the 51.2 mW
+  goal, which is judged on sign-off's figure (50.8 to 57.2 mW) and stands as it is. The count is an
+  estimate from the Liberty's scalar energies in a zero-delay simulation, without glitches.
+* No single register lies within 2 ps of the mean clock arrival at all three corners on every
+  layout, so the hand-off SDC is one file for each mode and corner, not one for each mode.
+* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
+  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
+  input.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 2561c4e, and its release run is run 027. It adds ``wcb_m512``, a derivative
+of the fixed design with its line buffer in four 512x32 macros (two 64-bit banks read in two
+cycles) on a die of 2,372.16 x 1,580.04 um, to the six levels of release 1.4. ``wcb_m512`` is laid
+out and checked, and it is open on one item. Its power at the workload is 54.29 mW against the
+base's goal of 51.2 mW, which is listed in ``signoff/pending``, so ``wcb_m512`` is not signed off.
+
 Changes from release 1.4
 ------------------------
 
@@ -175,49 +277,6 @@ derivative's layout and its power attempts are run 026.
 
 On a clean clone of 1a2f6a0, which adds the free-space check, with an empty home folder, CI passed
 its 9 steps in 760 s. On c5f461d it took 624 s.
-
-Open items
-----------
-
-The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its one row
-is the first item below. The others are known weaknesses and limits of release 1.5 and are not
-sign-off misses.
-
-* ``wcb_m512`` misses the power goal with 54.29 mW at the workload against 51.2 mW (aim
-  50.93 mW). Its four 512x32 macros take 4.56 mW more than the fix's eight 256x32, and three
-  attempts took 0.35 mW off (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is
-  not signed off.
-* The derivative's proof models the clock gates as open and the macros without data. That is
-  sound for its assertions only because their cone is on the ungated clock, which was found by
-  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
-  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
-  held to the fix's by its text, since the unit proof takes one clock.
-* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
-  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
-  slot are asserted in simulation only, not proved.
-* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
-  drain's deficit. The due-line bound catches it instead (design review D1).
-* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses`` and
-  ``make fix-cases-release`` fail on it.
-* Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
-  which the detailed router clears. The gate stands at 200 tracks (run 022). The grade's global
-  route leaves 95 tracks, and the derivative's 18.
-* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
-  and V5.
-* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
-  random runs (W10). Raising ``TIMEOUT`` with due lines waiting is described, not tested (W4).
-* The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
-  0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
-  review T3, T5).
-* No level has metal or active fill. The kit's density rules find every metal and Activ below its
-  minimum (run 019, not measured again).
-* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
-  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
-* The kit's extra DRC rules on the five 133 MHz levels were last run in run 022. Later runs hold
-  their GDS to run 022's by digest.
-* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
-  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
-  input.
 
 Release 1.4
 ===========

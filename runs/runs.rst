@@ -289,3 +289,23 @@ Area is the standard-cell area without fill.
      - 0, extra rules included on ``wcb_150`` and ``wcb_m512``
      - 946,420 (``wcb_m512``)
      - Release 1.5: the derivative wcb_m512
+   * - 028
+     - 9565d7f, clean checkout; fix RTL by ``eco/fix_rtl.patch``, ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - seven levels to GDS, equal to run 027's, ``make signoff`` with ``--release`` on the six released levels and ``wcb_m512`` open on its power goal; ``make handoff`` with the plain SDC checked (release 1.6)
+     - +0.236 (``wcb_m512``), +0.035 (``wcb_150``)
+     - 0.000
+     - +0.024, +0.031
+     - 18 after repair on the derivative (gate 200), 0 after the router
+     - 0; extra rules not run again, every GDS equal to one on which they passed
+     - 946,420 (``wcb_m512``)
+     - Release 1.6: power with the macros counted and a plain hand-off SDC
+   * - 029
+     - 9565d7f, run 028's databases
+     - ``make macro-power`` on the seven levels' routed netlists
+     - as run 028
+     - as run 028
+     - as run 028
+     - as run 028
+     - as run 028
+     - as run 028
+     - The macros' power counted from the workload

@@ -25,20 +25,24 @@ other layout pictures are in the [release notes](doc/release_notes.rst). Runs ar
 
 ## Status
 
-Release 1.5 is commit 2561c4e, and the figures below come from its release run, run 027
-([runs/027-release-1.5.rst](runs/027-release-1.5.rst)), one `make signoff` on a clean checkout of
-that commit. Six levels are signed off with SIGNOFF PASS and the release bars: `wcb`, `wcb_eco`,
-`wcb_metal`, `wcb_fix`, `wcb_eco_fix` and `wcb_150`. The derivative `wcb_m512` is not signed off.
-Its power at the workload is 54.29 mW against the goal of 51.2 mW, which is its one row in
-`signoff/pending`. The base, ECO and metal revisions carry the line-age fault V1 by design, since
-their RTL is frozen, and the other levels are fixed. Two sign-off mutants survive on every level,
-and no level has metal or active fill. The full list of open items is in the release notes.
+Release 1.6 is commit 9565d7f, and the figures below come from its release run, run 028
+([runs/028-release-1.6.rst](runs/028-release-1.6.rst)), one `make signoff` on a clean checkout of
+that commit, and from the macro count on its layouts, run 029
+([runs/029-macro-power.rst](runs/029-macro-power.rst)). Six levels are signed off with SIGNOFF
+PASS and the release bars: `wcb`, `wcb_eco`, `wcb_metal`, `wcb_fix`, `wcb_eco_fix` and `wcb_150`.
+The derivative `wcb_m512` is not signed off. Its power at the workload is 54.29 mW by sign-off
+against the goal of 51.2 mW, which is its one row in `signoff/pending`. With every macro access
+counted, each level takes 13 to 16 mW more than sign-off's figure, and a top budgets with that
+figure (wcb Integration Notes, section Power at the workload). The base, ECO and metal revisions
+carry the line-age fault V1 by design, since their RTL is frozen, and the other levels are fixed.
+Two sign-off mutants survive on every level, and no level has metal or active fill. The full list
+of open items is in the release notes.
 
 ## Targets and results
 
-Figures are from run 027, the release run of 1.5, and from the project's scripts named in the row on
-the same databases; the five 133 MHz levels and the grade read as in runs 022 and 025, whose DEFs
-run 027 rebuilt.
+Figures are from run 028, the release run of 1.6, and from the project's scripts named in the row on
+the same databases; the seven levels' GDS equal run 027's, and the five 133 MHz levels and the grade
+read as in runs 022 and 025.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Derivative `wcb_m512` | Source |
 |---|---|---|---|---|---|---|---|---|---|
@@ -53,7 +57,7 @@ run 027 rebuilt.
 | function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | as `wcb_fix`, `ID` 0x57CB0102; W one cycle later after AW | bench, equivalence with the patched RTL |
 | sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | 1,066.7 MB/s | same RTL | 1,199.9 MB/s (target 1,190 MB/s at 150 MHz) | 1,066.7 MB/s | bench `+test=workload` |
 | power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | 50.93 mW | 50.88 mW | 57.19 mW (aim 57.3 mW) | 54.29 mW, open (goal 51.2 mW) | sign-off power and goal |
-| Power with macros counted (mW) | pending | pending | pending | pending | pending | pending | pending | pending | pending |
+| power at the workload, macros counted | none; the figure a top budgets with | 64.60 mW | 64.54 mW | 64.61 mW | 64.65 mW | 64.59 mW | 72.62 mW | 67.32 mW | `make macro-power`, run 029 |
 | cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed | 42,954 | 31,892 at synthesis of its RTL | 31,901 at synthesis of its RTL, 42,946 placed | 43,177 | 32,023 at synthesis, 43,828 placed | 30,998 at synthesis, 40,927 placed | sign-off size, `make cell-classes` |
 | scan chains | full scan | 8 chains | same | 3 spare flops off the chains | chain 3 of 1,363, chain 2 of 1,332 | same | 8 chains, 1,335 or 1,336 and 137 | 8 chains, 1,333 or 1,334 and 137 | own scan shift check |
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | 51.4% | `scripts/check_floorplan.py` |
