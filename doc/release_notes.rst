@@ -161,6 +161,9 @@ most three sign-off runs together (37.9 GB by their three largest peaks) and end
 102 SDC checks for each level (``runs/handoff/``), and ``make macro-power`` counted the macros'
 power on the same databases (run 029). The record is run 028.
 
+On a clean clone of 4dbe332, which records runs 028 and 029, with an empty home folder, CI passed
+its 9 steps in 622 s.
+
 
 Open items
 ----------
@@ -465,8 +468,14 @@ Make targets
    * - ``make equiv-release-units``
      - the release 1.1 RTL proved equal to release 1.0's, one changed unit at a time
    * - ``make handoff``
-     - GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and pin order of every revision
-       into ``build/handoff``
+     - GDS, LEF, Liberty at three corners, netlists, SPEF, plain SDC for each mode and corner and
+       pin order of every revision into ``build/handoff``, with the view checks and the SDC's
+       timing check
+   * - ``make handoff-sdc-fault``
+     - the SDC check on a hand-off SDC with ``tlp_delay`` raised by 0.1 ns, which must fail
+   * - ``make macro-power``, ``make macro-power-bad-input``
+     - the macros' power counted from the workload on every level's routed netlist, beside
+       sign-off's, with the IR drop estimate and bound; the script's refusal of three bad inputs
    * - ``make drc-extra``
      - the ``drc`` check with the kit's extra rules (``DRC_EXTRA_REVISION=`` any of the seven
        levels)
