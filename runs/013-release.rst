@@ -35,8 +35,8 @@ and no own check failed. The excerpts are in ``runs/013/``: the sign-off output 
 verdicts of the three equivalence runs stand with the tool excerpts in ``tools/excerpts/``. The
 worst paths and the IR drop of each revision are in ``runs/handoff/``.
 
-The lock check had nothing to compare in the clone, which stands apart from the locked limits, and
-says so (N/A). ``signoff lock`` passes in the working checkout, and the whole sign-off of run 009
+The lock was not compared in this run, because the clone stood apart from the locked limits.
+``signoff lock`` passes in the working checkout, and the whole sign-off of run 009
 passed the lock check on the same base DEF.
 
 The base DEF is the one that run 009 signed off (sha256 3adc900f...): the build repeats at a fixed

@@ -15,8 +15,8 @@ ended with:
    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
    eco_check: 0 of 5 items fail
 
-and no own check failed. The excerpts are in ``runs/019/``. The lock check had nothing to compare
-in the clone. In the working checkout the same layouts, built by the same scripts at the same
+and no own check failed. The excerpts are in ``runs/019/``. The lock was not compared in this
+run, because the clone stood apart from the locked limits. In the working checkout the same layouts, built by the same scripts at the same
 thread count (base DEF sha256 87d943e1..., ECO DEF 677dc505... in both), were signed off with ``--record``: SIGNOFF PASS
 with 30 checks on the base and 31 on the ECO, lock included, and ``runs/signoff.csv`` holds those
 figures.

@@ -159,7 +159,8 @@ three revisions from the RTL; the routed DEFs equal those of the working checkou
    SIGNOFF PASS wcb_eco: 31 passed; not applicable: lock, levels, faults
    SIGNOFF PASS wcb_metal: 31 passed; not applicable: lock, levels, faults
 
-The record check compared each run with ``runs/signoff.csv`` and passed. The own checks then
+The lock was not compared in this run, because the clone had no locked copies beside it. The
+record check compared each run with ``runs/signoff.csv`` and passed. The own checks then
 failed on all three revisions in one place: the scan shift check counted the 88 spare flops, whose
 clock is tied, as flops off the chains. That was the check's fault, not the layouts'. Commit
 b1c163e leaves flops with a tied clock out and passes a clocked flop off the chains only where it

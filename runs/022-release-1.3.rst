@@ -221,6 +221,8 @@ threads, and passed 13 of 13 view checks for each revision. Excerpts are in ``02
    SIGNOFF PASS wcb_eco_fix: 31 passed; not applicable: lock, levels, faults
    PASS  drc          3 of 3 items passed, 6151 s     (extra rules, wcb_fix; 6,107 to 6,185 s for the five)
 
+The lock was not compared in this run, because the clone had no locked copies beside it.
+
 .. list-table:: The five revisions in run 022
    :header-rows: 1
 

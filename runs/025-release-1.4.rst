@@ -46,8 +46,8 @@ Result
    SIGNOFF PASS wcb_eco_fix: 31 passed; not applicable: lock, levels, faults
    SIGNOFF PASS wcb_150: 30 passed; not applicable: lock, frozen, levels, faults
 
-Each with ``--release`` and the record check against ``runs/signoff.csv``. The lock check is not
-applicable in a clone with no locked copies beside it; it passed in run 024's whole run of
+Each with ``--release`` and the record check against ``runs/signoff.csv``. The lock was not
+compared in this run, because the clone had no locked copies beside it. It passed in run 024's whole run of
 ``wcb_150`` in the working checkout. The extra DRC rules on ``wcb_150``'s GDS: ``drc`` 3 of 3
 passed (``025/drc-extra-wcb_150.txt``). Every own check of the six passed in the same run
 (``025/own-checks.txt``; the equivalence checker's verdict lines, 16 of 16 equivalent, are in
