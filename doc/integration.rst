@@ -212,18 +212,20 @@ Power at the workload
 ---------------------
 
 A top's power budget must take the power with the macros counted, not sign-off's
-figure. Sign-off's power takes the state of a macro's clock edge as the product
-of its pins' probabilities. The macro wrapper drives a port's ``MEN`` and its
-``WEN`` or ``REN`` from one enable, so a port enabled in a share d of the cycles
-is counted at about d squared. A bank macro of the 133 MHz levels is enabled in
-1,760 of the workload's 7,833 edges on each port (0.225), and sign-off counts it
-at 0.59 mW, where its accesses at the Liberty's energies (33.4 pJ a write and
-26.0 pJ a read at the typical corner) take 1.95 mW. ``make macro-power`` counts
-every macro port's clock edges by state in the workload's simulation of each
-level's routed netlist, over the same window as sign-off's activity, prices them
-with the kit's typical Liberty and adds the other pins' toggle energy
-(``scripts/macro_power.py``). The level's power with its macros counted is
-sign-off's total, less sign-off's macro power, plus the counted macro power.
+figure. Power averaged from each pin's own activity treats the pins of a port as
+independent, so a macro port whose ``MEN`` and ``WEN`` or ``REN`` are driven by
+one enable net is counted at less than its access rate. The count prices each
+clock edge by the state of the port's enables at that edge instead.
+
+``make macro-power`` counts every macro port's clock edges by state in the
+workload's simulation of each level's routed netlist, over the same window as
+sign-off's activity, prices them with the kit's typical Liberty and adds the
+other pins' toggle energy (``scripts/macro_power.py``). The level's power with
+its macros counted is sign-off's total, less sign-off's power of the same
+instances, plus the counted macro power. A bank macro of the 133 MHz levels is
+enabled in 1,760 of the workload's 7,833 clock edges on each port, and its
+accesses at the Liberty's energies (33.4 pJ a write and 26.0 pJ a read at the
+typical corner) take 1.95 mW, against 0.59 mW by sign-off.
 
 .. list-table:: Power at the workload, typical corner (mW, run 029)
    :header-rows: 1
@@ -286,13 +288,76 @@ sign-off's total, less sign-off's macro power, plus the counted macro power.
      - 9.27
      - 19.49
 
+The difference lies mostly in the line-buffer banks, whose ports are enabled in
+fewer than a quarter of the cycles. The staging macros, enabled in most cycles,
+differ by 11% and the map by 30%.
+
+.. list-table:: Macro power by group at the workload, typical corner (mW, run 029)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Staging by sign-off
+     - Staging counted
+     - Banks by sign-off
+     - Banks counted
+     - Map by sign-off
+     - Map counted
+   * - ``wcb``
+     - 13.19
+     - 14.61
+     - 4.71
+     - 15.61
+     - 4.71
+     - 6.10
+   * - ``wcb_eco``
+     - 13.19
+     - 14.61
+     - 4.71
+     - 15.61
+     - 4.71
+     - 6.10
+   * - ``wcb_metal``
+     - 13.19
+     - 14.61
+     - 4.71
+     - 15.61
+     - 4.71
+     - 6.10
+   * - ``wcb_fix``
+     - 13.19
+     - 14.62
+     - 4.71
+     - 15.61
+     - 4.71
+     - 6.10
+   * - ``wcb_eco_fix``
+     - 13.19
+     - 14.62
+     - 4.71
+     - 15.61
+     - 4.71
+     - 6.10
+   * - ``wcb_150``
+     - 14.78
+     - 16.40
+     - 5.28
+     - 17.52
+     - 5.28
+     - 6.85
+   * - ``wcb_m512``
+     - 13.20
+     - 14.63
+     - 9.27
+     - 19.49
+     - 4.71
+     - 6.10
+
 The goals of the specification (51.2 mW at the workload, 57.3 mW for the speed
 grade) were set on sign-off's figure and are judged on it, so they stand as
-they are. Sign-off's product of probabilities reproduces its own macro figures to
-0.1 uW, which confirms that the squared duty is the whole difference. The counted
-figure is an estimate from the Liberty's scalar energies in a zero-delay
-simulation. It leaves out glitches between clock edges and prices edges with an
-unknown pin at their largest energy (at most 0.0002 mW).
+they are. The counted figure is an estimate from the Liberty's scalar energies
+in a zero-delay simulation. It leaves out glitches between clock edges and
+prices edges with an unknown pin at their largest energy (at most 0.0002 mW).
 
 The static IR drop grows with the counted current. Scaled by each level's power
 with the macros counted, sign-off's worst drop becomes an estimate. Because the

@@ -1133,12 +1133,12 @@ workload's 56.1 mW, the drop was 0.089% (1.07 mV).
 
 Every power figure in this specification, the goals and their derivations
 included (the clock gates, the speed grade's aim, the derivative's split by
-class), is sign-off's power at the workload. That figure takes the state of a
-macro's clock edge as the product of its pins' probabilities, so it counts a
-macro port whose enable and write or read enable share one net at about the
-square of its duty. The power that a top budgets with counts every macro access
-at its Liberty energy and is 13 to 16 mW higher on every level. The wcb
-Integration Notes, section Power at the workload, give both figures.
+class), is sign-off's power at the workload. Power averaged from each pin's own
+activity counts a macro port whose enable and write or read enable share one
+net at less than its access rate. The power that a top budgets with prices every
+macro clock edge by the state of the port's enables at the Liberty's energy and
+is 13 to 16 mW higher on every level. The wcb Integration Notes, section Power
+at the workload, give both figures.
 
 
 Scan
@@ -2257,10 +2257,10 @@ The banks carry the difference. Every beat is still written once and read
 once from one bank, two macros at a time, but each 512x32 macro now takes
 half of all accesses on each port instead of a quarter, and its Liberty gives
 42.3 pJ for a write and 36.0 pJ for a read at the typical corner, against
-33.4 pJ for a write of the 256x32 macro. Sign-off takes the state of a macro's
-clock edge as the product of its pins' probabilities, so an enable and a write
-enable driven by one net count the duty squared, and a bank macro reads 2.31
-mW against 0.59 mW in ``wcb_fix``. The clock tree and the logic take 1.5 mW
+33.4 pJ for a write of the 256x32 macro. Power averaged from each pin's own
+activity counts a port whose enable and write enable share one net at less than
+its access rate, and sign-off gives a bank macro 2.31 mW against 0.59 mW in
+``wcb_fix``. The clock tree and the logic take 1.5 mW
 less, from the smaller die's shorter wires and the attempts below. No change within the line
 buffer, the drain or the wrapper lowers the number of bank accesses at the
 workload, and three attempts on the rest (a routed power repair, smaller

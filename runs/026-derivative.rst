@@ -49,7 +49,9 @@ derivative gains 4.56 mW in the line-buffer banks and loses about 0.5 mW in the 
 cycles against 0.225), and its Liberty gives 42.3 pJ for a write and 36.0 pJ for a read at the
 typical corner against 33.4 pJ for a 256x32 write. Sign-off takes the state of a clock edge as
 the product of its pins' probabilities, so an enable and a write enable driven by one net count
-0.449 squared, and the doubled duty shows four times. The line buffer needs one access of two
+0.449 squared, and the doubled duty shows four times. Run 029 tested this explanation by
+recomputing sign-off's macro figures from its activity; that recomputation was withdrawn in release
+1.7, because the project does not recompute sign-off's figures. The line buffer needs one access of two
 macros for each beat written and read, as in ``wcb_fix``, so no change within the line buffer,
 the drain or the wrapper lowers the bank power at this workload. Three attempts went at the
 rest, each judged by ``signoff run --only power,slack,clocks`` on its routed layout:

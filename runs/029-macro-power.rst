@@ -34,11 +34,12 @@ are enabled in 90% of the edges, so the squared duty costs them little, while th
 are counted at a third of their power. The derivative's four banks are enabled in 0.449 of the
 edges and count 19.49 mW against 9.27.
 
-The estimate of the plan holds: about 14 mW for ``wcb_fix``'s eight banks (15.61 mW counted, 14.25
-mW from the clock edges alone) and about 19 mW for the derivative's four (19.49 mW). The explanation
-of run 026 holds as well. The product of sign-off's pin probabilities, from its own activity, gives
-each macro's internal power as sign-off's within 0.0003 uW and the level's within 0.1 uW (22.5497
-mW for the 133 MHz levels, 25.2960 for the grade and 27.1060 for the derivative).
+The explanation of run 026 held in this run. The product of sign-off's pin probabilities, from
+its own activity, gave each macro's internal power as sign-off's within 0.0003 uW and the level's
+within 0.1 uW (22.5497 mW for the 133 MHz levels, 25.2960 for the grade and 27.1060 for the
+derivative). That recomputation was withdrawn from the script, its outputs and the documents in
+release 1.7, because the project does not recompute sign-off's figures. The excerpts in ``029/``
+still show it.
 
 Static IR drop with the macros counted, from sign-off's worst drop (% of 1.2 V): the estimate scales
 it by the level's power with the macros counted, and the bound by the largest ratio of a macro's

@@ -348,37 +348,6 @@ def counted_port(macro, port, numbers):
     return energy_states, unknown, pins, pins_unknown
 
 
-def product_port(macro, instance, port, activity, bits):
-    # sign-off's activity taken as independent pin probabilities, as run 026 explains sign-off's figure
-    def rate(pin):
-        key = f"{instance}.{pin}"
-        if key not in activity:
-            raise InputError(f"activity has no entry for {key}")
-        return activity[key]
-
-    names = [f"{port}_{name}" for name in STATE_PINS]
-    duties = [rate(name)[1] for name in names]
-    probabilities = []
-    for state in range(8):
-        probability = 1.0
-        for index in range(3):
-            high = state >> (2 - index) & 1
-            probability *= duties[index] if high else 1.0 - duties[index]
-        probabilities.append(probability)
-    edges_per_second = rate(f"{port}_CLK")[0] / 2
-    clock = edges_per_second * sum(energy * probability for energy, probability in zip(macro.clock[port], probabilities))
-    pins = 0.0
-    enabled = duties[0]
-    for pin in TOGGLE_GROUPS.values():
-        full = f"{port}_{pin}"
-        per_toggle = (enabled * (macro.pin_energy(port, pin, True, True) + macro.pin_energy(port, pin, True, False))
-                      + (1 - enabled) * (macro.pin_energy(port, pin, False, True) + macro.pin_energy(port, pin, False, False))) / 2
-        if f"{instance}.{full}" not in bits:
-            raise InputError(f"activity has no entry for {instance}.{full}")
-        pins += per_toggle * sum(bits[f"{instance}.{full}"])
-    return clock, pins
-
-
 def left_out(macro, instance, bits):
     # Liberty pins with internal energy that the monitor does not count, at sign-off's toggle rates
     counted = {f"{port}_{pin}" for port in PORTS for pin in TOGGLE_GROUPS.values()} | {f"{port}_CLK" for port in PORTS}
@@ -446,7 +415,6 @@ def report(arguments):
         result = {"instance": instance, "cell": macro.name, "group": group_of(instance), "ports": {}}
         counted_internal = 0.0
         bound = 0.0
-        product_internal = 0.0
         for port in PORTS:
             numbers = counts[(instance, port)]
             if numbers["bist_edges"] or numbers["bist_enabled"]:
@@ -465,15 +433,12 @@ def report(arguments):
                 signoff_toggles = sum(bits[f"{instance}.{port}_{pin}"]) * window
                 toggle_checks.append((counted_toggles - signoff_toggles, counted_toggles, signoff_toggles,
                                       f"{instance}.{port}_{pin}"))
-            product_clock, product_pins = product_port(macro, instance, port, activity, bits)
             counted_internal += (sum(energy_states) + unknown + pins + pins_unknown) / window
             bound += (unknown + pins_unknown) / window
-            product_internal += product_clock + product_pins
             result["ports"][port] = {
                 "edges": {key[-3:]: numbers[key] for key in STATE_KEYS} | {"x": numbers["edges_x"]},
                 "clock_w": (sum(energy_states) + unknown) / window, "pins_w": (pins + pins_unknown) / window,
-                "state_energy_j": {key[-3:]: energy for key, energy in zip(STATE_KEYS, energy_states)},
-                "product_clock_w": product_clock, "product_pins_w": product_pins}
+                "state_energy_j": {key[-3:]: energy for key, energy in zip(STATE_KEYS, energy_states)}}
         result["counted_internal_w"] = counted_internal
         result["bound_w"] = bound
         result["switching_w"] = row["switching"]
@@ -482,7 +447,6 @@ def report(arguments):
         result["signoff_internal_w"] = row["internal"]
         result["signoff_leakage_w"] = row["leakage"]
         result["signoff_total_w"] = row["total"]
-        result["product_internal_w"] = product_internal
         results.append(result)
         for item in left_out(macro, instance, bits):
             left.setdefault(item[0], []).append(item)
@@ -498,16 +462,16 @@ def report(arguments):
     lines.append("")
 
     lines.append("Macro power (mW): counted internal, sign-off's switching, leakage, counted total; sign-off's internal and")
-    lines.append("total; internal by the product of sign-off's pin probabilities")
+    lines.append("total for the same instance")
     header = (f"  {'instance':40s} {'internal':>9s} {'switch':>9s} {'leakage':>9s} {'total':>9s} {'so int':>9s}"
-              f" {'so total':>9s} {'product':>9s}")
+              f" {'so total':>9s}")
     lines.append(header)
 
     def row_text(name, items):
         return (f"  {name:40s} {milliwatt(sum(item['counted_internal_w'] for item in items))}"
                 f" {milliwatt(sum(item['switching_w'] for item in items))} {milliwatt(sum(item['leakage_w'] for item in items))}"
                 f" {milliwatt(sum(item['counted_total_w'] for item in items))} {milliwatt(sum(item['signoff_internal_w'] for item in items))}"
-                f" {milliwatt(sum(item['signoff_total_w'] for item in items))} {milliwatt(sum(item['product_internal_w'] for item in items))}")
+                f" {milliwatt(sum(item['signoff_total_w'] for item in items))}")
 
     for result in results:
         lines.append(row_text(result["instance"], [result]))
@@ -516,13 +480,6 @@ def report(arguments):
         members = [result for result in results if result["group"] == name]
         lines.append(row_text(f"{name} ({prefix}*, {len(members)})", members))
     lines.append(row_text(f"all macros ({len(results)})", results))
-    lines.append("")
-
-    lines.append("Cross-check: sign-off's macro internal power against the product of its pin probabilities (uW)")
-    for result in results:
-        difference = result["product_internal_w"] - result["signoff_internal_w"]
-        lines.append(f"  {result['instance']:40s} sign-off {result['signoff_internal_w'] * 1e6:12.4f} product "
-                     f"{result['product_internal_w'] * 1e6:12.4f} difference {difference * 1e6:+9.4f}")
     lines.append("")
 
     signoff_macros = sum(result["signoff_total_w"] for result in results)
@@ -561,8 +518,7 @@ def report(arguments):
     text = "\n".join(lines) + "\n"
 
     summary = {"level": arguments.level, "window_ns": window * 1e9, "signoff_macros_w": signoff_macros,
-               "counted_macros_w": counted_macros, "product_macros_internal_w": sum(result["product_internal_w"] for result in results),
-               "signoff_macros_internal_w": sum(result["signoff_internal_w"] for result in results),
+               "counted_macros_w": counted_macros,
                "signoff_total_w": signoff_total, "level_counted_w": level_counted,
                "groups": {name: {"counted_w": sum(result["counted_total_w"] for result in results if result["group"] == name),
                                  "signoff_w": sum(result["signoff_total_w"] for result in results if result["group"] == name)}
@@ -590,10 +546,16 @@ def summarize(paths, signoff_reports):
                      f" {summary['signoff_total_w'] * 1e3:9.2f} {summary['level_counted_w'] * 1e3:11.2f}"
                      f" {summary['groups']['banks']['signoff_w'] * 1e3:9.2f} {summary['groups']['banks']['counted_w'] * 1e3:9.2f}"
                      f" {summary['simulation_s']:11.1f}")
-    lines += ["", "Macro internal power by the product of sign-off's pin probabilities, against sign-off's (mW)", ""]
+    lines += ["", "Macro power by group, sign-off's and counted, and the difference (mW)", "",
+              f"{'':12s}" + "".join(f" {name:^26s}" for name, _ in GROUPS),
+              f"{'level':12s}" + f" {'sign-off':>8s} {'counted':>8s} {'change':>8s}" * len(GROUPS)]
     for summary in summaries:
-        lines.append(f"{summary['level']:12s} product {summary['product_macros_internal_w'] * 1e3:9.4f}"
-                     f"  sign-off {summary['signoff_macros_internal_w'] * 1e3:9.4f}")
+        cells = []
+        for name, _ in GROUPS:
+            group = summary["groups"][name]
+            cells.append(f" {group['signoff_w'] * 1e3:8.2f} {group['counted_w'] * 1e3:8.2f}"
+                         f" {(group['counted_w'] - group['signoff_w']) * 1e3:+8.2f}")
+        lines.append(f"{summary['level']:12s}" + "".join(cells))
     if signoff_reports:
         # static drop is linear in the sink currents with non-negative transfer resistances, so raising
         # every current by at most a factor raises the worst drop by at most that factor
@@ -612,7 +574,7 @@ def summarize(paths, signoff_reports):
             ratio = max(1.0, worst["counted_total_w"] / worst["signoff_total_w"])
             estimate = drop * summary["level_counted_w"] / summary["signoff_total_w"]
             lines.append(f"{summary['level']:12s} {drop:9.3f} {estimate:9.3f} {ratio:7.3f} {drop * ratio:7.3f}  {worst['instance']}")
-    return "\n".join(lines) + "\n"
+    return "\n".join(line.rstrip() for line in lines) + "\n"
 
 
 def main():
