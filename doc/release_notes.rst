@@ -343,8 +343,14 @@ and the ECO check found 0 of 5 items failing.
 Layout pictures
 ===============
 
-The README shows the routed base with its 44 spare clusters numbered (run 022). The other
-pictures are below.
+The README shows the routed base with its eleven macros named by group, the pin edges of the
+TLP, AXI, AHB and scan ports and the clock entry at the southwest corner (run 028's layout, which
+equals run 027's). The other pictures are below.
+
+.. figure:: ../runs/wcb_final.jpg
+   :width: 800px
+
+   The routed base with its 44 spare clusters numbered (run 022).
 
 .. figure:: ../runs/wcb_150_final.jpg
    :width: 800px
@@ -372,8 +378,8 @@ pictures are below.
    ``wcb_eco_fix`` with the cells that the fix added and the scan nets it rewired (run 022).
 
 ``make layout-images`` draws the routed base, grade and derivative, and ``make marked-images``
-draws the marked pictures into ``build/images``. ``make readme-image`` scales the routed base down
-to the README's copy (``runs/wcb_final_small.jpg``).
+draws the marked pictures into ``build/images``. ``make readme-image`` draws the README's picture
+(``runs/wcb_readme.jpg``) from the routed base's DEF with ``scripts/readme_image.py``.
 
 Continuous integration
 ======================
@@ -492,7 +498,8 @@ Make targets
        and rewired scan nets. Other lists are marked with
        ``make build/images/NAME.jpg MARK_DEF=... MARK_CELLS=... MARK_NETS=...``
    * - ``make readme-image``
-     - the README's copy of the routed base, 800 pixels wide (``runs/wcb_final_small.jpg``)
+     - the README's picture of the routed base, 800 pixels wide, with the macros named by group,
+       the pin edges and the clock entry (``runs/wcb_readme.jpg``)
    * - ``make bench``, ``make bench-four-state``
      - the testbench runs in the two-state and four-state simulators
    * - ``make metal-bench``, ``make fix-bench``

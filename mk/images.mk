@@ -30,7 +30,7 @@ $(IMAGE_DIR)/%.jpg: $(MARK_DEF) $(MARK_CELLS) $(MARK_NETS) scripts/layout_marks.
 	@mkdir -p -m 700 $(IMAGE_DIR)/.xdg
 	@rm -f $@
 	LAYOUT_DEF=$(MARK_DEF) LAYOUT_IMAGE=$(abspath $@) MARK_CELLS=$(MARK_CELLS) MARK_NETS=$(MARK_NETS) \
-	  MARK_CELL_COLOR=$(MARK_CELL_COLOR) MARK_NET_COLOR=$(MARK_NET_COLOR) \
+	  MARK_CELL_COLOR=$(MARK_CELL_COLOR) MARK_NET_COLOR=$(MARK_NET_COLOR) MARK_MARGIN=$(MARK_MARGIN) MARK_WIDTH=$(MARK_WIDTH) \
 	  $(MARK_VIEWER) scripts/layout_marks.tcl > $(@:.jpg=.log) 2>&1 || true
 	@grep -q "^layout_marks: picture written" $(@:.jpg=.log) && test -s $@ \
 	  || { grep -v "^\[INFO" $(@:.jpg=.log) | tail -n 20; rm -f $@; exit 1; }
@@ -76,9 +76,28 @@ $(IMAGE_DIR)/wcb_eco_fix_cells.jpg: $$(FIX_ECO_DIR)/final/wcb.def
 
 marked-images: $(IMAGE_DIR)/wcb_fix_cells.jpg $(IMAGE_DIR)/wcb_eco_fix_cells.jpg
 
-# the README's picture, the routed base scaled down
-.PHONY: readme-image
-readme-image: runs/wcb_final_small.jpg
+# the README's picture: the routed base, its macros named by group, the interfaces' pin edges and the
+# clock entry, drawn on a dimmed picture of a known area and scaled to 800 pixels
+README_IMAGE = runs/wcb_readme.jpg
+README_MARGIN = 170
+README_MARKS = \
+  --macro 'u_ingress.u_staging_*=staging:\#f0b400' --macro 'u_linebuf.u_bank0_*=bank 0:\#20b0d0' \
+  --macro 'u_linebuf.u_bank1_*=bank 1:\#20b0d0' --macro 'u_linebuf.u_bank2_*=bank 2:\#20b0d0' \
+  --macro 'u_linebuf.u_bank3_*=bank 3:\#20b0d0' --macro 'u_linebuf.u_map.*=map:\#e04090' \
+  --ports 'tlp_*=TLP:\#ff8c1a' --ports 'axi_*=AXI:\#40d040' --ports 'ahb_*=AHB:\#6080ff' \
+  --ports 'scan_*,test_mode=scan:\#d070ff'
+README_CLOCKS = 'clk_core,clk_fabric=clocks:\#ff3030'
 
-runs/wcb_final_small.jpg: runs/wcb_final.jpg
-	convert $< -resize 800x -strip -quality 90 $@
+$(IMAGE_DIR)/wcb_readme_plain.jpg: MARK_DEF = $(METAL_BASE)/wcb.def
+$(IMAGE_DIR)/wcb_readme_plain.jpg: MARK_MARGIN = $(README_MARGIN)
+$(IMAGE_DIR)/wcb_readme_plain.jpg: MARK_WIDTH = 1600
+$(IMAGE_DIR)/wcb_readme_plain.jpg: $$(METAL_BASE)/wcb.def
+
+.PHONY: readme-image
+readme-image: $(README_IMAGE)
+
+$(README_IMAGE): $(IMAGE_DIR)/wcb_readme_plain.jpg $$(METAL_BASE)/wcb.def scripts/readme_image.py
+	python3 scripts/readme_image.py --def $(METAL_BASE)/wcb.def \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --image $< --margin $(README_MARGIN) $(README_MARKS) \
+	  --clock $(README_CLOCKS) --out $@

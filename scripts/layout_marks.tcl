@@ -105,7 +105,13 @@ if {[catch {
   # picture area, with room for labels at the edges
   set die [$block getDieArea]
   set margin 40.0
+  if {[info exists ::env(MARK_MARGIN)] && $::env(MARK_MARGIN) ne ""} {
+    set margin $::env(MARK_MARGIN)
+  }
   set width 1000
+  if {[info exists ::env(MARK_WIDTH)] && $::env(MARK_WIDTH) ne ""} {
+    set width $::env(MARK_WIDTH)
+  }
   set area [list [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
     [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
   set pixels_per_micron [expr {$width / ([lindex $area 2] - [lindex $area 0])}]

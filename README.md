@@ -14,7 +14,11 @@ fix revisions `wcb_fix` and `wcb_eco_fix`, the 150 MHz speed grade `wcb_150` on 
 and pins, and the derivative `wcb_m512` with its line buffer in four
 `RM_IHPSG13_2P_512x32_c2_bm_bist` macros on a die 7.9% smaller.
 
-[![routed base with its 44 spare clusters numbered (run 022)](runs/wcb_final_small.jpg)](runs/wcb_final.jpg)
+![routed base](runs/wcb_readme.jpg)
+
+*The routed base (run 028): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
+map), the pin edges of the TLP (west), AXI (north), AHB and scan (south) ports, and the clock
+entry of `clk_core` and `clk_fabric` at the southwest corner.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is
@@ -103,7 +107,7 @@ The project needs the machine's `signoff` command, which is the sign-off: only S
 signed off. Synthesis, placement and routing, simulation and equivalence run on the tools named in
 [tools/README.rst](tools/README.rst), which also holds their versions and the only files that
 name them. OpenROAD draws the pictures and runs the clock report, KLayout merges the GDS,
-Verilator runs the two-state bench as sign-off does, OpenSTA times the hand-off views, ImageMagick scales the README's picture, and
+Verilator runs the two-state bench as sign-off does, OpenSTA times the hand-off views, ImageMagick marks and scales the README's picture, and
 `rumur` checks the protocol models. The kit is IHP SG13G2 from `$PDK_ROOT`.
 
 ## Layout of the repository
