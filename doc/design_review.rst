@@ -498,7 +498,9 @@ were read by someone who had no part in the change, with a random testbench of
 the patched tracker alone (441 drains over about 16 million cycles, none early,
 none later than 5 cycles after the later of due, the end of a hold and the
 previous drain) and two directed cases. Writing the fix's testbench from the
-interface found the same first row. No row is a fault of the RTL.
+interface found the same first row. No row was a fault of the RTL when the
+fix landed. The directed case ``timeout_raise`` of release 1.7 then found that
+the RTL and the interface's text differ on W4.
 
 .. list-table:: Release 1.3 findings
    :header-rows: 1
@@ -538,10 +540,22 @@ interface found the same first row. No row is a fault of the RTL.
      - Raising ``TIMEOUT`` while two lines wait behind a held AW: the oldest
        has already latched its timeout, the next is judged by the new value.
      - minor
-     - The interface states it. No directed case raises ``TIMEOUT`` with due
-       lines waiting, and the checker leaves out lines that see a
-       ``TIMEOUT`` write, so the behaviour is described, not tested.
-     - reasoning on the RTL
+     - Open. The case ``timeout_raise`` opens four lines one cycle apart
+       under ``TIMEOUT`` 64 behind a held AW, raises ``TIMEOUT`` to 1500 and
+       releases AW once the new value has reached the core. The oldest line
+       and the fourth issue their AWs within the bound. The second and third
+       issue theirs right after the oldest, 1,277 cycles before their age
+       reaches 1500 (1,271 at the 150 MHz period), on every level. While AW
+       was held the drain had chosen two lines, whose AWs wait in the AW
+       output register, and the tracker had marked the next one timed out,
+       so three lines keep the old value where the interface names only the
+       oldest. Until the interface or the RTL is changed, the case is a
+       listed miss. The due-line checker still leaves out lines that see a
+       ``TIMEOUT`` write.
+     - ``timeout_raise`` (seed 19), failing on every level: ``make
+       bench-misses`` (``wcb``, ``wcb_eco``), ``make metal-misses``, ``make
+       fix-misses`` (``wcb_fix``, ``wcb_eco_fix``), ``make grade-misses``
+       and ``make m512-misses``
    * - W5
      - In the first form of the fix the specification said "more than 65,536
        cycles old" for a line marked at the second wrap; with stamp 0xFFFF it

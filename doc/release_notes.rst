@@ -194,7 +194,14 @@ sign-off misses.
 * Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
   and V5.
 * The bound's back-pressure conditions give no interval, so the checker judges few lines in the
-  random runs (W10). Raising ``TIMEOUT`` with due lines waiting is described, not tested (W4).
+  random runs (W10).
+* Raising ``TIMEOUT`` with due lines waiting behind a held AW (W4): the directed case
+  ``timeout_raise`` fails on every level and is a listed miss. The second and third of four lines
+  issue their AWs right after the oldest, 1,277 cycles before their age reaches the raised value
+  (1,271 at the grade's period), where the wcb Interface, section Timeout and enable, keeps only
+  the oldest on the old value. The two lines that the drain has already chosen and the one that
+  the tracker has marked keep it. The due-line checker of the random runs still leaves out lines
+  that see a ``TIMEOUT`` write.
 * The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
   0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
   review T3, T5).
@@ -507,8 +514,9 @@ Make targets
    * - ``make fix-cases-release``
      - the fix's new cases on the release RTL, which fail while the release RTL carries V1 (4 of
        8 fail)
-   * - ``make bench-misses``
-     - directed cases that the RTL fails, kept as listed misses (``tests/misses/``), which fail
-       while they stand
+   * - ``make bench-misses``, ``make metal-misses``, ``make fix-misses``, ``make grade-misses``,
+       ``make m512-misses``
+     - directed cases that a level's RTL fails, kept as listed misses (``tests/misses/`` and
+       ``timeout_raise``), which fail while they stand
    * - ``make model``
      - the Murphi protocol models (outside CI, needs Debian's ``rumur``)

@@ -319,7 +319,7 @@
      end_run();
    endtask
  
-@@ -3901,6 +4137,7 @@
+@@ -4011,6 +4247,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      unrequested_mode = $test$plusargs("unrequested");
@@ -327,17 +327,17 @@
      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
      core_state = core_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
      fabric_state = fabric_state ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
-@@ -3928,7 +4165,8 @@
+@@ -4038,7 +4275,8 @@
      choose_hot_lines();
      $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
      if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
--                            "crossing"})) begin
-+                            "crossing", "wrap", "wrap_three", "aw_hold", "aw_hold_long", "timeout_zero", "timeout_one",
-+                            "counter_wrap", "reset_held"})) begin
+-                            "crossing", "timeout_raise"})) begin
++                            "crossing", "timeout_raise", "wrap", "wrap_three", "aw_hold", "aw_hold_long", "timeout_zero",
++                            "timeout_one", "counter_wrap", "reset_held"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -4001,4 +4239,235 @@
+@@ -4117,4 +4355,235 @@
        test_crossing();
    end
  

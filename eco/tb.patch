@@ -232,7 +232,7 @@
    // drain timeout and low water
  
    task automatic test_timeout();
-@@ -3666,6 +3843,7 @@
+@@ -3776,6 +3953,7 @@
        wait_accepted(id, 400);
      end
      run_traffic(120, 60, 30, 30);

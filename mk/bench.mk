@@ -74,11 +74,11 @@ bench-four-state-starts:
 	done; done < $(BENCH_DIR)/four-state-starts/runs.txt; \
 	test $$failed -eq 0
 
-# directed cases that the RTL fails, kept as listed misses (README, Open); each patch adds a run to a
-# copy of the testbench, and the target fails while the miss stands
+# directed cases that the RTL fails, kept as listed misses (README, Open); a case that the testbench
+# does not carry is added to a copy of it by a patch, and the target fails while a miss stands
 MISS_DIR ?= $(BUILD)/misses
 MISS_PATCHES = $(wildcard tests/misses/*.patch)
-MISS_RUNS = +test=wrap +seed=8
+MISS_RUNS = "+test=wrap +seed=8" "+test=timeout_raise +seed=19"
 
 .PHONY: bench-misses
 bench-misses:
@@ -89,5 +89,16 @@ bench-misses:
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
 	  design["bench"]["plusargs"] = sys.argv[2:]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
-	  $(MISS_DIR)/src "$(MISS_RUNS)" > /dev/null
+	  $(MISS_DIR)/src $(MISS_RUNS) > /dev/null
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(MISS_DIR)/src/design.json BENCH_DIR=$(MISS_DIR)/tb
+
+# the listed misses of a patched level: its design file's period and the given sources, with the miss
+# runs in place of the design file's (design file, folder, RTL, testbench, runs)
+define level_misses
+	@mkdir -p $(2)
+	@python3 -c 'import json, sys; design = json.load(open("$(1)")); design["bench"]["plusargs"] = sys.argv[1:]; \
+	  json.dump(design, open("$(2)/design.json.new", "w"), indent=2)' $(5)
+	@if cmp -s $(2)/design.json.new $(2)/design.json; then rm $(2)/design.json.new; \
+	  else mv $(2)/design.json.new $(2)/design.json; fi
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(2)/design.json BENCH_DIR=$(2) BENCH_RTL="$(3)" BENCH_FILES="$(4)"
+endef

@@ -38,6 +38,14 @@ fix-bench: fix-src
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_DIR)/tb/design.json BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" \
 	  BENCH_FILES="$(FIX_TB)"
 
+# directed cases that the fix's RTL fails, kept as listed misses like make bench-misses; the speed grade
+# and the derivative run them too
+FIX_MISS_RUNS = "+test=timeout_raise +seed=19"
+
+.PHONY: fix-misses
+fix-misses: fix-src
+	$(call level_misses,$(FIX_JSON),$(FIX_DIR)/misses,$(FIX_RTL),$(FIX_TB),$(FIX_MISS_RUNS))
+
 fix-synth: fix-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(FIX_DIR)/synth SYNTH_RTL="$(FIX_RTL)"
 

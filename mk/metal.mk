@@ -3,7 +3,11 @@ METAL_DIR ?= $(BUILD)/wcb_metal
 METAL_SRC = $(METAL_DIR)/src
 METAL_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 METAL_JSON = eco/wcb_metal.json
-METAL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_JSON)"))["files"]))')
+METAL_DESIGN = python3 -c 'import json, sys; design = json.load(open("$(METAL_JSON)")); print(eval(sys.argv[1]))'
+
+# the design file names the copy under build/, which moves with BUILD
+METAL_RTL := $(patsubst build/%,$(BUILD)/%,$(shell $(METAL_DESIGN) '" ".join(design["files"])'))
+METAL_TB := $(patsubst build/%,$(BUILD)/%,$(shell $(METAL_DESIGN) '" ".join(design["bench"]["files"])'))
 
 .PHONY: metal-src metal-bench metal-synth
 
@@ -17,10 +21,18 @@ $(METAL_SRC)/inputs.sha256: FORCE
 	  rm -rf $(@D)/rtl $(@D)/tb && cp -r rtl tb $(@D)/ && \
 	  for patch in $(METAL_PATCHES); do patch -s -d $(@D) -p1 < $$patch || exit 1; done && mv $@.new $@; fi
 
-$(METAL_RTL): $(METAL_SRC)/inputs.sha256
+$(METAL_RTL) $(METAL_TB): $(METAL_SRC)/inputs.sha256
 
 metal-bench: metal-src
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(METAL_JSON) BENCH_DIR=$(METAL_DIR)/tb
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(METAL_JSON) BENCH_DIR=$(METAL_DIR)/tb BENCH_RTL="$(METAL_RTL)" \
+	  BENCH_FILES="$(METAL_TB)"
+
+# directed cases that the metal revision fails, kept as listed misses like make bench-misses
+METAL_MISS_RUNS = "+test=timeout_raise +seed=19"
+
+.PHONY: metal-misses
+metal-misses: metal-src
+	$(call level_misses,$(METAL_JSON),$(METAL_DIR)/misses,$(METAL_RTL),$(METAL_TB),$(METAL_MISS_RUNS))
 
 metal-synth: metal-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth SYNTH_RTL="$(METAL_RTL)"

@@ -3464,6 +3464,116 @@ module wcb_tb;
     end_run();
   endtask
 
+  // TIMEOUT raised while due lines wait behind a held AW
+
+  longint aw_last_held = -1;
+  bit aw_done_watch = 1'b0;
+  int aw_done_at [longint];
+
+  // sampled at the edge, before the bus models step. It keeps the last edge with AW held and, while a case asks, the
+  // number of bursts in each cycle whose AW and W beats have all been transferred
+  always @(posedge clk_core)
+    if (rst_core_n === 1'b1 && core_started) begin
+      if (s_awvalid === 1'b1 && axi_awready !== 1'b1)
+        aw_last_held = core_cycle + 1;
+      if (aw_done_watch)
+        aw_done_at[core_cycle] = aw_log.size() - aw_queue.size();
+    end
+
+  task automatic test_timeout_raise();
+    localparam int COUNT = 4;
+    localparam int FIRST_LINE = 40;
+    int old_timeout;
+    int new_timeout;
+    int ids [COUNT];
+    longint references [COUNT];
+    longint written_cycle;
+    longint effect_latest;
+    longint limit;
+    int seen;
+    int found;
+    old_timeout = 64;
+    new_timeout = 1500;
+    start_run(old_timeout, 4);
+    seen = aw_log.size();
+
+    note($sformatf("%0d lines under TIMEOUT %0d behind a held AW", COUNT, old_timeout));
+    hold_aw = 1'b1;
+    aw_done_watch = 1'b1;
+    for (int i = 0; i < COUNT; i++) begin
+      full_write(line_address(FIRST_LINE + i), 2);
+      made_id(ids[i]);
+    end
+    for (int i = 0; i < COUNT; i++) begin
+      wait_accepted(ids[i], 400);
+      references[i] = drain_reference(ids[i]);
+    end
+    while (core_cycle < references[COUNT - 1] + old_timeout + 100)
+      wait_core(1);
+    if (s_awvalid !== 1'b1 || aw_log.size() != seen)
+      fail("testbench: AW was not held while the lines became due");
+
+    // the new value may reach the core up to 16 fabric cycles after the data phase, and by then none but the oldest
+    // line may be due by it
+    note($sformatf("TIMEOUT raised to %0d", new_timeout));
+    set_timeout(new_timeout);
+    written_cycle = core_cycle;
+    effect_latest = written_cycle + longint'($ceil(32.0 * fabric_half_ns / period_ns)) + 1;
+    if (effect_latest - references[1] >= new_timeout)
+      fail($sformatf("testbench: line %0d is %0d cycles old when the new TIMEOUT may take effect", FIRST_LINE + 1,
+                     effect_latest - references[1]));
+    settle_control();
+    note($sformatf("AW released at cycle %0d", core_cycle));
+    hold_aw = 1'b0;
+
+    limit = references[COUNT - 1] + new_timeout + 24 + 32 * COUNT + 200;
+    found = 0;
+    while (found < COUNT && core_cycle < limit) begin
+      wait_core(1);
+      found = 0;
+      for (int j = seen; j < aw_log.size(); j++)
+        for (int i = 0; i < COUNT; i++)
+          if ({24'h0, aw_log[j]} == line_address(FIRST_LINE + i))
+            found++;
+    end
+    while (core_cycle <= references[COUNT - 1] + new_timeout + 2)
+      wait_core(1);
+    aw_done_watch = 1'b0;
+
+    // the oldest line stays due by the old value, the others are due once their age reaches the new one
+    for (int i = 0; i < COUNT; i++) begin
+      int position;
+      int others;
+      longint due;
+      longint start;
+      longint latest;
+      longint drained;
+      position = -1;
+      for (int j = seen; j < aw_log.size(); j++)
+        if (position < 0 && {24'h0, aw_log[j]} == line_address(FIRST_LINE + i))
+          position = j;
+      due = references[i] + (i == 0 ? old_timeout : new_timeout);
+      start = due > aw_last_held ? due : aw_last_held;
+      if (position < 0) begin
+        fail($sformatf("line %010x opened at cycle %0d has no AW by cycle %0d", line_address(FIRST_LINE + i), references[i],
+                       core_cycle));
+        continue;
+      end
+      drained = aw_cycle_log[position];
+      others = aw_done_at.exists(start) && position > aw_done_at[start] ? position - aw_done_at[start] : 0;
+      latest = start + 24 + 32 * others;
+      note($sformatf("line %010x opened at cycle %0d: AW at cycle %0d, allowed from %0d to %0d (start %0d, n %0d)",
+                     line_address(FIRST_LINE + i), references[i], drained, due, latest, start, others));
+      if (drained < due)
+        fail($sformatf("line %010x issued its AW %0d cycles before its age reached TIMEOUT %0d", line_address(FIRST_LINE + i),
+                       due - drained, i == 0 ? old_timeout : new_timeout));
+      else if (drained > latest)
+        fail($sformatf("line %010x issued its AW %0d cycles after the bound of %0d cycles from cycle %0d",
+                       line_address(FIRST_LINE + i), drained - latest, 24 + 32 * others, start));
+    end
+    end_run();
+  endtask
+
   // AHB-Lite slave
 
   logic [31:0] model_ctrl = 32'h0000_0400;
@@ -3928,7 +4038,7 @@ module wcb_tb;
     choose_hot_lines();
     $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
     if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
-                            "crossing"})) begin
+                            "crossing", "timeout_raise"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -3981,6 +4091,12 @@ module wcb_tb;
     wait (run_ready);
     if (test_name == "timeout")
       test_timeout();
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "timeout_raise")
+      test_timeout_raise();
   end
 
   initial begin
