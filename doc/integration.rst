@@ -288,11 +288,12 @@ typical corner) take 1.95 mW, against 0.59 mW by sign-off.
      - 9.27
      - 19.49
 
-The difference lies mostly in the line-buffer banks, whose ports are enabled in
+Run 030 counted the same clock edges and toggles on the layouts of release 1.7, so run 029's
+figures stand. The difference lies mostly in the line-buffer banks, whose ports are enabled in
 fewer than a quarter of the cycles. The staging macros, enabled in most cycles,
 differ by 11% and the map by 30%.
 
-.. list-table:: Macro power by group at the workload, typical corner (mW, run 029)
+.. list-table:: Macro power by group at the workload, typical corner (mW, run 030)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 

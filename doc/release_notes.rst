@@ -14,6 +14,10 @@ named.
      - Commit
      - Run
      - What it brought
+   * - 1.7
+     - 929669c
+     - 030
+     - the macro count standing alone, a picture for the top, the ``TIMEOUT`` case as a listed miss
    * - 1.6
      - 9565d7f
      - 028
@@ -43,16 +47,66 @@ named.
      - 013
      - the block signed off, and the ECO revision
 
-Each release builds from its own commit with ``make signoff``. The commits after 9565d7f change
+Each release builds from its own commit with ``make signoff``. The commits after 929669c change
 records, documents and tool excerpts, nothing that changes what a build does.
 
-Release 1.6
+Release 1.7
 ===========
 
-Release 1.6 is commit 9565d7f, and its release run is run 028. It changes no layout: the GDS of
-all seven levels equal run 027's. It corrects what the top receives. The power of every level is
-given twice, by sign-off and with the macros counted, the hand-off SDC is plain SDC that sources
-nothing, and the README is short. ``wcb_m512`` stays open on its power goal.
+Release 1.7 is commit 929669c, and its release run is run 030. It changes no layout, constraint or
+sign-off configuration, and the GDS of all seven levels equal run 027's. The macro count no longer
+recomputes a figure of sign-off, the README's picture shows what a top reads from the layout, a
+directed case raises ``TIMEOUT`` while due lines wait, and the old excerpts name no folder outside
+the repository. ``wcb_m512`` stays open on its power goal.
+
+Changes from release 1.6
+------------------------
+
+* ``scripts/macro_power.py`` counts the macros' power and reads sign-off's figure for the same
+  instances from its instance table. The recomputation of sign-off's macro figure from its pin
+  activity, which release 1.6 printed beside the count, is withdrawn, because the project does not
+  recompute sign-off's figures. The summary gives both figures by group (staging, banks, map), and
+  the integration notes give them with the reason for the difference (section Power at the
+  workload).
+* The README's picture is the routed base with the eleven macros named by group, the pin edges of
+  the TLP, AXI, AHB and scan ports and the clock entry at the southwest corner (``make
+  readme-image``, ``scripts/readme_image.py``). The spare-cluster map is among the layout pictures
+  below.
+* The testbench's directed case ``timeout_raise`` raises ``TIMEOUT`` while four lines wait behind a
+  held AW. It fails on every level and is a listed miss (design review W4, and the open items
+  below). ``make metal-misses``, ``fix-misses``, ``grade-misses`` and ``m512-misses`` run it on the
+  patched levels.
+* The sign-off excerpts of runs 013, 019, 021, 022 and 025 leave out the lock check's
+  not-applicable line, and their records say that the lock was not compared in those runs.
+
+Release run
+-----------
+
+Run 030 started from a clean checkout of 929669c, with the three locked limits files beside it, on
+this machine with no swap. One ``make signoff`` built the seven levels to GDS and ran
+``signoff run`` on each and the own checks of each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS wcb_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
+The six released levels ran with ``--release``. ``wcb_m512`` ran without it and was held to
+exactly its one pending row. All seven DEFs and GDS equal run 027's, so the kit's extra DRC rules
+were not run again. Every own check of the seven passed in the same run, and every figure equals
+run 028's. ``make signoff`` took 1 h 22 min with at most three sign-off runs together (33.6 GB by
+their three largest peaks) and ended with ``signoff: exit 0``. In the same checkout ``make
+handoff`` passed 13 of 13 view checks and 102 of 102 SDC checks for each level, ``make
+macro-power`` counted the same edges as run 029, so its figures equal run 029's, and the case
+``timeout_raise`` failed on every level as a listed miss. The record is run 030.
+
+On a clean clone of 929669c with an empty home folder, beside the checks that followed the release
+run, CI passed its 9 steps in 700 s.
 
 Levels
 ------
@@ -115,6 +169,71 @@ Seven levels are delivered.
 still carry V1. A top that wants the smaller footprint takes ``wcb_m512`` (wcb Integration Notes,
 section Derivative with 512-word macros).
 
+Open items
+----------
+
+The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its one row
+is the first item below. The others are known weaknesses and limits of release 1.7 and are not
+sign-off misses.
+
+* ``wcb_m512`` misses the power goal with 54.29 mW at the workload against 51.2 mW (aim
+  50.93 mW). Its four 512x32 macros take 4.56 mW more than the fix's eight 256x32, and three
+  attempts took 0.35 mW off (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is
+  not signed off.
+* The derivative's proof models the clock gates as open and the macros without data. That is
+  sound for its assertions only because their cone is on the ungated clock, which was found by
+  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
+  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
+  held to the fix's by its text, since the unit proof takes one clock.
+* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
+  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
+  slot are asserted in simulation only, not proved.
+* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
+  drain's deficit. The due-line bound catches it instead (design review D1).
+* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses`` and
+  ``make fix-cases-release`` fail on it.
+* Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
+  which the detailed router clears. The gate stands at 200 tracks (run 022). The grade's global
+  route leaves 95 tracks, and the derivative's 18.
+* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
+  and V5.
+* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
+  random runs (W10).
+* Raising ``TIMEOUT`` with due lines waiting behind a held AW (W4): the directed case
+  ``timeout_raise`` fails on every level and is a listed miss. The second and third of four lines
+  issue their AWs right after the oldest, 1,277 cycles before their age reaches the raised value
+  (1,271 at the grade's period), where the wcb Interface, section Timeout and enable, keeps only
+  the oldest on the old value. The two lines that the drain has already chosen and the one that
+  the tracker has marked keep it. The due-line checker of the random runs still leaves out lines
+  that see a ``TIMEOUT`` write.
+* The testbench's first line (``NOTE run ... period``) is printed before the clock reads
+  ``+period_ns``, so at the grade's 6.667 ns it shows 7.500 ns. The runs use the right period.
+* The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
+  0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
+  review T3, T5).
+* No level has metal or active fill. The kit's density rules find every metal and Activ below its
+  minimum (run 019, not measured again).
+* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
+  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
+* The kit's extra DRC rules on the five 133 MHz levels were last run in run 022, and on
+  ``wcb_150`` and ``wcb_m512`` in run 027. Later runs hold their GDS to those runs' by digest.
+* With its macros counted, every level takes 64.5 to 72.6 mW at the workload, above the 51.2 mW
+  goal, which is judged on sign-off's figure (50.8 to 57.2 mW) and stands as it is. The count is an
+  estimate from the Liberty's scalar energies in a zero-delay simulation, without glitches.
+* No single register lies within 2 ps of the mean clock arrival at all three corners on every
+  layout, so the hand-off SDC is one file for each mode and corner, not one for each mode.
+* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
+  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
+  input.
+
+Release 1.6
+===========
+
+Release 1.6 is commit 9565d7f, and its release run is run 028. It changes no layout: the GDS of
+all seven levels equal run 027's. It corrects what the top receives. The power of every level is
+given twice, by sign-off and with the macros counted, the hand-off SDC is plain SDC that sources
+nothing, and the README is short. ``wcb_m512`` stays open on its power goal.
+
 Changes from release 1.5
 ------------------------
 
@@ -164,61 +283,6 @@ power on the same databases (run 029). The record is run 028.
 On a clean clone of 4dbe332, which records runs 028 and 029, with an empty home folder, CI passed
 its 9 steps in 622 s.
 
-
-Open items
-----------
-
-The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its one row
-is the first item below. The others are known weaknesses and limits of release 1.6 and are not
-sign-off misses.
-
-* ``wcb_m512`` misses the power goal with 54.29 mW at the workload against 51.2 mW (aim
-  50.93 mW). Its four 512x32 macros take 4.56 mW more than the fix's eight 256x32, and three
-  attempts took 0.35 mW off (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is
-  not signed off.
-* The derivative's proof models the clock gates as open and the macros without data. That is
-  sound for its assertions only because their cone is on the ungated clock, which was found by
-  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
-  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
-  held to the fix's by its text, since the unit proof takes one clock.
-* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
-  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
-  slot are asserted in simulation only, not proved.
-* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
-  drain's deficit. The due-line bound catches it instead (design review D1).
-* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses`` and
-  ``make fix-cases-release`` fail on it.
-* Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
-  which the detailed router clears. The gate stands at 200 tracks (run 022). The grade's global
-  route leaves 95 tracks, and the derivative's 18.
-* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
-  and V5.
-* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
-  random runs (W10).
-* Raising ``TIMEOUT`` with due lines waiting behind a held AW (W4): the directed case
-  ``timeout_raise`` fails on every level and is a listed miss. The second and third of four lines
-  issue their AWs right after the oldest, 1,277 cycles before their age reaches the raised value
-  (1,271 at the grade's period), where the wcb Interface, section Timeout and enable, keeps only
-  the oldest on the old value. The two lines that the drain has already chosen and the one that
-  the tracker has marked keep it. The due-line checker of the random runs still leaves out lines
-  that see a ``TIMEOUT`` write.
-* The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
-  0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
-  review T3, T5).
-* No level has metal or active fill. The kit's density rules find every metal and Activ below its
-  minimum (run 019, not measured again).
-* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
-  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
-* The kit's extra DRC rules on the five 133 MHz levels were last run in run 022, and on
-  ``wcb_150`` and ``wcb_m512`` in run 027. Later runs hold their GDS to those runs' by digest.
-* With its macros counted, every level takes 64.5 to 72.6 mW at the workload, above the 51.2 mW
-  goal, which is judged on sign-off's figure (50.8 to 57.2 mW) and stands as it is. The count is an
-  estimate from the Liberty's scalar energies in a zero-delay simulation, without glitches.
-* No single register lies within 2 ps of the mean clock arrival at all three corners on every
-  layout, so the hand-off SDC is one file for each mode and corner, not one for each mode.
-* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
-  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
-  input.
 
 Release 1.5
 ===========

@@ -309,3 +309,13 @@ Area is the standard-cell area without fill.
      - as run 028
      - as run 028
      - The macros' power counted from the workload
+   * - 030
+     - 929669c, clean checkout; fix RTL by ``eco/fix_rtl.patch``, ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - seven levels to GDS, equal to run 027's, ``make signoff`` with ``--release`` on the six released levels and ``wcb_m512`` open on its power goal; ``make handoff``, ``make macro-power`` and the listed misses, ``timeout_raise`` failing on every level (release 1.7)
+     - +0.236 (``wcb_m512``), +0.035 (``wcb_150``)
+     - 0.000
+     - +0.024, +0.031
+     - 18 after repair on the derivative (gate 200), 0 after the router
+     - 0; extra rules not run again, every GDS equal to one on which they passed
+     - 946,420 (``wcb_m512``)
+     - Release 1.7: the macro count standing alone and the TIMEOUT case

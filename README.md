@@ -16,7 +16,7 @@ and pins, and the derivative `wcb_m512` with its line buffer in four
 
 ![routed base](runs/wcb_readme.jpg)
 
-*The routed base (run 028): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
+*The routed base (run 030): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
 map), the pin edges of the TLP (west), AXI (north), AHB and scan (south) ports, and the clock
 entry of `clk_core` and `clk_fabric` at the southwest corner.*
 
@@ -29,22 +29,23 @@ other layout pictures are in the [release notes](doc/release_notes.rst). Runs ar
 
 ## Status
 
-Release 1.6 is commit 9565d7f, and the figures below come from its release run, run 028
-([runs/028-release-1.6.rst](runs/028-release-1.6.rst)), one `make signoff` on a clean checkout of
-that commit, and from the macro count on its layouts, run 029
-([runs/029-macro-power.rst](runs/029-macro-power.rst)). Six levels are signed off with SIGNOFF
+Release 1.7 is commit 929669c, and the figures below come from its release run, run 030
+([runs/030-release-1.7.rst](runs/030-release-1.7.rst)), one `make signoff` on a clean checkout of
+that commit, with `make handoff` and the macro count on its layouts. Six levels are signed off with SIGNOFF
 PASS and the release bars: `wcb`, `wcb_eco`, `wcb_metal`, `wcb_fix`, `wcb_eco_fix` and `wcb_150`.
 The derivative `wcb_m512` is not signed off. Its power at the workload is 54.29 mW by sign-off
 against the goal of 51.2 mW, which is its one row in `signoff/pending`. With every macro access
 counted, each level takes 13 to 16 mW more than sign-off's figure, and a top budgets with that
 figure (wcb Integration Notes, section Power at the workload). The base, ECO and metal revisions
 carry the line-age fault V1 by design, since their RTL is frozen, and the other levels are fixed.
-Two sign-off mutants survive on every level, and no level has metal or active fill. The full list
+The directed case `timeout_raise`, which raises `TIMEOUT` while due lines wait behind a held AW,
+fails on every level and is a listed miss (wcb Design Review, finding W4). Two sign-off mutants
+survive on every level, and no level has metal or active fill. The full list
 of open items is in the release notes.
 
 ## Targets and results
 
-Figures are from run 028, the release run of 1.6, and from the project's scripts named in the row on
+Figures are from run 030, the release run of 1.7, and from the project's scripts named in the row on
 the same databases; the seven levels' GDS equal run 027's, and the five 133 MHz levels and the grade
 read as in runs 022 and 025.
 
@@ -61,7 +62,7 @@ read as in runs 022 and 025.
 | function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | as `wcb_fix`, `ID` 0x57CB0102; W one cycle later after AW | bench, equivalence with the patched RTL |
 | sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | 1,066.7 MB/s | same RTL | 1,199.9 MB/s (target 1,190 MB/s at 150 MHz) | 1,066.7 MB/s | bench `+test=workload` |
 | power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | 50.93 mW | 50.88 mW | 57.19 mW (aim 57.3 mW) | 54.29 mW, open (goal 51.2 mW) | sign-off power and goal |
-| power at the workload, macros counted | none; the figure a top budgets with | 64.60 mW | 64.54 mW | 64.61 mW | 64.65 mW | 64.59 mW | 72.62 mW | 67.32 mW | `make macro-power`, run 029 |
+| power at the workload, macros counted | none; the figure a top budgets with | 64.60 mW | 64.54 mW | 64.61 mW | 64.65 mW | 64.59 mW | 72.62 mW | 67.32 mW | `make macro-power`, run 030 |
 | cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed | 42,954 | 31,892 at synthesis of its RTL | 31,901 at synthesis of its RTL, 42,946 placed | 43,177 | 32,023 at synthesis, 43,828 placed | 30,998 at synthesis, 40,927 placed | sign-off size, `make cell-classes` |
 | scan chains | full scan | 8 chains | same | 3 spare flops off the chains | chain 3 of 1,363, chain 2 of 1,332 | same | 8 chains, 1,335 or 1,336 and 137 | 8 chains, 1,333 or 1,334 and 137 | own scan shift check |
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | 51.4% | `scripts/check_floorplan.py` |
@@ -95,6 +96,7 @@ The main targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, plain SDC for each mode and corner and pin order of every revision into `build/handoff`, with the view and SDC checks |
 | `make macro-power` | the macros' power counted from the workload on every level's routed netlist, beside sign-off's (after `make signoff` and `make handoff`) |
 | `make bench` | the testbench runs in the two-state simulator |
+| `make bench-misses` | the listed misses on the base (the age wrap V1 and `timeout_raise`), which fail while they stand; `make metal-misses`, `fix-misses`, `grade-misses` and `m512-misses` run `timeout_raise` on the other levels |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 
 The other targets are listed in the release notes, section Make targets. Each stage saves a
