@@ -56,8 +56,8 @@ Release 1.7
 Release 1.7 is commit 929669c, and its release run is run 030. It changes no layout, constraint or
 sign-off configuration, and the GDS of all seven levels equal run 027's. The macro count no longer
 recomputes a figure of sign-off, the README's picture shows what a top reads from the layout, a
-directed case raises ``TIMEOUT`` while due lines wait, and the old excerpts name no folder outside
-the repository. ``wcb_m512`` stays open on its power goal.
+directed case raises ``TIMEOUT`` while due lines wait, and the old excerpts no longer quote the
+lock check's line that named a folder outside the repository. ``wcb_m512`` stays open on its power goal.
 
 Changes from release 1.6
 ------------------------
