@@ -1,15 +1,15 @@
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -7,7 +7,7 @@
-   localparam int LINES = SPACE / 256;
-   localparam int SB_DEPTH = 48;
+@@ -9,7 +9,7 @@
+   // AWs that the block holds while AW is held, the presented one and one behind it
+   localparam int HELD_AWS = 2;
    localparam int AHB_SLOTS = 1024;
 -  localparam logic [31:0] ID_VALUE = 32'h57CB0100;
 +  localparam logic [31:0] ID_VALUE = 32'h57CB0102;
  
    localparam int KIND_WRITE = 0;
    localparam int KIND_READ = 1;
-@@ -173,6 +173,7 @@
+@@ -175,6 +175,7 @@
    longint core_cycle = 0;
    longint fabric_cycle = 0;
    longint watchdog_ns = 2000000;
@@ -17,7 +17,7 @@
  
    function automatic void fail(string message);
      error_count++;
-@@ -753,6 +754,7 @@
+@@ -755,6 +756,7 @@
    function automatic void record_write(int id);
      logic [63:0] base;
      base = {requests[id].address[63:3], 3'b000};
@@ -25,7 +25,7 @@
      for (int k = 0; k < requests[id].beat_count; k++) begin
        beat_t beat;
        beat = beat_store[requests[id].beat_first + k];
-@@ -1018,6 +1020,7 @@
+@@ -1020,6 +1022,7 @@
      if (axi_arready !== 1'b1)
        last_arready_low = core_cycle;
      check_fast_reads();
@@ -33,7 +33,7 @@
  
      drive_header(hdr_fire);
      drive_payload(pld_fire);
-@@ -1245,6 +1248,7 @@
+@@ -1247,6 +1250,7 @@
      aw_queue.push_back(s_awaddr);
      aw_log.push_back(s_awaddr);
      aw_cycle_log.push_back(core_cycle);
@@ -41,7 +41,7 @@
      last_aw_cycle = core_cycle;
      last_aw_address = s_awaddr;
      outstanding++;
-@@ -1493,6 +1497,7 @@
+@@ -1495,6 +1499,7 @@
      outstanding = 0;
      w_hold_left = 0;
      w_hold_done = 1'b0;
@@ -49,7 +49,7 @@
      foreach (touched[j]) begin
        int index;
        index = touched[j];
-@@ -1608,6 +1613,8 @@
+@@ -1610,6 +1615,8 @@
      end
      if (s_hready === 1'b1) begin
        if (data_owner == 1 && data_phase.trans[1]) begin
@@ -58,7 +58,7 @@
          ahb_done[data_phase.id % AHB_SLOTS] = 1'b1;
          ahb_response[data_phase.id % AHB_SLOTS] = s_hresp;
          ahb_rdata[data_phase.id % AHB_SLOTS] = s_hrdata;
-@@ -1871,8 +1878,8 @@
+@@ -1877,8 +1884,8 @@
      if (value !== 32'(expect_rerr))
        fail($sformatf("CNT_RERR %08x, expected %0d", value, expect_rerr));
      ahb_read(REG_ID, value);
@@ -69,7 +69,7 @@
    endtask
  
    // drain everything, compare memory and registers, then take traffic again; one process runs it so that the
-@@ -1903,6 +1910,7 @@
+@@ -1909,6 +1916,7 @@
      $display("FIGURE cycles %0d", core_cycle);
      $display("NOTE %s: %0d requests accepted, %0d bursts, %0d reads completed, %0d uncontended reads timed (worst %0d cycles), peak %0d bursts outstanding",
               test_name, requests_accepted, bursts_committed, reads_completed, fast_reads_checked, fast_reads_worst, outstanding_peak);
@@ -77,7 +77,7 @@
      if (unrequested_mode)
        $display("NOTE %s: unrequested responses taken: %0d B (%0d with an error response), %0d R (%0d with an error response), a B and an R after each of %0d core reset releases",
                 test_name, unrequested_b_taken, unrequested_b_errors, unrequested_r_taken, unrequested_r_errors, unrequested_at_release);
-@@ -3339,6 +3347,205 @@
+@@ -3348,6 +3356,271 @@
      wait_quiet(8000);
    endtask
  
@@ -96,9 +96,23 @@
 +    bit started;
 +    longint start;
 +    longint aw_base;
++    longint due_early;
++    longint due_late;
++    bit changed;
 +  } age_line_t;
 +
++  // a TIMEOUT write that changed the value, with its data phase and the last cycle in which it can reach the core
++  typedef struct {
++    longint written;
++    longint effect;
++    int old_value;
++    int new_value;
++  } age_change_t;
++
 +  age_line_t age_lines [$];
++  age_change_t age_changes [$];
++  longint age_last_effect = -100000;
++  int age_changed_judged = 0;
 +  longint age_aw_count = 0;
 +  longint age_w_held_cycle = -100000;
 +  longint age_full_cycle = -100000;
@@ -131,9 +145,12 @@
 +
 +  function automatic void age_control_write(logic [7:0] address, logic [2:0] size, logic [31:0] data);
 +    logic [3:0] lanes;
++    logic [31:0] previous;
++    logic [31:0] previous_ctrl;
 +    if (address[7:2] > 6'd1)
 +      return;
-+    age_control_cycle = core_cycle;
++    previous = age_timeout;
++    previous_ctrl = age_ctrl;
 +    lanes = size == 0 ? (4'b0001 << address[1:0]) : (size == 1 ? (address[1] ? 4'b1100 : 4'b0011) : 4'b1111);
 +    for (int lane = 0; lane < 4; lane++)
 +      if (lanes[lane]) begin
@@ -144,6 +161,39 @@
 +      end
 +    age_ctrl = age_ctrl & 32'h0000_3F01;
 +    age_timeout = age_timeout & 32'h0000_FFFF;
++    // ENABLE changes every line's drain, LOW_WATER only makes lines leave early
++    if (age_ctrl[0] != previous_ctrl[0])
++      age_control_cycle = core_cycle;
++    if (age_ctrl[13:8] != previous_ctrl[13:8])
++      age_crowd_cycle = core_cycle;
++    if (age_timeout != previous)
++      age_changes.push_back('{core_cycle, core_cycle + control_effect_cycles(), int'(previous), int'(age_timeout)});
++  endfunction
++
++  // the rule of a TIMEOUT change for one open line, given the window in which the value can reach the core. The
++  // held AWs and the marked line keep the old value, and they are among the HELD_AWS + 1 oldest open lines, but which
++  // of those the block has chosen cannot be seen here, so such a line may leave by either value
++  function automatic void age_apply_change(int index, age_change_t change);
++    int rank;
++    bit keep;
++    longint new_early;
++    longint new_late;
++    rank = 0;
++    foreach (age_lines[k])
++      if (age_lines[k].reference >= 0 && age_lines[k].reference < age_lines[index].reference)
++        rank++;
++    keep = age_lines[index].due_early <= change.effect && rank <= HELD_AWS;
++    new_early = age_lines[index].reference + change.new_value;
++    new_late = new_early > change.effect ? new_early : change.effect;
++    if (new_early < change.written)
++      new_early = change.written;
++    if (keep && age_lines[index].due_early < new_early)
++      new_early = age_lines[index].due_early;
++    age_lines[index].due_early = new_early;
++    age_lines[index].due_late = new_late;
++    age_lines[index].changed = 1'b1;
++    if (age_lines[index].started && age_lines[index].start < new_late)
++      age_lines[index].started = 1'b0;
 +  endfunction
 +
 +  function automatic void age_open(int id);
@@ -170,6 +220,9 @@
 +          line.started = 1'b0;
 +          line.start = 0;
 +          line.aw_base = 0;
++          line.due_early = 0;
++          line.due_late = 0;
++          line.changed = 1'b0;
 +          age_lines.push_back(line);
 +        end
 +      end
@@ -183,10 +236,10 @@
 +
 +  function automatic void age_late(age_line_t line);
 +    string from;
-+    from = line.start == line.reference + line.timeout ? "becoming due" : "the last held AW cycle";
-+    fail($sformatf("line %010x opened at cycle %0d under TIMEOUT %0d, due at %0d, has no AW %0d cycles after %s at %0d with %0d bursts of other lines in between",
-+                   line.address, line.reference, line.timeout, line.reference + line.timeout, core_cycle - line.start, from,
-+                   line.start, age_aw_count - line.aw_base));
++    from = line.start == line.due_late ? "becoming due" : "the last held AW cycle";
++    fail($sformatf("line %010x opened at cycle %0d under TIMEOUT %0d%s, due at %0d, has no AW %0d cycles after %s at %0d with %0d bursts of other lines in between",
++                   line.address, line.reference, line.timeout, line.changed ? " and a TIMEOUT change" : "", line.due_late,
++                   core_cycle - line.start, from, line.start, age_aw_count - line.aw_base));
 +  endfunction
 +
 +  function automatic void age_drained(logic [39:0] address);
@@ -205,12 +258,15 @@
 +    age_lines.delete(found);
 +    if (line.reference >= 0 && line.judged_early) begin
 +      age_early_judged++;
-+      if (core_cycle < line.reference + line.timeout)
-+        fail($sformatf("line %010x drained %0d cycles after it opened at cycle %0d, under TIMEOUT %0d and with no other reason to drain",
-+                       address, core_cycle - line.reference, line.reference, line.timeout));
++      if (core_cycle < line.due_early)
++        fail($sformatf("line %010x drained %0d cycles after it opened at cycle %0d, under TIMEOUT %0d%s, before cycle %0d and with no other reason to drain",
++                       address, core_cycle - line.reference, line.reference, line.timeout,
++                       line.changed ? " and a TIMEOUT change" : "", line.due_early));
 +    end
 +    if (line.reference >= 0 && (line.judged_late || line.reported)) begin
 +      age_judged++;
++      if (line.changed)
++        age_changed_judged++;
 +      if (line.started && !line.reported) begin
 +        longint margin;
 +        margin = age_deadline(line) - core_cycle;
@@ -240,14 +296,24 @@
 +      age_control_cycle = core_cycle;
 +    if (age_lines.size() + 4 >= 32 - int'(age_ctrl[13:8]))
 +      age_crowd_cycle = core_cycle;
++    while (age_changes.size() > 0 && age_changes[0].effect <= core_cycle) begin
++      foreach (age_lines[j])
++        if (age_lines[j].reference >= 0)
++          age_apply_change(j, age_changes[0]);
++      age_last_effect = age_changes[0].effect;
++      void'(age_changes.pop_front());
++    end
 +    foreach (age_lines[j]) begin
 +      if (age_lines[j].reference < 0) begin
 +        int id;
 +        id = age_lines[j].request;
 +        if (requests[id].seq == 0 || (requests[id].payload && requests[id].payload_cycle < 0))
 +          continue;
++        // while a change may still be on its way the core holds the value before it
 +        age_lines[j].reference = drain_reference(id);
-+        age_lines[j].timeout = int'(age_timeout);
++        age_lines[j].timeout = age_changes.size() > 0 ? age_changes[0].old_value : int'(age_timeout);
++        age_lines[j].due_early = age_lines[j].reference + age_lines[j].timeout;
++        age_lines[j].due_late = age_lines[j].due_early > age_last_effect ? age_lines[j].due_early : age_last_effect;
 +        age_lines[j].judged_late = 1'b1;
 +        age_lines[j].judged_early = age_check_early;
 +      end
@@ -261,7 +327,7 @@
 +        age_lines[j].judged_early = 1'b0;
 +      if (!age_lines[j].judged_late || age_lines[j].reported)
 +        continue;
-+      if (core_cycle >= age_lines[j].reference + age_lines[j].timeout && (!age_lines[j].started || held)) begin
++      if (core_cycle >= age_lines[j].due_late && (!age_lines[j].started || held)) begin
 +        age_lines[j].started = 1'b1;
 +        age_lines[j].start = core_cycle;
 +        age_lines[j].aw_base = age_aw_count - aw_queue.size();
@@ -276,18 +342,17 @@
 +  function automatic void age_summary();
 +    string margin;
 +    margin = age_margins > 0 ? $sformatf(" (least margin %0d cycles)", age_worst_margin) : "";
-+    $display("NOTE %s: line age: %0d lines judged against the drain bound, %0d of them drained once due%s, %0d against TIMEOUT as the earliest drain, %0d not judged, %0d AWs with no open line in the bench",
-+             test_name, age_judged, age_margins, margin, age_early_judged, age_unjudged, age_unmatched);
++    $display("NOTE %s: line age: %0d lines judged against the drain bound, %0d of them drained once due%s, %0d of them open across a TIMEOUT change, %0d against TIMEOUT as the earliest drain, %0d not judged, %0d AWs with no open line in the bench",
++             test_name, age_judged, age_margins, margin, age_changed_judged, age_early_judged, age_unjudged, age_unmatched);
 +  endfunction
 +
    // drain timeout and low water
  
    task automatic test_timeout();
-@@ -3461,6 +3668,35 @@
-     for (int i = 0; i < 6; i++)
+@@ -3471,6 +3744,35 @@
        random_page_write(random_range(0, LINES - 1), 16);
      wait_quiet(4000);
-+
+ 
 +    // raising LOW_WATER by one frees exactly one more line, so each slot in turn is the oldest open line while far
 +    // younger than TIMEOUT and must stay open until the next step
 +    note("every slot as the young oldest line");
@@ -316,10 +381,11 @@
 +          fail($sformatf("slot %0d: line %010x drained at LOW_WATER %0d, where only the oldest line may leave", slot,
 +                         aw_log[j], slot));
 +    end
-     end_run();
-   endtask
- 
-@@ -4011,6 +4247,7 @@
++
+     checkpoint();
+     set_control(1'b1, 4);
+     set_timeout(64);
+@@ -4046,6 +4348,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      unrequested_mode = $test$plusargs("unrequested");
@@ -327,8 +393,8 @@
      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
      core_state = core_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
      fabric_state = fabric_state ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
-@@ -4038,7 +4275,8 @@
-     choose_hot_lines();
+@@ -4074,7 +4377,8 @@
+     wait (period_known);
      $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
      if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
 -                            "crossing", "timeout_raise"})) begin
@@ -337,7 +403,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -4117,4 +4355,235 @@
+@@ -4153,4 +4457,235 @@
        test_crossing();
    end
  

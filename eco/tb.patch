@@ -1,15 +1,15 @@
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -7,7 +7,7 @@
-   localparam int LINES = SPACE / 256;
-   localparam int SB_DEPTH = 48;
+@@ -9,7 +9,7 @@
+   // AWs that the block holds while AW is held, the presented one and one behind it
+   localparam int HELD_AWS = 2;
    localparam int AHB_SLOTS = 1024;
 -  localparam logic [31:0] ID_VALUE = 32'h57CB0100;
 +  localparam logic [31:0] ID_VALUE = 32'h57CB0101;
  
    localparam int KIND_WRITE = 0;
    localparam int KIND_READ = 1;
-@@ -395,6 +395,7 @@
+@@ -397,6 +397,7 @@
    int expect_malformed = 0;
    int expect_berr = 0;
    int expect_rerr = 0;
@@ -17,7 +17,7 @@
  
    // axi slave settings
  
-@@ -1288,6 +1289,7 @@
+@@ -1290,6 +1291,7 @@
        unrequested_b_taken++;
        unrequested_b_errors += int'(response.response[1]);
        unrequested_b_cycle = core_cycle;
@@ -25,7 +25,7 @@
        if (outstanding != 0 || aw_queue.size() != 0 || s_awvalid === 1'b1)
          fail("testbench: an unrequested B was taken while a burst was outstanding or presented");
        return;
-@@ -1429,6 +1431,7 @@
+@@ -1431,6 +1433,7 @@
    function automatic void take_unrequested_r(logic [1:0] code);
      unrequested_r_taken++;
      unrequested_r_errors += int'(code[1]);
@@ -33,7 +33,7 @@
      if (r_owner.size() != 0)
        fail("testbench: an unrequested R beat was taken while a read owed beats");
    endfunction
-@@ -1504,6 +1507,7 @@
+@@ -1506,6 +1509,7 @@
      expect_malformed = 0;
      expect_berr = 0;
      expect_rerr = 0;
@@ -41,7 +41,7 @@
      core_in_init = 1'b1;
      cpl_ready_history = '0;
      core_idle_drive();
-@@ -1856,8 +1860,9 @@
+@@ -1862,8 +1866,9 @@
      logic [31:0] value;
      wait_fabric(40);
      ahb_read(REG_STATUS, value);
@@ -53,7 +53,7 @@
      ahb_read(REG_UNSUPPORTED, value);
      if (value !== 32'(expect_unsupported))
        fail($sformatf("CNT_UNSUPPORTED %08x, expected %0d", value, expect_unsupported));
-@@ -3339,6 +3344,178 @@
+@@ -3348,6 +3353,178 @@
      wait_quiet(8000);
    endtask
  
@@ -232,7 +232,7 @@
    // drain timeout and low water
  
    task automatic test_timeout();
-@@ -3776,6 +3953,7 @@
+@@ -3811,6 +3988,7 @@
        wait_accepted(id, 400);
      end
      run_traffic(120, 60, 30, 30);

@@ -6,6 +6,8 @@ module wcb_tb;
   localparam int SPACE = PAGES * 4096;
   localparam int LINES = SPACE / 256;
   localparam int SB_DEPTH = 48;
+  // AWs that the block holds while AW is held, the presented one and one behind it
+  localparam int HELD_AWS = 2;
   localparam int AHB_SLOTS = 1024;
   localparam logic [31:0] ID_VALUE = 32'h57CB0100;
 
@@ -1725,6 +1727,10 @@ module wcb_tb;
     wait_core(2);
   endtask
 
+  function automatic longint control_effect_cycles();
+    return longint'($ceil(32.0 * fabric_half_ns / period_ns)) + 1;
+  endfunction
+
   task automatic wait_status_bit(int bit_index, logic value, int limit_fabric, string what);
     logic [31:0] status;
     int waited;
@@ -1922,10 +1928,13 @@ module wcb_tb;
 
   // clocks
 
+  bit period_known = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
     core_drive_ns = period_ns / 5.0;
+    period_known = 1'b1;
     forever begin
       #(period_ns / 2.0);
       clk_core = ~clk_core;
@@ -3461,6 +3470,12 @@ module wcb_tb;
     for (int i = 0; i < 6; i++)
       random_page_write(random_range(0, LINES - 1), 16);
     wait_quiet(4000);
+
+    checkpoint();
+    set_control(1'b1, 4);
+    set_timeout(64);
+    settle_control();
+    raise_timeout_behind_held_aw(64, 1500);
     end_run();
   endtask
 
@@ -3480,11 +3495,11 @@ module wcb_tb;
         aw_done_at[core_cycle] = aw_log.size() - aw_queue.size();
     end
 
-  task automatic test_timeout_raise();
+  // the held AWs and the oldest open line behind them, once marked due, keep the old value when TIMEOUT is raised
+  // (wcb Interface, section Timeout and enable)
+  task automatic raise_timeout_behind_held_aw(int old_timeout, int new_timeout);
     localparam int COUNT = 4;
     localparam int FIRST_LINE = 40;
-    int old_timeout;
-    int new_timeout;
     int ids [COUNT];
     longint references [COUNT];
     longint written_cycle;
@@ -3492,9 +3507,9 @@ module wcb_tb;
     longint limit;
     int seen;
     int found;
-    old_timeout = 64;
-    new_timeout = 1500;
-    start_run(old_timeout, 4);
+    int due_count;
+    int kept;
+    int kept_seen;
     seen = aw_log.size();
 
     note($sformatf("%0d lines under TIMEOUT %0d behind a held AW", COUNT, old_timeout));
@@ -3513,15 +3528,23 @@ module wcb_tb;
     if (s_awvalid !== 1'b1 || aw_log.size() != seen)
       fail("testbench: AW was not held while the lines became due");
 
-    // the new value may reach the core up to 16 fabric cycles after the data phase, and by then none but the oldest
-    // line may be due by it
+    // every line is due by the old value with room for the tracker's delay, so the lines that keep it are the
+    // oldest HELD_AWS + 1, and the rest must wait for the new value
     note($sformatf("TIMEOUT raised to %0d", new_timeout));
     set_timeout(new_timeout);
     written_cycle = core_cycle;
-    effect_latest = written_cycle + longint'($ceil(32.0 * fabric_half_ns / period_ns)) + 1;
-    if (effect_latest - references[1] >= new_timeout)
-      fail($sformatf("testbench: line %0d is %0d cycles old when the new TIMEOUT may take effect", FIRST_LINE + 1,
-                     effect_latest - references[1]));
+    effect_latest = written_cycle + control_effect_cycles();
+    due_count = 0;
+    for (int i = 0; i < COUNT; i++)
+      if (written_cycle - references[i] >= old_timeout + 24)
+        due_count++;
+    kept = due_count < HELD_AWS + 1 ? due_count : HELD_AWS + 1;
+    if (due_count != COUNT || kept >= COUNT)
+      fail($sformatf("testbench: %0d of %0d lines due by the old TIMEOUT when it is raised, %0d keep it", due_count, COUNT,
+                     kept));
+    if (effect_latest - references[kept] >= new_timeout)
+      fail($sformatf("testbench: line %0d is %0d cycles old when the new TIMEOUT may take effect", FIRST_LINE + kept,
+                     effect_latest - references[kept]));
     settle_control();
     note($sformatf("AW released at cycle %0d", core_cycle));
     hold_aw = 1'b0;
@@ -3540,10 +3563,13 @@ module wcb_tb;
       wait_core(1);
     aw_done_watch = 1'b0;
 
-    // the oldest line stays due by the old value, the others are due once their age reaches the new one
+    // a kept line leaves within the bound from its old due cycle, which ends long before its age reaches the new
+    // value, and every other line leaves within the bound from its new one, so the two sets are told apart exactly
+    kept_seen = 0;
     for (int i = 0; i < COUNT; i++) begin
       int position;
       int others;
+      int timeout;
       longint due;
       longint start;
       longint latest;
@@ -3552,7 +3578,8 @@ module wcb_tb;
       for (int j = seen; j < aw_log.size(); j++)
         if (position < 0 && {24'h0, aw_log[j]} == line_address(FIRST_LINE + i))
           position = j;
-      due = references[i] + (i == 0 ? old_timeout : new_timeout);
+      timeout = i < kept ? old_timeout : new_timeout;
+      due = references[i] + timeout;
       start = due > aw_last_held ? due : aw_last_held;
       if (position < 0) begin
         fail($sformatf("line %010x opened at cycle %0d has no AW by cycle %0d", line_address(FIRST_LINE + i), references[i],
@@ -3560,17 +3587,25 @@ module wcb_tb;
         continue;
       end
       drained = aw_cycle_log[position];
+      if (drained < references[i] + new_timeout)
+        kept_seen++;
       others = aw_done_at.exists(start) && position > aw_done_at[start] ? position - aw_done_at[start] : 0;
       latest = start + 24 + 32 * others;
-      note($sformatf("line %010x opened at cycle %0d: AW at cycle %0d, allowed from %0d to %0d (start %0d, n %0d)",
-                     line_address(FIRST_LINE + i), references[i], drained, due, latest, start, others));
+      note($sformatf("line %010x opened at cycle %0d, judged by TIMEOUT %0d: AW at cycle %0d, allowed from %0d to %0d (start %0d, n %0d)",
+                     line_address(FIRST_LINE + i), references[i], timeout, drained, due, latest, start, others));
       if (drained < due)
         fail($sformatf("line %010x issued its AW %0d cycles before its age reached TIMEOUT %0d", line_address(FIRST_LINE + i),
-                       due - drained, i == 0 ? old_timeout : new_timeout));
+                       due - drained, timeout));
       else if (drained > latest)
-        fail($sformatf("line %010x issued its AW %0d cycles after the bound of %0d cycles from cycle %0d",
-                       line_address(FIRST_LINE + i), drained - latest, 24 + 32 * others, start));
+        fail($sformatf("line %010x issued its AW %0d cycles after the bound of %0d cycles from cycle %0d under TIMEOUT %0d",
+                       line_address(FIRST_LINE + i), drained - latest, 24 + 32 * others, start, timeout));
     end
+    note($sformatf("%0d of %0d lines left on the old TIMEOUT, %0d expected", kept_seen, COUNT, kept));
+  endtask
+
+  task automatic test_timeout_raise();
+    start_run(64, 4);
+    raise_timeout_behind_held_aw(64, 1500);
     end_run();
   endtask
 
@@ -4036,6 +4071,7 @@ module wcb_tb;
     end
     choose_pages();
     choose_hot_lines();
+    wait (period_known);
     $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
     if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
                             "crossing", "timeout_raise"})) begin
