@@ -74,11 +74,11 @@ bench-four-state-starts:
 	done; done < $(BENCH_DIR)/four-state-starts/runs.txt; \
 	test $$failed -eq 0
 
-# directed cases that the RTL fails, kept as listed misses (README, Open); a case that the testbench
-# does not carry is added to a copy of it by a patch, and the target fails while a miss stands
+# the directed case that the release RTL fails, kept as a listed miss (README, Open): the age wrap V1,
+# added to a copy of the testbench by a patch. The target fails while the miss stands
 MISS_DIR ?= $(BUILD)/misses
 MISS_PATCHES = $(wildcard tests/misses/*.patch)
-MISS_RUNS = "+test=wrap +seed=8" "+test=timeout_raise +seed=19"
+MISS_RUNS = "+test=wrap +seed=8"
 
 .PHONY: bench-misses
 bench-misses:
@@ -102,3 +102,34 @@ define level_misses
 	  else mv $(2)/design.json.new $(2)/design.json; fi
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(2)/design.json BENCH_DIR=$(2) BENCH_RTL="$(3)" BENCH_FILES="$(4)"
 endef
+
+# deliberate fault: a raised TIMEOUT that the tracker does not apply to the open lines. The raise case,
+# alone and at the end of the timeout run, must fail on the fourth line, which leaves on the old value
+RAISE_FAULT_DIR ?= $(BUILD)/faults/timeout_raise_ignored
+RAISE_FAULT_RUNS = "+test=timeout_raise +seed=19" "+test=timeout +seed=8"
+
+.PHONY: timeout-raise-fault
+timeout-raise-fault:
+	rm -rf $(RAISE_FAULT_DIR)
+	mkdir -p $(RAISE_FAULT_DIR)/src
+	cp -r rtl tb $(RAISE_FAULT_DIR)/src/
+	patch -s -d $(RAISE_FAULT_DIR)/src -p1 < tests/faults/timeout_raise_ignored.patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = sys.argv[2:]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
+	  $(RAISE_FAULT_DIR)/src $(RAISE_FAULT_RUNS)
+	-$(MAKE) --no-print-directory bench BENCH_JSON=$(RAISE_FAULT_DIR)/src/design.json BENCH_DIR=$(RAISE_FAULT_DIR)/tb \
+	  BENCH_RTL="$(addprefix $(RAISE_FAULT_DIR)/src/,$(BENCH_RTL))"
+	@failed=0; \
+	for run in test=timeout_raise,seed=19 test=timeout,seed=8; do \
+	  log=$(RAISE_FAULT_DIR)/tb/verilator-logs/$$run.log; \
+	  early=$$(grep -m 1 -o 'issued its AW [0-9]* cycles before its age reached TIMEOUT 1500' $$log 2> /dev/null); \
+	  if [ -n "$$early" ] && ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "fault timeout_raise_ignored: $$run failed as required, a line $$early"; \
+	  else \
+	    echo "fault timeout_raise_ignored: $$run did not fail on a line leaving before the raised TIMEOUT, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -15,9 +15,12 @@ ci-function:
 ci-metal:
 	$(MAKE) metal-bench
 
-# the line-age fix's patched RTL under its patched testbench
+# the line-age fix's patched RTL under its patched testbench, its due-line checker on every level's RTL,
+# and the two TIMEOUT faults that the raise case and the checker must catch
 ci-fix:
 	$(MAKE) fix-bench
+	$(MAKE) due-lines
+	$(MAKE) timeout-faults
 
 ci-flow: place check_floorplan
 

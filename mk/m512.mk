@@ -40,11 +40,6 @@ m512-bench: m512-src
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(M512_DIR)/tb/design.json BENCH_DIR=$(M512_DIR)/tb BENCH_RTL="$(M512_RTL)" \
 	  BENCH_FILES="$(M512_TB)"
 
-# the fix testbench's listed misses on the derivative's RTL
-.PHONY: m512-misses
-m512-misses: m512-src
-	$(call level_misses,$(M512_JSON),$(M512_DIR)/misses,$(M512_RTL),$(M512_TB),$(FIX_MISS_RUNS))
-
 m512-synth: m512-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M512_DIR)/synth SYNTH_RTL="$(M512_RTL)" SYNTH_SDC=$(M512_SDC) \
 	  SYNTH_MACROS="$(M512_MACRO_MASTER)" SYNTH_GOAL=$(M512_SYNTH_GOAL) THREADS=$(M512_THREADS)

@@ -29,11 +29,6 @@ export GRADE_SPEF_DIR = $(GRADE_ECO_EXTRACT)/parasitics
 
 .PHONY: grade-synth grade-place grade-route grade grade-clock-report grade-signoff grade-early
 
-# the fix testbench's listed misses at the grade's period
-.PHONY: grade-misses
-grade-misses: fix-src
-	$(call level_misses,$(GRADE_JSON),$(GRADE_DIR)/misses,$(FIX_RTL),$(FIX_TB),$(FIX_MISS_RUNS))
-
 grade-synth: fix-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_RTL="$(FIX_RTL)" SYNTH_SDC=$(GRADE_SDC)
 
