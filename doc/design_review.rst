@@ -445,7 +445,8 @@ revision). Writing the cases found the rows below.
      - Fixed in the fix revisions ``wcb_fix`` and ``wcb_eco_fix`` (wcb
        Specification, section Fix revisions). The base, ECO and metal
        revisions keep the frozen RTL and the fault, and the case stays a
-       listed miss there (``make bench-misses``, and ``make
+       listed miss there (``make bench-misses`` on the release RTL, ``make
+       metal-misses`` on the metal revision since release 1.8, and ``make
        fix-cases-release``, which fails on 4 of the 8 new cases).
      - ``wrap``, ``wrap_three``, ``aw_hold``, ``aw_hold_long`` (fix bench)
    * - V2
@@ -500,7 +501,8 @@ none later than 5 cycles after the later of due, the end of a hold and the
 previous drain) and two directed cases. Writing the fix's testbench from the
 interface found the same first row. No row was a fault of the RTL when the
 fix landed. The directed case ``timeout_raise`` of release 1.7 then found that
-the RTL and the interface's text differ on W4.
+the RTL and the interface's text differ on W4, and release 1.8 corrected the
+text.
 
 .. list-table:: Release 1.3 findings
    :header-rows: 1
@@ -540,22 +542,32 @@ the RTL and the interface's text differ on W4.
      - Raising ``TIMEOUT`` while two lines wait behind a held AW: the oldest
        has already latched its timeout, the next is judged by the new value.
      - minor
-     - Open. The case ``timeout_raise`` opens four lines one cycle apart
-       under ``TIMEOUT`` 64 behind a held AW, raises ``TIMEOUT`` to 1500 and
-       releases AW once the new value has reached the core. The oldest line
-       and the fourth issue their AWs within the bound. The second and third
-       issue theirs right after the oldest, 1,277 cycles before their age
-       reaches 1500 (1,271 at the 150 MHz period), on every level. While AW
-       was held the drain had chosen two lines, whose AWs wait in the AW
-       output register, and the tracker had marked the next one timed out,
-       so three lines keep the old value where the interface names only the
-       oldest. Until the interface or the RTL is changed, the case is a
-       listed miss. The due-line checker still leaves out lines that see a
-       ``TIMEOUT`` write.
-     - ``timeout_raise`` (seed 19), failing on every level: ``make
-       bench-misses`` (``wcb``, ``wcb_eco``), ``make metal-misses``, ``make
-       fix-misses`` (``wcb_fix``, ``wcb_eco_fix``), ``make grade-misses``
-       and ``make m512-misses``
+     - Found in release 1.7 (run 030). The case ``timeout_raise`` opens four
+       lines one cycle apart under ``TIMEOUT`` 64 behind a held AW, raises
+       ``TIMEOUT`` to 1500 and releases AW once the new value has reached
+       the core. The oldest line and the fourth issued their AWs within the
+       bound. The second and third issued theirs right after the oldest,
+       1,277 cycles before their age reached 1500 (1,271 at the 150 MHz
+       period), on every level. While AW was held the drain had chosen two
+       lines, whose AWs wait in the AW output register, and the tracker had
+       marked the next one timed out, so three lines kept the old value where
+       the interface named only the oldest.
+
+       Fixed in release 1.8 by the text, with no change to the RTL. The
+       interface now names the lines that keep the old value: those whose AW
+       is presented or waits behind it (at most two, only while AW is held)
+       and the oldest open line behind them once it has reached the old
+       value, at most three. A presented AW cannot be withdrawn before
+       AWREADY under AXI, and a line that leaves early changes neither data
+       nor order. The case checks that exactly the three oldest lines leave
+       on the old value, each within its bound, and that the fourth waits
+       for the new one. The due-line checker applies the same rule to lines
+       open across a ``TIMEOUT`` write.
+     - ``timeout_raise`` (seed 19) and the end of the timeout run (seed 8)
+       on every level, in sign-off's bench; the deliberate faults of ``make
+       timeout-faults``: a raise not applied to the open lines fails the
+       case on the fourth line, and a lowered value not applied stops the
+       timeout run on the due-line checker
    * - W5
      - In the first form of the fix the specification said "more than 65,536
        cycles old" for a line marked at the second wrap; with stamp 0xFFFF it

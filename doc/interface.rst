@@ -849,9 +849,16 @@ being transferred at the start. The base, ECO and metal revisions keep the age
 in 16 bits, so a line that is 65,536 cycles old or more when the line ahead of
 it drains waits up to 65,536 cycles more (wcb Design Review, finding V1).
 
-When ``TIMEOUT`` is raised while lines are open, a line that the block has
-already found due (the oldest line, once its age reached the old value) stays
-due, and the other lines are judged by the new value.
+When ``TIMEOUT`` is raised while lines are open, the lines that the block has
+already chosen before the new value reaches the core keep the old value. These
+are the lines whose AW is presented or waits behind the presented one, at most
+two and only while AW is held, and the oldest open line behind them once its
+age has reached the old value, so at most three lines. Where lines drain for
+their timeout alone, these are the oldest due lines, and they leave oldest
+first. Every other open line is judged by the new value. An AW that has been
+presented cannot be withdrawn before ``axi_awready`` under the AXI protocol,
+and a line that leaves before its timeout changes neither data nor order, as
+when it leaves for a full buffer, a read or a falling ``ENABLE``.
 
 When ``CTRL.ENABLE`` falls with lines open, the block accepts no header later
 than 2 ``clk_core`` cycles after the value reaches the core. It goes on taking

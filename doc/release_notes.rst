@@ -463,7 +463,10 @@ steps:
 * the reference model's tests
 * ``signoff run --only lock,design,bench,coverage,mutants``
 * the metal revision's testbench on its patched RTL
-* the fix's testbench on the fix's patched RTL (``make fix-bench``, 20 runs)
+* the fix's testbench on the fix's patched RTL (``make fix-bench``, 20 runs), its due-line checker
+  on the workload and random runs of every level's RTL (``make due-lines``), and the two
+  deliberate ``TIMEOUT`` faults that the raise case and the checker must catch (``make
+  timeout-faults``)
 * the flow through detailed placement and the spare cells, with the floorplan and scan check
 * equivalence of the synthesized netlist with the RTL and of the placed netlist with the
   synthesized one
@@ -578,9 +581,15 @@ Make targets
    * - ``make fix-cases-release``
      - the fix's new cases on the release RTL, which fail while the release RTL carries V1 (4 of
        8 fail)
-   * - ``make bench-misses``, ``make metal-misses``, ``make fix-misses``, ``make grade-misses``,
-       ``make m512-misses``
-     - directed cases that a level's RTL fails, kept as listed misses (``tests/misses/`` and
-       ``timeout_raise``), which fail while they stand
+   * - ``make bench-misses``, ``make metal-misses``
+     - the age wrap V1 (``tests/misses/``) on the release RTL and on the metal revision, kept as a
+       listed miss, which fails while it stands
+   * - ``make due-lines``
+     - the fix testbench's due-line checker on the workload and random runs of the release RTL, the
+       metal revision, the fix (at 7.5 and 6.667 ns) and the derivative, each with its own ``ID``
+   * - ``make timeout-faults``
+     - two deliberate faults of the tracker (``tests/faults/``): a raised ``TIMEOUT`` that the open
+       lines do not see must fail ``timeout_raise`` and the timeout run, and a ``TIMEOUT`` change
+       that they do not see must stop the timeout run on the due-line checker
    * - ``make model``
      - the Murphi protocol models (outside CI, needs Debian's ``rumur``)

@@ -2196,8 +2196,8 @@ that meet, and 24 + 32n cycles for a due line in section Timeout and enable)
 count to the AW, which stage 3b does not move, as long as seven credits keep
 the reads at one per cycle. The fix bench's cases ``aw_hold`` and
 ``aw_hold_long`` check the due-line bound on the derivative in
-``make m512-bench``. Its case ``timeout_raise`` fails there as on every level
-and is a listed miss in ``make m512-misses`` (wcb Design Review, finding W4).
+``make m512-bench``. The timeout run's raise of ``TIMEOUT`` behind a held AW
+passes there as on every level (wcb Design Review, finding W4).
 
 Pipeline model
 --------------

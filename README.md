@@ -18,7 +18,9 @@ and pins, and the derivative `wcb_m512` with its line buffer in four
 
 *The routed base (run 030): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
 map), the pin edges of the TLP (west), AXI (north), AHB and scan (south) ports, and the clock
-entry of `clk_core` and `clk_fabric` at the southwest corner.*
+entry of `clk_core` and `clk_fabric` at the southwest corner. The hatched empty slot beside the
+map is a hard placement blockage over the macro site that row 1 leaves unused, and the hatched
+strip between the two macro columns is a soft placement blockage.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is
@@ -96,7 +98,9 @@ The main targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, plain SDC for each mode and corner and pin order of every revision into `build/handoff`, with the view and SDC checks |
 | `make macro-power` | the macros' power counted from the workload on every level's routed netlist, beside sign-off's (after `make signoff` and `make handoff`) |
 | `make bench` | the testbench runs in the two-state simulator |
-| `make bench-misses` | the listed misses on the base (the age wrap V1 and `timeout_raise`), which fail while they stand; `make metal-misses`, `fix-misses`, `grade-misses` and `m512-misses` run `timeout_raise` on the other levels |
+| `make bench-misses`, `make metal-misses` | the listed miss V1 (the age wrap) on the release RTL and on the metal revision, which fails while it stands |
+| `make due-lines` | the due-line checker of the fix's testbench on the workload and random runs of every level's RTL |
+| `make timeout-faults` | two deliberate `TIMEOUT` faults of the tracker, which the raise case and the due-line checker must catch |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 
 The other targets are listed in the release notes, section Make targets. Each stage saves a
