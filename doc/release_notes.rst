@@ -14,6 +14,10 @@ named.
      - Commit
      - Run
      - What it brought
+   * - 1.8
+     - 8f64a32
+     - 031
+     - the interface's rule for a raised ``TIMEOUT`` corrected, and tested exactly
    * - 1.7
      - 929669c
      - 030
@@ -47,42 +51,46 @@ named.
      - 013
      - the block signed off, and the ECO revision
 
-Each release builds from its own commit with ``make signoff``. The commits after 929669c change
+Each release builds from its own commit with ``make signoff``. The commits after 8f64a32 change
 records, documents and tool excerpts, nothing that changes what a build does.
 
-Release 1.7
+Release 1.8
 ===========
 
-Release 1.7 is commit 929669c, and its release run is run 030. It changes no layout, constraint or
-sign-off configuration, and the GDS of all seven levels equal run 027's. The macro count no longer
-recomputes a figure of sign-off, the README's picture shows what a top reads from the layout, a
-directed case raises ``TIMEOUT`` while due lines wait, and the old excerpts no longer quote the
-lock check's line that named a folder outside the repository. ``wcb_m512`` stays open on its power goal.
+Release 1.8 is commit 8f64a32, and its release run is run 031. It changes no RTL, layout,
+constraint or sign-off configuration, and the GDS of all seven levels equal run 027's. It corrects
+the wcb Interface, section Timeout and enable, on the lines that keep the old value when
+``TIMEOUT`` is raised, and the testbench checks the corrected rule exactly on every level.
+``wcb_m512`` stays open on its power goal.
 
-Changes from release 1.6
+Changes from release 1.7
 ------------------------
 
-* ``scripts/macro_power.py`` counts the macros' power and reads sign-off's figure for the same
-  instances from its instance table. The recomputation of sign-off's macro figure from its pin
-  activity, which release 1.6 printed beside the count, is withdrawn, because the project does not
-  recompute sign-off's figures. The summary gives both figures by group (staging, banks, map), and
-  the integration notes give them with the reason for the difference (section Power at the
-  workload).
-* The README's picture is the routed base with the eleven macros named by group, the pin edges of
-  the TLP, AXI, AHB and scan ports and the clock entry at the southwest corner (``make
-  readme-image``, ``scripts/readme_image.py``). The spare-cluster map is among the layout pictures
-  below.
-* The testbench's directed case ``timeout_raise`` raises ``TIMEOUT`` while four lines wait behind a
-  held AW. It fails on every level and is a listed miss (design review W4, and the open items
-  below). ``make metal-misses``, ``fix-misses``, ``grade-misses`` and ``m512-misses`` run it on the
-  patched levels.
-* The sign-off excerpts of runs 013, 019, 021, 022 and 025 leave out the lock check's
-  not-applicable line, and their records say that the lock was not compared in those runs.
+* The interface said that only the oldest line, once found due, keeps the old value when
+  ``TIMEOUT`` is raised. It now says that the lines already chosen keep it: those whose AW is
+  presented or waits behind it (at most two, only while AW is held) and the oldest open line behind
+  them once due, at most three, the oldest first. The RTL, which release 1.7 found doing this on
+  every level, is unchanged (design review W4).
+* The directed case of release 1.7 now checks that exactly the three oldest of four due lines leave
+  on the old value, each within its bound, and that the fourth waits for the new value. It passes
+  on every level, runs at the end of the timeout run in the bench that sign-off and CI run, and
+  left the miss targets. ``make timeout-faults`` holds two deliberate tracker faults to it and to the
+  due-line checker.
+* The fix testbench's due-line checker no longer leaves out lines open across a ``TIMEOUT`` write.
+  It judges them by the same rule, within the window in which the value reaches the core, and
+  leaves out a ``CTRL`` write only where ``ENABLE`` changes. ``make due-lines`` runs it on the
+  workload and random runs of every level's RTL.
+* ``make metal-misses`` runs the age wrap V1 on the metal revision, and ``make fix-misses``,
+  ``grade-misses`` and ``m512-misses`` are gone.
+* The testbench prints its first line after reading ``+period_ns``, so the grade's runs show
+  6.667 ns.
+* The caption of the README's picture names the placement blockages that the picture shows
+  hatched.
 
 Release run
 -----------
 
-Run 030 started from a clean checkout of 929669c, with the three locked limits files beside it, on
+Run 031 started from a clean checkout of 8f64a32, with the three locked limits files beside it, on
 this machine with no swap. One ``make signoff`` built the seven levels to GDS and ran
 ``signoff run`` on each and the own checks of each level.
 
@@ -97,16 +105,18 @@ this machine with no swap. One ``make signoff`` built the seven levels to GDS an
    SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
 
 The six released levels ran with ``--release``. ``wcb_m512`` ran without it and was held to
-exactly its one pending row. All seven DEFs and GDS equal run 027's, so the kit's extra DRC rules
-were not run again. Every own check of the seven passed in the same run, and every figure equals
-run 028's. ``make signoff`` took 1 h 22 min with at most three sign-off runs together (33.6 GB by
-their three largest peaks) and ended with ``signoff: exit 0``. In the same checkout ``make
-handoff`` passed 13 of 13 view checks and 102 of 102 SDC checks for each level, ``make
-macro-power`` counted the same edges as run 029, so its figures equal run 029's, and the case
-``timeout_raise`` failed on every level as a listed miss. The record is run 030.
+exactly its one pending row. All seven GDS equal run 027's, so the kit's extra DRC rules were not
+run again. Every own check of the seven passed in the same run, and every figure, the coverage and
+the mutants included, equals run 030's. ``make signoff`` took 1 h 32 min with at most three
+sign-off runs together (35.1 GB by their three largest peaks) and ended with ``signoff: exit 0``.
+In the same checkout ``make handoff`` passed 13 of 13 view checks and 102 of 102 SDC checks for
+each level, with check files equal to run 030's, ``make timeout-faults`` caught both faults, ``make
+due-lines`` passed its 20 runs, ``make macro-power`` counted the same edges as run 029, and the
+listed miss V1 failed in ``make bench-misses`` and ``make metal-misses``. The record is run 031.
 
-On a clean clone of 929669c with an empty home folder, beside the checks that followed the release
-run, CI passed its 9 steps in 700 s.
+On a clean clone of 8f64a32 with an empty home folder, after the checks that followed the release
+run, CI passed its 9 steps in 1,148 s, against 700 s for release 1.7. Its fix step now also builds
+and runs ``make due-lines`` and ``make timeout-faults``.
 
 Levels
 ------
@@ -173,7 +183,7 @@ Open items
 ----------
 
 The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its one row
-is the first item below. The others are known weaknesses and limits of release 1.7 and are not
+is the first item below. The others are known weaknesses and limits of release 1.8 and are not
 sign-off misses.
 
 * ``wcb_m512`` misses the power goal with 54.29 mW at the workload against 51.2 mW (aim
@@ -190,24 +200,24 @@ sign-off misses.
   slot are asserted in simulation only, not proved.
 * With six credits the workload's ingress figure does not drop, because the buffer absorbs the
   drain's deficit. The due-line bound catches it instead (design review D1).
-* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses`` and
-  ``make fix-cases-release`` fail on it.
+* The base, ECO and metal revisions carry V1 by design (frozen RTL). ``make bench-misses``,
+  ``make metal-misses`` and ``make fix-cases-release`` fail on it.
 * Global routing of the base leaves 156 tracks of overflow at the mouth of the east macro column,
   which the detailed router clears. The gate stands at 200 tracks (run 022). The grade's global
   route leaves 95 tracks, and the derivative's 18.
 * Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
   and V5.
 * The bound's back-pressure conditions give no interval, so the checker judges few lines in the
-  random runs (W10).
-* Raising ``TIMEOUT`` with due lines waiting behind a held AW (W4): the directed case
-  ``timeout_raise`` fails on every level and is a listed miss. The second and third of four lines
-  issue their AWs right after the oldest, 1,277 cycles before their age reaches the raised value
-  (1,271 at the grade's period), where the wcb Interface, section Timeout and enable, keeps only
-  the oldest on the old value. The two lines that the drain has already chosen and the one that
-  the tracker has marked keep it. The due-line checker of the random runs still leaves out lines
-  that see a ``TIMEOUT`` write.
-* The testbench's first line (``NOTE run ... period``) is printed before the clock reads
-  ``+period_ns``, so at the grade's 6.667 ns it shows 7.500 ns. The runs use the right period.
+  random runs (W10). In the workload and random runs of ``make due-lines`` no judged line is open
+  across a ``TIMEOUT`` change on any level: the workload writes no ``TIMEOUT``, and the random
+  runs judge 1 to 3 lines. The rule for such lines is exercised by the raise at the end of the
+  timeout run (four lines on the fix levels) and by the deliberate fault of ``make
+  timeout-faults``.
+* The due-line checker cannot see which of the three oldest open lines the block has chosen, so
+  after a raise it lets each of them leave by either value. Only the directed raise case checks
+  the set exactly. The checker is in the fix testbench, so sign-off runs it on ``wcb_fix``,
+  ``wcb_eco_fix``, ``wcb_150`` and ``wcb_m512``, and on ``wcb``, ``wcb_eco`` and ``wcb_metal``
+  it runs only in ``make due-lines``, in RTL.
 * The base's flop span is 0.412 ns against the 0.35 ns that release 1.0 planned (the grade's is
   0.321 ns, the derivative's 0.352 ns). The spread of the macro clock pins is not measured (design
   review T3, T5).
@@ -225,6 +235,64 @@ sign-off misses.
 * The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
   by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
   input.
+
+Release 1.7
+===========
+
+Release 1.7 is commit 929669c, and its release run is run 030. It changes no layout, constraint or
+sign-off configuration, and the GDS of all seven levels equal run 027's. The macro count no longer
+recomputes a figure of sign-off, the README's picture shows what a top reads from the layout, a
+directed case raises ``TIMEOUT`` while due lines wait, and the old excerpts no longer quote the
+lock check's line that named a folder outside the repository. ``wcb_m512`` stays open on its power goal.
+
+Changes from release 1.6
+------------------------
+
+* ``scripts/macro_power.py`` counts the macros' power and reads sign-off's figure for the same
+  instances from its instance table. The recomputation of sign-off's macro figure from its pin
+  activity, which release 1.6 printed beside the count, is withdrawn, because the project does not
+  recompute sign-off's figures. The summary gives both figures by group (staging, banks, map), and
+  the integration notes give them with the reason for the difference (section Power at the
+  workload).
+* The README's picture is the routed base with the eleven macros named by group, the pin edges of
+  the TLP, AXI, AHB and scan ports and the clock entry at the southwest corner (``make
+  readme-image``, ``scripts/readme_image.py``). The spare-cluster map is among the layout pictures
+  below.
+* The testbench's directed case ``timeout_raise`` raises ``TIMEOUT`` while four lines wait behind a
+  held AW. It fails on every level and is a listed miss (design review W4, and the open items
+  below). ``make metal-misses``, ``fix-misses``, ``grade-misses`` and ``m512-misses`` run it on the
+  patched levels.
+* The sign-off excerpts of runs 013, 019, 021, 022 and 025 leave out the lock check's
+  not-applicable line, and their records say that the lock was not compared in those runs.
+
+Release run
+-----------
+
+Run 030 started from a clean checkout of 929669c, with the three locked limits files beside it, on
+this machine with no swap. One ``make signoff`` built the seven levels to GDS and ran
+``signoff run`` on each and the own checks of each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS wcb_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
+The six released levels ran with ``--release``. ``wcb_m512`` ran without it and was held to
+exactly its one pending row. All seven DEFs and GDS equal run 027's, so the kit's extra DRC rules
+were not run again. Every own check of the seven passed in the same run, and every figure equals
+run 028's. ``make signoff`` took 1 h 22 min with at most three sign-off runs together (33.6 GB by
+their three largest peaks) and ended with ``signoff: exit 0``. In the same checkout ``make
+handoff`` passed 13 of 13 view checks and 102 of 102 SDC checks for each level, ``make
+macro-power`` counted the same edges as run 029, so its figures equal run 029's, and the case
+``timeout_raise`` failed on every level as a listed miss. The record is run 030.
+
+On a clean clone of 929669c with an empty home folder, beside the checks that followed the release
+run, CI passed its 9 steps in 700 s.
 
 Release 1.6
 ===========

@@ -319,3 +319,13 @@ Area is the standard-cell area without fill.
      - 0; extra rules not run again, every GDS equal to one on which they passed
      - 946,420 (``wcb_m512``)
      - Release 1.7: the macro count standing alone and the TIMEOUT case
+   * - 031
+     - 8f64a32, clean checkout; fix RTL by ``eco/fix_rtl.patch``, ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - seven levels to GDS, equal to run 027's, ``make signoff`` with ``--release`` on the six released levels and ``wcb_m512`` open on its power goal; ``make handoff``, ``make timeout-faults``, ``make due-lines``, ``make macro-power`` and the listed miss V1; the raise of ``TIMEOUT`` passing on every level (release 1.8)
+     - +0.236 (``wcb_m512``), +0.035 (``wcb_150``)
+     - 0.000
+     - +0.024, +0.031
+     - 18 after repair on the derivative (gate 200), 0 after the router
+     - 0; extra rules not run again, every GDS equal to one on which they passed
+     - 946,420 (``wcb_m512``)
+     - Release 1.8: the rule for a raised TIMEOUT

@@ -16,7 +16,7 @@ and pins, and the derivative `wcb_m512` with its line buffer in four
 
 ![routed base](runs/wcb_readme.jpg)
 
-*The routed base (run 030): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
+*The routed base (run 031): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
 map), the pin edges of the TLP (west), AXI (north), AHB and scan (south) ports, and the clock
 entry of `clk_core` and `clk_fabric` at the southwest corner. The hatched empty slot beside the
 map is a hard placement blockage over the macro site that row 1 leaves unused, and the hatched
@@ -31,8 +31,8 @@ other layout pictures are in the [release notes](doc/release_notes.rst). Runs ar
 
 ## Status
 
-Release 1.7 is commit 929669c, and the figures below come from its release run, run 030
-([runs/030-release-1.7.rst](runs/030-release-1.7.rst)), one `make signoff` on a clean checkout of
+Release 1.8 is commit 8f64a32, and the figures below come from its release run, run 031
+([runs/031-release-1.8.rst](runs/031-release-1.8.rst)), one `make signoff` on a clean checkout of
 that commit, with `make handoff` and the macro count on its layouts. Six levels are signed off with SIGNOFF
 PASS and the release bars: `wcb`, `wcb_eco`, `wcb_metal`, `wcb_fix`, `wcb_eco_fix` and `wcb_150`.
 The derivative `wcb_m512` is not signed off. Its power at the workload is 54.29 mW by sign-off
@@ -40,14 +40,15 @@ against the goal of 51.2 mW, which is its one row in `signoff/pending`. With eve
 counted, each level takes 13 to 16 mW more than sign-off's figure, and a top budgets with that
 figure (wcb Integration Notes, section Power at the workload). The base, ECO and metal revisions
 carry the line-age fault V1 by design, since their RTL is frozen, and the other levels are fixed.
-The directed case `timeout_raise`, which raises `TIMEOUT` while due lines wait behind a held AW,
-fails on every level and is a listed miss (wcb Design Review, finding W4). Two sign-off mutants
+When `TIMEOUT` is raised, the lines that the block has already chosen keep the old value, as the
+wcb Interface now states (section Timeout and enable), and the testbench checks that set exactly on
+every level (wcb Design Review, finding W4). Two sign-off mutants
 survive on every level, and no level has metal or active fill. The full list
 of open items is in the release notes.
 
 ## Targets and results
 
-Figures are from run 030, the release run of 1.7, and from the project's scripts named in the row on
+Figures are from run 031, the release run of 1.8, and from the project's scripts named in the row on
 the same databases; the seven levels' GDS equal run 027's, and the five 133 MHz levels and the grade
 read as in runs 022 and 025.
 
@@ -58,13 +59,13 @@ read as in runs 022 and 025.
 | TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | 2.7 and 3.0 ns: met; port skew 0.18 ns | 2.7 and 3.0 ns: met; port skew 0.12 ns | sign-off slack and clocks; `make eco-check`, `make eco-fix-check` for the raised values |
 | AHB port budget | 8 ns | met | met | met | met | met | met | met | sign-off slack |
 | clk_core insertion delay | at most 3.0 ns | 2.45 ns slow | 2.45 ns | 2.45 ns | 2.46 ns | 2.45 ns | 2.46 ns | 2.18 ns | clock report of each revision |
-| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.321 ns | 0.352 ns | same |
+| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.321 ns | 0.352 ns | the same report's `skew` over all sinks at slow; sign-off's `clock_skew_ns`, which release records table, reads 0.412 to 0.413, 0.338 and 0.356 ns |
 | AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | north, as the base | north, as the base | east, as `wcb_eco` | north, pin order equal to `wcb`'s | north, the base's order from its own edges | `make eco-check`, `make eco-fix-check`, sign-off rebuilt and frozen |
 | ECO changes | at most 3% of instances | | 578 of 42,734 (1.35%) | none added, moved, resized or removed | 223 added of 42,734 (0.52%) | 223 of 42,965 (0.52%); 801 of the base's (1.87%) | a new layout | a new layout | `make eco-check`, `make fix-check`, `make eco-fix-check`; sign-off frozen |
 | function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | as `wcb_fix`, `ID` 0x57CB0102; W one cycle later after AW | bench, equivalence with the patched RTL |
 | sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | 1,066.7 MB/s | same RTL | 1,199.9 MB/s (target 1,190 MB/s at 150 MHz) | 1,066.7 MB/s | bench `+test=workload` |
 | power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | 50.93 mW | 50.88 mW | 57.19 mW (aim 57.3 mW) | 54.29 mW, open (goal 51.2 mW) | sign-off power and goal |
-| power at the workload, macros counted | none; the figure a top budgets with | 64.60 mW | 64.54 mW | 64.61 mW | 64.65 mW | 64.59 mW | 72.62 mW | 67.32 mW | `make macro-power`, run 030 |
+| power at the workload, macros counted | none; the figure a top budgets with | 64.60 mW | 64.54 mW | 64.61 mW | 64.65 mW | 64.59 mW | 72.62 mW | 67.32 mW | `make macro-power`, run 031 |
 | cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed | 42,954 | 31,892 at synthesis of its RTL | 31,901 at synthesis of its RTL, 42,946 placed | 43,177 | 32,023 at synthesis, 43,828 placed | 30,998 at synthesis, 40,927 placed | sign-off size, `make cell-classes` |
 | scan chains | full scan | 8 chains | same | 3 spare flops off the chains | chain 3 of 1,363, chain 2 of 1,332 | same | 8 chains, 1,335 or 1,336 and 137 | 8 chains, 1,333 or 1,334 and 137 | own scan shift check |
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | 51.4% | `scripts/check_floorplan.py` |
