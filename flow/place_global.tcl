@@ -4,7 +4,7 @@ read_db $::env(FLOW_IN)
 read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

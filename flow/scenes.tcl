@@ -49,10 +49,9 @@ foreach mode {func shift} {
 }
 
 set_dont_use $dont_use_cells
-# signal wires start on Metal2, since Metal1 is thin and costs 8.5 ohm/um
-set route_bottom_layer Metal2
-# clock wires keep to the thicker layers and may cross the macros on Metal5
-set clock_layers Metal3-Metal5
+# the routing layers of the settings
+set route_bottom_layer $min_signal_layer
+set clock_layers $min_clock_layer-$max_signal_layer
 set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_layers
 
 # the constraints are read once the scenes exist, so that port budgets behind a built tree

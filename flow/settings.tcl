@@ -39,9 +39,12 @@ set macro_halo 4.0
 set fence_max_size 200.0
 set fence_density 0.55
 
-# routing layers
-set min_signal_layer Metal1
+# routing layers, the same from placement to the last route: signals on Metal2 to Metal5, since
+# Metal1 holds the cells' pins and is thin (8.5 ohm/um), and clocks on Metal3 to Metal5, the thicker
+# layers, which cross the macros on Metal5
+set min_signal_layer Metal2
 set max_signal_layer Metal5
+set min_clock_layer Metal3
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
@@ -94,7 +97,7 @@ set scan_band 20.0
 set sync_first_stage sync_stage1
 
 # global routing estimate
-set routing_adjustments {Metal1 0.0 Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 
 # spare cells, each cluster's masters and counts; tie cells are added for their inputs
 set spare_mix {dfrbp_1 2 nand2_2 2 nand3_1 1 nor2_2 2 nor3_2 1 inv_4 2 a21oi_2 1 o21ai_1 1 mux2_2 1 xor2_1 1 buf_8 1}

@@ -465,9 +465,12 @@ class Checker:
                 break
 
     def check_layers(self):
-        if self.settings.get("min_signal_layer") != "Metal1" or self.settings.get("max_signal_layer") != "Metal5":
+        if self.settings.get("min_signal_layer") != "Metal2" or self.settings.get("max_signal_layer") != "Metal5":
             self.fail(f"signal layers {self.settings.get('min_signal_layer')} to "
-                      f"{self.settings.get('max_signal_layer')} in the settings, Metal1 to Metal5 planned")
+                      f"{self.settings.get('max_signal_layer')} in the settings, Metal2 to Metal5 planned")
+        if self.settings.get("min_clock_layer") != "Metal3":
+            self.fail(f"clock layers {self.settings.get('min_clock_layer')} to "
+                      f"{self.settings.get('max_signal_layer')} in the settings, Metal3 to Metal5 planned")
         for key in ("pin_layer_horizontal", "pin_layer_vertical"):
             if self.settings.get(key) not in ("Metal2", "Metal3", "Metal4", "Metal5"):
                 self.fail(f"{key} is {self.settings.get(key)}, outside Metal2 to Metal5")
