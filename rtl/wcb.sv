@@ -157,8 +157,8 @@ module wcb #(
   logic              cpl_last;
   logic              read_space;
   logic              read_push;
-  logic [39:2]       read_address;
-  logic [9:0]        read_dw_last;
+  logic [39:3]       read_address;
+  logic [3:0]        read_line_last;
   logic [6:0]        read_length;
   logic [7:0]        read_tag;
   logic [15:0]       read_req_id;
@@ -166,8 +166,8 @@ module wcb #(
   logic [7:0]        write_pending;
   logic [7:0]        write_release;
   logic [7:0][27:0]  write_page;
-  logic [7:0][9:0]   write_dw_first;
-  logic [7:0][9:0]   write_dw_last;
+  logic [7:0][3:0]   write_line_first;
+  logic [7:0][3:0]   write_line_last;
   logic              write_retire;
   logic [2:0]        write_retire_index;
   logic              beat_valid;
@@ -209,7 +209,7 @@ module wcb #(
     .read_space         (read_space),
     .read_push          (read_push),
     .read_address       (read_address),
-    .read_dw_last       (read_dw_last),
+    .read_line_last     (read_line_last),
     .read_length        (read_length),
     .read_tag           (read_tag),
     .read_req_id        (read_req_id),
@@ -217,8 +217,8 @@ module wcb #(
     .write_pending      (write_pending),
     .write_release      (write_release),
     .write_page         (write_page),
-    .write_dw_first     (write_dw_first),
-    .write_dw_last      (write_dw_last),
+    .write_line_first   (write_line_first),
+    .write_line_last    (write_line_last),
     .write_retire       (write_retire),
     .write_retire_index (write_retire_index),
     .beat_valid         (beat_valid),
@@ -387,7 +387,7 @@ module wcb #(
     .read_space       (read_space),
     .read_push        (read_push),
     .read_address     (read_address),
-    .read_dw_last     (read_dw_last),
+    .read_line_last   (read_line_last),
     .read_length      (read_length),
     .read_tag         (read_tag),
     .read_req_id      (read_req_id),
@@ -395,8 +395,8 @@ module wcb #(
     .write_pending    (write_pending),
     .write_release    (write_release),
     .write_page       (write_page),
-    .write_dw_first   (write_dw_first),
-    .write_dw_last    (write_dw_last),
+    .write_line_first (write_line_first),
+    .write_line_last  (write_line_last),
     .check_valid      (check_valid),
     .check_waiting    (check_waiting),
     .check_page       (check_page),

@@ -35,8 +35,8 @@ module wcb_ingress #(
   // decoded reads
   input  logic              read_space,
   output logic              read_push,
-  output logic [39:2]       read_address,
-  output logic [9:0]        read_dw_last,
+  output logic [39:3]       read_address,
+  output logic [3:0]        read_line_last,
   output logic [6:0]        read_length,
   output logic [7:0]        read_tag,
   output logic [15:0]       read_req_id,
@@ -46,8 +46,8 @@ module wcb_ingress #(
   output logic [7:0]        write_pending,
   output logic [7:0]        write_release,
   output logic [7:0][27:0]  write_page,
-  output logic [7:0][9:0]   write_dw_first,
-  output logic [7:0][9:0]   write_dw_last,
+  output logic [7:0][3:0]   write_line_first,
+  output logic [7:0][3:0]   write_line_last,
   input  logic              write_retire,
   input  logic [2:0]        write_retire_index,
 
@@ -179,9 +179,10 @@ module wcb_ingress #(
   logic        queue_push;
   logic [7:0]  queue_normal;
   logic [7:0]  queue_malformed;
-  logic [39:2] queue_address [8];
+  logic [7:0]  queue_unsupported;
+  logic [39:3] queue_address [8];
   logic [5:0]  queue_beats [8];
-  logic [9:0]  queue_dw_last [8];
+  logic [3:0]  queue_line_last [8];
   logic [7:0]  pair_release;
   logic [7:0]  retire_release;
 
@@ -210,29 +211,32 @@ module wcb_ingress #(
 
     logic        stored_normal;
     logic        stored_malformed;
-    logic [39:2] stored_address;
+    logic        stored_unsupported;
+    logic [39:3] stored_address;
     logic [5:0]  stored_beats;
-    logic [9:0]  stored_dw_last;
+    logic [3:0]  stored_line_last;
 
     always_ff @(posedge queue_clk[i]) begin
       stored_normal <= write_normal;
       stored_malformed <= is_write & write_too_long;
-      stored_address <= address;
+      stored_unsupported <= is_write & ~write_too_long & write_unsupported;
+      stored_address <= address[39:3];
       stored_beats <= beat_count[5:0];
-      stored_dw_last <= last_dw;
+      stored_line_last <= last_dw[9:6];
     end
 
     assign queue_normal[i] = stored_normal;
     assign queue_malformed[i] = stored_malformed;
+    assign queue_unsupported[i] = stored_unsupported;
     assign queue_address[i] = stored_address;
     assign queue_beats[i] = stored_beats;
-    assign queue_dw_last[i] = stored_dw_last;
+    assign queue_line_last[i] = stored_line_last;
 
     assign retire_release[i] = write_retire & (write_retire_index == i[2:0]);
     assign write_pending[i] = queue_allocated[i] & ~queue_done[i] & queue_normal[i];
     assign write_page[i] = queue_address[i][39:12];
-    assign write_dw_first[i] = queue_address[i][11:2];
-    assign write_dw_last[i] = queue_dw_last[i];
+    assign write_line_first[i] = queue_address[i][11:8];
+    assign write_line_last[i] = queue_line_last[i];
   end
 
   assign write_release = pair_release | retire_release;
@@ -276,8 +280,8 @@ module wcb_ingress #(
 
   // reads
   assign read_push = header_take & ~has_payload & is_read;
-  assign read_address = address;
-  assign read_dw_last = last_dw;
+  assign read_address = address[39:3];
+  assign read_line_last = last_dw[9:6];
   assign read_length = beat_count[6:0] - 7'd1;
   assign read_tag = header[47:40];
   assign read_req_id = header[63:48];
@@ -377,6 +381,7 @@ module wcb_ingress #(
   // pairing of headers with payload segments
   logic [2:0]  pair_pointer;
   logic        pair_fire;
+  logic        segment_good;
   logic        pair_good;
   logic        prefetch_valid;
   logic        prefetch_take;
@@ -388,12 +393,19 @@ module wcb_ingress #(
   logic [2:0]  prefetch_write;
   logic        prefetch_clk;
   logic        malformed_pulse;
+  logic        pair_unsupported;
 
   assign pair_fire = queue_unpaired[pair_pointer] & segment_valid & (~prefetch_valid | prefetch_take);
-  assign pair_good = queue_normal[pair_pointer] & (segment_head_length == queue_beats[pair_pointer]) & ~segment_head_bad;
+  assign segment_good = (segment_head_length == queue_beats[pair_pointer]) & ~segment_head_bad;
+  assign pair_good = queue_normal[pair_pointer] & segment_good;
   assign segment_pop = pair_fire;
   assign pair_release = {7'd0, pair_fire & ~pair_good} << pair_pointer;
-  assign malformed_pulse = pair_fire & ((queue_normal[pair_pointer] & ~pair_good) | queue_malformed[pair_pointer]);
+
+  // a write with an address bit above 39 or across a 4-KB boundary is counted here, as malformed when its segment fails
+  assign malformed_pulse = pair_fire
+                         & (((queue_normal[pair_pointer] | queue_unsupported[pair_pointer]) & ~segment_good)
+                            | queue_malformed[pair_pointer]);
+  assign pair_unsupported = pair_fire & queue_unsupported[pair_pointer] & segment_good;
 
   wcb_clock_gate u_prefetch_gate (
     .clk         (clk),
@@ -405,7 +417,7 @@ module wcb_ingress #(
   always_ff @(posedge prefetch_clk) begin
     prefetch_skip <= ~pair_good;
     prefetch_count <= segment_head_length;
-    prefetch_address <= queue_address[pair_pointer][39:3];
+    prefetch_address <= queue_address[pair_pointer];
     prefetch_first_be <= segment_head_first_be;
     prefetch_last_be <= segment_head_last_be;
     prefetch_write <= pair_pointer;
@@ -654,12 +666,29 @@ module wcb_ingress #(
   assign tlp_cpl_status[1] = 1'b0;
 
   // event pulses
+  // a request counted at decode and a write counted at pairing can meet in one cycle, and the counter takes one
+  // a cycle, so the second waits here. at most eight wait, one for each write in the header queue
+  logic       decode_unsupported;
+  logic       decoded_unsupported_q;
+  logic       paired_unsupported_q;
+  logic       unsupported_any;
+  logic [3:0] unsupported_owed;
+
+  assign decode_unsupported = header_take & ~is_write & (~is_read | read_bad);
+  assign unsupported_any = decoded_unsupported_q | paired_unsupported_q | (unsupported_owed != 4'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      decoded_unsupported_q <= 1'b0;
+      paired_unsupported_q <= 1'b0;
+      unsupported_owed <= 4'd0;
       event_unsupported <= 1'b0;
       event_malformed <= 1'b0;
     end else begin
-      event_unsupported <= header_take & ~write_normal & ~(is_write & write_too_long) & ~(is_read & ~read_bad);
+      decoded_unsupported_q <= decode_unsupported;
+      paired_unsupported_q <= pair_unsupported;
+      unsupported_owed <= unsupported_owed + 4'(decoded_unsupported_q) + 4'(paired_unsupported_q) - 4'(unsupported_any);
+      event_unsupported <= unsupported_any;
       event_malformed <= malformed_pulse;
     end
   end

@@ -7,8 +7,8 @@ module wcb_read (
   // decoded reads from the ingress
   output logic              read_space,
   input  logic              read_push,
-  input  logic [39:2]       read_address,
-  input  logic [9:0]        read_dw_last,
+  input  logic [39:3]       read_address,
+  input  logic [3:0]        read_line_last,
   input  logic [6:0]        read_length,
   input  logic [7:0]        read_tag,
   input  logic [15:0]       read_req_id,
@@ -18,8 +18,8 @@ module wcb_read (
   input  logic [7:0]        write_pending,
   input  logic [7:0]        write_release,
   input  logic [7:0][27:0]  write_page,
-  input  logic [7:0][9:0]   write_dw_first,
-  input  logic [7:0][9:0]   write_dw_last,
+  input  logic [7:0][3:0]   write_line_first,
+  input  logic [7:0][3:0]   write_line_last,
 
   // overlap check of the oldest read not yet issued
   output logic              check_valid,
@@ -68,8 +68,8 @@ module wcb_read (
   logic [7:0]  entry_issued;
   logic [7:0]  entry_earlier [8];
   logic [7:0]  entry_clk;
-  logic [39:2] entry_address [8];
-  logic [9:0]  entry_dw_last [8];
+  logic [39:3] entry_address [8];
+  logic [3:0]  entry_line_last [8];
   logic [6:0]  entry_length [8];
   logic [7:0]  entry_tag [8];
   logic [15:0] entry_req_id [8];
@@ -82,8 +82,8 @@ module wcb_read (
   logic [3:0]  used_next;
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic [39:2] stored_address;
-    logic [9:0]  stored_dw_last;
+    logic [39:3] stored_address;
+    logic [3:0]  stored_line_last;
     logic [6:0]  stored_length;
     logic [7:0]  stored_tag;
     logic [15:0] stored_req_id;
@@ -98,7 +98,7 @@ module wcb_read (
 
     always_ff @(posedge entry_clk[i]) begin
       stored_address <= read_address;
-      stored_dw_last <= read_dw_last;
+      stored_line_last <= read_line_last;
       stored_length <= read_length;
       stored_tag <= read_tag;
       stored_req_id <= read_req_id;
@@ -106,7 +106,7 @@ module wcb_read (
     end
 
     assign entry_address[i] = stored_address;
-    assign entry_dw_last[i] = stored_dw_last;
+    assign entry_line_last[i] = stored_line_last;
     assign entry_length[i] = stored_length;
     assign entry_tag[i] = stored_tag;
     assign entry_req_id[i] = stored_req_id;
@@ -131,8 +131,8 @@ module wcb_read (
   // the oldest read's range is kept in its own registers, loaded for the read that is oldest in the next cycle,
   // so the compares in the tracker, the scoreboard and here start from flops
   logic [2:0]  head_next;
-  logic [39:2] head_address;
-  logic [9:0]  head_dw_last;
+  logic [39:3] head_address;
+  logic [3:0]  head_line_last;
   logic [7:0]  head_earlier;
 
   assign head_next = issue ? head + 3'd1 : head;
@@ -140,30 +140,30 @@ module wcb_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_address <= '0;
-      head_dw_last <= 10'd0;
+      head_line_last <= 4'd0;
       head_earlier <= 8'd0;
     end else if (read_push && tail == head_next) begin
       head_address <= read_address;
-      head_dw_last <= read_dw_last;
+      head_line_last <= read_line_last;
       head_earlier <= write_pending & ~write_release;
     end else begin
       head_address <= entry_address[head_next];
-      head_dw_last <= entry_dw_last[head_next];
+      head_line_last <= entry_line_last[head_next];
       head_earlier <= entry_earlier[head_next] & ~write_release;
     end
   end
 
   assign check_page = head_address[39:12];
   assign check_first = head_address[11:8];
-  assign check_last = head_dw_last[9:6];
+  assign check_last = head_line_last;
   assign check_earlier = head_earlier;
 
   for (genvar k = 0; k < 8; k++) begin : g_write_compare
     assign write_overlap[k] = head_earlier[k]
                             & write_pending[k]
                             & (write_page[k] == head_address[39:12])
-                            & (write_dw_first[k] <= head_dw_last)
-                            & (head_address[11:2] <= write_dw_last[k]);
+                            & (write_line_first[k] <= head_line_last)
+                            & (head_address[11:8] <= write_line_last[k]);
   end
 
   assign queue_match = |write_overlap;
@@ -179,7 +179,7 @@ module wcb_read (
     .scan_en   (scan_en),
     .in_valid  (issue & ~entry_unsupported[head]),
     .in_ready  (address_ready),
-    .in_data   ({head_address[39:3], entry_length[head]}),
+    .in_data   ({head_address, entry_length[head]}),
     .out_valid (axi_arvalid),
     .out_ready (axi_arready),
     .out_data  ({axi_araddr[39:3], axi_arlen[6:0]})
@@ -192,7 +192,7 @@ module wcb_read (
   logic [35:0] scan_range_next;
   logic        scan_clk;
 
-  assign scan_range_next = {entry_address[scan_pointer][39:8], entry_dw_last[scan_pointer][9:6]};
+  assign scan_range_next = {entry_address[scan_pointer][39:8], entry_line_last[scan_pointer]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
