@@ -17,7 +17,7 @@
  
    // axi slave settings
  
-@@ -1290,6 +1291,7 @@
+@@ -1316,6 +1317,7 @@
        unrequested_b_taken++;
        unrequested_b_errors += int'(response.response[1]);
        unrequested_b_cycle = core_cycle;
@@ -25,7 +25,7 @@
        if (outstanding != 0 || aw_queue.size() != 0 || s_awvalid === 1'b1)
          fail("testbench: an unrequested B was taken while a burst was outstanding or presented");
        return;
-@@ -1431,6 +1433,7 @@
+@@ -1467,6 +1469,7 @@
    function automatic void take_unrequested_r(logic [1:0] code);
      unrequested_r_taken++;
      unrequested_r_errors += int'(code[1]);
@@ -33,7 +33,7 @@
      if (r_owner.size() != 0)
        fail("testbench: an unrequested R beat was taken while a read owed beats");
    endfunction
-@@ -1506,6 +1509,7 @@
+@@ -1543,6 +1546,7 @@
      expect_malformed = 0;
      expect_berr = 0;
      expect_rerr = 0;
@@ -41,7 +41,7 @@
      core_in_init = 1'b1;
      cpl_ready_history = '0;
      core_idle_drive();
-@@ -1862,8 +1866,9 @@
+@@ -1901,8 +1905,9 @@
      logic [31:0] value;
      wait_fabric(40);
      ahb_read(REG_STATUS, value);
@@ -53,7 +53,7 @@
      ahb_read(REG_UNSUPPORTED, value);
      if (value !== 32'(expect_unsupported))
        fail($sformatf("CNT_UNSUPPORTED %08x, expected %0d", value, expect_unsupported));
-@@ -3348,6 +3353,178 @@
+@@ -3535,6 +3540,178 @@
      wait_quiet(8000);
    endtask
  
@@ -229,10 +229,10 @@
 +    check_register(REG_ID, 32'h57CB_0101, 32'hFFFF_FFFF, "ID of the metal revision");
 +  endtask
 +
-   // drain timeout and low water
+   // line age against TIMEOUT
  
-   task automatic test_timeout();
-@@ -3811,6 +3988,7 @@
+   // a line that a write opened, from the write's acceptance to the next AW of its address. The bench takes the later
+@@ -4366,6 +4543,7 @@
        wait_accepted(id, 400);
      end
      run_traffic(120, 60, 30, 30);

@@ -74,34 +74,53 @@ bench-four-state-starts:
 	done; done < $(BENCH_DIR)/four-state-starts/runs.txt; \
 	test $$failed -eq 0
 
-# the directed case that the release RTL fails, kept as a listed miss (README, Open): the age wrap V1,
-# added to a copy of the testbench by a patch. The target fails while the miss stands
-MISS_DIR ?= $(BUILD)/misses
-MISS_PATCHES = $(wildcard tests/misses/*.patch)
-MISS_RUNS = "+test=wrap +seed=8"
+# the directed cases of the line age beside the design file's runs, which sign-off holds to twelve, on every
+# level's RTL under its own testbench and build: the base, the metal revision, the fix revisions (wcb_fix,
+# wcb_eco_fix and, at 7.5 ns, wcb_150) and the derivative
+CASE_RUNS = "+test=wrap +seed=8" "+test=wrap_three +seed=12" "+test=aw_hold +seed=13" "+test=aw_hold_long +seed=18" \
+  "+test=timeout_zero +seed=14" "+test=timeout_one +seed=15" "+test=counter_wrap +seed=16" "+test=reset_held +seed=17"
+CASE_LEVELS = wcb wcb_metal wcb_fix wcb_m512
 
-.PHONY: bench-misses
-bench-misses:
-	rm -rf $(MISS_DIR)
-	mkdir -p $(MISS_DIR)/src
-	cp -r tb $(MISS_DIR)/src/
-	for patch in $(MISS_PATCHES); do patch -s -d $(MISS_DIR)/src -p1 < $$patch || exit 1; done
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"] = sys.argv[2:]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
-	  $(MISS_DIR)/src $(MISS_RUNS) > /dev/null
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(MISS_DIR)/src/design.json BENCH_DIR=$(MISS_DIR)/tb
-
-# the listed misses of a patched level: its design file's period and the given sources, with the miss
-# runs in place of the design file's (design file, folder, RTL, testbench, runs)
-define level_misses
-	@mkdir -p $(2)
+# level's design file, folder of its bench build; the runs reuse that build
+define case_runs
+	@mkdir -p $(2)/cases
 	@python3 -c 'import json, sys; design = json.load(open("$(1)")); design["bench"]["plusargs"] = sys.argv[1:]; \
-	  json.dump(design, open("$(2)/design.json.new", "w"), indent=2)' $(5)
-	@if cmp -s $(2)/design.json.new $(2)/design.json; then rm $(2)/design.json.new; \
-	  else mv $(2)/design.json.new $(2)/design.json; fi
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(2)/design.json BENCH_DIR=$(2) BENCH_RTL="$(3)" BENCH_FILES="$(4)"
+	  json.dump(design, open("$(2)/cases/design.json.new", "w"), indent=2)' $(CASE_RUNS)
+	@if cmp -s $(2)/cases/design.json.new $(2)/cases/design.json; then rm $(2)/cases/design.json.new; \
+	  else mv $(2)/cases/design.json.new $(2)/cases/design.json; fi
+	$(MAKE) --no-print-directory bench-case-runs BENCH_JSON=$(2)/cases/design.json CASE_BINARY=$(2)/verilator/$(BENCH_TOP) \
+	  CASE_DIR=$(2)/cases/verilator-logs
 endef
+
+.PHONY: bench-cases bench-case-runs $(addprefix bench-cases-,$(CASE_LEVELS))
+
+bench-cases:
+	@failed=0; \
+	for level in $(CASE_LEVELS); do \
+	  echo "== $$level"; $(MAKE) --no-print-directory bench-cases-$$level || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+bench-case-runs:
+	$(call bench_runs,$(CASE_BINARY),$(CASE_DIR))
+
+bench-cases-wcb: bench-build
+	$(call case_runs,design.json,$(BENCH_DIR))
+
+bench-cases-wcb_metal: metal-src
+	$(MAKE) --no-print-directory bench-build BENCH_JSON=$(METAL_JSON) BENCH_DIR=$(METAL_DIR)/tb BENCH_RTL="$(METAL_RTL)" \
+	  BENCH_FILES="$(METAL_TB)"
+	$(call case_runs,$(METAL_JSON),$(METAL_DIR)/tb)
+
+bench-cases-wcb_fix: fix-src
+	$(MAKE) --no-print-directory bench-build BENCH_JSON=$(FIX_JSON) BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" \
+	  BENCH_FILES="$(FIX_TB)"
+	$(call case_runs,$(FIX_JSON),$(FIX_DIR)/tb)
+
+bench-cases-wcb_m512: m512-src
+	$(MAKE) --no-print-directory bench-build BENCH_JSON=$(M512_JSON) BENCH_DIR=$(M512_DIR)/tb BENCH_RTL="$(M512_RTL)" \
+	  BENCH_FILES="$(M512_TB)"
+	$(call case_runs,$(M512_JSON),$(M512_DIR)/tb)
 
 # deliberate fault: a raised TIMEOUT that the tracker does not apply to the open lines. The raise case,
 # alone and at the end of the timeout run, must fail on the fourth line, which leaves on the old value
@@ -132,4 +151,36 @@ timeout-raise-fault:
 	    failed=1; \
 	  fi; \
 	done; \
+	test $$failed -eq 0
+
+# deliberate fault: a TIMEOUT write, raised or lowered, that the tracker does not apply to the open lines. The
+# due-line checker must stop the timeout run on the line left under 65535 after TIMEOUT is lowered to 50
+CHANGE_FAULT_DIR ?= $(BUILD)/faults/timeout_change_ignored
+
+.PHONY: timeout-change-fault timeout-faults
+timeout-change-fault:
+	rm -rf $(CHANGE_FAULT_DIR)
+	mkdir -p $(CHANGE_FAULT_DIR)/src
+	cp -r rtl tb $(CHANGE_FAULT_DIR)/src/
+	patch -s -d $(CHANGE_FAULT_DIR)/src -p1 < tests/faults/timeout_change_ignored.patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = ["+test=timeout +seed=8"]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
+	  $(CHANGE_FAULT_DIR)/src
+	-$(MAKE) --no-print-directory bench BENCH_JSON=$(CHANGE_FAULT_DIR)/src/design.json BENCH_DIR=$(CHANGE_FAULT_DIR)/tb \
+	  BENCH_RTL="$(addprefix $(CHANGE_FAULT_DIR)/src/,$(BENCH_RTL))"
+	@log=$(CHANGE_FAULT_DIR)/tb/verilator-logs/test=timeout,seed=8.log; \
+	late=$$(grep -m 1 -o 'line [0-9a-f]* opened at cycle [0-9]* under TIMEOUT [0-9]* and a TIMEOUT change, due at [0-9]*, has no AW [0-9]* cycles' \
+	  $$log 2> /dev/null); \
+	if [ -n "$$late" ] && ! grep -qx 'BENCH PASS' $$log; then \
+	  echo "fault timeout_change_ignored: the timeout run failed on the due-line bound as required: $$late"; \
+	else \
+	  echo "fault timeout_change_ignored: the due-line checker did not stop the timeout run, see $$log"; exit 1; \
+	fi
+
+timeout-faults:
+	@failed=0; \
+	$(MAKE) --no-print-directory timeout-raise-fault 2>&1 | grep '^fault ' ; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	$(MAKE) --no-print-directory timeout-change-fault 2>&1 | grep '^fault ' ; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	test $$failed -eq 0

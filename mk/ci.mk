@@ -15,11 +15,11 @@ ci-function:
 ci-metal:
 	$(MAKE) metal-bench
 
-# the line-age fix's patched RTL under its patched testbench, its due-line checker on every level's RTL,
-# and the two TIMEOUT faults that the raise case and the checker must catch
+# the fix revisions' RTL under their testbench, the line-age cases on every level's RTL, and the two
+# TIMEOUT faults that the raise case and the due-line checker must catch
 ci-fix:
 	$(MAKE) fix-bench
-	$(MAKE) due-lines
+	$(MAKE) bench-cases
 	$(MAKE) timeout-faults
 
 ci-flow: place check_floorplan
@@ -32,9 +32,10 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run signoff/wcb.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-# every step runs even after a failure, and the tally closes the log
-# the 150 MHz grade's synthesis, its layout through global placement and its constraints by --early
+# the 150 MHz grade's runs at its period, its synthesis, its layout through global placement and its
+# constraints by --early
 ci-grade:
+	$(MAKE) grade-bench
 	$(MAKE) grade-early
 
 # the derivative's RTL under the fix's testbench, the proof of its two-cycle read, its synthesis, its
@@ -44,6 +45,7 @@ ci-m512:
 	$(MAKE) m512-proof
 	$(MAKE) m512-early
 
+# every step runs even after a failure, and the tally closes the log
 CI_STEPS = ci-model-tests ci-function ci-metal ci-fix ci-flow ci-equiv ci-early ci-grade ci-m512
 ci:
 	@mkdir -p $(CI_DIR)

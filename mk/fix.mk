@@ -23,19 +23,9 @@ $(FIX_SRC)/inputs.sha256: FORCE
 
 $(FIX_RTL) $(FIX_TB): $(FIX_SRC)/inputs.sha256
 
-# the new cases of the fix, beside the design file's runs, which sign-off holds to twelve
-FIX_CASE_RUNS = "+test=wrap +seed=8" "+test=wrap_three +seed=12" "+test=aw_hold +seed=13" "+test=aw_hold_long +seed=18" \
-  "+test=timeout_zero +seed=14" "+test=timeout_one +seed=15" "+test=counter_wrap +seed=16" "+test=reset_held +seed=17"
-
-# the design file's runs and the new cases on the patched RTL
+# the design file's runs on the patched RTL; the line-age cases run in make bench-cases
 fix-bench: fix-src
-	@mkdir -p $(FIX_DIR)/tb
-	@python3 -c 'import json, sys; design = json.load(open("$(FIX_JSON)")); \
-	  design["bench"]["plusargs"] += sys.argv[1:]; json.dump(design, open("$(FIX_DIR)/tb/design.json.new", "w"), indent=2)' \
-	  $(FIX_CASE_RUNS)
-	@if cmp -s $(FIX_DIR)/tb/design.json.new $(FIX_DIR)/tb/design.json; then rm $(FIX_DIR)/tb/design.json.new; \
-	  else mv $(FIX_DIR)/tb/design.json.new $(FIX_DIR)/tb/design.json; fi
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_DIR)/tb/design.json BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" \
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_JSON) BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" \
 	  BENCH_FILES="$(FIX_TB)"
 
 fix-synth: fix-src
@@ -151,111 +141,7 @@ fix-own-checks: fix
 eco-fix-own-checks: eco-fix
 	@status=0; \
 	for check in eco-fix-check \
-	  "check_floorplan_def FLOORPLAN_DEF=$(FIX_ECO_DIR)/final/wcb.def FLOORPLAN_OPTIONS=--eco-settings=flow/eco_settings.tcl \
-	  FLOORPLAN_ADDED_FLOPS=$(FIX_ADDED_FLOPS)" \
+	  "check_floorplan_def FLOORPLAN_DEF=$(FIX_ECO_DIR)/final/wcb.def FLOORPLAN_OPTIONS=--eco-settings=flow/eco_settings.tcl" \
 	  "scan-check NETLIST=$(FIX_ECO_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-eco-fix" equiv-fix equiv-eco-fix-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
-
-# the new cases of the fix testbench on the release RTL, which reads ID 0x57CB0100, so that only the drain timing is
-# judged; the target fails while any case fails
-FIX_RELEASE_DIR = $(FIX_DIR)/release
-
-.PHONY: fix-cases-release
-fix-cases-release: fix-src
-	@mkdir -p $(FIX_RELEASE_DIR)
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["bench"]["files"] = sys.argv[1:2]; \
-	  design["bench"]["plusargs"] = [runs + " +id=57CB0100" for runs in sys.argv[2:]]; \
-	  json.dump(design, open("$(FIX_RELEASE_DIR)/design.json.new", "w"), indent=2)' $(FIX_TB) $(FIX_CASE_RUNS)
-	@if cmp -s $(FIX_RELEASE_DIR)/design.json.new $(FIX_RELEASE_DIR)/design.json; then rm $(FIX_RELEASE_DIR)/design.json.new; \
-	  else mv $(FIX_RELEASE_DIR)/design.json.new $(FIX_RELEASE_DIR)/design.json; fi
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(FIX_RELEASE_DIR)/design.json BENCH_DIR=$(FIX_RELEASE_DIR)
-
-# the fix testbench's due-line checker on the workload and the random runs of each level's RTL: the release
-# RTL of wcb and wcb_eco, the metal revision's, the fix's (wcb_fix and wcb_eco_fix, and wcb_150 at its period)
-# and the derivative's, each with its own ID
-DUE_DIR ?= $(BUILD)/due_lines
-DUE_RUNS = "+test=workload" "+test=random +seed=1" "+test=random +seed=2" "+test=backpressure +seed=3"
-DUE_LEVELS = wcb wcb_metal wcb_fix wcb_150 wcb_m512
-
-# level, design file that gives the period, ID, testbench
-define due_design
-	@mkdir -p $(DUE_DIR)/$(1)
-	@python3 -c 'import json, sys; design = json.load(open("$(2)")); design["bench"]["files"] = sys.argv[2:3]; \
-	  design["bench"]["plusargs"] = [runs + " +id=" + sys.argv[1] for runs in sys.argv[3:]]; \
-	  json.dump(design, open("$(DUE_DIR)/$(1)/design.json.new", "w"), indent=2)' $(3) $(4) $(DUE_RUNS)
-	@if cmp -s $(DUE_DIR)/$(1)/design.json.new $(DUE_DIR)/$(1)/design.json; then rm $(DUE_DIR)/$(1)/design.json.new; \
-	  else mv $(DUE_DIR)/$(1)/design.json.new $(DUE_DIR)/$(1)/design.json; fi
-endef
-
-.PHONY: due-lines due-lines-wcb due-lines-wcb_metal due-lines-wcb_fix due-lines-wcb_150 due-lines-wcb_m512 due-lines-runs
-
-due-lines:
-	@failed=0; \
-	for level in $(DUE_LEVELS); do \
-	  $(MAKE) --no-print-directory due-lines-$$level > $(DUE_DIR)-$$level.log 2>&1 || failed=1; \
-	  echo "== $$level"; grep -E '^(test=|total)' $(DUE_DIR)-$$level.log || tail -n 20 $(DUE_DIR)-$$level.log; \
-	  grep -h 'line age:' $(DUE_DIR)/$$level/verilator-logs/*.log 2> /dev/null | sed 's/^NOTE /  /'; \
-	done; \
-	test $$failed -eq 0
-
-due-lines-wcb: fix-src
-	$(call due_design,wcb,design.json,57CB0100,$(FIX_TB))
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(DUE_DIR)/wcb/design.json BENCH_DIR=$(DUE_DIR)/wcb BENCH_FILES="$(FIX_TB)"
-
-due-lines-wcb_metal: fix-src metal-src
-	$(call due_design,wcb_metal,$(METAL_JSON),57CB0101,$(FIX_TB))
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(DUE_DIR)/wcb_metal/design.json BENCH_DIR=$(DUE_DIR)/wcb_metal \
-	  BENCH_RTL="$(METAL_RTL)" BENCH_FILES="$(FIX_TB)"
-
-due-lines-wcb_fix: fix-src
-	$(call due_design,wcb_fix,$(FIX_JSON),57CB0102,$(FIX_TB))
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(DUE_DIR)/wcb_fix/design.json BENCH_DIR=$(DUE_DIR)/wcb_fix \
-	  BENCH_RTL="$(FIX_RTL)" BENCH_FILES="$(FIX_TB)"
-
-# the grade runs the fix's build at its own period
-due-lines-wcb_150: fix-src
-	test -x $(DUE_DIR)/wcb_fix/verilator/wcb_tb || $(MAKE) --no-print-directory due-lines-wcb_fix
-	$(call due_design,wcb_150,$(GRADE_JSON),57CB0102,$(FIX_TB))
-	$(MAKE) --no-print-directory due-lines-runs BENCH_JSON=$(DUE_DIR)/wcb_150/design.json BENCH_RTL="$(FIX_RTL)" \
-	  BENCH_FILES="$(FIX_TB)" DUE_LEVEL=wcb_150
-
-due-lines-runs:
-	$(call bench_runs,$(DUE_DIR)/wcb_fix/verilator/$(BENCH_TOP),$(DUE_DIR)/$(DUE_LEVEL)/verilator-logs)
-
-due-lines-wcb_m512: m512-src
-	$(call due_design,wcb_m512,$(M512_JSON),57CB0102,$(M512_TB))
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(DUE_DIR)/wcb_m512/design.json BENCH_DIR=$(DUE_DIR)/wcb_m512 \
-	  BENCH_RTL="$(M512_RTL)" BENCH_FILES="$(M512_TB)"
-
-# deliberate fault: a TIMEOUT write, raised or lowered, that the tracker does not apply to the open lines. The
-# due-line checker must stop the timeout run on the line left under 65535 after TIMEOUT is lowered to 50
-CHANGE_FAULT_DIR ?= $(BUILD)/faults/timeout_change_ignored
-
-.PHONY: timeout-change-fault timeout-faults
-timeout-change-fault: fix-src
-	rm -rf $(CHANGE_FAULT_DIR)
-	mkdir -p $(CHANGE_FAULT_DIR)/src
-	cp -r rtl $(CHANGE_FAULT_DIR)/src/
-	patch -s -d $(CHANGE_FAULT_DIR)/src -p1 < tests/faults/timeout_change_ignored.patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = sys.argv[2:3]; design["bench"]["plusargs"] = ["+test=timeout +seed=8 +id=57CB0100"]; \
-	  json.dump(design, open(sys.argv[1] + "/design.json", "w"))' $(CHANGE_FAULT_DIR)/src $(FIX_TB)
-	-$(MAKE) --no-print-directory bench BENCH_JSON=$(CHANGE_FAULT_DIR)/src/design.json BENCH_DIR=$(CHANGE_FAULT_DIR)/tb \
-	  BENCH_RTL="$(addprefix $(CHANGE_FAULT_DIR)/src/,$(BENCH_RTL))" BENCH_FILES="$(FIX_TB)"
-	@log=$(CHANGE_FAULT_DIR)/tb/verilator-logs/test=timeout,seed=8,id=57CB0100.log; \
-	late=$$(grep -m 1 -o 'line [0-9a-f]* opened at cycle [0-9]* under TIMEOUT [0-9]* and a TIMEOUT change, due at [0-9]*, has no AW [0-9]* cycles' \
-	  $$log 2> /dev/null); \
-	if [ -n "$$late" ] && ! grep -qx 'BENCH PASS' $$log; then \
-	  echo "fault timeout_change_ignored: the timeout run failed on the due-line bound as required: $$late"; \
-	else \
-	  echo "fault timeout_change_ignored: the due-line checker did not stop the timeout run, see $$log"; exit 1; \
-	fi
-
-timeout-faults:
-	@failed=0; \
-	$(MAKE) --no-print-directory timeout-raise-fault 2>&1 | grep '^fault ' ; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	$(MAKE) --no-print-directory timeout-change-fault 2>&1 | grep '^fault ' ; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	test $$failed -eq 0

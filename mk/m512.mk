@@ -29,15 +29,9 @@ $(M512_SRC)/inputs.sha256: FORCE
 
 $(M512_RTL) $(M512_TB): $(M512_SRC)/inputs.sha256
 
-# the design file's runs and the fix's cases on the derivative's RTL
+# the design file's runs on the derivative's RTL; the line-age cases run in make bench-cases
 m512-bench: m512-src
-	@mkdir -p $(M512_DIR)/tb
-	@python3 -c 'import json, sys; design = json.load(open("$(M512_JSON)")); \
-	  design["bench"]["plusargs"] += sys.argv[1:]; json.dump(design, open("$(M512_DIR)/tb/design.json.new", "w"), indent=2)' \
-	  $(FIX_CASE_RUNS)
-	@if cmp -s $(M512_DIR)/tb/design.json.new $(M512_DIR)/tb/design.json; then rm $(M512_DIR)/tb/design.json.new; \
-	  else mv $(M512_DIR)/tb/design.json.new $(M512_DIR)/tb/design.json; fi
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(M512_DIR)/tb/design.json BENCH_DIR=$(M512_DIR)/tb BENCH_RTL="$(M512_RTL)" \
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(M512_JSON) BENCH_DIR=$(M512_DIR)/tb BENCH_RTL="$(M512_RTL)" \
 	  BENCH_FILES="$(M512_TB)"
 
 m512-synth: m512-src

@@ -27,18 +27,6 @@ metal-bench: metal-src
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(METAL_JSON) BENCH_DIR=$(METAL_DIR)/tb BENCH_RTL="$(METAL_RTL)" \
 	  BENCH_FILES="$(METAL_TB)"
 
-# the metal revision's listed miss: the age wrap V1 of the release RTL, by the base's miss patch on the metal
-# testbench
-METAL_MISS_RUNS = "+test=wrap +seed=8"
-
-.PHONY: metal-misses
-metal-misses: metal-src
-	rm -rf $(METAL_DIR)/misses/src
-	mkdir -p $(METAL_DIR)/misses/src
-	cp -r $(METAL_SRC)/tb $(METAL_DIR)/misses/src/
-	for patch in $(MISS_PATCHES); do patch -s -d $(METAL_DIR)/misses/src -p1 < $$patch || exit 1; done
-	$(call level_misses,$(METAL_JSON),$(METAL_DIR)/misses,$(METAL_RTL),$(METAL_DIR)/misses/src/tb/wcb_tb.sv,$(METAL_MISS_RUNS))
-
 metal-synth: metal-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth SYNTH_RTL="$(METAL_RTL)"
 

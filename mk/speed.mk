@@ -27,7 +27,14 @@ endif
 # a variable of its own, since a target's variables would reach the stages before it too
 export GRADE_SPEF_DIR = $(GRADE_ECO_EXTRACT)/parasitics
 
-.PHONY: grade-synth grade-place grade-route grade grade-clock-report grade-signoff grade-early
+.PHONY: grade-synth grade-place grade-route grade grade-clock-report grade-signoff grade-early grade-bench
+
+# the design file's runs at the grade's period, on the fix's RTL and bench build
+grade-bench: fix-src
+	$(MAKE) --no-print-directory bench-build BENCH_JSON=$(FIX_JSON) BENCH_DIR=$(FIX_DIR)/tb BENCH_RTL="$(FIX_RTL)" \
+	  BENCH_FILES="$(FIX_TB)"
+	$(MAKE) --no-print-directory bench-case-runs BENCH_JSON=$(GRADE_JSON) CASE_BINARY=$(FIX_DIR)/tb/verilator/$(BENCH_TOP) \
+	  CASE_DIR=$(GRADE_DIR)/tb/verilator-logs
 
 grade-synth: fix-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_RTL="$(FIX_RTL)" SYNTH_SDC=$(GRADE_SDC)

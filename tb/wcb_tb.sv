@@ -588,9 +588,11 @@ module wcb_tb;
     return ((address[2] ? 4 : 0) + length * 4 + 7) / 8;
   endfunction
 
-  // builds a request with a payload that the header's count and enables describe, then applies a fault
+  // builds a request with a payload that the header's count and enables describe, then applies a fault. A supported
+  // write may also enable bytes outside its DWs on its first and last beat, which the block writes as well
   function automatic int build_request(int kind, logic [2:0] format, logic [4:0] type_field, logic [63:0] address, int length,
-                                     logic [3:0] first_be, logic [3:0] last_be, int fault, int extra_beats);
+                                     logic [3:0] first_be, logic [3:0] last_be, int fault, int extra_beats,
+                                     logic [7:0] first_outside = 8'h00, logic [7:0] last_outside = 8'h00);
     request_t request;
     int id;
     int count;
@@ -640,11 +642,16 @@ module wcb_tb;
         if (type_field != 5'b00000 || kind == KIND_MALFORMED && fault != FAULT_MIDDLE)
           if (beat.enable == 0)
             beat.enable = 8'hFF;
+        if (kind == KIND_WRITE && k == 0)
+          beat.enable = beat.enable | first_outside;
+        if (kind == KIND_WRITE && k == count - 1)
+          beat.enable = beat.enable | last_outside;
         beat.last = (k == count - 1);
         beat_store.push_back(beat);
       end
+      // a middle beat with half its enables low, or with only the one that extra_beats names
       if (fault == FAULT_MIDDLE)
-        beat_store[request.beat_first + 2].enable = 8'h0F;
+        beat_store[request.beat_first + 2].enable = extra_beats > 0 ? ~(8'h01 << ((extra_beats - 1) % 8)) : 8'h0F;
       request.beat_count = count;
       request.segment = segments_created;
       segments_created++;
@@ -684,7 +691,8 @@ module wcb_tb;
   endfunction
 
   // a write that crosses a 4 KB boundary is unsupported by the decode rules
-  function automatic int build_write(logic [63:0] address, int length, logic [3:0] first_be, logic [3:0] last_be);
+  function automatic int build_write(logic [63:0] address, int length, logic [3:0] first_be, logic [3:0] last_be,
+                                     logic [7:0] first_outside = 8'h00, logic [7:0] last_outside = 8'h00);
     bit wide;
     logic [63:0] end_address;
     wide = address[39:32] != 0 || chance(30);
@@ -692,7 +700,7 @@ module wcb_tb;
       last_be = 4'h0;
     end_address = address + 64'(length * 4) - 1;
     return build_request(address[63:12] == end_address[63:12] ? KIND_WRITE : KIND_UNSUPPORTED, wide ? 3'b011 : 3'b010, 5'b00000,
-                       address, length, first_be, last_be, FAULT_NONE, 0);
+                       address, length, first_be, last_be, FAULT_NONE, 0, first_outside, last_outside);
   endfunction
 
   function automatic int build_full_write(logic [63:0] address, int length);
@@ -702,9 +710,18 @@ module wcb_tb;
   function automatic int build_random_write(logic [63:0] address, int length);
     logic [3:0] first_be;
     logic [3:0] last_be;
+    logic [7:0] first_outside;
+    logic [7:0] last_outside;
     first_be = chance(70) ? 4'hF : 4'(random_range(1, 15));
     last_be = chance(70) ? 4'hF : 4'(random_range(1, 15));
-    return build_write(address, length, first_be, last_be);
+    first_outside = chance(25) ? 8'(random_word()) : 8'h00;
+    last_outside = chance(25) ? 8'(random_word()) : 8'h00;
+    return build_write(address, length, first_be, last_be, first_outside, last_outside);
+  endfunction
+
+  // every byte of the first and last beat enabled
+  function automatic int build_spread_write(logic [63:0] address, int length);
+    return build_write(address, length, 4'hF, 4'hF, 8'hFF, 8'hFF);
   endfunction
 
   function automatic int build_read(logic [63:0] address, int length);
@@ -755,6 +772,7 @@ module wcb_tb;
   function automatic void record_write(int id);
     logic [63:0] base;
     base = {requests[id].address[63:3], 3'b000};
+    age_open(id);
     for (int k = 0; k < requests[id].beat_count; k++) begin
       beat_t beat;
       beat = beat_store[requests[id].beat_first + k];
@@ -834,20 +852,21 @@ module wcb_tb;
     return value == earlier_value;
   endfunction
 
+  // a read waits for the B of every earlier write to its 256-byte lines, not only to the bytes that it reads
   function automatic void check_ar_order(int id);
-    int first_index;
-    first_index = address_to_index(requests[id].address);
-    for (int i = 0; i < requests[id].length * 4; i++) begin
-      int index;
+    int first_line;
+    int last_line;
+    first_line = address_to_index(requests[id].address) / 256;
+    last_line = (address_to_index(requests[id].address) + requests[id].length * 4 - 1) / 256;
+    for (int index = 256 * first_line; index < 256 * (last_line + 1); index++) begin
       int earlier;
-      index = first_index + i;
       earlier = 0;
-      for (int j = 0; j < history[index].size(); j++)
+      for (int j = history[index].size() - 1; j >= 0 && earlier == 0; j--)
         if (history[index][j].seq < requests[id].seq)
           earlier = history[index][j].seq;
       if (earlier > completed_seq[index]) begin
-        fail($sformatf("AR for read tag %02x (request %0d) issued before the B of earlier request %0d writing %010x", requests[id].tag,
-                       requests[id].seq, earlier, requests[id].address + 64'(i)));
+        fail($sformatf("AR for read tag %02x (request %0d, %010x length %0d) presented before the B of earlier request %0d writing %010x in its line",
+                       requests[id].tag, requests[id].seq, requests[id].address, requests[id].length, earlier, index_to_address(index)));
         return;
       end
     end
@@ -945,6 +964,8 @@ module wcb_tb;
 
   function automatic void core_step();
     bit hdr_fire, pld_fire, cpl_fire, aw_fire, w_fire, b_fire, ar_fire, r_fire;
+    bit ar_presented;
+    ar_presented = s_arvalid === 1'b1 && !p_ar_stall;
     hdr_fire = tlp_hdr_valid && s_hdr_ready === 1'b1;
     pld_fire = tlp_pld_valid && s_pld_ready === 1'b1;
     cpl_fire = s_cpl_valid === 1'b1 && tlp_cpl_ready;
@@ -992,6 +1013,9 @@ module wcb_tb;
     end
     if (cpl_fire)
       check_completion();
+    // a B taken at the edge at which an AR is first presented came too late for that AR
+    if (ar_presented)
+      check_presented_ar();
     if (b_fire)
       accept_b();
     if (aw_fire)
@@ -1020,6 +1044,7 @@ module wcb_tb;
     if (axi_arready !== 1'b1)
       last_arready_low = core_cycle;
     check_fast_reads();
+    age_step(s_awvalid === 1'b1 && axi_awready !== 1'b1, s_wvalid === 1'b1 && axi_wready !== 1'b1);
 
     drive_header(hdr_fire);
     drive_payload(pld_fire);
@@ -1247,6 +1272,7 @@ module wcb_tb;
     aw_queue.push_back(s_awaddr);
     aw_log.push_back(s_awaddr);
     aw_cycle_log.push_back(core_cycle);
+    age_drained(s_awaddr);
     last_aw_cycle = core_cycle;
     last_aw_address = s_awaddr;
     outstanding++;
@@ -1307,6 +1333,17 @@ module wcb_tb;
       expect_berr++;
   endfunction
 
+  function automatic void check_presented_ar();
+    foreach (ar_waiting[j]) begin
+      int id;
+      id = reads[ar_waiting[j]].request;
+      if ({24'h0, s_araddr} == {requests[id].address[63:3], 3'b000} && int'(s_arlen) == reads[ar_waiting[j]].beats - 1) begin
+        check_ar_order(id);
+        return;
+      end
+    end
+  endfunction
+
   function automatic void accept_ar();
     int found;
     found = -1;
@@ -1344,7 +1381,6 @@ module wcb_tb;
         if (latency > 4)
           fail($sformatf("uncontended read tag %02x reached AR %0d cycles after acceptance", tag, latency));
       end
-      check_ar_order(id);
       base = address_to_index({24'h0, s_araddr});
       ready = core_cycle + longint'(core_range(r_latency_low, r_latency_high));
       for (int k = 0; k <= int'(s_arlen); k++) begin
@@ -1495,6 +1531,7 @@ module wcb_tb;
     outstanding = 0;
     w_hold_left = 0;
     w_hold_done = 1'b0;
+    age_lines.delete();
     foreach (touched[j]) begin
       int index;
       index = touched[j];
@@ -1610,6 +1647,8 @@ module wcb_tb;
     end
     if (s_hready === 1'b1) begin
       if (data_owner == 1 && data_phase.trans[1]) begin
+        if (data_phase.write && !ahb_expects_error(data_phase))
+          age_control_write(data_phase.address, data_phase.size, data_phase.data);
         ahb_done[data_phase.id % AHB_SLOTS] = 1'b1;
         ahb_response[data_phase.id % AHB_SLOTS] = s_hresp;
         ahb_rdata[data_phase.id % AHB_SLOTS] = s_hrdata;
@@ -1909,6 +1948,7 @@ module wcb_tb;
     $display("FIGURE cycles %0d", core_cycle);
     $display("NOTE %s: %0d requests accepted, %0d bursts, %0d reads completed, %0d uncontended reads timed (worst %0d cycles), peak %0d bursts outstanding",
              test_name, requests_accepted, bursts_committed, reads_completed, fast_reads_checked, fast_reads_worst, outstanding_peak);
+    age_summary();
     if (unrequested_mode)
       $display("NOTE %s: unrequested responses taken: %0d B (%0d with an error response), %0d R (%0d with an error response), a B and an R after each of %0d core reset releases",
                test_name, unrequested_b_taken, unrequested_b_errors, unrequested_r_taken, unrequested_r_errors, unrequested_at_release);
@@ -2009,7 +2049,8 @@ module wcb_tb;
     return build_read(line_address(line) + 64'(offset), length);
   endfunction
 
-  // unsupported, unsupported-read and malformed requests
+  // unsupported, unsupported-read and malformed requests. Variants 16 to 19 are writes that fail row 4 of the decode
+  // and also row 2 or 3, so they count as malformed
   function automatic int build_odd(int variant);
     logic [63:0] address;
     int kind;
@@ -2094,11 +2135,33 @@ module wcb_tb;
         length = random_range(4, 64);
         fault = FAULT_EARLY;
       end
-      default: begin
+      15: begin
         address = {address[63:8], 8'h0};
         length = random_range(1, 60);
         fault = FAULT_LATE;
         extra = random_range(0, 2);
+      end
+      16: begin
+        address = {address[63:12], 12'hFFC};
+        length = random_range(2, 16);
+        fault = FAULT_EARLY;
+      end
+      17: begin
+        format = 3'b011;
+        address = address | (64'h1 << random_range(40, 63));
+        length = random_range(1, 16);
+        fault = FAULT_LATE;
+        extra = random_range(0, 2);
+      end
+      18: begin
+        address = {address[63:12], 12'hFF0};
+        length = random_range(9, 32);
+        fault = FAULT_MIDDLE;
+        extra = random_range(1, 8);
+      end
+      default: begin
+        address = {address[63:12], 12'hF00};
+        length = random_range(65, 80);
       end
     endcase
     if (length == 1)
@@ -2115,6 +2178,7 @@ module wcb_tb;
   localparam int MAKE_PAGE_WRITE = 4;
   localparam int MAKE_PAGE_READ = 5;
   localparam int MAKE_ODD = 6;
+  localparam int MAKE_SPREAD_WRITE = 7;
 
   typedef struct {
     int command;
@@ -2152,6 +2216,7 @@ module wcb_tb;
         MAKE_PAGE_WRITE: id = build_page_write(int'(order.address), order.length);
         MAKE_PAGE_READ: id = build_page_read(int'(order.address), order.length);
         MAKE_ODD: id = build_odd(order.length);
+        MAKE_SPREAD_WRITE: id = build_spread_write(order.address, order.length);
         default: id = build_request(order.kind, order.format, order.type_field, order.address, order.length, order.first_be,
                                     order.last_be, order.fault, order.extra);
       endcase
@@ -2221,6 +2286,10 @@ module wcb_tb;
     make_simple(MAKE_RANDOM_WRITE, address, length);
   endtask
 
+  task automatic spread_write(logic [63:0] address, int length);
+    make_simple(MAKE_SPREAD_WRITE, address, length);
+  endtask
+
   task automatic read_request(logic [63:0] address, int length);
     make_simple(MAKE_READ, address, length);
   endtask
@@ -2276,7 +2345,7 @@ module wcb_tb;
       else if (choice < traffic_write + traffic_read)
         void'(build_page_read(pick_line(traffic_hot), 128));
       else
-        void'(build_odd(random_range(0, 15)));
+        void'(build_odd(random_range(0, 19)));
       if (chance(12))
         wait_core(random_range(1, 40));
     end
@@ -2666,6 +2735,39 @@ module wcb_tb;
       wait_quiet(4000);
     end
     payload_lead = 1;
+
+    // the write's payload is held back, so the write waits in the header queue while the read is checked
+    note("a read behind a write still in the header queue to other bytes of its line");
+    set_control(1'b1, 4);
+    set_timeout(65535);
+    settle_control();
+    payload_lead = 0;
+    for (int gap = 1; gap <= 4; gap++)
+      for (int place = 0; place < 4; place++) begin
+        logic [63:0] line;
+        logic [11:0] offsets [4];
+        offsets = '{12'h080, 12'h040, 12'h0F8, 12'h010};
+        line = line_address(160 + place + 4 * (gap % 2));
+        payload_delay = 20 + 10 * ((gap + place) % 2);
+        full_write(line, 4);
+        spacing = gap;
+        read_request(line + 64'(offsets[place]), 4);
+        wait_quiet(4000);
+      end
+
+    note("a read behind a one-DW write whose beat enables the read's bytes outside the write's DW");
+    for (int j = 0; j < 32; j++) begin
+      logic [63:0] line;
+      line = line_address(168 + j % 8);
+      payload_delay = 20 + j % 3 * 10;
+      spread_write(line + 64'(8 * j + 4), 1);
+      spacing = 2;
+      read_request(line + 64'(8 * j), 1);
+      wait_quiet(4000);
+    end
+    payload_lead = 1;
+    set_control(1'b1, 0);
+    settle_control();
 
     note("case C6: a read during a burst that has no B yet");
     set_timeout(0);
@@ -3138,10 +3240,95 @@ module wcb_tb;
 
   // unsupported, malformed and error responses
 
+  task automatic check_counters(string what);
+    logic [31:0] unsupported;
+    logic [31:0] malformed;
+    wait_fabric(40);
+    ahb_read(REG_UNSUPPORTED, unsupported);
+    ahb_read(REG_MALFORMED, malformed);
+    if (unsupported !== 32'(expect_unsupported) || malformed !== 32'(expect_malformed))
+      fail($sformatf("%s: CNT_MALFORMED %0d and CNT_UNSUPPORTED %0d, expected %0d and %0d", what, malformed, unsupported,
+                     expect_malformed, expect_unsupported));
+  endtask
+
+  // a write that a row-4 check drops and a segment check too counts as malformed (wcb Interface, section Header decode)
+  task automatic malformed_and_unsupported();
+    logic [63:0] page;
+    int writes [5];
+    int headers [4];
+    writes = '{0, 1, 16, 17, 18};
+    headers = '{2, 4, 8, 11};
+    page = line_address(16 * random_range(0, PAGES - 1));
+
+    note("writes both malformed and unsupported, from counters at 0");
+    add_request(KIND_MALFORMED, 3'b010, 5'b00000, page + 64'hFFC, 8, 4'hF, 4'hF, FAULT_EARLY, 0);
+    add_request(KIND_MALFORMED, 3'b011, 5'b00000, page | 64'h0000_0100_0000_0000, 8, 4'hF, 4'hF, FAULT_LATE, 0);
+    add_request(KIND_MALFORMED, 3'b010, 5'b00000, page + 64'hFF0, 16, 4'hF, 4'hF, FAULT_MIDDLE, 6);
+    wait_quiet(2000);
+    check_counters("three writes both malformed and unsupported");
+    add_request(KIND_MALFORMED, 3'b010, 5'b00000, page + 64'hF00, 66, 4'hF, 4'hF, FAULT_NONE, 0);
+    wait_quiet(2000);
+    check_counters("a write above 64 DW across a 4 KB boundary");
+
+    // the write's count is decided at its segment and the header's at decode, so the payload delay and the header
+    // gap move the two events across each other
+    note("a write dropped at its segment and an unsupported header counted in the same or nearby cycles");
+    payload_lead = 0;
+    for (int delay = 0; delay < 12; delay++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        payload_delay = delay;
+        odd_request(writes[(delay + gap) % 5]);
+        spacing = gap;
+        odd_request(headers[(delay + gap) % 4]);
+        wait_quiet(2000);
+      end
+    check_counters("writes dropped at their segment behind an unsupported header");
+    payload_lead = 4;
+    for (int gap = 1; gap <= 6; gap++)
+      for (int round = 0; round < 5; round++) begin
+        odd_request(headers[round % 4]);
+        spacing = gap;
+        odd_request(writes[round]);
+        wait_quiet(2000);
+      end
+    check_counters("unsupported headers behind writes dropped at their segment");
+
+    // with the payloads ahead, posted headers that decode counts (variants 2 and 3) are taken back to back with the
+    // writes, so counts of both kinds arrive in runs of consecutive cycles
+    note("writes dropped at their segment and unsupported headers back to back");
+    for (int round = 0; round < 4; round++) begin
+      payload_lead = round < 3 ? round * 2 : 8;
+      for (int i = 0; i < 24; i++) begin
+        if (i % 2 == 1)
+          odd_request(round < 3 ? headers[random_range(0, 3)] : random_range(2, 3));
+        else
+          odd_request(writes[random_range(0, 4)]);
+        if (i % 6 == 5)
+          throttle(8, 40);
+      end
+      wait_quiet(4000);
+    end
+
+    // requests without payload that decode counts (variants 4, 5 and 7) are taken one a cycle while the segments of
+    // the writes ahead of them pair, so more than one count can wait for the counter
+    payload_lead = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      payload_delay = delay;
+      for (int i = 0; i < 4; i++)
+        odd_request(i % 2 == 0 ? 0 : writes[random_range(0, 4)]);
+      for (int i = 0; i < 10; i++)
+        odd_request(i % 3 == 0 ? 4 : (i % 3 == 1 ? 5 : 7));
+      wait_quiet(4000);
+    end
+    payload_lead = 1;
+    check_counters("writes dropped at their segment and unsupported headers back to back");
+  endtask
+
   task automatic test_errors();
     logic [63:0] address;
     watchdog_ns = 4000000;
     start_run(20, 4);
+    malformed_and_unsupported();
 
     note("every unsupported request type");
     for (int variant = 0; variant < 12; variant++) begin
@@ -3348,13 +3535,288 @@ module wcb_tb;
     wait_quiet(8000);
   endtask
 
+  // line age against TIMEOUT
+
+  // a line that a write opened, from the write's acceptance to the next AW of its address. The bench takes the later
+  // of acceptance and the last payload beat as the line's opening, as the idle drain window does
+  typedef struct {
+    logic [39:0] address;
+    int request;
+    longint reference;
+    int timeout;
+    bit judged_late;
+    bit judged_early;
+    bit reported;
+    bit started;
+    longint start;
+    longint aw_base;
+    longint due_early;
+    longint due_late;
+    bit changed;
+  } age_line_t;
+
+  // a TIMEOUT write that changed the value, with its data phase and the last cycle in which it can reach the core
+  typedef struct {
+    longint written;
+    longint effect;
+    int old_value;
+    int new_value;
+  } age_change_t;
+
+  age_line_t age_lines [$];
+  age_change_t age_changes [$];
+  longint age_last_effect = -100000;
+  int age_changed_judged = 0;
+  longint age_aw_count = 0;
+  longint age_w_held_cycle = -100000;
+  longint age_full_cycle = -100000;
+  longint age_control_cycle = -100000;
+  longint age_read_cycle = -100000;
+  longint age_crowd_cycle = -100000;
+  logic [31:0] age_ctrl = 32'h0000_0400;
+  logic [31:0] age_timeout = 32'd256;
+  // the earliest drain is judged only where a test asks for it, because random writes split and merge lines
+  bit age_check_early = 1'b0;
+  int age_judged = 0;
+  int age_early_judged = 0;
+  int age_unjudged = 0;
+  int age_unmatched = 0;
+  longint age_worst_margin = 0;
+  int age_margins = 0;
+  longint age_core_release = 0;
+
+  always @(posedge rst_core_n)
+    age_core_release = core_cycle;
+
+  // the core keeps its last control values through a fabric reset and takes the reset values after it
+  always @(rst_fabric_n) begin
+    age_control_cycle = core_cycle;
+    if (rst_fabric_n === 1'b0) begin
+      age_ctrl = 32'h0000_0400;
+      age_timeout = 32'd256;
+    end
+  end
+
+  function automatic void age_control_write(logic [7:0] address, logic [2:0] size, logic [31:0] data);
+    logic [3:0] lanes;
+    logic [31:0] previous;
+    logic [31:0] previous_ctrl;
+    if (address[7:2] > 6'd1)
+      return;
+    previous = age_timeout;
+    previous_ctrl = age_ctrl;
+    lanes = size == 0 ? (4'b0001 << address[1:0]) : (size == 1 ? (address[1] ? 4'b1100 : 4'b0011) : 4'b1111);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        if (address[7:2] == 6'd0)
+          age_ctrl[8 * lane +: 8] = data[8 * lane +: 8];
+        else
+          age_timeout[8 * lane +: 8] = data[8 * lane +: 8];
+      end
+    age_ctrl = age_ctrl & 32'h0000_3F01;
+    age_timeout = age_timeout & 32'h0000_FFFF;
+    // ENABLE changes every line's drain, LOW_WATER only makes lines leave early
+    if (age_ctrl[0] != previous_ctrl[0])
+      age_control_cycle = core_cycle;
+    if (age_ctrl[13:8] != previous_ctrl[13:8])
+      age_crowd_cycle = core_cycle;
+    if (age_timeout != previous)
+      age_changes.push_back('{core_cycle, core_cycle + control_effect_cycles(), int'(previous), int'(age_timeout)});
+  endfunction
+
+  // the rule of a TIMEOUT change for one open line, given the window in which the value can reach the core. The
+  // held AWs and the marked line keep the old value, and they are among the HELD_AWS + 1 oldest open lines, but which
+  // of those the block has chosen cannot be seen here, so such a line may leave by either value
+  function automatic void age_apply_change(int index, age_change_t change);
+    int rank;
+    bit keep;
+    longint new_early;
+    longint new_late;
+    rank = 0;
+    foreach (age_lines[k])
+      if (age_lines[k].reference >= 0 && age_lines[k].reference < age_lines[index].reference)
+        rank++;
+    keep = age_lines[index].due_early <= change.effect && rank <= HELD_AWS;
+    new_early = age_lines[index].reference + change.new_value;
+    new_late = new_early > change.effect ? new_early : change.effect;
+    if (new_early < change.written)
+      new_early = change.written;
+    if (keep && age_lines[index].due_early < new_early)
+      new_early = age_lines[index].due_early;
+    age_lines[index].due_early = new_early;
+    age_lines[index].due_late = new_late;
+    age_lines[index].changed = 1'b1;
+    if (age_lines[index].started && age_lines[index].start < new_late)
+      age_lines[index].started = 1'b0;
+  endfunction
+
+  function automatic void age_open(int id);
+    logic [63:0] base;
+    base = {requests[id].address[63:3], 3'b000};
+    for (int k = 0; k < requests[id].beat_count; k++)
+      if (beat_store[requests[id].beat_first + k].enable != 0) begin
+        logic [63:0] beat_address;
+        bit open;
+        beat_address = base + 64'(8 * k);
+        open = 1'b0;
+        foreach (age_lines[j])
+          if (age_lines[j].address == {beat_address[39:8], 8'h00})
+            open = 1'b1;
+        if (!open) begin
+          age_line_t line;
+          line.address = {beat_address[39:8], 8'h00};
+          line.request = id;
+          line.reference = -1;
+          line.timeout = 0;
+          line.judged_late = 1'b0;
+          line.judged_early = 1'b0;
+          line.reported = 1'b0;
+          line.started = 1'b0;
+          line.start = 0;
+          line.aw_base = 0;
+          line.due_early = 0;
+          line.due_late = 0;
+          line.changed = 1'b0;
+          age_lines.push_back(line);
+        end
+      end
+  endfunction
+
+  // the bound counts the other lines' bursts in between, and a burst whose AW went before the start but whose W beats
+  // are still being sent counts too, because the next AW waits for them
+  function automatic longint age_deadline(age_line_t line);
+    return line.start + 24 + 32 * (age_aw_count - line.aw_base);
+  endfunction
+
+  // a string literal in a conditional operator is padded to the longer one, so the texts are chosen by if
+  function automatic string age_change_text(age_line_t line);
+    if (line.changed)
+      return " and a TIMEOUT change";
+    return "";
+  endfunction
+
+  function automatic void age_late(age_line_t line);
+    string from;
+    if (line.start == line.due_late)
+      from = "becoming due";
+    else
+      from = "the last held AW cycle";
+    fail($sformatf("line %010x opened at cycle %0d under TIMEOUT %0d%s, due at %0d, has no AW %0d cycles after %s at %0d with %0d bursts of other lines in between",
+                   line.address, line.reference, line.timeout, age_change_text(line), line.due_late,
+                   core_cycle - line.start, from, line.start, age_aw_count - line.aw_base));
+  endfunction
+
+  function automatic void age_drained(logic [39:0] address);
+    int found;
+    age_line_t line;
+    found = -1;
+    foreach (age_lines[j])
+      if (found < 0 && age_lines[j].address == address)
+        found = j;
+    if (found < 0) begin
+      age_unmatched++;
+      age_aw_count++;
+      return;
+    end
+    line = age_lines[found];
+    age_lines.delete(found);
+    if (line.reference >= 0 && line.judged_early) begin
+      age_early_judged++;
+      if (core_cycle < line.due_early)
+        fail($sformatf("line %010x drained %0d cycles after it opened at cycle %0d, under TIMEOUT %0d%s, before cycle %0d and with no other reason to drain",
+                       address, core_cycle - line.reference, line.reference, line.timeout, age_change_text(line),
+                       line.due_early));
+    end
+    if (line.reference >= 0 && (line.judged_late || line.reported)) begin
+      age_judged++;
+      if (line.changed)
+        age_changed_judged++;
+      if (line.started && !line.reported) begin
+        longint margin;
+        margin = age_deadline(line) - core_cycle;
+        if (age_margins == 0 || margin < age_worst_margin)
+          age_worst_margin = margin;
+        age_margins++;
+        if (margin < 0)
+          age_late(line);
+      end
+    end else
+      age_unjudged++;
+    age_aw_count++;
+  endfunction
+
+  function automatic void age_step(bit held, bit w_held);
+    int settle;
+    longint recovery;
+    settle = int'(400.0 / period_ns) + 8;
+    recovery = 32 * SB_DEPTH + 64;
+    if (w_held)
+      age_w_held_cycle = core_cycle;
+    if (outstanding >= SB_DEPTH)
+      age_full_cycle = core_cycle;
+    if (completion_order.size() > 0)
+      age_read_cycle = core_cycle;
+    if (rst_fabric_n !== 1'b1 || age_ctrl[0] !== 1'b1)
+      age_control_cycle = core_cycle;
+    if (age_lines.size() + 4 >= 32 - int'(age_ctrl[13:8]))
+      age_crowd_cycle = core_cycle;
+    while (age_changes.size() > 0 && age_changes[0].effect <= core_cycle) begin
+      foreach (age_lines[j])
+        if (age_lines[j].reference >= 0)
+          age_apply_change(j, age_changes[0]);
+      age_last_effect = age_changes[0].effect;
+      void'(age_changes.pop_front());
+    end
+    foreach (age_lines[j]) begin
+      if (age_lines[j].reference < 0) begin
+        int id;
+        id = age_lines[j].request;
+        if (requests[id].seq == 0 || (requests[id].payload && requests[id].payload_cycle < 0))
+          continue;
+        // while a change may still be on its way the core holds the value before it
+        age_lines[j].reference = drain_reference(id);
+        age_lines[j].timeout = age_changes.size() > 0 ? age_changes[0].old_value : int'(age_timeout);
+        age_lines[j].due_early = age_lines[j].reference + age_lines[j].timeout;
+        age_lines[j].due_late = age_lines[j].due_early > age_last_effect ? age_lines[j].due_early : age_last_effect;
+        age_lines[j].judged_late = 1'b1;
+        age_lines[j].judged_early = age_check_early;
+      end
+      if (age_control_cycle > age_lines[j].reference - settle) begin
+        age_lines[j].judged_late = 1'b0;
+        age_lines[j].judged_early = 1'b0;
+      end
+      if (age_w_held_cycle > age_lines[j].reference - recovery || age_full_cycle > age_lines[j].reference - recovery)
+        age_lines[j].judged_late = 1'b0;
+      if (age_read_cycle > age_lines[j].reference - settle || age_crowd_cycle > age_lines[j].reference - settle)
+        age_lines[j].judged_early = 1'b0;
+      if (!age_lines[j].judged_late || age_lines[j].reported)
+        continue;
+      if (core_cycle >= age_lines[j].due_late && (!age_lines[j].started || held)) begin
+        age_lines[j].started = 1'b1;
+        age_lines[j].start = core_cycle;
+        age_lines[j].aw_base = age_aw_count - aw_queue.size();
+      end
+      if (age_lines[j].started && core_cycle > age_deadline(age_lines[j])) begin
+        age_late(age_lines[j]);
+        age_lines[j].reported = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void age_summary();
+    string margin;
+    margin = age_margins > 0 ? $sformatf(" (least margin %0d cycles)", age_worst_margin) : "";
+    $display("NOTE %s: line age: %0d lines judged against the drain bound, %0d of them drained once due%s, %0d of them open across a TIMEOUT change, %0d against TIMEOUT as the earliest drain, %0d not judged, %0d AWs with no open line in the bench",
+             test_name, age_judged, age_margins, margin, age_changed_judged, age_early_judged, age_unjudged, age_unmatched);
+  endfunction
+
   // drain timeout and low water
 
   task automatic test_timeout();
     int id;
     int seen;
     logic [63:0] address;
-    watchdog_ns = 1200000;
+    watchdog_ns = 2000000;
     start_run(0, 4);
 
     note("TIMEOUT 0 drains at once");
@@ -3470,6 +3932,38 @@ module wcb_tb;
     for (int i = 0; i < 6; i++)
       random_page_write(random_range(0, LINES - 1), 16);
     wait_quiet(4000);
+
+    // raising LOW_WATER by one frees exactly one more line, so each slot in turn is the oldest open line while far
+    // younger than TIMEOUT and must stay open until the next step
+    note("every slot as the young oldest line");
+    checkpoint();
+    set_timeout(20000);
+    set_control(1'b1, 0);
+    settle_control();
+    for (int i = 0; i < 31; i++)
+      full_write(line_address(96 + i), 2);
+    wait_tlp_sent(2000);
+    expect_no_drain(200, "31 open lines with LOW_WATER 0");
+    for (int slot = 0; slot < 32; slot++) begin
+      seen = aw_log.size();
+      if (slot == 0) begin
+        full_write(line_address(127), 2);
+        wait_tlp_sent(200);
+      end else begin
+        set_control(1'b1, slot);
+        settle_control();
+      end
+      wait_core(200);
+      if (aw_log.size() == seen)
+        fail($sformatf("slot %0d: line %010x not drained at LOW_WATER %0d", slot, line_address(96 + slot), slot));
+      for (int j = seen; j < aw_log.size(); j++)
+        if ({24'h0, aw_log[j]} != line_address(96 + slot))
+          fail($sformatf("slot %0d: line %010x drained at LOW_WATER %0d, where only the oldest line may leave", slot,
+                         aw_log[j], slot));
+    end
+
+    checkpoint();
+    lines_due_past_wrap();
 
     checkpoint();
     set_control(1'b1, 4);
@@ -3607,6 +4101,67 @@ module wcb_tb;
     start_run(64, 4);
     raise_timeout_behind_held_aw(64, 1500);
     end_run();
+  endtask
+
+  // lines that fall due while AW is held and are more than 65,535 cycles old at the release still leave oldest first
+  // within the bound (wcb Interface, section Timeout and enable)
+  task automatic lines_due_past_wrap();
+    localparam int COUNT = 5;
+    localparam int FIRST_LINE = 48;
+    int ids [COUNT];
+    longint references [COUNT];
+    int timeout;
+    int seen;
+    int found;
+    longint release_cycle;
+    longint start;
+    timeout = random_range(1500, 5000);
+    note($sformatf("%0d lines under TIMEOUT %0d behind a held AW until the first is over 65,535 cycles old", COUNT, timeout));
+    set_control(1'b1, 0);
+    set_timeout(timeout);
+    settle_control();
+    seen = aw_log.size();
+    hold_aw = 1'b1;
+    for (int i = 0; i < COUNT; i++) begin
+      spacing = random_range(1, 30);
+      full_write(line_address(FIRST_LINE + 2 * i) + 64'(4 * random_range(0, 48)), random_range(1, 8));
+      made_id(ids[i]);
+    end
+    for (int i = 0; i < COUNT; i++) begin
+      wait_accepted(ids[i], 400);
+      references[i] = drain_reference(ids[i]);
+    end
+    release_cycle = references[0] + 65536 + random_range(0, timeout / 3);
+    while (core_cycle < release_cycle)
+      wait_core(1);
+    if (s_awvalid !== 1'b1 || aw_log.size() != seen)
+      fail("testbench: AW was not held until the release");
+    hold_aw = 1'b0;
+    found = 0;
+    while (found < COUNT && core_cycle < release_cycle + 24 + 32 * COUNT + 100) begin
+      wait_core(1);
+      found = aw_log.size() - seen;
+    end
+    start = aw_last_held;
+    note($sformatf("lines opened at cycles %0d to %0d, AW last held at cycle %0d", references[0], references[COUNT - 1], start));
+    for (int i = 0; i < COUNT; i++) begin
+      int position;
+      position = -1;
+      for (int j = seen; j < aw_log.size(); j++)
+        if (position < 0 && aw_log[j] == line_address(FIRST_LINE + 2 * i))
+          position = j;
+      if (position < 0)
+        fail($sformatf("line %010x opened at cycle %0d, %0d cycles old at the release, has no AW %0d cycles after it",
+                       line_address(FIRST_LINE + 2 * i), references[i], start - references[i], core_cycle - start));
+      else if (aw_cycle_log[position] > start + 24 + 32 * (position - seen))
+        fail($sformatf("line %010x opened at cycle %0d has its AW %0d cycles after the release, later than %0d with %0d bursts before it",
+                       line_address(FIRST_LINE + 2 * i), references[i], aw_cycle_log[position] - start,
+                       24 + 32 * (position - seen), position - seen));
+      else if (position - seen != i)
+        fail($sformatf("line %010x opened at cycle %0d left as burst %0d after the release, not oldest first",
+                       line_address(FIRST_LINE + 2 * i), references[i], position - seen));
+    end
+    note_aw_log(seen);
   endtask
 
   // AHB-Lite slave
@@ -4074,7 +4629,8 @@ module wcb_tb;
     wait (period_known);
     $display("NOTE run %s seed %0d period %0.3f ns%s", test_name, seed, period_ns, unrequested_mode ? ", unrequested responses" : "");
     if (!(test_name inside {"workload", "random", "backpressure", "collide", "full", "latency", "errors", "timeout", "ahb", "reset",
-                            "crossing", "timeout_raise"})) begin
+                            "crossing", "timeout_raise", "wrap", "wrap_three", "aw_hold", "aw_hold_long", "timeout_zero",
+                            "timeout_one", "counter_wrap", "reset_held"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -4151,6 +4707,237 @@ module wcb_tb;
     wait (run_ready);
     if (test_name == "crossing")
       test_crossing();
+  end
+
+  // line age beyond 16 bits
+
+  longint age_references [$];
+
+  // one single-beat write a line, presented back to back
+  task automatic open_lines(int first, int count);
+    int ids [$];
+    for (int i = 0; i < count; i++)
+      full_write(line_address(first + i), 2);
+    sync_make();
+    for (int i = 0; i < count; i++)
+      ids.push_back(made_ids[made_ids.size() - count + i]);
+    foreach (ids[i])
+      wait_accepted(ids[i], 400);
+    age_references.delete();
+    foreach (ids[i])
+      age_references.push_back(drain_reference(ids[i]));
+    for (int i = 1; i < count; i++)
+      if (age_references[i] != age_references[i - 1] + 1)
+        fail($sformatf("testbench: line %0d opened %0d cycles after the line before it, not 1", first + i,
+                       age_references[i] - age_references[i - 1]));
+  endtask
+
+  function automatic int lines_open(int first, int count);
+    int open;
+    open = 0;
+    foreach (age_lines[j])
+      for (int i = 0; i < count; i++)
+        if ({24'h0, age_lines[j].address} == line_address(first + i))
+          open++;
+    return open;
+  endfunction
+
+  // after a failure the wait ends soon, and the flush at the end of the run drains what is left
+  task automatic wait_lines_drained(int first, int count, int limit);
+    int waited;
+    int errors;
+    waited = 0;
+    errors = error_count;
+    while (lines_open(first, count) > 0) begin
+      wait_core(1);
+      waited++;
+      if (error_count > errors) begin
+        wait_core(100);
+        return;
+      end
+      if (waited > limit) begin
+        fail($sformatf("%0d of lines %0d to %0d still open %0d cycles after the wait began", lines_open(first, count), first,
+                       first + count - 1, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic note_aw_log(int from);
+    for (int j = from; j < aw_log.size(); j++)
+      note($sformatf("AW %010x at cycle %0d", aw_log[j], aw_cycle_log[j]));
+  endtask
+
+  task automatic test_wrap();
+    int first;
+    int second;
+    watchdog_ns = 2000000;
+    age_check_early = 1'b1;
+    start_run(65535, 4);
+    full_write(line_address(90), 2);
+    made_id(first);
+    full_write(line_address(91), 2);
+    made_id(second);
+    wait_accepted(second, 200);
+    note($sformatf("references %0d and %0d", drain_reference(first), drain_reference(second)));
+    fork
+      expect_drain(line_address(90), drain_reference(first), 65535, 65535 + 24, "first line");
+      expect_drain(line_address(91), drain_reference(second), 65535, 65535 + 24, "second line");
+    join
+    wait_lines_drained(90, 2, 200);
+    for (int j = 0; j < aw_log.size(); j++)
+      note($sformatf("AW %010x at cycle %0d", aw_log[j], aw_cycle_log[j]));
+    end_run();
+  endtask
+
+  task automatic test_wrap_three();
+    int seen;
+    age_check_early = 1'b1;
+    start_run(65535, 4);
+    seen = aw_log.size();
+    open_lines(92, 3);
+    note($sformatf("lines opened at cycles %0d, %0d and %0d", age_references[0], age_references[1], age_references[2]));
+    fork
+      expect_drain(line_address(92), age_references[0], 65535, 65535 + 24, "first of three lines");
+      expect_drain(line_address(93), age_references[1], 65535, 65535 + 24 + 32, "second of three lines");
+      expect_drain(line_address(94), age_references[2], 65535, 65535 + 24 + 64, "third of three lines");
+    join
+    note_aw_log(seen);
+    end_run();
+  endtask
+
+  // with TIMEOUT 30000 and AW held for more than 65,536 (or 131,072) cycles, the waiting lines are 65,536 to 95,535
+  // (or 131,072 to 161,071) cycles old at the release, where an age kept in 16 (or 17) bits reads below TIMEOUT
+  task automatic test_aw_hold(int minimum);
+    longint reference;
+    longint held_from;
+    longint release_cycle;
+    int seen;
+    age_check_early = 1'b1;
+    start_run(30000, 4);
+    seen = aw_log.size();
+    hold_aw = 1'b1;
+    open_lines(100, 1);
+    reference = age_references[0];
+    while (core_cycle < reference + 10000)
+      wait_core(1);
+    open_lines(101, 2);
+    while (core_cycle < reference + 20000)
+      wait_core(1);
+    open_lines(103, 1);
+    held_from = -1;
+    while (core_cycle < reference + 30000 + minimum + 464) begin
+      wait_core(1);
+      if (held_from < 0 && s_awvalid === 1'b1)
+        held_from = core_cycle;
+    end
+    open_lines(104, 1);
+    if (held_from < 0 || core_cycle - held_from <= minimum)
+      fail($sformatf("testbench: AW held for %0d cycles, not more than %0d", held_from < 0 ? 0 : core_cycle - held_from, minimum));
+    release_cycle = core_cycle;
+    note($sformatf("AW held from cycle %0d to %0d, %0d cycles", held_from, release_cycle, release_cycle - held_from));
+    hold_aw = 1'b0;
+    wait_lines_drained(100, 4, 2000);
+    wait_core(400);
+    if (lines_open(104, 1) != 1)
+      fail("line 104, opened at the release, is no longer open 400 cycles later");
+    note_aw_log(seen);
+    end_run();
+  endtask
+
+  task automatic test_short_timeout(int timeout);
+    age_check_early = 1'b1;
+    start_run(timeout, 4);
+
+    note($sformatf("TIMEOUT %0d: four lines opened one cycle apart with AW free", timeout));
+    open_lines(110, 4);
+    wait_lines_drained(110, 4, 400);
+
+    note($sformatf("TIMEOUT %0d: six lines due behind a held AW", timeout));
+    hold_aw = 1'b1;
+    open_lines(114, 6);
+    wait_core(300);
+    if (s_awvalid !== 1'b1)
+      fail("testbench: no AW was held");
+    hold_aw = 1'b0;
+    wait_lines_drained(114, 6, 800);
+
+    note($sformatf("TIMEOUT %0d: one line a cycle with AW ready 1 cycle in 3", timeout));
+    awready_percent = 33;
+    for (int i = 0; i < 8; i++)
+      open_lines(120 + i, 1);
+    wait_lines_drained(120, 8, 2000);
+    awready_percent = 100;
+    end_run();
+  endtask
+
+  // the allocation time counter starts at 0 with the core reset, so its wrap falls 65,536 cycles after the release
+  task automatic test_counter_wrap();
+    longint wrap_cycle;
+    age_check_early = 1'b1;
+    start_run(300, 4);
+    wrap_cycle = age_core_release + 65536;
+    note($sformatf("core reset released at cycle %0d, lines opened from cycle %0d to %0d", age_core_release, wrap_cycle - 150,
+                   wrap_cycle + 150));
+    for (int i = 0; i < 21; i++) begin
+      while (core_cycle < wrap_cycle - 150 + 15 * i)
+        wait_core(1);
+      open_lines(130 + i, 1);
+    end
+    wait_lines_drained(130, 21, 1000);
+    end_run();
+  endtask
+
+  task automatic test_reset_held();
+    int waited;
+    int seen;
+    age_check_early = 1'b1;
+    start_run(100, 4);
+
+    note("core reset while AW is held with due lines");
+    hold_aw = 1'b1;
+    open_lines(160, 6);
+    wait_core(400);
+    if (s_awvalid !== 1'b1)
+      fail("testbench: no AW was held");
+    core_reset_pulse(100.0);
+    hold_aw = 1'b0;
+    wait_core_ready(600, waited);
+    note($sformatf("tlp_hdr_ready high %0d cycles after the release", waited));
+
+    note("lines opened after the reset, in the slots of the lost ones");
+    seen = aw_log.size();
+    open_lines(166, 6);
+    wait_lines_drained(166, 6, 600);
+
+    note("a held AW after the reset");
+    hold_aw = 1'b1;
+    open_lines(160, 4);
+    wait_core(200);
+    hold_aw = 1'b0;
+    wait_lines_drained(160, 4, 600);
+    note_aw_log(seen);
+
+    // random writes span lines and merge, so the earliest drain is no longer judged
+    note("random traffic after the reset");
+    age_check_early = 1'b0;
+    run_traffic(150, 60, 30, 50);
+    end_run();
+  endtask
+
+  initial begin
+    wait (run_ready);
+    case (test_name)
+      "wrap": test_wrap();
+      "wrap_three": test_wrap_three();
+      "aw_hold": test_aw_hold(65536);
+      "aw_hold_long": test_aw_hold(131072);
+      "timeout_zero": test_short_timeout(0);
+      "timeout_one": test_short_timeout(1);
+      "counter_wrap": test_counter_wrap();
+      "reset_held": test_reset_held();
+      default: ;
+    endcase
   end
 
 endmodule
