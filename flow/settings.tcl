@@ -77,8 +77,11 @@ set sram_strap_width 2.0
 set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
 
-# the second routed repair repairs slew and load again after it takes out surplus hold cells
-set eco_repair_after_removal 0
+# the second routed repair mends slew and load again after it takes out surplus hold cells, since a
+# weak driver is then left alone on the wire that the cell drove: on the derivative a buffer drove a
+# bank macro's data pin at 1.28 ns of slew against 0.60 ns, and on the grade four macro pins that
+# hold cells had driven read up to 0.74 ns
+set eco_repair_after_removal 1
 
 # clock tree below the taps
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -19,7 +19,3 @@ set frozen_core_height 1534.68
 # on the first placement the mean of one of the two groups of fabric registers lay more than the reach
 # of 30 um from every register of its group, so each centre is taken on a register
 set spare_fabric_anchor register
-
-# a hold cell taken out by the second routed repair left a downsized buffer driving a bank macro's
-# data pin at 1.28 ns of slew against 0.60 ns, so that repair mends slew and load after it
-set eco_repair_after_removal 1

@@ -1,12 +1,9 @@
 # clock tree, repair, routing and the final database, each stage from the one before
-# tracks of global-route overflow that the detailed router may start from. Release 1.0 left 984,
-# nearly all in the column gap beside row 6 on the tracker's tag and stage-6 nets. Channel B at the
-# mouth of the east column is about full in every later run: release 1.1 left 33 there, and runs with
-# the spare cells 98 to 258 (156 in the release build), horizontal on Metal3. The spares change the
-# clock tree only through the sites they take, and as many clock nets cross the mouth with them as
-# without, so the figure follows the router's convergence and not the tree. The detailed router
-# clears it with no violation (run 021), so the gate stands at 200
-export ROUTE_OVERFLOW_LIMIT ?= 200
+# tracks of global-route overflow that the detailed router may start from. Placement plans on the
+# layers that routing uses, and the global route of the base then leaves 48 tracks, horizontal on
+# Metal3 at the mouth of channel B beside the column gap, and the derivative's 9, so the gate is 100.
+# The grade has a gate of its own (mk/speed.mk)
+export ROUTE_OVERFLOW_LIMIT ?= 100
 ROUTE_INPUTS = flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT)
 PYTHON_EXE ?= python3
 
