@@ -1,4 +1,4 @@
-# the line-age fix: the patched RTL and testbench, built in a copy, and the two revisions that carry it
+# the fix revisions: the patched RTL and testbench, built in a copy, and the two revisions that carry it
 FIX_DIR ?= $(BUILD)/wcb_fix
 FIX_SRC = $(FIX_DIR)/src
 FIX_PATCHES = eco/fix_rtl.patch $(wildcard eco/fix_tb.patch)
@@ -126,13 +126,9 @@ eco-fix-check: $(FIX_ECO_DIR)/final/clock_report.txt
 	  --signoff-dir $(ECO_FIX_SIGNOFF_DIR) --clock-report $< || status=1; \
 	exit $$status
 
-# the new flops join the nearest chain, so the chains' balance may differ by their number
-FIX_ADDED_FLOPS = 34
-
-# every chain runs through the new flops, none is listed as unscanned
 fix-own-checks: fix
 	@status=0; \
-	for check in fix-check "check_floorplan_def FLOORPLAN_DEF=$(FIX_DIR)/final/wcb.def FLOORPLAN_ADDED_FLOPS=$(FIX_ADDED_FLOPS)" \
+	for check in fix-check "check_floorplan_def FLOORPLAN_DEF=$(FIX_DIR)/final/wcb.def" \
 	  "scan-check NETLIST=$(FIX_DIR)/final/wcb.def CHECKS_DIR=$(BUILD)/checks-fix" \
 	  "xprop-check XPROP_DESIGN=$(FIX_JSON) CHECKS_DIR=$(BUILD)/checks-fix" equiv-fix equiv-fix-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
