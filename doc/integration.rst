@@ -12,8 +12,8 @@ wcb Specification. Three revisions are delivered: the base revision, an ECO
 revision that moves the AXI pins to the east edge and meets raised port
 budgets, and a metal revision of the base that adds ``STATUS[4]`` and reads
 ``ID`` 0x57CB0101 with every base layer unchanged. Two fix revisions,
-``wcb_fix`` on the base and ``wcb_eco_fix`` on the ECO revision, correct the
-line-age fault of design review V1 and read ``ID`` 0x57CB0102.
+``wcb_fix`` on the base and ``wcb_eco_fix`` on the ECO revision, read ``ID``
+0x57CB0102.
 
 The die is 2,470.08 x 1,648.08 um (4.07 mm2) with a core of 2,429.76 x
 1,602.72 um, fixed at RTL freeze from the routed area and the same in both
@@ -78,6 +78,11 @@ AxPROT, AxQOS and AxREGION to the values of the SoC's memory map) on one
 condition. A B response must mean that a read issued after it will see the
 written data. The block waits for B before it issues a read that overlaps a
 write, and this is how it keeps its ordering rules.
+
+The block ignores the traffic class, attributes, TH, LN, TD, EP and AT fields
+of a request header (wcb Interface, section Header decode). The transaction
+layer must therefore drop a poisoned request and strip any digest before the
+block.
 
 
 Clocks
@@ -154,9 +159,9 @@ Power
 The block's supply pins are its TopMetal1 straps, 4 um wide, which run north to
 south over the whole die and carry ``VDD`` and ``VSS`` every 100 um each. The
 LEF gives their shapes. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
-``VDD`` inside the block. Signals route on Metal1 to Metal5, and the block's
-grid uses Metal5 and TopMetal1. TopMetal2 belongs to the top and is left free
-over the whole block.
+``VDD`` inside the block. Signals route on Metal2 to Metal5 and clocks on
+Metal3 to Metal5, and the block's grid uses Metal5 and TopMetal1. TopMetal2
+belongs to the top and is left free over the whole block.
 
 The specification's limit on static IR drop is 3% of the 1.2 V supply on each
 rail, for the chip. The drops of the block and the top add, so the limit is
@@ -493,10 +498,12 @@ A fabric reset returns ``CTRL`` and ``TIMEOUT`` to their reset values, and the
 block then stops taking headers and drains its lines until software writes
 ``CTRL.ENABLE`` = 1 again. It loses no TLP or AXI data.
 
-After ``rst_fabric_n`` rises, the AHB master must keep the block unselected
-(``HTRANS`` IDLE or ``HSEL`` low) for the first three rising edges of
-``clk_fabric``, and may address it from the fourth. While ``rst_fabric_n`` is
-low the block drives ``HREADYOUT`` 1 and ``HRESP`` OKAY, so the bus never hangs.
+While ``rst_fabric_n`` is low, and for the first three rising edges of
+``clk_fabric`` after it rises, the AHB master must keep the block unselected
+(``HTRANS`` IDLE or ``HSEL`` low), and it may address the block from the
+fourth. While ``rst_fabric_n`` is low the block drives ``HREADYOUT`` 1,
+``HRESP`` OKAY and ``HRDATA`` 0, as AHB-Lite requires of a slave in reset, so
+the bus never hangs, but the block cannot refuse a transfer then.
 
 ``test_mode`` bypasses both reset synchronizers, so that the reset pins drive the
 flops directly in test.
@@ -541,25 +548,22 @@ unused, 880 cells in 44 clusters, for a later change of the same kind.
 Fix revisions
 =============
 
-The base, ECO and metal revisions are built from the frozen RTL and carry the
-fault of design review V1: a line that waits behind another for 65,536 cycles
-or more, while AW is held or lines ahead of it drain, can wait up to 65,536
-cycles more (about 491 us at 133 MHz) once it is the oldest. The fix
-revisions correct it (wcb Interface, section Timeout and enable, and wcb
+Every revision keeps each line's age with an epoch bit, so a line that waits
+behind others for 65,536 cycles or more still drains within the bound of the
+wcb Interface, section Timeout and enable (wcb Specification, section Line
+age). The fix revisions differ from their start in ``ID`` alone (wcb
 Specification, section Fix revisions). ``wcb_fix`` is the routed base and
-``wcb_eco_fix`` the routed ECO revision, each with 34 flops and their logic
-added on free sites and every start cell in its place. Each keeps the pins,
-pin order, outline and port budgets of its start, so ``wcb_eco_fix`` has the
-AXI pins on the east edge and the raised budgets. Neither has ``STATUS[4]``,
-which only the metal revision records.
+``wcb_eco_fix`` the routed ECO revision, each changed by a functional ECO with
+every start cell in its place. Each keeps the pins, pin order, outline and port
+budgets of its start, so ``wcb_eco_fix`` has the AXI pins on the east edge and
+the raised budgets. Neither has ``STATUS[4]``, which only the metal revision
+records.
 
-A top with the moved AXI edge should take ``wcb_eco_fix``, and one with the
-AXI pins on the north edge ``wcb_fix``. The metal revision is the only one
-with ``STATUS[4]`` and carries the fault. Unlike the metal revision, the fix
-revisions change the base layers, so their GDS is a new mask set for every
-layer. Their timing views differ from their start's on the paths through the
-tracker's timeout logic, ``ahb_hrdata[1]`` and the rewired scan chains 2 and 3,
-which grow from 1,331 to 1,332 and from 1,330 to 1,363 flops.
+A top with the moved AXI edge should take ``wcb_eco_fix``, and one with the AXI
+pins on the north edge ``wcb_fix``. Unlike the metal revision, the fix
+revisions can change the base layers, so their GDS is taken as a new mask set
+for every layer. Their timing views differ from their start's on the paths to
+``ahb_hrdata[1]``.
 
 Speed grade
 ===========

@@ -379,20 +379,25 @@ Header decode
    * - First DW BE
      - ``[35:32]``
      - ignored
+   * - Other DW0 fields: TC, Attr, TH, LN, TD, EP, AT and the reserved bits
+     - ``[23:10]``
+     - ignored
    * - address[63:32], 4-DW header
      - ``[95:64]``
      -
    * - address[31:2], 4-DW header
      - ``[127:98]``
-     -
+     - bits ``[97:96]`` are ignored
    * - address[31:2], 3-DW header
      - ``[95:66]``
-     - address[63:32] is 0, and bits ``[127:96]`` are ignored
+     - address[63:32] is 0, and bits ``[65:64]`` and ``[127:96]`` are ignored
 
 A header is a memory write (MWr) when Fmt is 3'b010 or 3'b011 and Type is
 5'b00000, and a memory read (MRd) when Fmt is 3'b000 or 3'b001 and Type is
 5'b00000. Every other header is unsupported. Address bits 1 and 0 are 0. A
 request crosses a 4-KB boundary when ``address[11:2] + Length > 1024``.
+Because TD and EP are ignored, the transaction layer must drop a poisoned
+request and strip any digest before the block.
 
 A write is checked in the order below (rows 1 to 4) and is dropped by the
 first check that it fails, so a write that is both malformed and unsupported
@@ -450,18 +455,24 @@ segment may arrive before or after its header. The write covers the bytes
 ``[address, address + Length*4)``. Beat k carries the eight bytes at
 ``(address & ~7) + 8k``, and the header's count of beats is
 ``ceil((address[2]*4 + Length*4) / 8)``. The bytes written are those enabled by
-``tlp_pld_be`` on the first and last beat and all eight bytes of every middle
-beat. The header's First and Last DW BE fields are not compared with
+``tlp_pld_be`` on the first and last beat, including enabled bytes outside
+``[address, address + Length*4)``, and all eight bytes of every middle beat.
+The header's First and Last DW BE fields are not compared with
 ``tlp_pld_be``. A write whose enables select no byte is merged like any other
 and opens its line, so a line that no other write fills leaves as a burst with
 every strobe 0.
 
 ``tlp_pld_ready`` is high whenever the core is out of reset and initialised,
-unless the 256-beat staging buffer or its queue of eight segments is full. It
-does not depend on ``CTRL.ENABLE``. ``tlp_hdr_ready`` is high when the core is
-out of reset and initialised, ``CTRL.ENABLE`` is 1 and the header path has
-room. It falls when the write header queue, which holds eight writes that
-have not yet been merged or dropped, is full.
+unless staging or its segment queue is full and the two-entry input buffer in
+front of them holds two more beats. Staging holds 256 beats and the segment
+queue eight segments, so while no header arrives ten one-beat segments or 258
+beats are taken before ``tlp_pld_ready`` falls. A segment keeps at most 34
+beats in staging, and the further beats of a longer segment are taken and
+dropped. ``tlp_pld_ready`` does not depend on ``CTRL.ENABLE``.
+``tlp_hdr_ready`` is high when the core is out of reset and initialised,
+``CTRL.ENABLE`` is 1 and the header path has room. It falls when the write
+header queue, which holds eight writes that have not yet been merged or
+dropped, is full.
 
 Each write is merged into the line buffer after its last beat has arrived. A
 line is a 256-byte aligned block of memory. Its data leaves the block as one
@@ -478,7 +489,10 @@ overlaps it, ``CTRL.ENABLE`` is 0 (every open line), the free lines number
 open for ``TIMEOUT.CYCLES`` ``clk_core`` cycles. The block holds 32 open lines.
 It never holds more than ``SB_DEPTH`` bursts outstanding, and never waits for
 ``axi_awready`` before raising ``axi_wvalid``, nor for ``axi_wready`` before
-raising ``axi_awvalid``. The W beats of the bursts follow the AW order.
+raising ``axi_awvalid``. The W beats of the bursts follow the AW order. AW
+runs at most three bursts ahead of W, so the AW of a burst is not presented
+before the last W beat of the fourth burst before it has been transferred, and
+the AW of a burst never waits for its own W beats.
 
 A B response completes the oldest outstanding burst. ``axi_bready`` is high
 whenever the core is out of reset.
@@ -519,8 +533,8 @@ A read overlaps a line, a burst or a write when both touch a common 256-byte
 line. A read that overlaps no open line, no outstanding burst and no earlier
 write still in the block, and that has no earlier read waiting ahead of it, has
 ``axi_arvalid`` high at edge 4 after its acceptance at the latest, when
-``axi_arready`` has not been low since the acceptance. An overlapping read
-waits as described in section Requests that meet.
+``axi_arready`` is high at the acceptance edge and at every edge after it. An
+overlapping read waits as described in section Requests that meet.
 
 Each R beat becomes one completion beat, with ``tlp_cpl_data`` equal to
 ``axi_rdata``, the read's tag and requester ID, and ``tlp_cpl_last`` on the
@@ -538,14 +552,15 @@ back while up to two unsupported reads take the completion output, so in an
 unbroken R stream each further unsupported read costs one cycle of
 ``axi_rready``.
 
-The read queue holds eight reads, and a read keeps its entry until its last
-completion beat has entered the completion output register. ``tlp_np_ok`` is
-low while the queue has four or fewer free entries, and low during reset and
-initialisation. The transaction layer presents a read header only in a cycle
-in which ``tlp_np_ok`` is high, or goes on presenting one that it started to
-present in such a cycle. Under that rule a read never lowers ``tlp_hdr_ready``.
-A read presented against the rule is still taken without loss, but the header
-channel may then stall until the queue has room.
+The read queue holds eight reads. An unsupported read takes a read queue entry
+like any other. A read keeps its entry until its last completion beat has left
+the R buffer for the completion registers, which hold up to four beats.
+``tlp_np_ok`` is low while the queue has four or fewer free entries, and low
+during reset and initialisation. The transaction layer presents a read header
+only in a cycle in which ``tlp_np_ok`` is high, or goes on presenting one that
+it started to present in such a cycle. Under that rule a read never lowers
+``tlp_hdr_ready``. A read presented against the rule is still taken without
+loss, but the header channel may then stall until the queue has room.
 
 
 Registers
@@ -650,12 +665,15 @@ listed read 0 and ignore writes.
      - per revision
      - block identifier and revision: 0x57CB0100 in the base and ECO
        revisions, 0x57CB0101 in the metal revision, 0x57CB0102 in the
-       two fix revisions
+       two fix revisions, ``wcb_150`` and ``wcb_m512``
 
-``CTRL`` reads 0x00000400 and ``TIMEOUT`` 0x00000100 after a fabric reset. The
-counters and the flags of ``STATUS`` clear only on a core reset. A new value of
-``TIMEOUT`` applies to lines that are already open, so lowering it drains the
-older lines at once.
+``CTRL`` reads 0x00000400 and ``TIMEOUT`` 0x00000100 after a fabric reset.
+Until the first status copy after a fabric reset, ``STATUS`` and the counters
+read 0. The counters and the flags of ``STATUS`` clear only on a core reset.
+``STATUS.RERR`` and ``CNT_RERR`` change when the last completion beat of the
+read that had the error beat leaves the R buffer, not when that beat arrives. A
+new value of ``TIMEOUT`` applies to lines that are already open, so lowering it
+drains the older lines at once.
 
 ``CTRL`` and ``TIMEOUT`` are held in ``clk_fabric`` and copied into the core
 without pause. A value takes effect in ``clk_core`` no later than 16
@@ -706,16 +724,20 @@ combinationally after the edge that starts the data phase.
      - none
 
 Outside an ERROR response ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, so
-every other transfer gets a zero-wait OKAY. The two-cycle ERROR has ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1 in its
-first cycle and ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1 in its second.
-``ahb_haddr[7:2]`` selects the register, and ``ahb_hrdata`` is 0 outside the
-data phase of a read of a mapped offset. A write uses the lanes that
-``ahb_hsize`` and the low address bits select, which are lane ``haddr[1:0]``
-for a byte, lanes ``haddr[1]*2`` and ``haddr[1]*2 + 1`` for a halfword and
-every lane for a word, each lane taking its own byte of ``ahb_hwdata``. A read
-that follows a write to the same register returns the written value. While
-``rst_fabric_n`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no
-transfer has an effect.
+every other transfer gets a zero-wait OKAY. The two-cycle ERROR has
+``ahb_hreadyout`` 0 with ``ahb_hresp`` 1 in its first cycle and
+``ahb_hreadyout`` 1 with ``ahb_hresp`` 1 in its second. ``ahb_haddr[7:2]``
+selects the register, and ``ahb_hrdata`` is 0 outside the data phase of a read
+of a mapped offset with ``ahb_hsize`` 0 to 2, so it is 0 in an ERROR response,
+a read of a mapped offset with ``ahb_hsize`` above 2 included. A write uses the
+lanes that ``ahb_hsize`` and the low address bits select, which are lane
+``haddr[1:0]`` for a byte, lanes ``haddr[1]*2`` and ``haddr[1]*2 + 1`` for a
+halfword and every lane for a word, each lane taking its own byte of
+``ahb_hwdata``. A read that follows a write to the same register returns the
+written value. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is 1,
+``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A slave in reset must keep
+HREADYOUT high under AHB-Lite, so the block cannot refuse a transfer then, and
+the master keeps it unselected as section Resets states.
 
 
 Ordering
@@ -779,8 +801,11 @@ Requests that meet
        not wait for an earlier write to other lines.
    * - A read and a later write to the same bytes
      - Each byte holds the earlier value or the later write's, in any mix. A
-       later write to the read's lines is held inside the block while the
-       read waits, and may overtake it in memory once the AR has been issued.
+       later write to the lines of the oldest read not yet issued is held
+       inside the block while that read waits, and may overtake it in memory
+       once the AR has been issued. A later write to the lines of a read
+       queued behind it can leave on AW first, and that read then also waits
+       for the write's B.
    * - Reads to the same or different addresses
      - ARs and completions follow acceptance order. A read that waits holds
        back every later read, and reads never wait for each other otherwise.
@@ -799,8 +824,9 @@ Requests that meet
    * - Resource
      - Outcome when full
    * - Staging, 256 beats, or its segment queue, 8 segments
-     - ``tlp_pld_ready`` is low until a write has been merged or skipped.
-       Nothing is lost.
+     - The two-entry input buffer takes two more beats, so 258 beats or ten
+       one-beat segments are taken. ``tlp_pld_ready`` is then low until a
+       write has been merged or skipped. Nothing is lost.
    * - Write header queue, 8 writes
      - ``tlp_hdr_ready`` is low until a write has been merged or dropped.
    * - Line buffer, 32 lines
@@ -816,7 +842,7 @@ Requests that meet
        ``tlp_hdr_ready`` is unaffected.
    * - Completion path
      - ``axi_rready`` is low while ``tlp_cpl_ready`` holds the completion
-       output register full.
+       registers full.
 
 
 Timeout and enable
@@ -834,20 +860,16 @@ same line address. With ``TIMEOUT`` 65535 a line waits 65535 cycles (about
 A line is due once its age, counted in ``clk_core`` cycles from its
 allocation, has reached ``TIMEOUT.CYCLES``, and lines drain for their timeout
 oldest first. At the ports the age is counted from the later of the write's
-acceptance and the transfer of its last payload beat, as above. In the fix
-revisions (``ID`` 0x57CB0102) a line that waits behind others, because AW is
-held or lines ahead of it drain, stays due however long it waits, and a line
-stays due once it is 65,536 cycles old, even after ``TIMEOUT`` is raised. Take
-as the
-start the later of the cycle in which a line became due and the last cycle in
-which AW was held (``axi_awvalid`` high and ``axi_awready`` low). With AW not
-held after the start, W not back-pressured and fewer than ``SB_DEPTH`` bursts
-outstanding, the line issues its AW at most 24 + 32n ``clk_core`` cycles after
-the start. Here n counts the bursts of other lines whose AW is transferred
-after the start, and those whose AW came earlier but whose W beats are still
-being transferred at the start. The base, ECO and metal revisions keep the age
-in 16 bits, so a line that is 65,536 cycles old or more when the line ahead of
-it drains waits up to 65,536 cycles more (wcb Design Review, finding V1).
+acceptance and the transfer of its last payload beat, as above. A line that
+waits behind others, because AW is held or lines ahead of it drain, stays due
+however long it waits, and a line stays due once it is 65,536 cycles old, even
+after ``TIMEOUT`` is raised. Take as the start the later of the cycle in which
+a line became due and the last cycle in which AW was held (``axi_awvalid`` high
+and ``axi_awready`` low). With AW not held after the start, W not
+back-pressured and fewer than ``SB_DEPTH`` bursts outstanding, the line issues
+its AW at most 24 + 32n ``clk_core`` cycles after the start. Here n counts the
+bursts of other lines whose AW is transferred after the start, and those whose
+AW came earlier but whose W beats are still being transferred at the start.
 
 When ``TIMEOUT`` is raised while lines are open, the lines that the block has
 already chosen before the new value reaches the core keep the old value. These
@@ -893,8 +915,7 @@ time, alone or together, and in any cycle of a transfer between the clocks.
      - unaffected
    * - AHB port
      - unaffected, zero-wait OKAY as usual, ``CTRL`` and ``TIMEOUT`` kept
-     - ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 at once, no transfer has an
-       effect
+     - ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 at once
    * - Lost
      - every buffered write (in staging, the header queue and open lines),
        every queued read and its completion, the record of outstanding
@@ -911,7 +932,9 @@ time, alone or together, and in any cycle of a transfer between the clocks.
    * - Ports accept again
      - ``tlp_pld_ready`` and ``tlp_np_ok`` at ``STATUS.READY``, no later than
        clk_core edge 160 after ``rst_core_n`` rises while the fabric is out of
-       reset, and ``tlp_hdr_ready`` then too if ENABLE is 1
+       reset, and ``tlp_hdr_ready`` then too if ENABLE is 1. With
+       ``clk_fabric`` stopped, READY can still rise once a control transfer
+       that the fabric had started completes.
      - an address phase at ``clk_fabric`` edge 4 after ``rst_fabric_n``
        rises, and headers once software has written ENABLE = 1 again
 
@@ -928,9 +951,9 @@ risen, the AHB port takes an address phase at ``clk_fabric`` edge 4.
 have arrived, which carry ENABLE = 0, so ``tlp_pld_ready`` and ``tlp_np_ok``
 rise then and ``tlp_hdr_ready`` waits for a write of ENABLE = 1.
 
-After ``rst_fabric_n`` rises, the AHB master keeps the block unselected
-(``ahb_htrans`` IDLE or ``ahb_hsel`` low) at edges 1, 2 and 3 of
-``clk_fabric``. A transfer whose address phase is taken at edge 4 is the
+While ``rst_fabric_n`` is low, and at edges 1, 2 and 3 of ``clk_fabric``
+after it rises, the AHB master keeps the block unselected (``ahb_htrans`` IDLE
+or ``ahb_hsel`` low). A transfer whose address phase is taken at edge 4 is the
 first permitted access and is served as usual. It reads the reset values, and
 a write takes effect.
 

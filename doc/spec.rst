@@ -53,8 +53,9 @@ bytes, and issued on AR when nothing overlaps.
        payload staging FIFO in two macros, completion output register
    * - Line tracker
      - ``wcb_tracker``
-     - 32 line tags (address bits 39 to 8) and states in flops, per-line age
-       counters, lookup, allocation, drain selection
+     - 32 line tags (address bits 39 to 8) and states in flops, per-line
+       allocation stamps with an epoch bit, lookup, allocation, drain
+       selection
    * - Line buffer
      - ``wcb_linebuf``
      - eight data macros in four 64-bit banks, the byte-valid map macro, write
@@ -178,8 +179,12 @@ A write is merged only once its last beat is in staging. The decode then knows
 the header, the segment's length and its flags, and a malformed or unsupported
 write is skipped in the FIFO as a whole, so a dropped beat can never shift the
 beats of later writes to other addresses. Payload may arrive before or after
-its header. ``tlp_pld_ready`` falls only when staging or the segment queue is
-full, and during reset and initialisation.
+its header. The payload enters through a two-entry input buffer, which takes
+two more beats once staging or the segment queue is full, so ten one-beat
+segments or 258 beats are taken while no header arrives. ``tlp_pld_ready``
+then falls, and it is also low during reset and initialisation. A segment keeps
+at most 34 beats in staging, and the further beats of a longer segment are
+taken and dropped.
 
 
 Merging
@@ -243,6 +248,80 @@ error B response is counted and flagged in ``STATUS.BERR``, and the burst is
 retired as normal, without a retry.
 
 
+Line age
+========
+
+The tracker keeps each line's allocation time as a 16-bit stamp of ``now``, a
+counter of ``clk_core`` cycles, and judges only the oldest open line, whose age
+is ``now - stamp`` modulo 65,536. A line that is still waiting when the line
+ahead of it drains can be 65,536 cycles old or more, and its age would then
+read small (wcb Design Review, finding V1). Each slot therefore also keeps the
+epoch of its stamp.
+
+``now`` wraps once every 65,536 cycles, in the cycle in which it is all ones
+(``now_wraps``), and the register ``epoch`` flips at each wrap. Each slot
+stores ``epoch`` beside its stamp when it is allocated (``stored_epoch``, under
+the slot's own clock gate). The oldest line's age is then told apart in two
+ways:
+
+* A line stamped in the epoch before the present one is at least 65,536 cycles
+  old once ``now`` has come back to its stamp (``now`` >= stamp), and so due
+  for every ``TIMEOUT`` from 0 to 65535. The age pipeline carries this as
+  ``age_wrapped_q``, beside ``age_q``.
+* At each wrap, every allocated line stamped before the epoch that is ending
+  (its ``stored_epoch`` differs from ``epoch``) is marked ``timed_out``. From
+  the next cycle its age is between 65,537 and 131,072 cycles. A line stamped
+  in the ending epoch is marked at the following wrap if it is still
+  allocated, so no age is read modulo 65,536 once it can matter.
+
+A line stamped with 0xFFFF is 65,536 cycles old at the next wrap, where the
+first term holds for that one cycle and the mark makes it due. Up to then
+``age_q`` is exact. No line is due early, because both terms hold only for
+lines that are at least 65,536 cycles old.
+
+.. list-table:: Registers of the line age
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Register
+     - Flops
+     - Next state
+   * - ``u_tracker.now``
+     - 16
+     - ``now`` + 1 in every cycle, cleared by the core reset
+   * - ``u_tracker.epoch``
+     - 1
+     - flips when ``now_wraps``, cleared by the core reset
+   * - ``u_tracker.g_entry[s].stored_stamp``, ``stored_epoch``
+     - 16 + 1 per slot
+     - ``now`` and ``epoch``, loaded when slot s is allocated (no reset)
+   * - ``u_tracker.age_q``
+     - 16
+     - ``now`` - ``oldest_stamp_q``
+   * - ``u_tracker.age_wrapped_q``
+     - 1
+     - the line of ``oldest_open_q`` has a ``stored_epoch`` other than
+       ``epoch`` and ``now`` >= ``oldest_stamp_q``, aligned with ``age_q``
+   * - ``u_tracker.expired_q``
+     - 1
+     - an oldest line exists and ``age_wrapped_q`` or ``age_q`` >= ``TIMEOUT``
+   * - ``u_tracker.timed_out[s]``
+     - 1 per slot
+     - set when the oldest line s expires, or when ``now_wraps`` finds slot s
+       allocated with ``stored_epoch`` other than ``epoch``, and cleared when
+       slot s is allocated
+
+The gate of ``timed_out`` also opens when ``now_wraps`` is 1, one cycle in
+65,536. The stamp bits load only at an allocation, under the gates of their
+slots, and only ``epoch`` and ``age_wrapped_q`` of the epoch logic take the
+clock in every cycle. A bit per slot that every wrap sets and an allocation
+clears would serve as well, but its 32 flops would take the clock in every
+cycle, because no gate with room on its leaves opens both at allocations and
+at wraps. The mark at the wrap is masked by ``slot_is_free``, so the unreset
+stamp bit of a slot that has never been allocated cannot reach ``timed_out``.
+A due line keeps its drain order and pipeline delay however long AW was held,
+which gives the bound of the wcb Interface, section Timeout and enable.
+
 Reads and the overlap check
 ===========================
 
@@ -265,10 +344,13 @@ Every open line that overlaps a read not yet issued, queued or waiting, is
 flushed with the highest drain priority. The waiting read is checked again in
 every cycle until nothing overlaps, which is after the B responses of every
 overlapping burst and after every overlapping earlier write has been merged and
-drained. While a read waits, a beat in stage 5 of a write accepted after it is
-held when the read covers any byte of the beat's line, so the read cannot be
-starved by a stream of later writes. Earlier writes are never held, since the
-read waits for them, and holding them would deadlock.
+drained. While the oldest read not yet issued waits, a beat in stage 5 of a
+write accepted after it is held when the read touches the beat's line, so the
+read cannot be starved by a stream of later writes. A later write to the line
+of a read queued behind it is not held. It can leave on AW before that read's
+AR, and the read then also waits for its B, which ordering rule 2 allows.
+Earlier writes are never held, since the read waits for them, and holding them
+would deadlock.
 
 Reads leave the queue in acceptance order. With no overlap, no earlier read
 waiting and AR not back-pressured, the read registers AR in stage 3 and
@@ -297,8 +379,10 @@ The design provides these rules as follows. Merges within a line are applied in
 beat order, and a later beat overwrites the bytes of an earlier one. Bursts of
 one line address leave in allocation order under the single AWID. A read
 waits for every earlier overlapping write, flushed and acknowledged by B,
-before its AR is issued. A later write to the read's bytes is held only while
-the read waits, and once the AR has been issued a later burst may reach memory
+before its AR is issued. A later write to the lines of the oldest read not
+yet issued is held inside the block while that read waits, and a later write
+to the lines of a read queued behind it can leave first, which that read then
+also waits for. Once the AR has been issued a later burst may reach memory
 before the interconnect serves the read. The read can then return some of that
 write's bytes and not others, which is why the rule allows a later write to be
 seen in part.
@@ -411,7 +495,8 @@ endpoint of those ports' budgets.
      - a read is checked or scanned, or a line is committed
    * - tracker ``timed_out``
      - 32
-     - a line is allocated, or a line times out that was not yet marked
+     - a line is allocated, a line times out that was not yet marked, or
+       ``now`` wraps
    * - tracker ``age_onehot_q``, ``expired_onehot_q``
      - 64
      - the register ahead of it differs from it
@@ -444,7 +529,8 @@ The tracker's ``oldest_open_q``, ``oldest_flush_q``, ``oldest_stamp_q`` and the
 drain choice ``pick_valid``, ``pick_onehot``, ``pick_slot`` and ``pick_line``
 (150 flops) stay clocked in every cycle, because they are the endpoints of the
 critical setup paths and a gate enable from their next state would lengthen
-those paths. ``now``, ``age_q`` and ``expired_q`` change in most cycles.
+those paths. ``now``, ``age_q`` and ``expired_q`` change in most cycles, and
+``epoch`` and ``age_wrapped_q`` are clocked in every cycle too.
 
 
 Resets
@@ -1117,8 +1203,9 @@ The grid has Metal1 followpins along the rows, Metal5 straps running east to
 west and TopMetal1 straps running north to south, with a macro grid on Metal5
 over each SRAM that connects its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` Metal4
 pins. The block's supply pins are its TopMetal1 straps, which are fed from the
-top's TopMetal2. TopMetal2 belongs to the top and is left free, and signals
-route on Metal1 to Metal5.
+top's TopMetal2. TopMetal2 belongs to the top and is left free. Placement and
+routing use Metal2 to Metal5 for signals and Metal3 to Metal5 for clocks at
+every stage.
 
 The specification's limit on static IR drop is 3% of the supply on each rail,
 for the chip. The drops of the block and the top add, so the limit is shared
@@ -1146,9 +1233,10 @@ Scan
 
 Every flop is swapped to ``sg13g2_sdfrbpq_1`` after synthesis and stitched into
 one of eight chains by location after global placement. Chains 0 to 6 hold the
-``clk_core`` flops, about 900 each, and chain 7 holds the ``clk_fabric`` flops,
-about 160. At the 25 MHz shift clock a load of the longest chain takes about
-900 x 40 ns = 36 us. No chain ends on the first stage of a synchronizer. In
+``clk_core`` flops, 1,320 or 1,321 each, and chain 7 holds the 137
+``clk_fabric`` flops. At the 25 MHz shift clock a load of the longest chain
+takes about 1,321 x 40 ns = 53 us. No chain ends on the first stage of a
+synchronizer. In
 RTL ``scan_in`` is unconnected and ``scan_out`` is tied low until the chains are
 stitched. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
 opens every clock gate. The macros are not in the chains. Their outputs are
@@ -1622,88 +1710,9 @@ weaker than that of the rest of the block, and it was not measured.
 Fix revisions
 =============
 
-The tracker keeps each line's allocation time in a 16-bit stamp and judges
-only the oldest open line, whose age is ``now - stamp`` modulo 65,536. A line
-that is still waiting when the line ahead of it drains can therefore be
-65,536 cycles old or more, and its age then reads small (wcb Design Review,
-finding V1). The fix revisions ``wcb_fix`` and ``wcb_eco_fix`` (``ID``
-0x57CB0102) correct this with a patch to a copy of the frozen RTL. The base,
-ECO and metal revisions are rebuilt unchanged and still carry the fault.
-
-Change
-------
-
-The time counter ``now`` wraps once every 65,536 cycles, in the cycle in which
-it is all ones (``now_wraps``), and a new register ``epoch`` flips at each
-wrap. Each slot stores ``epoch`` beside its stamp when it is allocated
-(``stored_epoch``, under the slot's own clock gate). The oldest line's age is
-then told apart in two ways:
-
-* A line stamped in the epoch before the present one is at least 65,536 cycles
-  old once ``now`` has come back to its stamp (``now`` >= stamp), and so due
-  for every ``TIMEOUT`` from 0 to 65535. The age pipeline carries this as
-  ``age_wrapped_q``, beside ``age_q``.
-* At each wrap, every allocated line stamped before the epoch that is ending
-  (its ``stored_epoch`` differs from ``epoch``) is marked ``timed_out``. From
-  the next cycle its age is between 65,537 and 131,072 cycles. A line stamped
-  in the ending epoch is marked at the following wrap if it is still
-  allocated, so no age is read modulo 65,536 once it can matter.
-
-A line stamped with 0xFFFF is 65,536 cycles old at the next wrap, where the
-first term holds for that one cycle and the mark makes it due. Up to then
-``age_q`` is exact. No line is due early: both terms hold only for lines that
-are at least 65,536 cycles old.
-
-.. list-table:: Registers of the fix
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Register
-     - Flops
-     - Next state
-   * - ``u_tracker.epoch``
-     - 1
-     - flips when ``now_wraps``, cleared by the core reset
-   * - ``u_tracker.g_entry[s].stored_epoch``
-     - 32
-     - ``epoch``, loaded with the stamp when slot s is allocated (no reset,
-       like the stamp)
-   * - ``u_tracker.age_wrapped_q``
-     - 1
-     - the line of ``oldest_open_q`` has a ``stored_epoch`` other than
-       ``epoch`` and ``now`` >= ``oldest_stamp_q``, aligned with ``age_q``
-   * - ``u_tracker.expired_q``
-     - (kept)
-     - an oldest line exists and ``age_wrapped_q`` or ``age_q`` >= ``TIMEOUT``
-   * - ``u_tracker.timed_out[s]``
-     - (kept)
-     - also set when ``now_wraps`` finds slot s allocated with
-       ``stored_epoch`` other than ``epoch``
-   * - ``u_regs`` read data
-     - none
-     - ``ID`` reads 0x57CB0102
-
-The gate of ``timed_out`` also opens when ``now_wraps`` is 1, one cycle in
-65,536, so its enable gains one term and the gate cell is unchanged. The new
-stamp bits load only at an allocation, under the gates of their slots, and
-only ``epoch`` and ``age_wrapped_q`` take the clock in every cycle, so the fix
-adds little clock power. The mark at the wrap is masked by ``slot_is_free``,
-so the unreset stamp bit of a slot that has never been allocated cannot reach
-``timed_out``. A due line keeps the drain order and the pipeline delay of
-release 1.2, so the bound of the wcb Interface, section Timeout and enable,
-holds however long AW was held.
-
-An earlier form of the fix kept one bit for each slot, set by every wrap and
-cleared at allocation. Those 32 flops took the clock in every cycle, because
-no gate with room on its leaves opens both at allocations and at wraps, and
-they raised the power at the workload from 50.89 to 51.28 mW, over the goal
-of 51.2 mW.
-
-Synthesis of the patched RTL gives 31,901 cells against 31,833. The comparison
-below copies 178 gates and 34 flops into the routed base. It cannot be made in
-metal alone: the 34 flops must be scan flops, while the spare flops have no
-scan input, and within 300 um of the tracker's timeout flops the spares hold 6
-flops and 39 gates.
+The fix revisions ``wcb_fix`` and ``wcb_eco_fix`` read ``ID`` 0x57CB0102. Their
+RTL is a copy of the frozen RTL patched to change that value alone, so they
+keep the line age of section Line age like every other level.
 
 Functional ECO
 --------------
@@ -1724,46 +1733,24 @@ on fresh patterns and must equal the new netlist at every point. The proof is
 left to the equivalence checker, which compares the routed netlist of each
 level with the synthesized netlist register by register.
 
-The new flops are ``sg13g2_sdfrbpq_1`` cells named as in the synthesized
-netlist. Each joins the clock tree of its group without a new clock cell:
-``epoch`` and ``age_wrapped_q`` take a leaf net of the ungated ``clk_core``
-tree, and each slot's stamp bit a leaf net of its slot's gate, with fewer than
-eight sinks, whose driver is nearest the flop's legal place. A gated flop is
-placed among the sinks of that leaf, so its clock wire stays short. Six slots
-(0, 2, 5, 15, 20 and 27) have every leaf full, eight sinks each, and their bit
-takes the net two levels below the gate, one level above the leaves. Each new
-flop also takes a copy of the core reset or a tie cell with room, a copy of
-``scan_en``, and a place in the scan chain ahead of the nearest chain flop of
-its clock, whose scan input it takes over.
-The layout script places the new cells on free sites
-with every start cell locked, rewires the start pins, removes the wires of
-every changed net and routes them again. It then extracts the wires, repairs
-slew, capacitance, fan-out, setup and hold with every other cell and net held
+A new flop, where the change has one, is an ``sg13g2_sdfrbpq_1`` cell named
+as in the synthesized netlist. It joins the clock tree of its group without a
+new clock cell, on the leaf net with fewer than eight sinks whose driver is
+nearest the flop's legal place, and a gated flop is placed among the sinks of
+that leaf, so its clock wire stays short. Each new flop also takes a copy of
+the core reset or a tie cell with room, a copy of ``scan_en``, and a place in
+the scan chain ahead of the nearest chain flop of its clock, whose scan input
+it takes over. The layout script places the new cells on free sites with every
+start cell locked, rewires the start pins, removes the wires of every changed
+net and routes them again. It then extracts the wires, repairs slew,
+capacitance, fan-out, setup and hold with every other cell and net held
 (``dont_touch``), and routes the repaired nets again. It fails if a start cell
 is moved, resized or removed, or a clock cell changes.
 
-.. list-table:: The two levels (runs of release 1.3)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * -
-     - ``wcb_fix``
-     - ``wcb_eco_fix``
-   * - start
-     - routed base
-     - routed ECO revision
-   * - cells from the comparison
-     - 212 (34 flops, 1 spare rewired)
-     - 212 (34 flops, 1 spare rewired)
-   * - cells added in all, with the repair
-     - 223 of 42,734 (0.52%)
-     - 223 of 42,965 (0.52%)
-   * - scan chains 0 to 7
-     - 1330, 1331, 1332, 1363, 1331, 1331, 1331, 137
-     - 1330, 1331, 1332, 1363, 1331, 1331, 1331, 137
-
-Chain 3, beside the tracker, takes 33 of the new flops and grows to 1,363, and
-chain 2 takes one, so a shift takes 33 cycles more.
+The comparison of the ID change copies 9 cells into each start and rewires
+no spare, so ``wcb_fix`` has 9 cells more than the routed base (0.02%) and
+``wcb_eco_fix`` 9 more than the routed ECO revision. The scan chains are those
+of the start.
 
 Speed grade
 ===========
@@ -1818,7 +1805,7 @@ against 6.30 ns at 7.5 ns; the 5% late derate is in the cell and wire delays.
      - +0.064 ns
      - synthesis and placement
    * - line timeout (``now`` to ``timed_out``)
-     - 5.47 ns for the 16-bit age compare and the fix's wrap mark
+     - 5.47 ns for the 16-bit age compare and the wrap mark
      - 30, -0.371 ns
      - +1.019 ns
      - placement: the fix's cells sit with their cones, not on the free
@@ -2495,8 +2482,9 @@ Reads and the overlap check state.
 7. Reads issue in acceptance order, and the oldest read not yet issued is
    checked in every cycle against every slot that is not free, every
    scoreboard entry, every earlier header queue entry and the stage 6 beat.
-8. A beat of a later write is held while a waiting read covers any byte of its
-   line, and earlier writes are never held (case M4).
+8. A beat of a later write is held while the oldest read not yet issued waits
+   and covers any byte of its line, and earlier writes are never held (case
+   M4).
 9. Every open line that overlaps a read not yet issued is flushed, one line per
    cycle, and no line is chosen while the scoreboard is full.
 10. W beats carry the data of the line whose AW they follow, and bursts of one

@@ -23,7 +23,7 @@ reason = "every burst is 32 beats of 8 bytes, INCR, at a 256-byte aligned write 
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "axi_bresp[0]", "axi_rresp[0]", "axi_rlast", "tlp_hdr_data[10]", "tlp_hdr_data[11]", "tlp_hdr_data[12]", "tlp_hdr_data[13]", "tlp_hdr_data[14]", "tlp_hdr_data[15]", "tlp_hdr_data[16]", "tlp_hdr_data[17]", "tlp_hdr_data[18]", "tlp_hdr_data[19]", "tlp_hdr_data[20]", "tlp_hdr_data[21]", "tlp_hdr_data[22]", "tlp_hdr_data[23]", "tlp_hdr_data[32]", "tlp_hdr_data[33]", "tlp_hdr_data[34]", "tlp_hdr_data[35]", "tlp_hdr_data[36]", "tlp_hdr_data[37]", "tlp_hdr_data[38]", "tlp_hdr_data[39]", "tlp_hdr_data[96]", "tlp_hdr_data[97]"]
-reason = "SEQ and NONSEQ are served alike; no register field lies in write data bits 31 to 16; an error response is told by bit 1 of BRESP and RRESP alone; the read's last beat follows from its length; the header's attribute, traffic class, byte enable and address type fields do not change how a write or read is handled"
+reason = "SEQ and NONSEQ are served alike; no register field lies in write data bits 31 to 16; an error response is told by bit 1 of BRESP and RRESP alone; the read's last beat follows from its length; the header's traffic class (bits 22 to 20), attributes (bits 18, 13 and 12), LN (bit 17), TH (bit 16), TD (bit 15), EP (bit 14), address type (bits 11 and 10), reserved bits 23 and 19, last and first DW byte enables (bits 39 to 32) and the bits below the address of a 4-DW header (bits 97 and 96, the processing hint) do not change how a write or read is handled, so the transaction layer drops a poisoned request and strips any digest before the block"
 
 [[crossing]]
 scheme = "reset"
