@@ -442,13 +442,13 @@ revision). Writing the cases found the rows below.
        another 65,536 cycles, against "the age never wraps" in the wcb
        Interface, section Timeout and enable.
      - minor
-     - Fixed in the fix revisions ``wcb_fix`` and ``wcb_eco_fix`` (wcb
-       Specification, section Fix revisions). The base, ECO and metal
-       revisions keep the frozen RTL and the fault, and the case stays a
-       listed miss there (``make bench-misses`` on the release RTL, ``make
-       metal-misses`` on the metal revision since release 1.8, and ``make
-       fix-cases-release``, which fails on 4 of the 8 new cases).
-     - ``wrap``, ``wrap_three``, ``aw_hold``, ``aw_hold_long`` (fix bench)
+     - Fixed on every level by an epoch bit with each stamp (wcb
+       Specification, section Line age), which the RTL of every level
+       carries.
+     - ``wrap``, ``wrap_three``, ``aw_hold``, ``aw_hold_long`` (``make
+       bench-cases`` on every level's RTL), the five lines behind an AW held
+       past 65,536 cycles in the timeout run, and the due-line checker in
+       every run
    * - V2
      - The timeout case of N5 needs a bound for a line that expired while AW
        was held. The interface gives the idle bound of ``TIMEOUT`` + 24 only
@@ -792,3 +792,49 @@ that a reallocated slot is written no earlier than two edges after the capture
 of its beat 31, rest on that reading and on the testbench runs, whose wrapper
 assertion ``read_hold_collision`` would stop a write to a word in the cycle
 after its read. They were not proved.
+
+
+Release 1.9 corrections
+=======================
+
+The rows below were faults of release 1.8 on every level, corrected in
+release 1.9 with the line age of V1.
+
+.. list-table:: Release 1.9 findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - X1
+     - The read unit compared an earlier write still in the header queue by
+       DW range, not by 256-byte line. A read of other DWs of the write's
+       line issued its AR before the write's payload had arrived, and a read
+       of the bytes that the write's first or last beat enables outside its
+       range returned memory's old bytes.
+     - serious
+     - The compare uses address bits 11 to 8 of both, as the overlap rule
+       gives (wcb Specification, section Reads and the overlap check).
+     - the AR check by line in every run, the returned data against ordering
+       rule 2, and 48 rounds of two directed cases in the collide run
+   * - X2
+     - A write that fails both the segment checks (row 3 of the header
+       decode) and the address checks (row 4) was counted as unsupported.
+     - minor
+     - Such a write is counted when its segment is paired, as malformed if
+       the segment fails. A count made at decode in the same cycle waits in a
+       small counter, so neither is lost.
+     - the errors run: three such writes from counters at 0, and sweeps in
+       which the two counts meet in one cycle and in adjacent ones
+   * - X3
+     - Placement planned routes on Metal1 to Metal5, while every routing
+       stage uses Metal2 to Metal5 for signals and Metal3 to Metal5 for
+       clocks, so the placer and the channel check counted a third
+       horizontal layer.
+     - minor
+     - Placement uses the routing layers of the settings (wcb Specification,
+       section Power grid).
+     - the floorplan check, which holds the settings to those layers
