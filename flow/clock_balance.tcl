@@ -33,19 +33,19 @@ proc mean_arrival {pins} {
   expr {$sum / $count}
 }
 
-proc add_clock_pads {stage name load_pin count} {
+proc add_clock_pads {stage name load_pins count} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [[$block findInst $name] getLocation] x y
   for {set added 0} {$added < $count} {incr added} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $load_pin] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $load_pins] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_pad_$stage -net_name clock_pad_${stage}_out
   }
 }
 
 # delay buffers ahead of the tap buffers even out the taps' mean arrival at the slow corner, those ahead
-# of the macro buffers keep the macros a fixed lead before the flops, and those ahead of early clock gates
+# of the macro buffers keep the macros a fixed lead before the flops, and those below early clock gates
 # bring their registers up to the taps
 proc balance_clock {stage estimate rounds} {
   set block [ord::get_db_block]
@@ -89,7 +89,15 @@ proc balance_clock {stage estimate rounds} {
         puts [format "%s: round %d %s at %.3f ns, aim %.3f ns, %d more stages" $stage $round $name $mean $aim $stages]
         add_clock_pads $stage $name $name/A $stages
       } else {
-        add_clock_pads $stage $name $name/CLK $stages
+        # the delay goes below the gate, where it takes the clock only while the gate is open
+        set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
+        set gated_loads {}
+        foreach iterm [$gated_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend gated_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          }
+        }
+        add_clock_pads $stage $name $gated_loads $stages
         incr padded_gates
       }
       incr added $stages
