@@ -1,8 +1,8 @@
 # clock tree, repair, routing and the final database, each stage from the one before
 # tracks of global-route overflow that the detailed router may start from. Placement plans on the
-# layers that routing uses, and the global route of the base then leaves 48 tracks, horizontal on
-# Metal3 at the mouth of channel B beside the column gap, and the derivative's 9, so the gate is 100.
-# The grade has a gate of its own (mk/speed.mk)
+# layers that routing uses, and the global route of the base then leaves 31 tracks, horizontal on
+# Metal3 at the mouth of channel B beside the column gap, and the derivative's 13, so the gate is
+# 100. The grade has a gate of its own (mk/speed.mk)
 export ROUTE_OVERFLOW_LIMIT ?= 100
 ROUTE_INPUTS = flow/scenes.tcl flow/clock_balance.tcl $(SDC_INPUTS) $(SDC_SHIFT)
 PYTHON_EXE ?= python3

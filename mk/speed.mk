@@ -8,9 +8,9 @@ GRADE_SIGNOFF_DIR ?= $(BUILD)/signoff/wcb_150
 # The grade places no spare cells: it is laid out anew from its netlist, so a later change of it is a
 # new layout too, and the base's spare rules (a cluster within 300 um of every cell, two among the
 # fabric registers) do not carry over to another placement unchanged
-# The grade's global route leaves 444 tracks of overflow, horizontal on Metal3 at the mouths of channels B
+# The grade's global route leaves 370 tracks of overflow, horizontal on Metal3 at the mouths of channels B
 # and C on both sides of the column gap, where its clock tree stands at twice the base's density (72 and
-# 75 clock buffers against 38 and 38, and 24 clock gates against 2 in channel C). The detailed router
+# 76 clock buffers against 38 and 38, and 24 clock gates against 2 in channel C). The detailed router
 # clears it with no violation, so its gate is 500
 GRADE_ROUTE_OVERFLOW_LIMIT = 500
 GRADE_MAKE = SPARE_CLUSTERS=0 ROUTE_OVERFLOW_LIMIT=$(GRADE_ROUTE_OVERFLOW_LIMIT) $(MAKE) --no-print-directory \
