@@ -127,19 +127,25 @@ bench-cases-wcb_m512: m512-src
 RAISE_FAULT_DIR ?= $(BUILD)/faults/timeout_raise_ignored
 RAISE_FAULT_RUNS = "+test=timeout_raise +seed=19" "+test=timeout +seed=8"
 
-.PHONY: timeout-raise-fault
-timeout-raise-fault:
-	rm -rf $(RAISE_FAULT_DIR)
-	mkdir -p $(RAISE_FAULT_DIR)/src
-	cp -r rtl tb $(RAISE_FAULT_DIR)/src/
-	patch -s -d $(RAISE_FAULT_DIR)/src -p1 < tests/faults/timeout_raise_ignored.patch
+# a deliberate fault's runs: the RTL and testbench copied, the fault patched in and the given runs on it, whose
+# result the caller reads (folder, patch, runs)
+define fault_runs
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	cp -r rtl tb $(1)/src/
+	patch -s -d $(1)/src -p1 < $(2)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
 	  design["bench"]["plusargs"] = sys.argv[2:]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
-	  $(RAISE_FAULT_DIR)/src $(RAISE_FAULT_RUNS)
-	-$(MAKE) --no-print-directory bench BENCH_JSON=$(RAISE_FAULT_DIR)/src/design.json BENCH_DIR=$(RAISE_FAULT_DIR)/tb \
-	  BENCH_RTL="$(addprefix $(RAISE_FAULT_DIR)/src/,$(BENCH_RTL))"
+	  $(1)/src $(3)
+	-$(MAKE) --no-print-directory bench BENCH_JSON=$(1)/src/design.json BENCH_DIR=$(1)/tb \
+	  BENCH_RTL="$(addprefix $(1)/src/,$(BENCH_RTL))"
+endef
+
+.PHONY: timeout-raise-fault
+timeout-raise-fault:
+	$(call fault_runs,$(RAISE_FAULT_DIR),tests/faults/timeout_raise_ignored.patch,$(RAISE_FAULT_RUNS))
 	@failed=0; \
 	for run in test=timeout_raise,seed=19 test=timeout,seed=8; do \
 	  log=$(RAISE_FAULT_DIR)/tb/verilator-logs/$$run.log; \
@@ -159,17 +165,7 @@ CHANGE_FAULT_DIR ?= $(BUILD)/faults/timeout_change_ignored
 
 .PHONY: timeout-change-fault timeout-faults
 timeout-change-fault:
-	rm -rf $(CHANGE_FAULT_DIR)
-	mkdir -p $(CHANGE_FAULT_DIR)/src
-	cp -r rtl tb $(CHANGE_FAULT_DIR)/src/
-	patch -s -d $(CHANGE_FAULT_DIR)/src -p1 < tests/faults/timeout_change_ignored.patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"] = ["+test=timeout +seed=8"]; json.dump(design, open(sys.argv[1] + "/design.json", "w"))' \
-	  $(CHANGE_FAULT_DIR)/src
-	-$(MAKE) --no-print-directory bench BENCH_JSON=$(CHANGE_FAULT_DIR)/src/design.json BENCH_DIR=$(CHANGE_FAULT_DIR)/tb \
-	  BENCH_RTL="$(addprefix $(CHANGE_FAULT_DIR)/src/,$(BENCH_RTL))"
+	$(call fault_runs,$(CHANGE_FAULT_DIR),tests/faults/timeout_change_ignored.patch,"+test=timeout +seed=8")
 	@log=$(CHANGE_FAULT_DIR)/tb/verilator-logs/test=timeout,seed=8.log; \
 	late=$$(grep -m 1 -o 'line [0-9a-f]* opened at cycle [0-9]* under TIMEOUT [0-9]* and a TIMEOUT change, due at [0-9]*, has no AW [0-9]* cycles' \
 	  $$log 2> /dev/null); \
