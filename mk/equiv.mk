@@ -82,14 +82,16 @@ equiv-release:
 	$(MAKE) --no-print-directory equiv SYNTH_RTL="$(addprefix $(RELEASE_RTL_DIR)/,$(SYNTH_RTL))" \
 	  EQUIV_DIR=$(BUILD)/wcb/equiv-release EQUIV_JOB=$(EQUIV_RELEASE_JOB)
 
-# the same two releases one changed unit at a time, where the proof of the whole block found no
-# answer. Each unit of the present RTL is synthesized alone, then its netlist is proved equal to the
-# present unit with the clock gates as cells, and to the release 1.0 unit with every clock gate read as
-# the enable of its flops. Both proofs run from the reset and compare every output in every cycle, so
-# together they make the two RTL units equal at their ports.
+# release 1.1 against release 1.0 one changed unit at a time, where the proof of the whole block found
+# no answer. Each unit of release 1.1's RTL is synthesized alone, then its netlist is proved equal to
+# that unit with the clock gates as cells, and to the release 1.0 unit with every clock gate read as the
+# enable of its flops. Both proofs run from the reset and compare every output in every cycle, so
+# together they make the two RTL units equal at their ports. Release 1.9 changes the read unit and the
+# tracker on purpose, so release 1.1's RTL is taken from its commit
 RELEASE_UNITS ?= wcb_read wcb_scoreboard wcb_tracker
 RELEASE_UNITS_DIR ?= $(BUILD)/wcb/equiv-release-units
-RELEASE_UNITS_RTL ?= $(SYNTH_RTL)
+RELEASE_UNITS_PRESENT ?= ac0face
+RELEASE_UNITS_RTL ?= $(if $(RELEASE_UNITS_FROM),$(SYNTH_RTL),$(addprefix $(RELEASE_UNITS_DIR)/present-rtl/,$(SYNTH_RTL)))
 # a folder of the earlier sources in place of the release commit, for a derivative against the fix
 RELEASE_UNITS_FROM ?=
 UNIT_PARAMETERS_wcb_scoreboard = SB_DEPTH=$(SB_DEPTH)
@@ -101,6 +103,8 @@ equiv-release-units:
 	$(if $(RELEASE_UNITS_FROM),for file in $(SYNTH_RTL); do mkdir -p $(RELEASE_UNITS_DIR)/release/$$(dirname $$file) \
 	  && cp $(RELEASE_UNITS_FROM)/$$(basename $$file) $(RELEASE_UNITS_DIR)/release/$$file || exit 1; done, \
 	  for file in $(SYNTH_RTL); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_UNITS_DIR)/release/$$file || exit 1; done)
+	$(if $(RELEASE_UNITS_FROM),,mkdir -p $(RELEASE_UNITS_DIR)/present-rtl/rtl && for file in $(SYNTH_RTL); do \
+	  git show $(RELEASE_UNITS_PRESENT):$$file > $(RELEASE_UNITS_DIR)/present-rtl/$$file || exit 1; done)
 	status=0; \
 	for unit in $(RELEASE_UNITS); do \
 	  $(MAKE) --no-print-directory equiv-release-unit-$$unit || status=1; \
