@@ -58,8 +58,8 @@ OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-o
 SIGNOFF_LAYOUTS = layout-final eco metal fix eco-fix
 # each level with the run whose extra DRC rules passed on a GDS equal to its own, and that run's digests;
 # a level left out has not had the extra rules on its present layout
-RELEASED_GDS_RUNS =
-RELEASED_GDS_DIGESTS =
+RELEASED_GDS_RUNS = wcb:032 wcb_eco:032
+RELEASED_GDS_DIGESTS = runs/032/gds-digests.txt
 DRC_EXTRA_PARALLEL ?= 4
 
 .PHONY: signoff signoff-runs released-gds-check $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \

@@ -329,3 +329,23 @@ Area is the standard-cell area without fill.
      - 0; extra rules not run again, every GDS equal to one on which they passed
      - 946,420 (``wcb_m512``)
      - Release 1.8: the rule for a raised TIMEOUT
+   * - 032
+     - c34d4aa and the commits before it; fix RTL by ``eco/fix_rtl.patch`` (``ID`` alone), ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - placement on the routing layers, the grade's gate and slew, the clock-gate delay buffers below the gates; all seven levels to GDS and their record runs
+     - +0.047 (``wcb_eco``), +0.090 (``wcb_150``)
+     - 0.000
+     - +0.020, +0.007 (``wcb_150``)
+     - 31 on the base and 13 on the derivative (gate 100), 370 on the grade (gate 500), 0 after the router
+     - 0 by the routing check; extra rules on the 1.8 RTL placed on the new layers, 0
+     - 958,284 (``wcb``)
+     - Every level laid out anew: placement layers, the grade, clock power and the record
+   * - 033
+     - 2b83cb5, clean checkout; fix RTL by ``eco/fix_rtl.patch`` (``ID`` alone), ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - seven levels to GDS, equal to run 032's, ``make signoff`` with ``--release`` on the five 133 MHz levels and ``wcb_150`` and ``wcb_m512`` open on their power rows; ``make handoff``, ``make macro-power``; own checks failing on ``equiv-release-units`` alone (release 1.9)
+     - +0.047 (``wcb_eco``), +0.090 (``wcb_150``)
+     - 0.000
+     - +0.020, +0.007 (``wcb_150``)
+     - 31 on the base and 13 on the derivative (gate 100), 370 on the grade (gate 500), 0 after the router
+     - 0; extra rules 0 on ``wcb`` and ``wcb_eco`` (run 032, equal GDS), not run on the other five
+     - 958,284 (``wcb``)
+     - Release 1.9: three RTL faults corrected, every level laid out anew

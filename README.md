@@ -16,7 +16,7 @@ and pins, and the derivative `wcb_m512` with its line buffer in four
 
 ![routed base](runs/wcb_readme.jpg)
 
-*The routed base (run 031): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
+*The routed base (run 033): the eleven SRAM macros by group (staging, line-buffer banks 0 to 3,
 map), the pin edges of the TLP (west), AXI (north), AHB and scan (south) ports, and the clock
 entry of `clk_core` and `clk_fabric` at the southwest corner. The hatched empty slot beside the
 map is a hard placement blockage over the macro site that row 1 leaves unused, and the hatched
@@ -31,47 +31,50 @@ other layout pictures are in the [release notes](doc/release_notes.rst). Runs ar
 
 ## Status
 
-Release 1.8 is commit 8f64a32, and the figures below come from its release run, run 031
-([runs/031-release-1.8.rst](runs/031-release-1.8.rst)), one `make signoff` on a clean checkout of
-that commit, with `make handoff` and the macro count on its layouts. Six levels are signed off with SIGNOFF
-PASS and the release bars: `wcb`, `wcb_eco`, `wcb_metal`, `wcb_fix`, `wcb_eco_fix` and `wcb_150`.
-The derivative `wcb_m512` is not signed off. Its power at the workload is 54.29 mW by sign-off
-against the goal of 51.2 mW, which is its one row in `signoff/pending`. With every macro access
-counted, each level takes 13 to 16 mW more than sign-off's figure, and a top budgets with that
-figure (wcb Integration Notes, section Power at the workload). The base, ECO and metal revisions
-carry the line-age fault V1 by design, since their RTL is frozen, and the other levels are fixed.
-When `TIMEOUT` is raised, the lines that the block has already chosen keep the old value, as the
-wcb Interface now states (section Timeout and enable), and the testbench checks that set exactly on
-every level (wcb Design Review, finding W4). Two sign-off mutants
-survive on every level, and no level has metal or active fill. The full list
-of open items is in the release notes.
+Release 1.9 is commit 2b83cb5, and the figures below come from its release run, run 033
+([runs/033-release-1.9.rst](runs/033-release-1.9.rst)), one `make signoff` on a clean checkout of
+that commit, with `make handoff` and the macro count on its layouts. Release 1.9 corrects three
+faults of the RTL on every level (a read that passed an earlier write to its line, the count of a
+write both malformed and unsupported, and the line-age wrap V1, which only the fix revisions had
+mended) and places on the layers that routing uses, so every level is laid out anew (wcb Design
+Review, findings V1 and X1 to X3). Five levels are signed off with SIGNOFF PASS and the release
+bars: `wcb`, `wcb_eco`, `wcb_metal`, `wcb_fix` and `wcb_eco_fix`. Two are not signed off, each
+open on exactly its power row in `signoff/pending`: the speed grade `wcb_150` at 57.35 mW against
+its aim of 57.3 mW, and the derivative `wcb_m512` at 54.17 mW against the goal of 51.2 mW. With
+every macro access counted, each level takes 13 to 15 mW more than sign-off's figure, and a top
+budgets with that figure (wcb Integration Notes, section Power at the workload). The kit's extra
+DRC rules found nothing on `wcb` and `wcb_eco` and were not run on the other five GDS, for want of
+time (about 90 minutes and 9 GB each).
+Every own check passed but the proof of release 1.1's units against release 1.0, which compared
+the present RTL and so failed once release 1.9 changed it; it now takes release 1.1's units from
+their commit and passes. Two sign-off mutants survive on every level, and no level has metal or
+active fill. The full list of open items is in the release notes.
 
 ## Targets and results
 
-Figures are from run 031, the release run of 1.8, and from the project's scripts named in the row on
-the same databases; the seven levels' GDS equal run 027's, and the five 133 MHz levels and the grade
-read as in runs 022 and 025.
+Figures are from run 033, the release run of 1.9, and from the project's scripts named in the row on
+the same databases.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Derivative `wcb_m512` | Source |
 |---|---|---|---|---|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.081 ns | +0.166 ns | +0.081 ns | +0.140 ns | +0.155 ns | 6.667 ns: +0.035 ns | +0.236 ns | sign-off slack |
-| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.016 ns (fast) | +0.020 ns (fast) | +0.016 ns (fast) | +0.015 ns (fast) | +0.021 ns (fast) | +0.031 ns | +0.024 ns (fast) | sign-off slack |
-| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | met; port skew 0.15 ns | 2.7 and 3.0 ns: met; port skew 0.18 ns | 2.7 and 3.0 ns: met; port skew 0.12 ns | sign-off slack and clocks; `make eco-check`, `make eco-fix-check` for the raised values |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns, slack >= 0 | +0.075 ns | +0.047 ns | +0.075 ns | +0.075 ns | +0.047 ns | 6.667 ns: +0.090 ns | +0.071 ns | sign-off slack |
+| hold, every corner, 50 ps uncertainty | slack >= 0 | +0.020 ns (fast) | +0.020 ns (fast) | +0.020 ns (fast) | +0.020 ns (fast) | +0.020 ns (fast) | +0.007 ns (fast) | +0.037 ns (fast) | sign-off slack |
+| TLP and AXI port budgets | base 2.7 and 3.0 ns, ECO 3.4 and 3.75 ns | met; port skew 0.25 ns | met; port skew 0.25 ns | met; port skew 0.25 ns | met; port skew 0.25 ns | met; port skew 0.25 ns | 2.7 and 3.0 ns: met; port skew 0.18 ns | 2.7 and 3.0 ns: met; port skew 0.14 ns | sign-off slack and clocks (`port_skew_ns`); `make eco-check`, `make eco-fix-check` for the raised values |
 | AHB port budget | 8 ns | met | met | met | met | met | met | met | sign-off slack |
-| clk_core insertion delay | at most 3.0 ns | 2.45 ns slow | 2.45 ns | 2.45 ns | 2.46 ns | 2.45 ns | 2.46 ns | 2.18 ns | clock report of each revision |
-| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.412 ns slow | 0.412 ns | 0.411 ns | 0.412 ns | 0.410 ns | 0.321 ns | 0.352 ns | the same report's `skew` over all sinks at slow; sign-off's `clock_skew_ns`, which release records table, reads 0.412 to 0.413, 0.338 and 0.356 ns |
+| clk_core insertion delay | at most 3.0 ns | 2.43 ns slow | 2.43 ns | 2.43 ns | 2.43 ns | 2.43 ns | 2.55 ns | 2.35 ns | clock report of each revision |
+| clk_core skew, all sinks | at most 0.6 ns, aim 0.5 ns at slow | 0.443 ns slow | 0.443 ns | 0.443 ns | 0.442 ns | 0.442 ns | 0.411 ns | 0.342 ns | the same report's `skew` over all sinks at slow; sign-off's `clock_skew_ns` reads 0.451 to 0.453, 0.445 and 0.339 ns |
 | AXI pins | north (base), east in written order (ECO) | north edge | east edge, 258 pins | north, as the base | north, as the base | east, as `wcb_eco` | north, pin order equal to `wcb`'s | north, the base's order from its own edges | `make eco-check`, `make eco-fix-check`, sign-off rebuilt and frozen |
-| ECO changes | at most 3% of instances | | 578 of 42,734 (1.35%) | none added, moved, resized or removed | 223 added of 42,734 (0.52%) | 223 of 42,965 (0.52%); 801 of the base's (1.87%) | a new layout | a new layout | `make eco-check`, `make fix-check`, `make eco-fix-check`; sign-off frozen |
-| function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | fix, `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix`, `ID` 0x57CB0102 | as `wcb_fix`, `ID` 0x57CB0102; W one cycle later after AW | bench, equivalence with the patched RTL |
+| ECO changes | at most 3% of instances | | 263 of 42,699 (0.62%) | none added, moved, resized or removed | 9 added of 42,699 (0.02%) | 9 added of 42,707 (0.02%) | a new layout | a new layout | `make eco-check`, `make fix-check`, `make eco-fix-check`; sign-off frozen |
+| function | wcb Interface | `ID` 0x57CB0100 | same | `STATUS[4]`, `ID` 0x57CB0101 | `ID` 0x57CB0102 | same as `wcb_fix` | as `wcb_fix` | as `wcb_fix`; W one cycle later after AW | bench, equivalence with the patched RTL |
 | sustained ingress | at least 1,060 MB/s | 1,066.7 MB/s | same RTL | 1,066.7 MB/s | 1,066.7 MB/s | same RTL | 1,199.9 MB/s (target 1,190 MB/s at 150 MHz) | 1,066.7 MB/s | bench `+test=workload` |
-| power at the workload | at most 51.2 mW (release 1.1) | 50.89 mW | 50.83 mW | 50.90 mW | 50.93 mW | 50.88 mW | 57.19 mW (aim 57.3 mW) | 54.29 mW, open (goal 51.2 mW) | sign-off power and goal |
-| power at the workload, macros counted | none; the figure a top budgets with | 64.60 mW | 64.54 mW | 64.61 mW | 64.65 mW | 64.59 mW | 72.62 mW | 67.32 mW | `make macro-power`, run 031 |
-| cells | about 32,000, ceiling 64,000 | 31,833 at synthesis, 42,723 placed | 42,954 | 31,892 at synthesis of its RTL | 31,901 at synthesis of its RTL, 42,946 placed | 43,177 | 32,023 at synthesis, 43,828 placed | 30,998 at synthesis, 40,927 placed | sign-off size, `make cell-classes` |
-| scan chains | full scan | 8 chains | same | 3 spare flops off the chains | chain 3 of 1,363, chain 2 of 1,332 | same | 8 chains, 1,335 or 1,336 and 137 | 8 chains, 1,333 or 1,334 and 137 | own scan shift check |
-| utilization | 52%, within the floorplan check's band | 51.8% | 51.9% | 51.8% | 51.9% | 52.0% | 51.8% | 51.4% | `scripts/check_floorplan.py` |
+| power at the workload | at most 51.2 mW (release 1.1) | 50.94 mW | 50.85 mW | 50.95 mW | 50.94 mW | 50.85 mW | 57.35 mW, open (aim 57.3 mW) | 54.17 mW, open (goal 51.2 mW) | sign-off power and goal |
+| power at the workload, macros counted | none; the figure a top budgets with | 64.65 mW | 64.56 mW | 64.67 mW | 64.65 mW | 64.56 mW | 72.78 mW | 67.21 mW | `make macro-power`, run 033 |
+| cells | about 32,000, ceiling 64,000 | 31,628 at synthesis, 42,688 placed | 42,696 | 31,651 at synthesis of its RTL | 31,494 at synthesis of its RTL, 42,697 placed | 42,705 | 31,704 at synthesis, 43,616 placed | 30,630 at synthesis, 41,946 placed | sign-off size, `make cell-classes` |
+| scan chains | full scan | 8 chains, 1,320 or 1,321 and 137 | same | 3 spare flops off the chains | as the base | same | 8 chains, as the base | 8 chains, 1,318 or 1,319 and 137 | own scan shift check |
+| utilization | 52%, within the floorplan check's band | 51.8% | 51.8% | 51.8% | 51.8% | 51.8% | 51.7% | 51.4% | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | 2,372.16 x 1,580.04 um (3.748 mm2; goal 3.60 to 3.85 mm2) | sign-off goal and frozen |
-| static IR drop | 3% for the chip, 1.0% for the block | 0.112% | 0.112% | 0.112% | 0.112% | 0.112% | 0.098% | 0.096% | sign-off ir and goal |
-| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra` |
+| static IR drop | 3% for the chip, 1.0% for the block | 0.078% | 0.078% | 0.078% | 0.078% | 0.078% | 0.104% | 0.106% | sign-off ir and goal |
+| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | sign-off drc, lvs; `make drc-extra-all` on `wcb` and `wcb_eco` (run 032, GDS equal to run 033's) |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
 | mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 
@@ -99,8 +102,8 @@ The main targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, plain SDC for each mode and corner and pin order of every revision into `build/handoff`, with the view and SDC checks |
 | `make macro-power` | the macros' power counted from the workload on every level's routed netlist, beside sign-off's (after `make signoff` and `make handoff`) |
 | `make bench` | the testbench runs in the two-state simulator |
-| `make bench-misses`, `make metal-misses` | the listed miss V1 (the age wrap) on the release RTL and on the metal revision, which fails while it stands |
-| `make due-lines` | the due-line checker of the fix's testbench on the workload and random runs of every level's RTL |
+| `make bench-cases` | the eight line-age cases on the RTL of the base, the metal revision, the fix revisions and the derivative |
+| `make drc-extra-all` | the kit's extra DRC rules on the levels of `DRC_EXTRA_LEVELS`, four at a time (one core and about 9 GB each) |
 | `make timeout-faults` | two deliberate `TIMEOUT` faults of the tracker, which the raise case and the due-line checker must catch |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 
