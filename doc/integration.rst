@@ -66,7 +66,9 @@ pins are the same in both.
 ``scan_in`` and ``scan_out`` are 8 bits wide. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_fabric``, and they shift at 25 MHz with
 ``scan_en`` = 1 and ``test_mode`` = 1. In functional use ``scan_en`` and
-``test_mode`` must be tied or driven to 0.
+``test_mode`` must be tied or driven to 0. Chains 0 to 6 hold 1,320 or 1,321
+flops each and chain 7 holds 137 (run 033). ``wcb_m512`` has 1,318 or 1,319
+flops on each of chains 0 to 6.
 
 The block has no AXI ID ports. AWID and ARID are 0 and are tied at the top, so B
 responses return in AW order and R bursts in AR order, which the block relies
@@ -97,33 +99,33 @@ block against the transaction layer. ``clk_fabric`` (20 ns) is asynchronous to
 The clock report of each revision (``make clock_report``, ``make
 eco-clock-report``) gives the arrival at every ``clk_core`` sink as the middle
 of its early and late arrival. The top balances the block on the mean flop
-arrival. The ECO keeps every clock cell, so the two revisions differ by a few
-picoseconds, and the metal revision adds two sinks to the base's tree.
+arrival. The ECO keeps every clock cell, so the two revisions differ by at most
+1 ps, and the metal revision adds two sinks to the base's 9,266.
 
-.. list-table:: ``clk_core`` at the sinks (run 021, base and ECO)
+.. list-table:: ``clk_core`` at the sinks (run 033, base and ECO)
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Corner
-     - Mean flop arrival
-     - Latest sink
+     - Mean flop arrival, base and ECO
+     - Latest sink, base and ECO
      - Skew, base and ECO
    * - slow
-     - 2.260 ns
-     - 2.454 ns
-     - 0.412 and 0.412 ns
+     - 2.243 and 2.243 ns
+     - 2.426 and 2.426 ns
+     - 0.443 and 0.443 ns
    * - typical
-     - 1.502 ns
-     - 1.637 ns
-     - 0.253 and 0.253 ns
+     - 1.492 and 1.491 ns
+     - 1.621 and 1.621 ns
+     - 0.276 and 0.276 ns
    * - fast
-     - 1.067 ns
-     - 1.182 ns
-     - 0.197 and 0.197 ns
+     - 1.065 and 1.065 ns
+     - 1.157 and 1.157 ns
+     - 0.176 and 0.176 ns
 
-The macro clock pins lead the mean flop arrival by 0.123 ns at the slow corner.
-Sign-off's own skew figure, which it records but does not bound, reads 0.413 ns
-on the base and the ECO.
+The macro clock pins lead the mean flop arrival by 0.110 ns at the slow corner
+on both revisions. Sign-off's own skew figure, which it records but does not
+bound, reads 0.453 ns on the base and the ECO (run 033).
 
 The port budgets are the time that the top keeps outside the block, counted
 from the mean clock arrival at the block's port registers. The top's side must
@@ -189,12 +191,36 @@ shared between the levels as follows.
      -
 
 The block's sign-off analysis feeds it at the feed points below (391 for
-``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%. On the base of run 021,
-at the workload's 50.9 mW, the worst drop was 0.112% (1.35 mV), against 0.135%
-in release 1.1 (run 019). The ECO and the metal revision of run 021 gave the
-same. The block draws about 43 mA by sign-off's power and about 54 mA with its
-macros counted (section Power at the workload), and the macros lie mostly under
-the centre of the die.
+``VDD`` and 400 for ``VSS``) and holds its drop to 1.0%.
+
+.. list-table:: Static IR drop of the block at the workload (run 033)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Sign-off power
+     - ``VDD``
+     - ``VSS``
+     - Worst (% of 1.2 V)
+   * - ``wcb``
+     - 50.94 mW
+     - 0.94 mV
+     - 0.87 mV
+     - 0.078
+   * - ``wcb_eco``
+     - 50.85 mW
+     - 0.94 mV
+     - 0.87 mV
+     - 0.078
+   * - ``wcb_metal``
+     - 50.95 mW
+     - 0.94 mV
+     - 0.87 mV
+     - 0.078
+
+The block draws about 42 mA by sign-off's power and about 54 mA with its macros
+counted (section Power at the workload), and the macros lie mostly under the
+centre of the die.
 
 The block's figure holds only if the top feeds it at these points, so the top
 must meet the following:
@@ -230,9 +256,9 @@ its macros counted is sign-off's total, less sign-off's power of the same
 instances, plus the counted macro power. A bank macro of the 133 MHz levels is
 enabled in 1,760 of the workload's 7,833 clock edges on each port, and its
 accesses at the Liberty's energies (33.4 pJ a write and 26.0 pJ a read at the
-typical corner) take 1.95 mW, against 0.59 mW by sign-off.
+typical corner) take 1.95 mW, against 0.59 mW by sign-off (run 033).
 
-.. list-table:: Power at the workload, typical corner (mW, run 029)
+.. list-table:: Power at the workload, typical corner (mW, run 033)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -244,61 +270,60 @@ typical corner) take 1.95 mW, against 0.59 mW by sign-off.
      - Banks by sign-off
      - Banks counted
    * - ``wcb``
-     - 50.89
+     - 50.94
      - 22.61
      - 36.32
-     - 64.60
+     - 64.65
      - 4.71
      - 15.61
    * - ``wcb_eco``
-     - 50.83
+     - 50.85
      - 22.61
      - 36.32
-     - 64.54
+     - 64.56
      - 4.71
      - 15.61
    * - ``wcb_metal``
-     - 50.90
+     - 50.95
      - 22.61
      - 36.32
-     - 64.61
+     - 64.67
      - 4.71
      - 15.61
    * - ``wcb_fix``
-     - 50.93
+     - 50.94
      - 22.61
      - 36.32
      - 64.65
      - 4.71
      - 15.61
    * - ``wcb_eco_fix``
-     - 50.88
+     - 50.85
      - 22.61
      - 36.32
-     - 64.59
+     - 64.56
      - 4.71
      - 15.61
    * - ``wcb_150``
-     - 57.19
-     - 25.34
-     - 40.77
-     - 72.62
+     - 57.35
+     - 25.35
+     - 40.79
+     - 72.78
      - 5.28
-     - 17.52
+     - 17.53
    * - ``wcb_m512``
-     - 54.29
+     - 54.17
      - 27.19
      - 40.22
-     - 67.32
+     - 67.21
      - 9.27
-     - 19.49
+     - 19.50
 
-Run 030 counted the same clock edges and toggles on the layouts of release 1.7, so run 029's
-figures stand. The difference lies mostly in the line-buffer banks, whose ports are enabled in
+The difference lies mostly in the line-buffer banks, whose ports are enabled in
 fewer than a quarter of the cycles. The staging macros, enabled in most cycles,
 differ by 11% and the map by 30%.
 
-.. list-table:: Macro power by group at the workload, typical corner (mW, run 030)
+.. list-table:: Macro power by group at the workload, typical corner (mW, run 033)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -311,21 +336,21 @@ differ by 11% and the map by 30%.
      - Map counted
    * - ``wcb``
      - 13.19
-     - 14.61
+     - 14.62
      - 4.71
      - 15.61
      - 4.71
      - 6.10
    * - ``wcb_eco``
      - 13.19
-     - 14.61
+     - 14.62
      - 4.71
      - 15.61
      - 4.71
      - 6.10
    * - ``wcb_metal``
      - 13.19
-     - 14.61
+     - 14.62
      - 4.71
      - 15.61
      - 4.71
@@ -345,17 +370,17 @@ differ by 11% and the map by 30%.
      - 4.71
      - 6.10
    * - ``wcb_150``
-     - 14.78
-     - 16.40
+     - 14.79
+     - 16.41
      - 5.28
-     - 17.52
+     - 17.53
      - 5.28
      - 6.85
    * - ``wcb_m512``
      - 13.20
      - 14.63
      - 9.27
-     - 19.49
+     - 19.50
      - 4.71
      - 6.10
 
@@ -371,7 +396,7 @@ drop is linear in the sink currents, sign-off's worst drop times the largest
 ratio of a macro's counted power to sign-off's is a bound. Both lie well within
 the block's 1.0%.
 
-.. list-table:: Static IR drop with the macros counted (% of 1.2 V, run 029)
+.. list-table:: Static IR drop with the macros counted (% of 1.2 V, run 033)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -381,40 +406,40 @@ the block's 1.0%.
      - Largest macro ratio
      - Bound
    * - ``wcb``
-     - 0.112
-     - 0.143
+     - 0.078
+     - 0.099
      - 3.318
-     - 0.373
+     - 0.260
    * - ``wcb_eco``
-     - 0.112
-     - 0.143
+     - 0.078
+     - 0.099
      - 3.318
-     - 0.373
+     - 0.260
    * - ``wcb_metal``
-     - 0.112
-     - 0.143
+     - 0.078
+     - 0.099
      - 3.318
-     - 0.373
+     - 0.260
    * - ``wcb_fix``
-     - 0.112
-     - 0.142
+     - 0.078
+     - 0.099
      - 3.318
-     - 0.372
+     - 0.260
    * - ``wcb_eco_fix``
-     - 0.112
-     - 0.142
+     - 0.078
+     - 0.099
      - 3.318
-     - 0.372
+     - 0.260
    * - ``wcb_150``
-     - 0.098
-     - 0.124
-     - 3.322
-     - 0.325
+     - 0.104
+     - 0.131
+     - 3.321
+     - 0.344
    * - ``wcb_m512``
-     - 0.096
-     - 0.119
+     - 0.106
+     - 0.132
      - 2.104
-     - 0.201
+     - 0.223
 
 
 Metal fill and density
@@ -424,12 +449,11 @@ The block's GDS holds its cells, fill cells and wires, but no metal or active
 fill. The kit's density rules apply to the whole die, so the top must fill over
 the block as over the rest of the chip, and check density on the chip's GDS.
 ``make density`` runs the kit's density rules on a revision's GDS alone and
-tabulates what they measured (``runs/014-density.rst``). On both revisions of
-run 013, in release 1.0, every metal and Activ lay below its minimum density, as
-expected of an unfilled block, and so they do on release 1.1 (run 019, Metal2
-14.6% and Metal5 13.8% on the base).
+tabulates what they measured. It ran on the layouts of release 1.0 (run 014)
+and has not run on the present layouts. Every metal and Activ lay below its
+minimum density there, as expected of an unfilled block.
 
-.. list-table:: Density of the unfilled block over its whole die (run 014)
+.. list-table:: Density of the unfilled block over its whole die (run 014, layouts of release 1.0)
    :header-rows: 1
 
    * - Layer
@@ -472,9 +496,10 @@ expected of an unfilled block, and so they do on release 1.1 (run 019, Metal2
 The fill that the top adds over the block must keep the rules of the kit's DRC
 against the block's wires and pins, and must stay off the AXI, TLP and AHB pins'
 access on their layers at the block's edge. The block's timing was signed off
-without fill, with 0.052 ns of setup slack at the slow corner. Fill adds
-capacitance to the block's wires, so the top must time the block again on its
-filled layout; no figure for that effect was measured here.
+without fill, with 0.075 ns of setup slack on the base and 0.047 ns on the
+ECO revision at the slow corner (run 033). Fill adds capacitance to the block's
+wires, so the top must time the block again on its filled layout; no figure for
+that effect was measured here.
 
 
 Resets
@@ -524,10 +549,12 @@ order AW, W, B, AR, R, each channel with its valid and ready first and then its
 fields, and the bits of each bus run from the least significant bit at the
 north end. ``doc/pins/wcb_eco.txt`` holds the order pin by
 pin, generated from the routed DEF. The longest route to a moved pin was 605 um
-in release 1.0 (run 010) and was not measured again.
+on the ECO layout of release 1.0 (run 010) and was not measured on the present
+layout.
 
-In release 1.1 the ECO changed 583 of the base's 41,819 instances
-(1.39%), the moved port buffers and tie cells and the repair's cells. Clock buffers, clock gates and flops keep their cells and
+The ECO changes 263 of the base's 42,699 instances (0.62%, run 033), the moved
+port buffers and tie cells and the repair's cells. It adds 8 cells, moves 255
+and resizes none. Clock buffers, clock gates and flops keep their cells and
 places.
 
 
@@ -543,7 +570,7 @@ nothing was owed, and ``ID`` reads 0x57CB0101 (wcb Interface, sections Writes
 and Registers). Its timing views differ from the base's on the paths through
 the new logic, which ends at ``ahb_hrdata[4]`` and ``ahb_hrdata[0]`` and at
 registers inside the block. The base and the ECO revision keep their spares
-unused, 880 cells in 44 clusters, for a later change of the same kind.
+unused, 880 cells in 44 clusters (run 033), for a later change of the same kind.
 
 Fix revisions
 =============
@@ -575,7 +602,7 @@ line for line after the header, which ``make grade-pin-order`` checks. It is a
 layout of its own, so every view differs from the base's, and it has no spare
 cells. Software cannot tell it from ``wcb_fix`` by ``ID``.
 
-.. list-table:: What the top provides and gets (run 025, slow corner unless named)
+.. list-table:: What the top provides and gets (run 033, slow corner unless named)
    :header-rows: 1
    :widths: 30 70
 
@@ -597,17 +624,18 @@ cells. Software cannot tell it from ``wcb_fix`` by ``ID``.
    * - scan ports in ``func``
      - 1.875 ns outside, as the base
    * - ``clk_core`` insertion delay
-     - 2.464 ns mean of early and late arrival at the slowest sink, 2.587 ns
-       latest late arrival; mean flop arrival 2.321 ns; the top balances the
+     - 2.551 ns mean of early and late arrival at the slowest sink, 2.679 ns
+       latest late arrival; mean flop arrival 2.302 ns; the top balances the
        block on the mean flop arrival
    * - ``clk_core`` skew
-     - 0.321 ns over 9,371 sinks (cap 0.6 ns); macro pins lead the mean flop
-       by 0.128 ns
+     - 0.411 ns over 9,266 sinks (cap 0.6 ns); macro pins lead the mean flop
+       by 0.070 ns
    * - power at the workload
-     - 57.19 mW, within the aim of 57.3 mW
+     - 57.35 mW, above the grade's aim of 57.3 mW and open in
+       ``signoff/pending``, so the grade is not signed off
    * - static IR drop
-     - 0.098% of the supply for the block, fed at the same points as the
-       base (the top's share stays 2.0%)
+     - 0.104% of the supply for the block (1.24 mV on ``VDD``), fed at the
+       same points as the base (the top's share stays 2.0%)
 
 The hand-off views of ``wcb_150`` come from ``make handoff`` like those of the
 other levels (``build/handoff/wcb_150``), with the Liberty libraries named
@@ -623,7 +651,7 @@ registers are those of ``wcb_fix``, so a top connects it as it connects the
 base, on a smaller footprint. Software cannot tell it from ``wcb_fix`` by
 ``ID``.
 
-.. list-table:: What the top provides and gets (run 026, slow corner unless named)
+.. list-table:: What the top provides and gets (run 033, slow corner unless named)
    :header-rows: 1
    :widths: 30 70
 
@@ -657,23 +685,25 @@ base, on a smaller footprint. Software cannot tell it from ``wcb_fix`` by
        ``B_CLK`` pins to their capture flops, inside the block; the hand-off
        constraints carry it
    * - ``clk_core`` insertion delay
-     - 2.182 ns mean of early and late arrival at the slowest sink, 2.291 ns
-       latest late arrival; mean flop arrival 2.004 ns; the top balances the
+     - 2.349 ns mean of early and late arrival at the slowest sink, 2.466 ns
+       latest late arrival; mean flop arrival 2.191 ns; the top balances the
        block on the mean flop arrival as for the base
    * - ``clk_core`` skew
-     - 0.352 ns over 9,350 sinks (cap 0.6 ns); macro pins lead the mean flop
-       by 0.084 ns
+     - 0.342 ns over 9,245 sinks (cap 0.6 ns); macro pins lead the mean flop
+       by 0.145 ns
    * - static IR drop
-     - 0.096% of the supply for the block (limit 1.0%), fed where the top's TopMetal2 straps, every
-       100 um east to west as for the base (section Power), cross the
+     - 0.106% of the supply for the block (1.27 mV on ``VSS``, limit 1.0%),
+       fed where the top's TopMetal2 straps, every 100 um east to west as for
+       the base (section Power), cross the
        derivative's own TopMetal1 stripes: 368 ``VDD`` and 365 ``VSS``
        points (``signoff/wcb_m512.power.toml``, written by
        ``scripts/power_sources.py`` from the routed DEF)
    * - power at the workload
-     - 54.29 mW, above the base's goal of 51.2 mW and open in
-       ``signoff/pending``: the four 512x32 macros take 4.56 mW more than
-       ``wcb_fix``'s eight 256x32 (specification, section Derivative with
-       512-word macros), which the top's power budget must take
+     - 54.17 mW, above the base's goal of 51.2 mW and open in
+       ``signoff/pending``, so the derivative is not signed off. The four
+       512x32 macros take 4.56 mW more than ``wcb_fix``'s eight 256x32
+       (specification, section Derivative with 512-word macros), which the
+       top's power budget must take
 
 The hand-off views of ``wcb_m512`` come from ``make handoff`` like those of the
 other levels (``build/handoff/wcb_m512``), with the Liberty libraries named
@@ -766,10 +796,12 @@ constraints count each TLP, AXI, AHB and scan budget from the mean clock arrival
 registers, through sign-off's installed procedure, which takes the register nearest that mean at
 the corner being timed. In the hand-off SDC that register is written in as ``-reference_pin``
 (for example ``set core_edge [list -clock clk_core -reference_pin [get_pins {...}]]``). The
-register differs between corners, and no single register of a released layout lies within 2 ps
-of the mean at all three (the best lies 1.1 ps to 2.3 ps off in the databases of run 027), so
-there is one file for each corner. The register is chosen on the routed database with sign-off's
-own parasitics, by ``scripts/interface_timing.tcl`` and ``scripts/handoff_references.py``, and
+register differs between corners, so there is one file for each corner. In run 033 the register
+of each corner lies within 0.03 ps of the ``clk_core`` mean and within 2.42 ps of the
+``clk_fabric`` mean. On the databases of run 027 no single register lay within 2 ps of the mean
+at all three corners (the best lay 1.1 ps to 2.3 ps off), and this was not measured on the
+present layouts. The register is chosen on the routed database with sign-off's own parasitics,
+by ``scripts/interface_timing.tcl`` and ``scripts/handoff_references.py``, and
 ``build/handoff_work/REVISION/sdc/references_MODE_CORNER.txt`` names it.
 
 Each hand-off SDC is checked by timing. A plain OpenSTA session reads only the kit's libraries
@@ -779,8 +811,8 @@ report the worst setup and hold slack of the inputs and of the outputs of each i
 ``scripts/handoff_sdc_check.py`` requires the two to agree within 2 ps and every hand-off SDC to
 source nothing (``build/handoff_work/REVISION/sdc_check.txt``, 102 checks for each revision).
 ``make handoff-sdc-fault`` raises one budget (``tlp_delay``) of the base's functional SDC at the
-slow corner by 0.1 ns and must see the check fail, which it does on the TLP inputs and outputs
-(-100.00 ps).
+slow corner by 0.1 ns and must see the check fail, which it did on the TLP inputs and outputs
+(-100.00 ps, run 031).
 
 The pin order has one line for each signal pin: its edge (``W``, ``N``, ``E``, ``S``), its place
 along the edge going clockwise from the southwest corner, its name and layer, and the centre of its
@@ -802,6 +834,5 @@ revision with the one just built, and ``make update-pin-order`` copies the built
   holds.
 
 The views of the seven revisions were built with ``make handoff`` from the databases of the
-release run 028. Each passed its 13 view checks and the 102 checks of its hand-off SDC, the plain
-timer's interface slacks equal to the project's within 0.02 ps (``runs/handoff/REVISION-views.txt``,
-``runs/handoff/REVISION-sdc.txt``).
+release run 033. Each passed its 13 view checks and the 102 checks of its hand-off SDC, with every
+interface slack of the plain timer equal to the project's (+0.00 ps).
