@@ -1185,6 +1185,9 @@ at 0.5 ns at the slow corner to keep 0.1 ns of the cap.
 
 The lead helps both the macros' read paths and their input hold. The balancing
 adds delay in steps of 0.125 ns, so the lead lands within half a step of 0.15 ns.
+The delay that brings the registers of an early clock gate up to the taps is
+added below the gate, on its gated clock, where it toggles only while the gate
+is open.
 At the largest lead, the earliest macro pin stands 0.2125 + 0.05 = 0.2625 ns
 below the mean, and the widest spread is 0.2625 + 0.225 = 0.49 ns, within the
 aim. In run 019 the macro pins lie inside the flops' spread, and the skew is the
