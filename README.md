@@ -126,7 +126,7 @@ Verilator runs the two-state bench as sign-off does, OpenSTA times the hand-off 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench (`wcb_tb`) |
-| `eco/` | the RTL and testbench patches and design files of the metal revision, of the fix and of the derivative |
+| `eco/` | the RTL and testbench patches and design files of the metal revision, of the fix and of the derivative; `eco/release-1.8/` keeps the fix patches of release 1.8, which carried the line-age mend as an ECO on that base, outside the build and CI; they apply at commit 8f64a32 |
 | `model/` | Murphi models and the Python reference model |
 | `tests/` | directed cases with generated expected results, reference-model tests, four-state check bench, the derivative's read proof (`tests/proof/`) and its deliberate faults (`tests/faults/`) |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
