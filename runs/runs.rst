@@ -349,3 +349,23 @@ Area is the standard-cell area without fill.
      - 0; extra rules 0 on ``wcb`` and ``wcb_eco`` (run 032, equal GDS), not run on the other five
      - 958,284 (``wcb``)
      - Release 1.9: three RTL faults corrected, every level laid out anew
+   * - 034
+     - 314b9f6; the grade's settings and synthesis changed for each trial only
+     - the grade to GDS in three trials and to global route in two, against its power aim
+     - +0.025 (density 0.65); -0.013 and -0.024 in two trials
+     - 0.000 where setup was met
+     - +0.028 (density 0.65); -0.009 in one trial
+     - 124 to 946 on the grade (gate 500); two trials stopped over the gate at 760 and 798
+     - 0 after the router in the three routed trials
+     - not recorded
+     - The grade's power: its cause and five trials, none kept
+   * - 035
+     - 0935320, clean checkout; fix RTL by ``eco/fix_rtl.patch`` (``ID`` alone), ``wcb_m512`` with ``eco/m512_rtl.patch``
+     - seven levels to GDS, equal to run 033's, ``make signoff`` with ``--release`` on the five 133 MHz levels and ``wcb_150`` and ``wcb_m512`` open on their power rows, every own check passing (release 1.10); the extra DRC rules on ``wcb_150`` and ``wcb_m512`` beside it
+     - +0.047 (``wcb_eco``), +0.090 (``wcb_150``)
+     - 0.000
+     - +0.020, +0.007 (``wcb_150``)
+     - 31 on the base and 13 on the derivative (gate 100), 370 on the grade (gate 500), 0 after the router
+     - 0; extra rules 0 on ``wcb`` and ``wcb_eco`` (run 032) and on ``wcb_150`` and ``wcb_m512``, equal GDS
+     - 958,284 (``wcb``)
+     - Release 1.10: one ``make signoff`` with every own check passing
