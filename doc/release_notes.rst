@@ -14,6 +14,10 @@ named.
      - Commit
      - Run
      - What it brought
+   * - 1.10
+     - 0935320
+     - 035
+     - the whole release run passing every own check; the grade's power miss traced, five attempts
    * - 1.9
      - 2b83cb5
      - 033
@@ -56,10 +60,179 @@ named.
      - 013
      - the block signed off, and the ECO revision
 
-Each release builds from its own commit with ``make signoff``. The commits after 2b83cb5 change
-records, documents and tool excerpts, the make rule of the deliberate faults, the proof of
-release 1.1's units, and the record of the GDS on which the extra DRC rules passed, none of which
-changes a layout or a sign-off run.
+Each release builds from its own commit with ``make signoff``. The commits after 0935320 change
+records, documents and tool excerpts, and the record of the GDS on which the extra DRC rules passed,
+none of which changes a layout or a sign-off run.
+
+Release 1.10
+============
+
+Release 1.10 is commit 0935320, and its release run is run 035. It changes no RTL, layout,
+constraint or sign-off configuration, and the GDS of all seven levels equal release 1.9's. Its one
+``make signoff`` passes every own check. ``wcb_150`` and ``wcb_m512`` stay open on their power
+goals.
+
+Changes from release 1.9
+------------------------
+
+* ``make equiv-release-units`` proves release 1.1's read unit, scoreboard and tracker, taken from
+  their commit (ac0face), against their own netlists and against release 1.0's units, as its text
+  says. In release 1.9 it took the present RTL, which release 1.9 changes on purpose, and failed.
+* The make rule of the two deliberate ``TIMEOUT`` faults is one define.
+* The grade's row in ``signoff/pending`` gives the cause of its miss and the attempts that missed
+  (run 034).
+
+Release run
+-----------
+
+Run 035 started from a clean checkout of 0935320, with the three locked limits files beside it, on
+this machine with no swap. One ``make signoff`` built the seven levels to GDS and ran ``signoff
+run`` on each, two at a time, and the own checks of each level, in 5,903 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS wcb_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS wcb_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF OPEN wcb_150 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+   SIGNOFF OPEN wcb_m512 (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+   signoff: exit 0
+
+The five 133 MHz levels ran with ``--release``. ``wcb_150`` and ``wcb_m512`` ran without it and
+were held to exactly their pending rows. All seven GDS equal run 032's and run 033's by digest, so
+every figure equals run 033's, and the hand-off (13 of 13 view checks and 102 of 102 SDC checks on
+each level) and the macro count (64.56 to 72.78 mW) of run 033 stand for these layouts; they were
+not run again. Beside the release run the kit's extra DRC rules ran on the GDS of ``wcb_150`` and
+``wcb_m512``, equal by digest, with 0 markers. The record is run 035, and run 034 records the
+grade's attempts.
+
+The grade's power
+-----------------
+
+The grade reads 57.35 mW at the workload against its aim of 57.3 mW, as in release 1.9, and is not
+signed off. The cause is its netlist's placement: release 1.9's netlist of the grade places with 6%
+more wire than release 1.8's, so its registers' outputs take 0.21 mW and the setup repair's buffers
+0.37 mW more, and its hold cells 0.26 mW less. Five attempts missed the aim or timing (runs 032 and
+034), and the grade keeps release 1.9's layout.
+
+Levels
+------
+
+Seven levels are delivered. Every level carries the line-age epoch of design review V1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Made from
+     - Function
+     - ``ID``
+     - ``clk_core``
+   * - ``wcb``
+     - the RTL, placed and routed
+     - the interface
+     - 0x57CB0100
+     - 133 MHz
+   * - ``wcb_eco``
+     - a script on the routed base, with the AXI pins on the east edge and raised budgets
+     - as ``wcb``
+     - 0x57CB0100
+     - 133 MHz
+   * - ``wcb_metal``
+     - 18 spare cells rewired on the routed base, base layers unchanged
+     - adds ``STATUS[4]``
+     - 0x57CB0101
+     - 133 MHz
+   * - ``wcb_fix``
+     - a functional ECO on the routed base, 9 cells added
+     - as ``wcb``
+     - 0x57CB0102
+     - 133 MHz
+   * - ``wcb_eco_fix``
+     - the same ECO on the routed ``wcb_eco``
+     - as ``wcb_eco``
+     - 0x57CB0102
+     - 133 MHz
+   * - ``wcb_150``
+     - the fix's RTL synthesized, placed and routed at 6.667 ns on the base's floorplan
+     - as ``wcb_fix``
+     - 0x57CB0102
+     - 150 MHz
+   * - ``wcb_m512``
+     - the fix's RTL with ``eco/m512_rtl.patch``, synthesized, placed and routed on a die of its own
+     - as ``wcb_fix``, with W one cycle later after AW
+     - 0x57CB0102
+     - 133 MHz
+
+The fix revisions now differ from their start in ``ID`` alone. The patches with which release 1.8
+made them, which carried the line-age mend as an ECO on the 1.8 base, stay in ``eco/release-1.8``
+outside the build and CI, and apply at commit 8f64a32. A top that wants the smaller footprint takes
+``wcb_m512`` (wcb Integration Notes, section Derivative with 512-word macros).
+
+Open items
+----------
+
+The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its two rows
+are the first two items below. The others are known weaknesses and limits of release 1.10 and are
+not sign-off misses.
+
+* ``wcb_m512`` misses the power goal with 54.17 mW at the workload against 51.2 mW. Its four
+  512x32 macros take 4.56 mW more than the fix's eight 256x32, and three attempts took 0.35 mW off
+  (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is not signed off.
+* ``wcb_150`` misses its power aim with 57.35 mW at the workload against 57.3 mW. Its netlist places
+  with 6% more wire than release 1.8's, and five attempts missed the aim or timing (section The
+  grade's power; runs 032 and 034). It is listed in ``signoff/pending``, and ``wcb_150`` is not signed off.
+* The derivative's proof models the clock gates as open and the macros without data. That is
+  sound for its assertions only because their cone is on the ungated clock, which was found by
+  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
+  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
+  held to the fix's by its text, since the unit proof takes one clock.
+* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
+  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
+  slot are asserted in simulation only, not proved.
+* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
+  drain's deficit. The due-line bound catches it instead (design review D1).
+* Global routing of the base leaves 31 tracks of overflow at the mouth of channel B beside the
+  column gap, and the derivative's 13, under a gate of 100 tracks. The grade's leaves 370 at the
+  mouths of channels B and C, where its clock tree is twice as dense as the base's, under a gate
+  of 500 tracks. The detailed router clears all three with no violation.
+* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
+  and V5.
+* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
+  random runs (W10). In the workload and random runs no judged line is open across a ``TIMEOUT``
+  change: the workload writes no ``TIMEOUT``, and the random runs judge 1 to 3 lines. The rule for
+  such lines is exercised by the raise at the end of the timeout run and by the deliberate fault
+  of ``make timeout-faults``.
+* The due-line checker cannot see which of the three oldest open lines the block has chosen, so
+  after a raise it lets each of them leave by either value. Only the directed raise case checks
+  the set exactly.
+* The directed case of X1 with the write's payload held back failed on the release 1.8 RTL in 10
+  of its 16 rounds. With a gap of 3 or 4 edges between write and read, that RTL also made the read
+  wait at three of the four offsets. The AR check by line in every run caught the fault in the
+  random runs as well.
+* The counter that holds unsupported counts waiting for ``CNT_UNSUPPORTED`` has 4 bits. That at
+  most eight wait, one for each write in the header queue, rests on reading the RTL. The sweeps of
+  the errors run brought two to wait at once, and a probe of the RTL's own directed test five.
+* The base's flop span is 0.443 ns against the 0.35 ns that release 1.0 planned. The spread of
+  the macro clock pins is not measured (design review T3, T5).
+* No level has metal or active fill. The kit's density rules find every metal and Activ below its
+  minimum (run 019, not measured again).
+* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
+  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
+* The kit's extra DRC rules passed on the GDS of ``wcb`` and ``wcb_eco`` (run 032) and of ``wcb_150``
+  and ``wcb_m512`` (beside run 035), all equal to run 035's by digest, and have not run on those of
+  ``wcb_metal``, ``wcb_fix`` and ``wcb_eco_fix`` (about 90 minutes on one core and 9 GB each).
+  ``make signoff`` names them.
+* With its macros counted, every level takes 64.6 to 72.8 mW at the workload, above the 51.2 mW
+  goal, which is judged on sign-off's figure (50.85 to 57.35 mW) and stands as it is. The count is an
+  estimate from the Liberty's scalar energies in a zero-delay simulation, without glitches.
+* No single register lies within 2 ps of the mean clock arrival at all three corners on every
+  layout, so the hand-off SDC is one file for each mode and corner, not one for each mode.
+* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
+  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
+  input.
 
 Release 1.9
 ===========
@@ -137,122 +310,6 @@ record is run 033, and run 032 records how the layouts were reached.
 
 On a clean clone of f0687e4 (2b83cb5 with the shared rule of the deliberate faults) with an empty
 home folder, CI passed its 9 steps in 1,055 s.
-
-Levels
-------
-
-Seven levels are delivered. Every level carries the line-age epoch of design review V1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - Made from
-     - Function
-     - ``ID``
-     - ``clk_core``
-   * - ``wcb``
-     - the RTL, placed and routed
-     - the interface
-     - 0x57CB0100
-     - 133 MHz
-   * - ``wcb_eco``
-     - a script on the routed base, with the AXI pins on the east edge and raised budgets
-     - as ``wcb``
-     - 0x57CB0100
-     - 133 MHz
-   * - ``wcb_metal``
-     - 18 spare cells rewired on the routed base, base layers unchanged
-     - adds ``STATUS[4]``
-     - 0x57CB0101
-     - 133 MHz
-   * - ``wcb_fix``
-     - a functional ECO on the routed base, 9 cells added
-     - as ``wcb``
-     - 0x57CB0102
-     - 133 MHz
-   * - ``wcb_eco_fix``
-     - the same ECO on the routed ``wcb_eco``
-     - as ``wcb_eco``
-     - 0x57CB0102
-     - 133 MHz
-   * - ``wcb_150``
-     - the fix's RTL synthesized, placed and routed at 6.667 ns on the base's floorplan
-     - as ``wcb_fix``
-     - 0x57CB0102
-     - 150 MHz
-   * - ``wcb_m512``
-     - the fix's RTL with ``eco/m512_rtl.patch``, synthesized, placed and routed on a die of its own
-     - as ``wcb_fix``, with W one cycle later after AW
-     - 0x57CB0102
-     - 133 MHz
-
-The fix revisions now differ from their start in ``ID`` alone. The patches with which release 1.8
-made them, which carried the line-age mend as an ECO on the 1.8 base, stay in ``eco/release-1.8``
-outside the build and CI, and apply at commit 8f64a32. A top that wants the smaller footprint takes
-``wcb_m512`` (wcb Integration Notes, section Derivative with 512-word macros).
-
-Open items
-----------
-
-The open sign-off items stand in ``signoff/pending``, which is the only list of them. Its two rows
-are the first two items below. The others are known weaknesses and limits of release 1.9 and are
-not sign-off misses.
-
-* ``wcb_m512`` misses the power goal with 54.17 mW at the workload against 51.2 mW. Its four
-  512x32 macros take 4.56 mW more than the fix's eight 256x32, and three attempts took 0.35 mW off
-  (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is not signed off.
-* ``wcb_150`` misses its power aim with 57.35 mW at the workload against 57.3 mW. Against release
-  1.8 its registers take 0.21 mW and its repaired logic 0.17 mW more and its clock tree 0.14 mW
-  less. It is listed in ``signoff/pending``, and ``wcb_150`` is not signed off in this release.
-* The derivative's proof models the clock gates as open and the macros without data. That is
-  sound for its assertions only because their cone is on the ungated clock, which was found by
-  reading. ``bank_capture_edge`` checks the shift of the enable, not the capture's gate itself.
-  The window between a bank read and its capture is not in the pipeline model. ``wcb_regs`` is
-  held to the fix's by its text, since the unit proof takes one clock.
-* The shadow flops of ``bank_capture_edge`` have no reset, and ``bank_read_spacing`` is silent
-  while its inputs are X. ``read_hold_collision``, the map alignment and the reuse of a freed
-  slot are asserted in simulation only, not proved.
-* With six credits the workload's ingress figure does not drop, because the buffer absorbs the
-  drain's deficit. The due-line bound catches it instead (design review D1).
-* Global routing of the base leaves 31 tracks of overflow at the mouth of channel B beside the
-  column gap, and the derivative's 13, under a gate of 100 tracks. The grade's leaves 370 at the
-  mouths of channels B and C, where its clock tree is twice as dense as the base's, under a gate
-  of 500 tracks. The detailed router clears all three with no violation.
-* Two sign-off mutants survive on every level (28 of 30, 20 of 20 in control), design review V4
-  and V5.
-* The bound's back-pressure conditions give no interval, so the checker judges few lines in the
-  random runs (W10). In the workload and random runs no judged line is open across a ``TIMEOUT``
-  change: the workload writes no ``TIMEOUT``, and the random runs judge 1 to 3 lines. The rule for
-  such lines is exercised by the raise at the end of the timeout run and by the deliberate fault
-  of ``make timeout-faults``.
-* The due-line checker cannot see which of the three oldest open lines the block has chosen, so
-  after a raise it lets each of them leave by either value. Only the directed raise case checks
-  the set exactly.
-* The directed case of X1 with the write's payload held back failed on the release 1.8 RTL in 10
-  of its 16 rounds. With a gap of 3 or 4 edges between write and read, that RTL also made the read
-  wait at three of the four offsets. The AR check by line in every run caught the fault in the
-  random runs as well.
-* The counter that holds unsupported counts waiting for ``CNT_UNSUPPORTED`` has 4 bits. That at
-  most eight wait, one for each write in the header queue, rests on reading the RTL. The sweeps of
-  the errors run brought two to wait at once, and a probe of the RTL's own directed test five.
-* The base's flop span is 0.443 ns against the 0.35 ns that release 1.0 planned. The spread of
-  the macro clock pins is not measured (design review T3, T5).
-* No level has metal or active fill. The kit's density rules find every metal and Activ below its
-  minimum (run 019, not measured again).
-* ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
-  ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
-* The kit's extra DRC rules passed on the GDS of ``wcb`` and ``wcb_eco`` (run 032, equal to run
-  033's) and were not run on the other five levels' GDS of this release, for want of time (about 90
-  minutes on one core and 9 GB each). ``make signoff`` names them.
-* With its macros counted, every level takes 64.6 to 72.8 mW at the workload, above the 51.2 mW
-  goal, which is judged on sign-off's figure (50.85 to 57.35 mW) and stands as it is. The count is an
-  estimate from the Liberty's scalar energies in a zero-delay simulation, without glitches.
-* No single register lies within 2 ps of the mean clock arrival at all three corners on every
-  layout, so the hand-off SDC is one file for each mode and corner, not one for each mode.
-* The ECO's, the metal revision's and the fix revisions' netlists are proved equal to their RTL
-  by way of the synthesized netlists. The metal revision's three clocked spare flops have no scan
-  input.
 
 Release 1.8
 ===========

@@ -31,29 +31,29 @@ other layout pictures are in the [release notes](doc/release_notes.rst). Runs ar
 
 ## Status
 
-Release 1.9 is commit 2b83cb5, and the figures below come from its release run, run 033
-([runs/033-release-1.9.rst](runs/033-release-1.9.rst)), one `make signoff` on a clean checkout of
-that commit, with `make handoff` and the macro count on its layouts. Release 1.9 corrects three
-faults of the RTL on every level (a read that passed an earlier write to its line, the count of a
-write both malformed and unsupported, and the line-age wrap V1, which only the fix revisions had
-mended) and places on the layers that routing uses, so every level is laid out anew (wcb Design
-Review, findings V1 and X1 to X3). Five levels are signed off with SIGNOFF PASS and the release
-bars: `wcb`, `wcb_eco`, `wcb_metal`, `wcb_fix` and `wcb_eco_fix`. Two are not signed off, each
-open on exactly its power row in `signoff/pending`: the speed grade `wcb_150` at 57.35 mW against
-its aim of 57.3 mW, and the derivative `wcb_m512` at 54.17 mW against the goal of 51.2 mW. With
-every macro access counted, each level takes 13 to 15 mW more than sign-off's figure, and a top
-budgets with that figure (wcb Integration Notes, section Power at the workload). The kit's extra
-DRC rules found nothing on `wcb` and `wcb_eco` and were not run on the other five GDS, for want of
-time (about 90 minutes and 9 GB each).
-Every own check passed but the proof of release 1.1's units against release 1.0, which compared
-the present RTL and so failed once release 1.9 changed it; it now takes release 1.1's units from
-their commit and passes. Two sign-off mutants survive on every level, and no level has metal or
-active fill. The full list of open items is in the release notes.
+Release 1.10 is commit 0935320, and the figures below come from its release run, run 035
+([runs/035-release-1.10.rst](runs/035-release-1.10.rst)), one `make signoff` on a clean checkout of
+that commit. Release 1.10 changes no RTL, layout or constraint from release 1.9: all seven GDS equal
+release 1.9's by digest, so the hand-off and the macro count of run 033 stand for its layouts. Five
+levels are signed off with SIGNOFF PASS and the release bars: `wcb`, `wcb_eco`, `wcb_metal`,
+`wcb_fix` and `wcb_eco_fix`. Two are not signed off, each open on exactly its power row in
+`signoff/pending`: the speed grade `wcb_150` at 57.35 mW against its aim of 57.3 mW, and the
+derivative `wcb_m512` at 54.17 mW against the goal of 51.2 mW. The grade's netlist places with 6%
+more wire than release 1.8's, which its registers' outputs and the setup repair's buffers pay for;
+five attempts missed the aim or timing, and the grade keeps release 1.9's layout (runs 032 and 034,
+[runs/034-grade-power.rst](runs/034-grade-power.rst)). Every own check passed, the proof
+of release 1.1's units among them, and `make signoff` ended with `signoff: exit 0`. With every
+macro access counted, each level takes 13 to 15 mW more than sign-off's figure, and a top budgets
+with that figure (wcb Integration Notes, section Power at the workload). The kit's extra DRC rules
+found nothing on the GDS of `wcb` and `wcb_eco` (run 032) and of `wcb_150` and `wcb_m512` (beside
+run 035), and have not run on `wcb_metal`, `wcb_fix` and `wcb_eco_fix`. Two sign-off mutants survive
+on every level, and no level has metal or active fill. The full list of open items is in the
+release notes.
 
 ## Targets and results
 
-Figures are from run 033, the release run of 1.9, and from the project's scripts named in the row on
-the same databases.
+Figures are from run 035, the release run of 1.10, and from the project's scripts named in the row on
+the same databases; the hand-off and macro figures come from run 033, whose GDS equal run 035's.
 
 | Target | Specification | Base `wcb` | ECO `wcb_eco` | Metal `wcb_metal` | Fix `wcb_fix` | ECO fix `wcb_eco_fix` | Speed grade `wcb_150` | Derivative `wcb_m512` | Source |
 |---|---|---|---|---|---|---|---|---|---|
@@ -74,7 +74,7 @@ the same databases.
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.8% | 51.8% | 51.8% | 51.8% | 51.7% | 51.4% | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | 2,372.16 x 1,580.04 um (3.748 mm2; goal 3.60 to 3.85 mm2) | sign-off goal and frozen |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.078% | 0.078% | 0.078% | 0.078% | 0.078% | 0.104% | 0.106% | sign-off ir and goal |
-| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | sign-off drc, lvs; `make drc-extra-all` on `wcb` and `wcb_eco` (run 032, GDS equal to run 033's) |
+| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra-all` on `wcb` and `wcb_eco` (run 032) and on `wcb_150` and `wcb_m512` (beside run 035), GDS equal to run 035's |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
 | mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 
