@@ -108,6 +108,9 @@ not run again. Beside the release run the kit's extra DRC rules ran on the GDS o
 ``wcb_m512``, equal by digest, with 0 markers. The record is run 035, and run 034 records the
 grade's attempts.
 
+On a clean clone of 6e2c270 (0935320 with the run records) with an empty home folder, CI passed
+its 9 steps in 892 s.
+
 The grade's power
 -----------------
 

@@ -73,6 +73,8 @@ longest (425 s). ``make signoff`` took 5,903 s (19:19 to 20:57). The largest sig
 12.49 GB (``wcb_eco_fix``), beside two extra DRC runs of 8.4 and 8.7 GB (``035/memory.txt``). The
 wrapper that started the run printed its exit status as ``exit 0``; the excerpt's last line gives
 it with the wrapper's clock.
+CI on a clean clone of 6e2c270 (0935320 with the run records) with an empty home folder passed
+its 9 steps in 892 s (``035/ci.txt``).
 
 Not run
 -------
