@@ -17,7 +17,7 @@ named.
    * - 1.10
      - 0935320
      - 035
-     - the whole release run passing every own check; the grade's power miss traced, five attempts
+     - the whole release run passing every own check; the grade's power miss traced, seven trials
    * - 1.9
      - 2b83cb5
      - 033
@@ -61,8 +61,9 @@ named.
      - the block signed off, and the ECO revision
 
 Each release builds from its own commit with ``make signoff``. The commits after 0935320 change
-records, documents and tool excerpts, and the record of the GDS on which the extra DRC rules passed,
-none of which changes a layout or a sign-off run.
+records, documents and tool excerpts, the wording of the grade's row in ``signoff/pending`` (with a
+trial run after the release run began), and the record of the GDS on which the extra DRC rules
+passed, none of which changes a layout or a sign-off verdict.
 
 Release 1.10
 ============
@@ -117,7 +118,7 @@ The grade's power
 The grade reads 57.35 mW at the workload against its aim of 57.3 mW, as in release 1.9, and is not
 signed off. The cause is its netlist's placement: release 1.9's netlist of the grade places with 6%
 more wire than release 1.8's, so its registers' outputs take 0.21 mW and the setup repair's buffers
-0.37 mW more, and its hold cells 0.26 mW less. Five attempts missed the aim or timing (runs 032 and
+0.37 mW more, and its hold cells 0.26 mW less. Seven trials missed the aim or timing (runs 032 and
 034), and the grade keeps release 1.9's layout.
 
 Levels
@@ -185,7 +186,7 @@ not sign-off misses.
   512x32 macros take 4.56 mW more than the fix's eight 256x32, and three attempts took 0.35 mW off
   (run 026). It is listed in ``signoff/pending``, and ``wcb_m512`` is not signed off.
 * ``wcb_150`` misses its power aim with 57.35 mW at the workload against 57.3 mW. Its netlist places
-  with 6% more wire than release 1.8's, and five attempts missed the aim or timing (section The
+  with 6% more wire than release 1.8's, and seven trials missed the aim or timing (section The
   grade's power; runs 032 and 034). It is listed in ``signoff/pending``, and ``wcb_150`` is not signed off.
 * The derivative's proof models the clock gates as open and the macros without data. That is
   sound for its assertions only because their cone is on the ungated clock, which was found by

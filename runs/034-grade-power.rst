@@ -56,6 +56,7 @@ Attempts
    c  synthesis weighing power               58.17     -0.024    +0.028    946 tracks     3.32 m
    d  write registers fenced in channel B    not run   not run   not run   798 tracks     3.27 m
    e  write registers moved to channel B     not run   not run   not run   760 tracks     3.45 m
+   f  a, keeping buffers in the first repair 57.40     +0.034    +0.012    159 tracks     3.25 m
 
 a. The placer's target density of 0.60 lets the grade's netlist spread further than the base's; at
    0.65 its wire fell to release 1.8's (3.25 m, and 246,000 um of weighted register output wire),
@@ -80,9 +81,14 @@ e. The same registers were moved into channel B after global placement, at the m
    pins they drive, with their sources left in place. Their input wires then ran along channel B:
    placement read 125 tracks over (31 congested gcells in channel B), and the global route 760.
 
+f. Trial a's global route found 1,462 nets over the fanout limit, which its repair buffered, after
+   the setup repair behind the tree had taken out 933 buffers. With that repair keeping every
+   buffer the global route still found 1,479 and put in 1,308 hold buffers: 57.40 mW. This trial
+   ran after the release run had started and is recorded here with the others.
+
 A recovery that kept the setup repair's margin of 0.06 ns instead of 0.1 ns had been taken back by
-the router in run 032. Trials a to e changed the grade's settings only; none of them is in the
-tree.
+the router in run 032. Trials a to f changed the grade's settings or scripts only; none of them is
+in the tree.
 
 Not run
 -------

@@ -351,14 +351,14 @@ Area is the standard-cell area without fill.
      - Release 1.9: three RTL faults corrected, every level laid out anew
    * - 034
      - 314b9f6; the grade's settings and synthesis changed for each trial only
-     - the grade to GDS in three trials and to global route in two, against its power aim
-     - +0.025 (density 0.65); -0.013 and -0.024 in two trials
+     - the grade to GDS in four trials and to global route in two, against its power aim
+     - +0.025 and +0.034 (density 0.65); -0.013 and -0.024 in two trials
      - 0.000 where setup was met
-     - +0.028 (density 0.65); -0.009 in one trial
+     - +0.028 and +0.012 (density 0.65); -0.009 in one trial
      - 124 to 946 on the grade (gate 500); two trials stopped over the gate at 760 and 798
-     - 0 after the router in the three routed trials
+     - 0 after the router in the four routed trials
      - not recorded
-     - The grade's power: its cause and five trials, none kept
+     - The grade's power: its cause and six trials, none kept
    * - 035
      - 0935320, clean checkout; fix RTL by ``eco/fix_rtl.patch`` (``ID`` alone), ``wcb_m512`` with ``eco/m512_rtl.patch``
      - seven levels to GDS, equal to run 033's, ``make signoff`` with ``--release`` on the five 133 MHz levels and ``wcb_150`` and ``wcb_m512`` open on their power rows, every own check passing (release 1.10); the extra DRC rules on ``wcb_150`` and ``wcb_m512`` beside it

@@ -40,7 +40,7 @@ levels are signed off with SIGNOFF PASS and the release bars: `wcb`, `wcb_eco`, 
 `signoff/pending`: the speed grade `wcb_150` at 57.35 mW against its aim of 57.3 mW, and the
 derivative `wcb_m512` at 54.17 mW against the goal of 51.2 mW. The grade's netlist places with 6%
 more wire than release 1.8's, which its registers' outputs and the setup repair's buffers pay for;
-five attempts missed the aim or timing, and the grade keeps release 1.9's layout (runs 032 and 034,
+seven trials missed the aim or timing, and the grade keeps release 1.9's layout (runs 032 and 034,
 [runs/034-grade-power.rst](runs/034-grade-power.rst)). Every own check passed, the proof
 of release 1.1's units among them, and `make signoff` ended with `signoff: exit 0`. With every
 macro access counted, each level takes 13 to 15 mW more than sign-off's figure, and a top budgets
