@@ -56,10 +56,10 @@ SIGNOFF_RUN_THREADS ?= 4
 OWN_CHECKS = own-checks eco-own-checks metal-own-checks fix-own-checks eco-fix-own-checks equiv-release-units grade-own-checks \
   m512-own-checks
 SIGNOFF_LAYOUTS = layout-final eco metal fix eco-fix
-# each level with the run whose extra DRC rules passed on a GDS equal to its own, and that run's digests;
-# a level left out has not had the extra rules on its present layout
-RELEASED_GDS_RUNS = wcb:032 wcb_eco:032
-RELEASED_GDS_DIGESTS = runs/032/gds-digests.txt
+# each level with the run whose extra DRC rules passed on a GDS equal to its own, and the digests of those
+# GDS, which every run named here gave alike; a level left out has not had the extra rules on its layout
+RELEASED_GDS_RUNS = wcb:032 wcb_eco:032 wcb_metal:035 wcb_fix:035 wcb_eco_fix:035 wcb_150:035 wcb_m512:035
+RELEASED_GDS_DIGESTS = runs/035/gds-digests.txt
 DRC_EXTRA_PARALLEL ?= 4
 
 .PHONY: signoff signoff-runs released-gds-check $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
