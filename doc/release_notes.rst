@@ -105,8 +105,9 @@ The five 133 MHz levels ran with ``--release``. ``wcb_150`` and ``wcb_m512`` ran
 were held to exactly their pending rows. All seven GDS equal run 032's and run 033's by digest, so
 every figure equals run 033's, and the hand-off (13 of 13 view checks and 102 of 102 SDC checks on
 each level) and the macro count (64.56 to 72.78 mW) of run 033 stand for these layouts; they were
-not run again. Beside the release run the kit's extra DRC rules ran on the GDS of ``wcb_150`` and
-``wcb_m512``, equal by digest, with 0 markers. The record is run 035, and run 034 records the
+not run again. Beside the release run and after it the kit's extra DRC rules ran on the GDS of
+``wcb_metal``, ``wcb_fix``, ``wcb_eco_fix``, ``wcb_150`` and ``wcb_m512``, equal by digest, with 0
+markers, so every level's GDS has now passed them; ``make signoff`` holds each GDS to its run. The record is run 035, and run 034 records the
 grade's attempts.
 
 On a clean clone of 6e2c270 (0935320 with the run records) with an empty home folder, CI passed
@@ -225,10 +226,6 @@ not sign-off misses.
   minimum (run 019, not measured again).
 * ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no
   ``STATUS[4]``. Software cannot tell ``wcb_150`` or ``wcb_m512`` from ``wcb_fix`` by ``ID``.
-* The kit's extra DRC rules passed on the GDS of ``wcb`` and ``wcb_eco`` (run 032) and of ``wcb_150``
-  and ``wcb_m512`` (beside run 035), all equal to run 035's by digest, and have not run on those of
-  ``wcb_metal``, ``wcb_fix`` and ``wcb_eco_fix`` (about 90 minutes on one core and 9 GB each).
-  ``make signoff`` names them.
 * With its macros counted, every level takes 64.6 to 72.8 mW at the workload, above the 51.2 mW
   goal, which is judged on sign-off's figure (50.85 to 57.35 mW) and stands as it is. The count is an
   estimate from the Liberty's scalar energies in a zero-delay simulation, without glitches.

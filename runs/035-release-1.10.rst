@@ -58,10 +58,13 @@ are those of design review V4 and V5.
 The kit's extra DRC rules
 -------------------------
 
-``make signoff`` names the GDS on which the extra rules passed: ``wcb`` and ``wcb_eco`` (run 032),
-and not the other five. Beside the release run, ``make drc-extra-all`` ran in run 033's checkout
-(2b83cb5) on its GDS, which equal run 035's by digest: ``wcb_150`` and ``wcb_m512`` first, then
-``wcb_metal``, ``wcb_fix`` and ``wcb_eco_fix``, one core and about 9 GB each (``035/drc-extra.txt``).
+``make signoff`` named the GDS on which the extra rules had passed: ``wcb`` and ``wcb_eco`` (run
+032), and not the other five. Beside the release run and after it, ``make drc-extra-all`` ran in run
+033's checkout (2b83cb5) on its GDS, which equal run 035's by digest: ``wcb_150`` and ``wcb_m512``
+first, then ``wcb_metal``, ``wcb_fix`` and ``wcb_eco_fix``, one core, 8.4 to 8.8 GB and 4,850 to
+4,970 s each. All five passed with 0 markers in each of their four passes (``035/drc-extra.txt``).
+``make signoff`` now holds these five to run 035 and the base and ECO to run 032, by the digests of
+run 035's GDS (``035/gds-digests.txt``, commit 98e40fb).
 
 Schedule and memory
 -------------------

@@ -361,11 +361,11 @@ Area is the standard-cell area without fill.
      - The grade's power: its cause and six trials, none kept
    * - 035
      - 0935320, clean checkout; fix RTL by ``eco/fix_rtl.patch`` (``ID`` alone), ``wcb_m512`` with ``eco/m512_rtl.patch``
-     - seven levels to GDS, equal to run 033's, ``make signoff`` with ``--release`` on the five 133 MHz levels and ``wcb_150`` and ``wcb_m512`` open on their power rows, every own check passing (release 1.10); the extra DRC rules on ``wcb_150`` and ``wcb_m512`` beside it
+     - seven levels to GDS, equal to run 033's, ``make signoff`` with ``--release`` on the five 133 MHz levels and ``wcb_150`` and ``wcb_m512`` open on their power rows, every own check passing (release 1.10); the extra DRC rules on the five levels that had not had them
      - +0.047 (``wcb_eco``), +0.090 (``wcb_150``)
      - 0.000
      - +0.020, +0.007 (``wcb_150``)
      - 31 on the base and 13 on the derivative (gate 100), 370 on the grade (gate 500), 0 after the router
-     - 0; extra rules 0 on ``wcb`` and ``wcb_eco`` (run 032) and on ``wcb_150`` and ``wcb_m512``, equal GDS
+     - 0; extra rules 0 on ``wcb`` and ``wcb_eco`` (run 032) and on the other five beside and after it, equal GDS
      - 958,284 (``wcb``)
      - Release 1.10: one ``make signoff`` with every own check passing

@@ -45,8 +45,8 @@ seven trials missed the aim or timing, and the grade keeps release 1.9's layout 
 of release 1.1's units among them, and `make signoff` ended with `signoff: exit 0`. With every
 macro access counted, each level takes 13 to 15 mW more than sign-off's figure, and a top budgets
 with that figure (wcb Integration Notes, section Power at the workload). The kit's extra DRC rules
-found nothing on the GDS of `wcb` and `wcb_eco` (run 032) and of `wcb_150` and `wcb_m512` (beside
-run 035), and have not run on `wcb_metal`, `wcb_fix` and `wcb_eco_fix`. Two sign-off mutants survive
+found nothing on the GDS of any level: `wcb` and `wcb_eco` in run 032, the other five beside and
+after run 035, each on a GDS equal to run 035's by digest. Two sign-off mutants survive
 on every level, and no level has metal or active fill. The full list of open items is in the
 release notes.
 
@@ -74,7 +74,7 @@ the same databases; the hand-off and macro figures come from run 033, whose GDS 
 | utilization | 52%, within the floorplan check's band | 51.8% | 51.8% | 51.8% | 51.8% | 51.8% | 51.7% | 51.4% | `scripts/check_floorplan.py` |
 | outline | 3:2, long east-west | 2,470.08 x 1,648.08 um | same | same | same | same | same | 2,372.16 x 1,580.04 um (3.748 mm2; goal 3.60 to 3.85 mm2) | sign-off goal and frozen |
 | static IR drop | 3% for the chip, 1.0% for the block | 0.078% | 0.078% | 0.078% | 0.078% | 0.078% | 0.104% | 0.106% | sign-off ir and goal |
-| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers, LVS clean; extra rules not run | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra-all` on `wcb` and `wcb_eco` (run 032) and on `wcb_150` and `wcb_m512` (beside run 035), GDS equal to run 035's |
+| DRC and LVS | clean, with the kit's extra rules | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | 0 markers with the extra rules, LVS clean | sign-off drc, lvs; `make drc-extra-all` on `wcb` and `wcb_eco` (run 032) and on the other five (run 035), GDS equal to run 035's |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | 100%, 99.6% | 100%, 99.6% | same bench | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
 | mutants | 85% of the draw, 70% in control | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 
