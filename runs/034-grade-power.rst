@@ -27,8 +27,8 @@ By class (``scripts/power_classes.py``, mW):
 The registers' internal power is the same in both layouts (14.72 and 14.71 mW), and the toggle
 rates of the 9,299 register outputs that both netlists share sum to the same, so the 0.21 mW is the
 switching of the registers' output nets: their routed length weighted by toggle rate is 7.3%
-longer (248,000 against 267,000 um). In the rest of the logic, the setup repair's buffers and inverters take
-0.37 mW more (1.79 against 2.16 mW), 0.17 mW of it on the nets to the macros' data pins, and hold
+longer (248,000 against 267,000 um). In the rest of the logic, the setup repair's buffers and
+inverters take 0.37 mW more (1.79 against 2.16 mW), 0.17 mW of it on the nets to the macros' data pins, and hold
 buffers and delay cells 0.26 mW less. On those data pins the buffer trees of the line buffer's write
 data to banks 0 to 2 take 0.50 mW against 0.21: release 1.8 placed the write data registers in
 channels B and C, and release 1.9 places them at the north end of the bank column, in channel C
@@ -73,18 +73,17 @@ c. Synthesis weighing power, as the derivative's does, gave 30,740 cells (975 fe
    cleared them with the gate raised for the trial), its clock tree took 10.34 mW, and setup
    missed.
 d. The write data registers were held by a placement region over channel B, the middle of their
-   pins, as the floorplan of the wcb Architecture (section Floorplan) has them. The region kept all
-   other cells out of the channel: placement read 7 tracks over, but once the tree and the repairs
-   added their buffers around it the global route left 798 tracks, over the gate, and the trial
-   stopped there.
+   pins, where the floorplan puts the capture and write registers (wcb Specification, section
+   Floorplan). The region kept all other cells out of the channel: placement read 7 tracks over,
+   but once the tree and the repairs added their buffers around it the global route left 798
+   tracks, over the gate, and the trial stopped there.
 e. The same registers were moved into channel B after global placement, at the mean x of the bank
    pins they drive, with their sources left in place. Their input wires then ran along channel B:
    placement read 125 tracks over (31 congested gcells in channel B), and the global route 760.
-
-f. Trial a's global route found 1,462 nets over the fanout limit, which its repair buffered, after
-   the setup repair behind the tree had taken out 933 buffers. With that repair keeping every
-   buffer the global route still found 1,479 and put in 1,308 hold buffers: 57.40 mW. This trial
-   ran after the release run had started and is recorded here with the others.
+f. Trial a's global route found 1,462 fanout violations, which its repair buffered, after the
+   setup repair behind the tree had taken out 933 buffers. With that repair keeping every buffer
+   the global route still found 1,479 and put in 1,308 hold buffers: 57.40 mW. This trial ran
+   after the release run had started and is recorded here with the others.
 
 A recovery that kept the setup repair's margin of 0.06 ns instead of 0.1 ns had been taken back by
 the router in run 032. Trials a to f changed the grade's settings or scripts only; none of them is
