@@ -17,7 +17,8 @@ named.
    * - 1.10
      - 0935320
      - 035
-     - the whole release run passing every own check; the grade's power miss traced, seven trials
+     - one release run passing every own check; the grade's power miss traced, seven trials
+       missing it; the extra DRC rules on every level's GDS
    * - 1.9
      - 2b83cb5
      - 033

@@ -1,5 +1,5 @@
 Run 034: the grade's power at its aim
-====================================
+=====================================
 
 Release 1.9 left the speed grade ``wcb_150`` at 57.35 mW at the workload against its aim of
 57.3 mW (run 033), where release 1.8's grade read 57.19 mW (run 031). Run 034 is the development
