@@ -221,8 +221,10 @@ not sign-off misses.
 * The counter that holds unsupported counts waiting for ``CNT_UNSUPPORTED`` has 4 bits. That at
   most eight wait, one for each write in the header queue, rests on reading the RTL. The sweeps of
   the errors run brought two to wait at once, and a probe of the RTL's own directed test five.
-* The base's flop span is 0.443 ns against the 0.35 ns that release 1.0 planned. The spread of
-  the macro clock pins is not measured (design review T3, T5).
+* The base's flop span is 0.443 ns against the 0.35 ns that release 1.0 planned. The grade's
+  macros lead its mean flop arrival by 0.070 ns at the slow corner, under the plan's 0.15 ns
+  within 0.0625 ns (wcb Specification, section Clock tree); its macro reads meet setup with that
+  lead. The spread of the macro clock pins is not measured (design review T3, T5).
 * No level has metal or active fill. The kit's density rules find every metal and Activ below its
   minimum (run 019, not measured again).
 * ``wcb_150`` has no spare cells, and like the fix revisions and ``wcb_m512`` it has no

@@ -1772,12 +1772,16 @@ synthesis, not by an ECO of a 133 MHz layout.
 Budget at 6.667 ns
 ------------------
 
-The routed ``wcb_fix`` of release 1.3 was first timed at the grade's period and
-budgets, every corner, before any change (run 023). It misses setup at the slow
-corner on 103 endpoints by 0.694 ns at worst and meets hold at every corner; the
-typical and fast corners meet setup. The classes below take each path by its
-ends (``scripts/budget_classes.py``); run 023 holds the worst path of each class
-stage by stage.
+Each path class below has its budget at the grade's period and the change in the
+grade's flow that closes it. The classes take each path by its ends
+(``scripts/budget_classes.py``). ``make grade-budget`` times the routed
+``wcb_fix`` at the grade's period and port budgets, every corner, lists each
+failing endpoint (``scripts/budget_paths.tcl``, on sign-off's extraction, one
+session a corner) and sorts the failures into these classes. A netlist mapped
+for 7.5 ns and a placement made for it miss setup at the slow corner in the
+classes that the table marks so, and meet hold at every corner; the record of
+run 023 (Run 023: the routed wcb_fix timed at 150 MHz) gives the count and the
+worst path of each class for the ``wcb_fix`` of release 1.3.
 
 The terms that every register-to-register class shares, at the slow corner:
 0.25 ns of uncertainty, 0.35 to 0.40 ns of setup of ``sg13g2_sdfrbpq_1``, 0.34 to
@@ -1788,100 +1792,83 @@ against 6.30 ns at 7.5 ns; the 5% late derate is in the cell and wire delays.
 
 .. list-table:: Path classes at 6.667 ns, slow corner
    :header-rows: 1
-   :widths: 16 34 14 14 22
+   :widths: 16 36 18 30
 
    * - Class
      - Budget at 6.667 ns
-     - ``wcb_fix`` (run 023): failing, worst
-     - ``wcb_150`` (run 024): worst
+     - Netlist and placement made for 7.5 ns
      - Fix
    * - overlap check (``scan_page`` to ``flush_request``)
      - 5.47 ns for the range compare with every tag, the OR over the
        comparisons and the flush request
-     - 25, -0.694 ns
-     - +0.052 ns
+     - misses: weak gates drive long wires between the read unit and the
+       tracker
      - synthesis at 6.667 ns, a placement made for it, and the second
        routed repair
    * - tag lookup (stage 5 to ``stage6_slot``)
      - 5.47 ns for the 32-way tag compare and the slot encode
-     - 8, -0.621 ns
-     - +0.064 ns
+     - misses: weak gates on the way to the slot encode
      - synthesis and placement
    * - line timeout (``now`` to ``timed_out``)
      - 5.47 ns for the 16-bit age compare and the wrap mark
-     - 30, -0.371 ns
-     - +1.019 ns
-     - placement: the fix's cells sit with their cones, not on the free
-       sites that the ECO of release 1.3 found
+     - misses: the fix's cells stand on the free sites that the ECO found
+     - placement: the fix's cells sit with their cones
    * - drain pick (``pick_line``, ``oldest_stamp_q``)
      - 5.47 ns for the oldest-line choice
-     - 25, -0.287 ns
-     - +0.268 ns
+     - misses
      - synthesis and placement
    * - ``core_idle``
      - 5.47 ns for the OR over the free slots
-     - 1, -0.311 ns
-     - +1.168 ns
+     - misses
      - placement
    * - port paths
      - TLP 6.667 - 2.7 - 0.25 = 3.72 ns inside the block, AXI 3.42 ns; an
-       output loses its register's offset above the mean (0.143 ns in run
-       024), about 0.13 ns of OCV and 0.45 ns of clock to output, which leaves
-       2.99 ns (TLP) and 2.69 ns (AXI) for buffers and the route to the pins;
-       an input loses its register's offset below the mean (0.178 ns), the
-       OCV and about 0.35 ns of setup, which leaves 2.76 ns on AXI inputs for
-       the buffer, the route and the logic
-     - 2, -0.271 ns (``tlp_cpl_data[5]``)
-     - +0.281 ns
+       output loses about 0.13 ns of OCV and 0.45 ns of clock to output,
+       which leaves 3.14 ns (TLP) and 2.84 ns (AXI) for buffers and the
+       route to the pins, less its register's clock arrival above the mean;
+       an input loses the OCV and about 0.35 ns of setup, which leaves
+       2.94 ns on AXI inputs for the buffer, the route and the logic, less
+       its register's arrival below the mean
+     - misses
      - placement of the port registers, as the base's floorplan sets them
    * - macro reads
-     - 6.667 - 0.25 - 5.32 - 0.27 (5% on the macro) - 0.30 = 0.53 ns before
-       the clock lead; with the lead of 0.128 ns and a capture flop at the
-       earliest arrival, 0.178 ns below the mean, 0.48 ns for the route from
-       the pin to the capture flop
-     - 9, -0.159 ns
-     - +0.396 ns
-     - placement: capture flops in the channel in front of their macro; the
-       clock keeps its lead of one balancing step
+     - 6.667 - 0.25 - 5.32 - 0.27 (5% on the macro) - 0.30 = 0.53 ns for
+       the route from the pin to the capture flop, to which the macros'
+       clock lead over the mean flop arrival adds and a capture flop's
+       arrival below the mean takes away
+     - misses
+     - placement: capture flops in the channel in front of their macro
    * - macro writes and their hold cells
      - address and enable setup of up to 0.85 ns: 6.667 - 0.25 - 0.85 -
        0.45 - 0.27 = 4.85 ns for the route and up to two hold cells of 0.54 to
        0.66 ns each
-     - 0 (worst +0.588 ns)
-     - +1.636 ns
+     - meets
      - none needed
    * - write and drain buses to the four banks
      - 5.47 ns for a route across the die with repeaters
-     - 0 (worst +0.286 ns)
-     - +0.590 ns
+     - meets
      - none needed
    * - clock-gate enables
      - a gate sits one or two buffer levels above its registers and takes
        the clock about 0.35 ns earlier, so its enable has about 5.1 ns
-     - 3, -0.050 ns
-     - +0.174 ns
+     - misses
      - synthesis and placement
    * - fabric crossing
      - the bound of 6.667 ns (the faster period) without clock latency, for
        one flop-to-flop route
-     - 0 (worst +5.876 ns)
-     - +4.403 ns
+     - meets
      - none needed
 
-The columns come from ``scripts/budget_paths.tcl`` on sign-off's extraction, one
-session a corner. For run 023 it gives sign-off's figures to the picosecond;
-for run 024 sign-off's own worst setup slack is +0.035 ns on the tag lookup
-(``stage5_address[26]`` to ``stage6_slot[3]``), 0.03 ns below the script's
-figure for that class, and the next, +0.067 ns, on the read unit's head
-address; the difference was not traced.
-
-No class needs an RTL change: every miss of run 023 comes from a netlist mapped
-for 7.5 ns and a placement made for it, with weak gates driving wires of 300 to
-400 um on the overlap check and the tag lookup, and the fix's cells of the
-line timeout placed on the free sites that the ECO found. Synthesis at
+No class needs an RTL change: every miss comes from a netlist mapped for
+7.5 ns and a placement made for it, and none needs more logic levels than
+6.667 ns allows once its gates are sized for the wires they drive. Synthesis at
 6.667 ns, with the same 10% late derate as room for the layout, and a placement
-of its own close every class. The clock keeps the base's plan and its macro
-lead (0.128 ns); no useful skew was needed.
+of its own close every class; the README, section Targets and results, gives
+the delivered layout's slack. No useful skew is used. The clock tree is built to
+the base's plan, whose macro lead is 0.15 ns within 0.0625 ns (section Clock
+tree); in the delivered layout the macros lead the mean flop arrival by
+0.070 ns at the slow corner (release run 035, the project's clock report),
+under that band, and the macro reads meet setup with it.
 
 Layout of the grade
 -------------------
@@ -1889,39 +1876,43 @@ Layout of the grade
 The grade runs the base's stage scripts unchanged on its own netlist and
 constraints (``mk/speed.mk``), from the base's floorplan: the same die, rows,
 macro columns, channels, fences, pin order and power grid. It places no spare
-cells, since it is laid out anew from its netlist and a later change of it is a
-new layout too, and the spare rules of the base (a cluster within 300 um of
-every cell, two among the fabric registers) were missed by 10 um and one
-cluster on its placement. After the base's repair on the routed database
-(``timing_eco``), timed on sign-off's extraction, one overlap-check endpoint
-still missed by 0.011 ns through a weak gate on a wire of about 300 um, so a
-second repair (``flow/grade_eco.tcl``) times the routed database on sign-off's
-extraction of the first, repairs slew and load with a 10% margin and setup
-with a 0.06 ns margin, and routes the touched nets again.
+cells: it is laid out anew from its netlist, so a later change of it is a new
+layout too, and the base's spare rules (a cluster within 300 um of every cell,
+two among the fabric registers) do not carry over to another placement
+unchanged. Its global route leaves overflow at the mouths of channels B and C
+that the detailed router clears, so the grade's gate on the global route's
+overflow is 500 tracks.
 
-That layout met timing and read 57.43 mW at the workload, 0.13 mW over the aim
-of 57.3 mW (``wcb_fix``'s 50.93 mW at the same energy per cycle). Against
-``wcb_fix`` scaled by 150 / 133.3, the macros, flops and clock tree matched
-within 0.5%, and the excess lay in 1,451 more repair buffers and inverters
-(+0.07 mW), logic mapped for the shorter period (+0.11 mW) and 117 more hold
-cells (+0.16 mW). The second repair therefore also makes smaller every cell
-whose paths keep 0.1 ns of setup slack (2,683 cells) and takes out the hold
-cells that the routed tree no longer needs: a delay cell whose hold slack
-exceeds its own delay by 0.05 ns at every corner in both modes is removed and
-its loads joined to its input, one at a time (141 of 570); a delay cell next
-to a port stays, as that port's buffer. No hold repair was needed after it.
+The base's repair on the routed database (``timing_eco``) is timed on sign-off's
+extraction. At 6.667 ns its own rerouting can lengthen a wire behind a weak gate
+far enough to leave a path short, so a second repair (``flow/grade_eco.tcl``)
+times the routed database on sign-off's extraction of the first, repairs slew
+and load with a 10% margin and setup with a 0.06 ns margin, and routes the
+touched nets again.
 
-Run 024 gives, at the slow corner: setup slack +0.035 ns, hold slack +0.031 ns,
-insertion delay 2.464 ns (mean of early and late arrival; latest late arrival
-2.587 ns), skew 0.321 ns over 9,371 sinks, macro lead 0.128 ns, 57.19 mW at the
-workload against the aim of 57.3 mW, and an ingress rate of 1,199.9 MB/s against
-1,190. The hold cells number 429 ``sg13g2_dlygate4sd3_1`` (570 placed before
-routing, 141 taken out as surplus), against the estimate of 1,000 to 1,660 of
-section Hold repair, which the grade's period does not change, since a hold
-check does not depend on the period; the estimate takes the hold time at a
-sharp input slew and stays above the count, as in releases 1.0 and 1.1 (2,131
-and 640). The scan chains hold 1,335, 1,336, 1,335, 1,336, 1,335, 1,336, 1,336 and
-137 flops (9,486).
+The grade has a power aim of its own: 57.3 mW at the workload, the energy per
+cycle of release 1.3's ``wcb_fix`` at 150 MHz, which is the goal of the grade's
+sign-off configuration. The shorter period maps more logic and needs more
+repair buffers than ``wcb_fix`` has, so the second repair also saves power. It
+makes smaller every cell whose paths keep 0.1 ns of setup slack, which lowers its
+leakage and the load that its driver switches, and it takes out the hold cells
+that the routed tree no longer needs: a delay cell whose hold slack exceeds its
+own delay by 0.05 ns at every corner in both modes is removed and its loads
+joined to its input, one at a time, so that each judgment sees the cells already
+taken out; a delay cell next to a port stays, as that port's buffer. A removed
+cell can leave a driver that was made smaller alone on a long wire, so slew and
+load are repaired again, and hold is repaired last where it misses, with a
+0.02 ns margin.
+
+On the delivered layout the second repair took 42 of 356 delay cells out and
+found no hold miss (release run 035), which leaves 314 delay cells
+(``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``), under the estimate of 1,000
+to 1,660 of section Hold repair; the grade's period does not change that
+estimate, since a hold check does not depend on the period. The delivered layout
+misses the power aim. The item is open in ``signoff/pending``, whose row gives the
+cause, so the grade is not signed off; the README, section Targets and results,
+gives its figures.
+
 
 Derivative with 512-word macros
 ===============================
