@@ -1,8 +1,8 @@
 # the 150 MHz grade's second repair on the routed database, timed on sign-off's extraction of the
-# first (the base's timing_eco stage). At 6.667 ns the first repair left a few overlap-check paths
-# short, each through a weak gate driving a wire of some 300 um that its rerouting had lengthened, so
-# this round repairs slew and load on the extracted wires with a margin, then setup with a margin
-# and its last-gasp sizing, then hold, and routes the touched nets again
+# first (the base's timing_eco stage). At 6.667 ns the first repair's own rerouting can lengthen a
+# wire behind a weak gate far enough to leave a path short, so this round repairs slew and load on
+# the extracted wires with a margin, then setup with a margin and its last-gasp sizing, then hold,
+# and routes the touched nets again
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
@@ -40,15 +40,15 @@ proc repair_slew_and_load {} {
 }
 repair_slew_and_load
 repair_timing -setup -setup_margin 0.06
-# power: at 6.667 ns the grade read 57.43 mW at the workload against its aim of 57.3 mW, with 1,451
-# more repair buffers and inverters than wcb_fix; cells on paths that keep 0.1 ns of slack are made
-# smaller, which lowers their leakage and the load that their drivers switch
+# power: the grade has a power aim of its own, and the shorter period maps more logic and needs more
+# repair buffers than wcb_fix; cells on paths that keep 0.1 ns of slack are made smaller, which
+# lowers their leakage and the load that their drivers switch
 repair_timing -recover_power 100 -setup_margin 0.1
 
-# power: the hold repair before routing placed 570 delay cells, 117 more than wcb_fix has, and the
-# routed tree leaves some of them with more hold slack than their own delay at every corner and in
-# both modes. Such a cell is taken out, its loads joined to its input net, one at a time so that each
-# judgment sees the cells already taken out, with 0.05 ns of the slack kept
+# power: the routed tree leaves some of the delay cells that the hold repair placed before routing
+# with more hold slack than their own delay at every corner and in both modes. Such a cell is taken
+# out, its loads joined to its input net, one at a time so that each judgment sees the cells already
+# taken out, with 0.05 ns of the slack kept
 proc early_arrivals {scene pin} {
   set text [sta::redirect_string_begin]
   report_arrival -scene $scene -digits 4 $pin
@@ -105,9 +105,9 @@ foreach name $hold_cells {
   lappend joined_nets [$in_net getName]
 }
 puts "grade_eco: [llength $joined_nets] of [llength $hold_cells] hold cells taken out as surplus"
-# a hold cell taken out can leave a driver that power recovery made smaller alone on a long wire; on
-# the derivative one such buf_1 drove a bank macro's data pin at twice its slew limit, so slew and
-# load are repaired again where the settings ask for it
+# a hold cell taken out can leave a driver that power recovery made smaller alone on a long wire,
+# such as one into a bank macro's data pin, so slew and load are repaired again where the settings
+# ask for it
 if {$eco_repair_after_removal} {
   repair_slew_and_load
 }
