@@ -63,8 +63,9 @@ named.
 
 Each release builds from its own commit with ``make signoff``. The commits after 0935320 change
 records, documents and tool excerpts, the wording of the grade's row in ``signoff/pending`` (with a
-trial run after the release run began), and the record of the GDS on which the extra DRC rules
-passed, none of which changes a layout or a sign-off verdict.
+trial run after the release run began), the record of the GDS on which the extra DRC rules
+passed, and comment lines of the grade's second repair (``flow/grade_eco.tcl``, which rerun on run
+035's database wrote the same DEF and GDS), none of which changes a layout or a sign-off verdict.
 
 Release 1.10
 ============
