@@ -77,8 +77,8 @@ longest (425 s). ``make signoff`` took 5,903 s (19:19 to 20:57). The largest sig
 wrapper that started the run printed its exit status as ``exit 0``; the excerpt's last line gives
 it with the wrapper's clock.
 CI on a clean clone of 6e2c270 (0935320 with the run records) with an empty home folder passed
-its 9 steps in 892 s (``035/ci.txt``), and on 482e579, after the change of ``RELEASED_GDS_RUNS``,
-in 905 s.
+its 9 steps in 892 s (``035/ci.txt``), on 482e579, after the change of ``RELEASED_GDS_RUNS``,
+in 905 s, and on 0c282e7, after the comment lines of ``flow/grade_eco.tcl`` changed, in 1,049 s.
 
 Not run
 -------
